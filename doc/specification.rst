@@ -1,0 +1,227 @@
+.. ===========================================================================
+.. specification.rst : architecture, clocking, floorplan and budgets
+.. ===========================================================================
+
+=================================
+Gianyar-EFC design specification
+=================================
+
+1 Design
+========
+
+Gianyar-EFC collects vectoring error feedback for an eight-line G.fast
+distribution point and correlates it with the probe sequences. Reports
+arrive on eight byte-wide AXI4-Stream ports on the DSP clock. Each line has
+an asynchronous FIFO into the core clock and a parser that unpacks the
+clipped samples into 12-bit complex values at a common scale. A merge
+arbiter issues one sample per core cycle. The sample is broadcast to eight
+accumulate lanes, one per disturber, and each lane adds it, sign-flipped by
+its disturber's probe element, into a 16-bit saturating complex accumulator
+in its own SRAM bank. An AXI4-Lite port on the divided clock loads the probe
+table and reads and clears the closed half of the banks.
+
+The block is implemented flat as one level, ``gianyar_efc``, in sky130hd with
+the kit's SRAM macros. What is seen at the ports and registers is defined in
+the Gianyar-EFC interface specification. The signals between the units are
+defined in the Gianyar-EFC unit interfaces document.
+
+2 Units
+=======
+
+The units are listed in Table 1, one module each. The cell counts are those
+of the first synthesis (Gianyar-EFC run records, trial synthesis).
+
+.. table:: Table 1. Units
+
+   ==========================================  ==================  ======  ==================
+   Unit                                        Module              Copies  Clock
+   ==========================================  ==================  ======  ==================
+   Stream FIFO, 16 x 9 bits, Gray pointers     efc_stream_fifo     8       clk_dsp, clk_core
+   Report parser                               efc_parser          8       clk_core
+   Merge arbiter and init sweep                efc_arbiter         1       clk_core
+   Round control                               efc_round_ctrl      1       clk_core
+   Accumulate lane                             efc_lane            LANES   clk_core
+   Lane address pipeline and compares          efc_lane_ctrl       LANES/2 clk_core
+   AXI4-Lite slave                             efc_axil_slave      1       clk_axi
+   Register file and drop counters             efc_regs            1       clk_core
+   Accumulator bank wrapper                    efc_bank            8       clk_core
+   Probe table wrapper                         efc_probe_ram       1       clk_core
+   Clock gate, synchronizer, reset wrappers    efc_clock_gate,     many
+                                               efc_sync,
+                                               efc_reset_sync
+   ==========================================  ==================  ======  ==================
+
+``LANES`` is a parameter of the top, 8 or 4. At 4, lane i serves banks i and
+i+4 on alternate cycles and each sample takes two cycles, which halves the
+throughput to 4000 pair updates per thousand cycles. The throughput target
+of 8000 therefore needs LANES = 8, which is the setting used.
+
+3 Clocks and resets
+===================
+
+The three clocks are listed in Table 2.
+
+.. table:: Table 2. Clocks
+
+   =========  ==========  ====================================  ==================================
+   Clock      Period      Relation                              Loads
+   =========  ==========  ====================================  ==================================
+   clk_core   13.333 ns   master                                everything but the two below
+   clk_axi    26.666 ns   clk_core / 2, rising edges aligned    AXI4-Lite protocol logic
+   clk_dsp    18.870 ns   asynchronous                          FIFO write sides
+   all three  40.0 ns     scan shift                            scan chains, one clock each
+   =========  ==========  ====================================  ==================================
+
+clk_core and clk_axi are timed as synchronous clocks. Register requests and
+responses cross between them as toggles, so an access is taken exactly once
+whichever clk_axi phase it starts on. The pin skew between the two is
+limited to 0.25 ns and is added to their mutual uncertainty.
+
+Each reset is synchronized into its own domain with asynchronous assertion
+and a two-flop release. A domain sees a foreign reset only through a
+synchronizer, so that it acts on an edge of the domain's own clock. The
+stream FIFO pointers and the register handshake toggles are cleared only
+when both of their resets are asserted. A reset of one side empties the FIFO
+by moving the read pointer onto the write pointer, and the register
+handshake resumes from the toggle values it finds. The effect of each reset
+alone is given in the interface specification, section 2.2.
+
+4 Memories
+==========
+
+Nine macros of the kit's ``sky130_sram_macros`` are used, each behind a
+wrapper. Both types have one read-write port (port 0) and one read-only
+port (port 1), a typical Liberty view only, read data after the falling
+edge, and a 0.04 ns slew limit on address and mask pins.
+
+.. table:: Table 3. Memories
+
+   ================  =================================  ================  ======  ==============================  ======================
+   Use               Macro                              Size (um)         Copies  Port 0                          Port 1
+   ================  =================================  ================  ======  ==============================  ======================
+   Accumulator bank  sky130_sram_2kbyte_1rw1r_32x512_8  683.10 x 416.54   8       writes (samples, clear, sweep)  reads (samples,
+                                                                                                                  register reads)
+   Probe table       sky130_sram_1kbyte_1rw1r_8x1024_8  455.30 x 446.46   1       sample read of disturbers 0-3,  sample read of
+                                                                                  register read and write         disturbers 4-7
+   ================  =================================  ================  ======  ==============================  ======================
+
+A bank word is addressed {half, victim line, tone index} and holds
+{imaginary, real}. A probe byte at {symbol, group} holds the four 2-bit
+codes of disturbers 4 x group + 0 to 3. Only bit 0 of a code is decoded in
+this revision.
+
+5 Accumulate pipeline
+=====================
+
+A sample or register access leaves the arbiter register A at edge E0. The
+stages are listed in Table 4. The sum is written within four cycles, and the
+next sample to the same word sees it.
+
+.. table:: Table 4. Pipeline
+
+   =======  ===================================================================
+   Edge     Stage
+   =======  ===================================================================
+   E0       A holds {op, half, victim, tone index, symbol, sample} and drives
+            every bank's port-1 address and both probe-table addresses
+   E1       Banks and probe table latch the read addresses. Each lane
+            registers the sample (L1). The compares of L1 against the
+            entries that will be W, W1 and W2 are formed.
+   E2       Each lane registers the bank read data (R), its probe code (P)
+            and the sample (L2). The compares are registered.
+   E2-E3    Forwarding select, sign flip, add and saturation, beside the bank
+   E3       Write register W = {address, data, valid}
+   E4       W is written through port 0
+   =======  ===================================================================
+
+A read latched at E1 misses the writes latched at E1, E1+1 and E1+2. Each
+lane therefore keeps W and two delayed copies, W1 and W2, as forwarding
+entries, newest first. Every lane sees the same ops and addresses, so the
+address pipeline, the valid bits and the compares are kept once for each
+read channel in efc_lane_ctrl. The write valid bit is kept per lane,
+because a bank clear writes one bank only. Register accesses are ops in the
+same pipeline and use the same forwarding.
+
+6 Rounds and throughput
+=======================
+
+The round rules are given in the interface specification, section 4. A
+round of 8 lines x 16 symbols x 32 tones gives 4,096 samples and
+32,768 pair updates. At one sample per core cycle a round takes 4,096 cycles
+(54.6 us), while the 16 sync symbols of a G.fast superframe take far longer,
+so the arbiter and not the report rate sets the margin.
+
+Each line delivers 52.992 Mbyte/s. At the widest mantissa (m = 12) a
+sample holds 3 bytes, so eight lines offer 141 Msample/s against the
+75 Msample/s that the arbiter takes. The arbiter is the bottleneck for every
+m up to 22 bits, and the sustained rate is set by it: one sample per core
+cycle between register accesses, or 8000 pair updates per thousand cycles.
+A held parser unpacks the first samples of its next report while it waits,
+so that the next round starts without a gap.
+
+The throughput is measured by the bench's workload run from the PERF
+registers, as the interface specification gives in section 5.4.
+
+7 Floorplan
+===========
+
+The floorplan is derived in the Gianyar-EFC floorplan document.
+Utilization is the standard-cell area A (logic, scan, clock tree, repair
+buffers and taps, without fill or decap) over the core area outside the
+macros. The macros take 2.480 mm2, so 44% gives a core of
+2.480 mm2 + A / 0.44.
+
+8 Clock, power and modes
+========================
+
+clk_core enters at the southwest corner and most of its sinks are in the
+bank array. Targets are an insertion delay of at most 3.5 ns and a skew of
+at most 0.6 ns at the slow corner. clk_axi gets its own tree, matched to
+clk_core's insertion delay within 0.6 ns. clk_dsp has a small tree in the
+west band.
+
+The grid uses met1 rails, met4 straps (vertical) and met5 straps
+(horizontal) over the whole core, crossing the macros and joining their
+supply rings. Static IR drop is at most 3% per rail, with 5 mW for each
+bank and 2 mW for the probe table added to the workload's power. Signals
+route on met1 to met4.
+
+The modes are ``func`` and ``shift``. Scan uses ten chains, each on one
+clock, balanced within 10% among the chains of that clock. The timing
+corners are ss_100C_1v60 (setup and hold), ff_n40C_1v95 (hold) and
+tt_025C_1v80, with 5% OCV, and a setup and hold uncertainty of 0.4 ns and
+50 ps on every clock.
+
+9 Timing budgets
+================
+
+The port budgets, and what they leave inside at the slow corner, are
+listed in Table 5.
+
+.. table:: Table 5. Port budgets
+
+   ==============================  =========  ==============  ===========================
+   Ports                           Clock      External delay  Left inside after 0.4 ns
+   ==============================  =========  ==============  ===========================
+   rpt_*                           clk_dsp    10.4 ns         8.07 ns
+   s_axil_*                        clk_axi    10.7 ns         15.57 ns
+   probe_strobe, irq_round_done    clk_core   4.7 ns          8.23 ns
+   scan_*                          own clock  10.0 ns         2.93 ns (func), 29.6 ns (shift)
+   ==============================  =========  ==============  ===========================
+
+Crossings (FIFO Gray pointers and words, reset and state synchronizers) are
+bounded by ``set_max_delay -ignore_clock_latency`` of at most 10 ns with
+``set_false_path -hold``. The clk_core and clk_axi pair is synchronous and
+is not an exception.
+
+10 ECO provision
+================
+
+The planned ECO decodes probe code 10 as a zero element. The lane then
+leaves its word unchanged, and the next sample to that word must not take
+an unwritten sum from forwarding. It is planned as under 60 cells and
+8 flops in the lanes, against limits of 80 cells added and 400 placed
+instances moved. The base design keeps about 10% free area in each read
+channel beside the lane logic, clock leaf buffers beside each lane with
+room for one more sink, and a chain order file, so that new flops join
+existing clock leaves and chains.
