@@ -19,18 +19,48 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "clk_axi", "period_ns": 26.666, "target_ns": 26.666},
-    {"port": "clk_dsp", "period_ns": 18.870, "target_ns": 18.870}
+    {
+      "port": "clk_core",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "clk_axi",
+      "period_ns": 26.666,
+      "target_ns": 26.666
+    },
+    {
+      "port": "clk_dsp",
+      "period_ns": 18.87,
+      "target_ns": 18.87
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_axi_n", "active": "low", "sync": false},
-    {"port": "rst_dsp_n", "active": "low", "sync": false}
+    {
+      "port": "rst_axi_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_dsp_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "gianyar_efc_tb",
-    "files": ["tb/efc_ref_model.sv", "tb/efc_port_checker.sv", "tb/gianyar_efc_tb.sv"],
+    "files": [
+      "tb/efc_tb_if.sv",
+      "tb/efc_ref_model.sv",
+      "tb/efc_bench.sv",
+      "tb/efc_port_checker.sv",
+      "tb/gianyar_efc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -51,9 +81,23 @@
   },
   "spec": "doc/interface.rst",
   "model": "tb/efc_ref_model.sv",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_8x1024_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_8x1024_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/gianyar_efc_func.sdc"]},
-  "goal": {"figure": "bench_pair_updates_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/gianyar_efc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pair_updates_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

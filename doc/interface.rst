@@ -156,7 +156,9 @@ first, starting at bit 0 of byte 5. Each sample holds 2m bits: the real
 mantissa in the first m bits and the imaginary mantissa in the next m,
 each in two's complement. Sample k (from 0) belongs to tone
 ``tone + k * 2**decimation``. Bits after the last whole sample before
-``tlast`` are ignored. A report that ends with its header has no samples.
+``tlast`` are ignored. A report that ends with its header has no samples. A report whose ``tlast``
+comes within its five header bytes is counted as truncated on its port and
+is not judged.
 
 Each mantissa x is rebuilt as the 12-bit value ``x * 2**scale``, saturated
 to the range -2048 to 2047.
@@ -164,8 +166,11 @@ to the range -2048 to 2047.
 3.3 Tone window
 ---------------
 
-Every round uses the window in the WINDOW register: a first tone F and a
-spacing of 2^S tones. A sample of tone t is kept if t >= F, t - F is a
+A report uses the window that the WINDOW register holds in the cycle in
+which its header is accepted: a first tone F and a spacing of 2^S tones.
+Samples that a held report unpacks ahead are tested only once it is
+accepted. Software changes WINDOW only while no round is open, so that
+every report of a round uses the same window. A sample of tone t is kept if t >= F, t - F is a
 multiple of 2^S and (t - F) / 2^S < 32. The tone index i = (t - F) / 2^S
 then selects the accumulator word. Samples outside the window are
 discarded. Tones are computed without wrap, so t can exceed 4095.
@@ -180,7 +185,8 @@ A round r (0 to 31) covers the 16 sync symbols 16r to 16r+15 and uses half
 h = r mod 2 of every bank. Software starts collection while it is idle by
 writing r to ROUND_START. This loads the symbol count with 16r and opens
 round r as soon as half h is released. Every cycle with ``probe_strobe``
-high advances the symbol count by one, modulo 512.
+high advances the symbol count by one, modulo 512, whether collection is
+active or idle. A core reset sets the count to 0.
 
 Each line keeps two bits for each symbol of the open round: taken and
 complete. Both are cleared when a round opens.
@@ -279,7 +285,8 @@ accesses.
 5.1 Access
 ----------
 
-Addresses are byte addresses and every register is 32 bits wide. The port
+Addresses are byte addresses and every register is 32 bits wide. Address
+bits [1:0] are ignored. The port
 takes one access at a time. When a write and a read are both waiting, the
 write is taken first. Each access uses exactly one cycle of the merge
 arbiter, in which no sample is taken, and the responses return in the order
@@ -323,7 +330,7 @@ ignored.
    0x0034          PERF_GRANTS  RO    samples taken in that window
    0x0038          PERF_SLOTS   RO    register access cycles in that window
    0x003C          PERF_GAP     RO    cycles without a sample at the last round change
-   0x0100-0x017C   COUNT        RC    drop counters, see 5.3
+   0x0100-0x017C   COUNT        RW    drop counters, see 5.3
    0x1000-0x1FFC   PROBE        RW    probe byte k = {symbol, group} at 0x1000 + 4k, bits [7:0]
    0x4000-0x7FFC   BANK         RW    word {d, h, v, i} at 0x4000 + 4 * (d * 512 + h * 256 + v * 32 + i)
    0x8000-0xBFFC   BANK_RC      RW    the same words, read and clear
@@ -355,7 +362,7 @@ only when its half is closed (Table 6).
    4:0     round that last used the half
    8       closed
    9       released
-   23:16   missing reports of that round, 0 to 128
+   23:16   missing reports of that round, 0 to 128, valid while closed
    ======  ===============================================================
 
 5.3 Drop counters
@@ -363,7 +370,7 @@ only when its half is closed (Table 6).
 
 Counter (n, c) is at 0x0100 + 4 * (4n + c), for line n and reason c: 0 late,
 1 duplicate, 2 wrong line, 3 truncated. Each is 16 bits and stops at
-0xFFFF. Any write sets it to zero. A report that is counted in the same
+0xFFFF. A read leaves it unchanged and any write sets it to zero. A report that is counted in the same
 cycle as the write is kept, so the counter then reads 1. Every report is
 counted at most once.
 
@@ -374,9 +381,12 @@ PERF_CYCLES, PERF_GRANTS and PERF_SLOTS describe the window of the last
 round that has closed, from its first sample taken until the first enabled
 line has all 16 symbols complete. The sustained rate is
 ``1000 * 8 * PERF_GRANTS / (PERF_CYCLES - PERF_SLOTS)`` pair updates per
-thousand cycles. PERF_GAP is the number of cycles without a sample between
-the last sample of a round and the first of the next, when the next round
-opened before the first closed.
+thousand cycles. When no enabled line completes, the window ends when the
+round has no report left open. The registers read 0 until the first
+measurement and keep their values through a round that takes no sample.
+PERF_GAP is the number of cycles without a sample between the last sample
+of a round and the first of the next. It is updated only when the next
+round opened before the half of the first closed.
 
 6 Requests that meet
 ====================

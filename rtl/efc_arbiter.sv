@@ -235,46 +235,49 @@ module efc_arbiter #(
   // Response pipeline
   // ===========================================================================
 
+  // Every op answers at E3, three cycles after reg_grant, so that the
+  // register file sees a fixed latency. Bank words come from the forwarding
+  // select of the addressed lane.
   logic                 slot_bank_read;
   logic                 slot_probe_read;
   logic [LANE_BITS-1:0] slot_lane;
-  logic                 s1_slot;
-  logic                 s1_bank_read;
-  logic                 s1_probe_read;
-  logic [LANE_BITS-1:0] s1_lane;
-  logic                 s2_slot;
-  logic                 s2_bank_read;
-  logic [LANE_BITS-1:0] s2_lane;
+  logic                 l1_slot;
+  logic                 l1_bank_read;
+  logic                 l1_probe_read;
+  logic [LANE_BITS-1:0] l1_lane;
+  logic                 l2_slot;
+  logic                 l2_bank_read;
+  logic [LANE_BITS-1:0] l2_lane;
   logic [7:0]           probe_byte;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_bank_read  <= 1'b0;
       slot_probe_read <= 1'b0;
-      s1_slot         <= 1'b0;
-      s1_bank_read    <= 1'b0;
-      s1_probe_read   <= 1'b0;
-      s2_slot         <= 1'b0;
-      s2_bank_read    <= 1'b0;
+      l1_slot         <= 1'b0;
+      l1_bank_read    <= 1'b0;
+      l1_probe_read   <= 1'b0;
+      l2_slot         <= 1'b0;
+      l2_bank_read    <= 1'b0;
       resp_valid      <= 1'b0;
     end else begin
       slot_bank_read  <= take_reg & reg_bank_read;
       slot_probe_read <= take_reg & reg_probe_read;
-      s1_slot         <= reg_grant;
-      s1_bank_read    <= slot_bank_read;
-      s1_probe_read   <= slot_probe_read;
-      s2_slot         <= s1_slot;
-      s2_bank_read    <= s1_bank_read;
-      resp_valid      <= s2_slot;
+      l1_slot         <= reg_grant;
+      l1_bank_read    <= slot_bank_read;
+      l1_probe_read   <= slot_probe_read;
+      l2_slot         <= l1_slot;
+      l2_bank_read    <= l1_bank_read;
+      resp_valid      <= l2_slot;
     end
   end
 
   always_ff @(posedge clk) begin
     slot_lane  <= reg_bank[LANE_BITS-1:0];
-    s1_lane    <= slot_lane;
-    s2_lane    <= s1_lane;
-    probe_byte <= s1_probe_read ? probe_rdata0 : 8'h00;
-    resp_data  <= s2_bank_read ? lane_word[32*s2_lane +: 32] : {24'h0, probe_byte};
+    l1_lane    <= slot_lane;
+    l2_lane    <= l1_lane;
+    probe_byte <= l1_probe_read ? probe_rdata0 : 8'h00;
+    resp_data  <= l2_bank_read ? lane_word[32*l2_lane +: 32] : {24'h0, probe_byte};
   end
 
 endmodule

@@ -374,9 +374,9 @@ module gianyar_efc #(
     logic [2*PHASES-1:0]  channel_write;
 
     for (genvar p = 0; p < PHASES; p++) begin : g_phase
-      assign channel_rdata[64*p +: 64]       = bank_rdata[32*(2*c + 4*p) +: 64];
-      assign channel_sub[2*p +: 2]           = probe_sub[2*c + 4*p +: 2];
-      assign bank_write[2*c + 4*p +: 2]      = channel_write[2*p +: 2];
+      assign channel_rdata[64*p +: 64]  = bank_rdata[32*(2*c + 4*p) +: 64];
+      assign channel_sub[2*p +: 2]      = probe_sub[2*c + 4*p +: 2];
+      assign bank_write[2*c + 4*p +: 2] = channel_write[2*p +: 2];
     end
 
     efc_lane_ctrl #(

@@ -1,0 +1,259 @@
+.. ===========================================================================
+.. test_plan.rst : runs of the top-level testbench and what they check
+.. ===========================================================================
+
+===================================
+Gianyar-EFC testbench and test plan
+===================================
+
+1 Testbench
+===========
+
+The testbench drives ``gianyar_efc`` only at its ports and judges it against
+a reference model written from the Gianyar-EFC interface specification. It
+never looks inside the design, so the same runs serve the RTL and every
+netlist.
+
+1.1 Structure
+-------------
+
+The testbench is built from the files in Table 1.
+
+.. table:: Table 1. Testbench files
+
+   ======================  =====================================================================
+   File                    Contents
+   ======================  =====================================================================
+   gianyar_efc_tb.sv       top module: clocks, the design, port checks and the run selection
+   efc_tb_if.sv            interface holding every port, used by the testbench class
+   efc_bench.sv            testbench class: stream senders, register master, strobes and runs
+   efc_ref_model.sv        reference model and scoreboard, report builder
+   efc_port_checker.sv     AXI4-Lite and AXI4-Stream protocol and reset checks
+   bench.mk                Verilator build and the list of runs
+   ======================  =====================================================================
+
+The stimulus and the runs sit in a class because Verilator expands every
+call of a module task in place. Class methods are compiled once, which keeps
+the build of the testbench within a few seconds of the design's.
+
+1.2 Clocks and resets
+---------------------
+
+``clk_core`` has the period given by ``+period_ns`` (13.333 ns).
+``clk_axi`` is generated in the same process and toggles on every rising
+edge of ``clk_core``, so its rising edges coincide with every second one.
+``clk_dsp`` runs at 18.870 ns with a start offset taken from ``+seed``.
+Inputs change 1 ns after the edge that launches them, and outputs are sampled
+on the edge, so a netlist with zero-delay clock buffers sees the same
+stimulus as the RTL.
+
+Every run starts with all three resets asserted for 32 core cycles. The port
+checks are enabled 8 core cycles into that reset, so no output is judged
+before the reset has acted. The first register access is the ID read, which
+waits until the init sweep has ended.
+
+1.3 Pass criteria
+-----------------
+
+A run passes when its last line is ``BENCH PASS``. Every mismatch prints an
+``ERROR`` line with the time and the cause, and the run stops after ten of
+them with ``BENCH FAIL``. A watchdog ends the run with ``BENCH FAIL`` after
+6 ms of simulated time, and every wait inside the testbench (a register
+response, a round to close, the streams to settle) has its own limit.
+
+2 Reference model
+=================
+
+The model is a transaction-level copy of the specification. It receives
+every byte taken on each line, every strobe, every register access with its
+response, and the resets. From these it predicts the bank words, the drop
+counters, the half and status registers, the interrupt level and every
+register response. It keeps the taken and complete bits of each line, the
+reports held by each line, the deadline count and the TIMEOUT cut, and
+applies Table 4 of the specification in order.
+
+2.1 Synchronisation
+-------------------
+
+The model acts on a report when the testbench hands over its bytes, which is
+a few cycles before the design sees them. The runs avoid every case in which
+that difference could change an outcome. A strobe that may end a round, a
+reset and a TIMEOUT cut are issued only after the streams have settled (no
+byte taken for 3 us), and status registers are compared only at such points.
+The polling of HALF0 and HALF1 for a close is not compared until the design
+shows the half closed.
+
+2.2 Outcomes left free
+----------------------
+
+Where the specification leaves the outcome open, the model holds every
+allowed result and settles on the one that a later read shows. These cases
+are listed in Table 2.
+
+.. table:: Table 2. Outcomes the model leaves open
+
+   ====================================================  ======================================================
+   Case                                                  Outcomes accepted
+   ====================================================  ======================================================
+   DSP reset while a line streams an accepted report     any prefix of the samples taken in the last 96 bytes
+                                                         or 15 us before the reset
+   Register read or write in flight at a core reset      normal response, or SLVERR with zero data
+   BANK_RC read in flight at a register port reset       word cleared or not
+   Probe write in flight at a register port reset        old or new byte
+   Counter write meeting a drop of the same line         0 or 1
+   ====================================================  ======================================================
+
+A read that fits neither value, or bank words of one cut report that are not
+a prefix, fail the run.
+
+2.3 Assumptions
+---------------
+
+The model takes a byte as processed by the design once 96 later bytes of the
+same line have been taken, or 15 us have passed. This bounds the buffering
+of the stream FIFO and the parser, which the specification leaves open. The
+runs place resets and TIMEOUT cuts so that only the first case of Table 2
+depends on this bound.
+
+3 Runs
+======
+
+Each run is selected by ``+test`` and, for the random run, ``+seed``. Every
+run reads back the halves it used, word by word through BANK or BANK_RC, and
+compares them with the model. A read covers either the whole half or the
+rows of the lines that sent to it together with rows that must have stayed
+as they were. Every run also reads and clears all 32 drop counters. The runs are
+listed in Table 3. Rules are those of the interface specification, and R1 to
+R8 are the findings of the Gianyar-EFC design review, Table 1.
+
+.. table:: Table 3. Runs
+
+   ==================  ===============================================  =========================  ==================================================
+   Run                 What it does                                     Covers                     Checks
+   ==================  ===============================================  =========================  ==================================================
+   workload            Eight lines stream three rounds of 16 reports    sections 4.1, 4.3, 5.4;    every bank word, PERF registers against the
+                       each (m = 12, random samples) back to back.      R6                         testbench's own count of samples and cycles
+                       Software services each half as it closes,                                   (within 5%), counters zero, prints
+                       reading and clearing all 2048 words, then                                   pair_updates_per_kcycle (at least 8000) and
+                       releases it. A strobe every 256 cycles.                                     round_change_cycles
+   order               Each line sends its symbols in its own order     Table 4 rules 3 and 4,     both halves closed at once with the interrupt
+                       with gaps. Half 0 stays closed until round 1     Table 5; R5, R7            high, held lines take no bytes, no round 2
+                       has closed, so round 2 reports wait behind a                                sample in either half before the release,
+                       closed half. Half 1 is released first, then                                 round 2 opens only on the release of half 0
+                       half 0.
+   drops               Wrong line while idle, short headers (tlast at   Table 4 rules 1, 2, 5, 6;  each counter exactly, held reports judged again
+                       bytes 0, 1, 2 and 3), held reports judged        section 5.3; R4            at the opening, width fields 0, 7 and 15,
+                       again when the round opens, duplicates, late                                header-only reports complete their symbol,
+                       reports of the previous, next but one and                                   missing count of a deadline close
+                       earlier rounds. A DSP reset cuts an accepted,
+                       a header-only, a held and a dropped report.
+                       The cut symbol is sent again and must be a
+                       duplicate.
+   deadline            A slow report whose window samples come after    section 4.2; R2            samples of the slow report in the half of its
+                       the deadline. A sender stopped before tlast                                 round, TIMEOUT cut counted as truncated and its
+                       and cut by TIMEOUT. Round 4 ends while half 1                               tail dropped, held reports accepted after a late
+                       is closed and strobes run past the end of                                   opening, late reports after every deadline,
+                       round 5, which then opens and takes its held                                status between stop and close
+                       and later reports. Round 31 ends by deadline
+                       across the wrap to round 0.
+   saturate            Full-scale samples (and m = 2 at scale 15) of    sections 3.2, 4.3          words at both 16-bit limits in both parts,
+                       both signs, even disturbers adding and odd ones                             rebuild saturation, return from a limit, probe
+                       subtracting with all four codes. Halves are                                 codes 00, 01, 10, 11, sixteen one-sample
+                       released without clearing so that four rounds                               reports to one word in a row
+                       pile up.
+   registers           Reset values, reserved bits, read-only and       sections 5.1 to 5.3,       every response code and read value,
+                       write-only registers, DECERR regions, SLVERR     Table 10; R8               read-and-clear taken exactly once, write before
+                       on released halves and on the half in use                                   read, counter clear against a drop (0 or 1
+                       while its samples arrive, ROUND_START while                                 in the middle of the sweep, 0 and 1 at its
+                       active, probe writes between reports of one                                 ends), probe change seen by later samples only
+                       symbol, back-to-back accesses driven after
+                       either edge of clk_axi with gaps of 0 to 2
+                       cycles, a write and a read offered together,
+                       a counter clear swept across a drop.
+   reset_dsp           Two passes: lines streaming, held, in a header,  Table 2 rst_dsp_n; R1, R4  rpt_tready low in reset, truncated counts, cut
+                       dropping, done and paused when rst_dsp_n falls                              symbols duplicate when sent again, samples
+                       among the window samples of one line. A                                     taken before the reset kept as a prefix,
+                       register write and read run across it. New                                  register access unaffected, exact sums after
+                       reports start in the first cycle after it.
+   reset_core          Four passes of rst_core_n in mid-traffic: a      Table 2 rst_core_n; R1,    no byte or access taken before the sweep ends,
+                       read in flight, a write in flight, and twice     R3                         registers and halves at reset values, probe
+                       nothing in flight after a LINES write, with an                              table kept, tails of cut reports dropped
+                       odd and an even count of accesses. An access                                through tlast, in-flight response normal or
+                       and a header wait from the first cycle after                                SLVERR, LINES not written after the reset,
+                       the reset. A full round follows.                                            exact sums and counters of the next round
+   reset_axi           Six passes of rst_axi_n while round 1 streams:   Table 2 rst_axi_n; R3      outputs low in reset, no response without an
+                       idle, a BANK_RC read in flight and a probe                                  access, the first access after the reset
+                       write in flight, each after an odd and an                                   answered with its own data, a drop counted just
+                       even count of accesses. The first access                                    before the reset not cleared again, words and
+                       starts in the first cycle after the reset.                                  probes of cut accesses old or new, exact sums
+   random (seed 1, 2)  Two collections of three or four rounds from a   all of the above           every bank word read, every counter, status
+                       random first round, with random LINES,                                      at settled points
+                       WINDOW, DEADLINE, report formats, extra drops,
+                       deadline rounds with a sender cut by TIMEOUT,
+                       late releases, partial and full reads and
+                       clears. A reset of one domain between the
+                       collections.
+   ==================  ===============================================  =========================  ==================================================
+
+4 Port checks
+=============
+
+The protocol checks of Table 4 run in every run, from the first reset on.
+
+.. table:: Table 4. Port checks
+
+   ================================================================  ==========================
+   Check                                                             Clock
+   ================================================================  ==========================
+   RVALID and BVALID held with stable data until their ready         clk_axi
+   ARREADY, AWREADY, WREADY, RVALID and BVALID low in rst_axi_n       clk_axi
+   no response without an access in flight, responses in order       clk_axi
+   no access taken from 3 edges into rst_core_n until 512 core        clk_axi
+   cycles after its release
+   rpt_tready low in rst_dsp_n, from 3 edges into rst_core_n, and     clk_dsp
+   for 512 core cycles after its release
+   testbench valid, address, data and tlast held until taken          clk_axi, clk_dsp
+   ================================================================  ==========================
+
+5 Readings of the specification
+===============================
+
+Where the interface specification leaves a point open, the testbench takes
+the reading in Table 5 or avoids depending on it.
+
+.. table:: Table 5. Readings
+
+   ========================================================  ==========================================================
+   Point                                                     Reading in the testbench
+   ========================================================  ==========================================================
+   COUNT is marked RC in Table 7, section 5.3 clears it      Counters are read and then cleared by a write, so either
+   only by a write                                           reading gives the same values.
+   Outcome of a report whose tlast falls inside the header   Counted as truncated on its port, not judged.
+   Symbol count while collection is idle                     Every strobe advances it, and a core reset clears it.
+   Missing count in HALF0 and HALF1 while not closed         Not compared.
+   PERF registers before any round has closed                Zero, as after reset.
+   PERF_GAP when the next round opened after the first       Not compared; the workload reads PERF_GAP after the
+   closed                                                    change from round 0 to round 1.
+   Tail of a report cut by a core reset                      Dropped through tlast and not counted.
+   STATUS bit 10 (init sweep)                                Always read as 0, as the port takes no access during
+                                                             the sweep.
+   ========================================================  ==========================================================
+
+6 Not covered
+=============
+
+The drop counters are not driven to 0xFFFF, which would take 65,535 reports.
+Scan ports are held at 0 and scan shift is not simulated here. ROUND_START
+written while idle but before the last round has closed is not used, and the
+model flags it as a testbench fault. The exact PERF_CYCLES, PERF_GRANTS and
+PERF_SLOTS values are not predicted; they are held to their own sum and to
+the testbench's count in the workload run.
+
+7 Running
+=========
+
+``make -f tb/bench.mk bench`` builds the testbench with Verilator into
+``build/bench`` and runs every run with ``+period_ns=13.333``. It prints each
+run's last line and its time, then a closing line ``N passed, N failed``.
+One run is repeated by hand with, for example,
+``build/bench/obj/Vgianyar_efc_tb +test=random +seed=2 +period_ns=13.333``.
