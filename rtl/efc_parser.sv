@@ -47,6 +47,16 @@ module efc_parser #(
   localparam logic [1:0] BODY = 2'd1;
   localparam logic [1:0] SKIP = 2'd2;
 
+  // Buffered sample, tested once its report is accepted
+  typedef struct packed {
+    logic        slot;
+    logic        tested;
+    logic        keep;
+    logic [4:0]  index;
+    logic [11:0] im;
+    logic [11:0] re;
+  } sample_t;
+
   // Mantissa of width bits to 12 bits, sign extended
   function automatic logic [11:0] widen(
     input logic [11:0] field,
@@ -94,7 +104,7 @@ module efc_parser #(
   logic [2:0]  decimation;
   logic [3:0]  scale;
   logic [3:0]  mantissa;
-  logic [3:0]  tone_low;
+  logic [11:0] first_tone;
   logic        line_match;
 
   // Body bit queue
@@ -113,6 +123,12 @@ module efc_parser #(
   logic [1:0]  slot_half;
   logic [8:0]  slot_symbol [2];
 
+  // Window of the current report and the test of its early samples
+  logic [11:0] report_window_first;
+  logic [2:0]  report_window_step;
+  logic [13:0] replay_distance;
+  logic [1:0]  replay_place;
+
   // Unpack stage
   logic        unpack_valid;
   logic        unpack_slot;
@@ -130,9 +146,10 @@ module efc_parser #(
   logic [3:0]  split_scale;
   logic [13:0] split_distance;
   logic        split_over;
+  logic        split_tested;
 
   // Sample buffer, a ring read at buffer_head
-  logic [29:0] entry [DEPTH];
+  sample_t     entry [DEPTH];
   logic [3:0]  entry_valid;
   logic [1:0]  buffer_head;
   logic [1:0]  buffer_tail;
@@ -234,7 +251,7 @@ module efc_parser #(
   always_comb begin
     other_in_buffer = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (entry_valid[i] && (entry[i][29] == other)) begin
+      if (entry_valid[i] && (entry[i].slot == other)) begin
         other_in_buffer = 1'b1;
       end
     end
@@ -327,7 +344,7 @@ module efc_parser #(
       decimation   <= '0;
       scale        <= '0;
       mantissa     <= '0;
-      tone_low     <= '0;
+      first_tone   <= '0;
       line_match   <= 1'b0;
     end else if (head_pop) begin
       case (head_count)
@@ -351,7 +368,10 @@ module efc_parser #(
           end else begin
             mantissa <= rd_data[3:0];
           end
-          tone_low <= rd_data[7:4];
+          first_tone[3:0] <= rd_data[7:4];
+        end
+        3'd4: begin
+          first_tone[11:4] <= rd_data;
         end
         default: begin
         end
@@ -371,7 +391,7 @@ module efc_parser #(
       queue_bytes <= '0;
       bit_offset  <= '0;
       sample_end  <= {mantissa, 1'b0};
-      tone        <= {1'b0, rd_data, tone_low};
+      tone        <= {1'b0, rd_data, first_tone[3:0]};
       tone_over   <= 1'b0;
     end else if (in_body) begin
       queue_bytes <= remaining + {2'b0, body_pop};
@@ -435,29 +455,20 @@ module efc_parser #(
   assign re_sign  = unpack_bits[{1'b0, unpack_width} - 5'd1];
   assign im_sign  = unpack_bits[{unpack_width, 1'b0} - 5'd1];
 
-  // Tone window
-  logic        negative;
-  logic [12:0] step_mask;
-  logic [12:0] step_index;
-  logic        keep;
+  // Tone window at the split stage
+  logic [12:0] index_bits;
+  logic        split_keep;
+  logic [4:0]  split_index;
   logic        push;
-  logic        pop;
-  logic [29:0] incoming;
 
-  assign negative   = split_distance[13];
-  assign step_mask  = ~(13'h1fff << window_step);
-  assign step_index = split_distance[12:0] >> window_step;
+  assign index_bits  = 13'h1f << report_window_step;
+  assign split_keep  = ~split_over
+                     & ~split_distance[13]
+                     & ((split_distance[12:0] & ~index_bits) == 13'd0);
+  assign split_index = 5'(split_distance[12:0] >> report_window_step);
 
-  assign keep = ~split_over
-              & ~negative
-              & ((split_distance[12:0] & step_mask) == 13'd0)
-              & (step_index[12:5] == 8'd0);
-
-  assign push     = split_valid & keep & ~slot_dead[split_slot];
-  assign incoming = {split_slot,
-                     step_index[4:0],
-                     rescale(split_im, split_scale),
-                     rescale(split_re, split_scale)};
+  // Samples unpacked before the accept go to the buffer untested
+  assign push = split_valid & ~slot_dead[split_slot] & (split_keep | ~split_tested);
 
   // Stage registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -482,24 +493,82 @@ module efc_parser #(
     split_re       <= widen(unpack_bits[11:0], unpack_width, re_sign);
     split_im       <= widen(im_field, unpack_width, im_sign);
     split_scale    <= unpack_scale;
-    split_distance <= {1'b0, unpack_tone} - {2'b0, window_first};
+    split_distance <= {1'b0, unpack_tone} - {2'b0, report_window_first};
     split_over     <= unpack_over;
+    split_tested   <= current_accepted;
+  end
+
+  // ===========================================================================
+  // Window of the current report
+  // ===========================================================================
+
+  // The copy follows WINDOW while the header waits for its verdict, so it
+  // holds the value of the accept cycle from then on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      report_window_first <= '0;
+      report_window_step  <= '0;
+    end else if (hdr_valid) begin
+      report_window_first <= window_first;
+      report_window_step  <= window_step;
+    end
+  end
+
+  // The samples unpacked before the accept are the first ones of the report
+  // and sit in the buffer in order. From the accept on they are tested one a
+  // cycle, with a distance that starts at first_tone - WINDOW and grows by
+  // 2**decimation, because a subtract per entry followed by the window test
+  // does not fit one cycle. In the accept cycle the copy still holds WINDOW
+  // of the cycle before, so the test waits a cycle if the two differ.
+  logic        window_moved;
+  logic        replay;
+  logic        replay_keep;
+  logic [4:0]  replay_index;
+
+  assign window_moved = (window_first != report_window_first) | (window_step != report_window_step);
+  assign replay       = (current_accepted | (accept & ~window_moved))
+                      & entry_valid[replay_place]
+                      & ~entry[replay_place].tested
+                      & (entry[replay_place].slot == current);
+
+  assign replay_keep  = ~replay_distance[13] & ((replay_distance[12:0] & ~index_bits) == 13'd0);
+  assign replay_index = 5'(replay_distance[12:0] >> report_window_step);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      replay_distance <= '0;
+      replay_place    <= '0;
+    end else begin
+      if (replay) begin
+        replay_distance <= replay_distance + (14'd1 << decimation);
+      end else if (hdr_valid) begin
+        replay_distance <= {2'b0, first_tone} - {2'b0, window_first};
+      end
+
+      if (head_done) begin
+        replay_place <= buffer_tail;
+      end else if (replay) begin
+        replay_place <= replay_place + 2'd1;
+      end
+    end
   end
 
   // ===========================================================================
   // Sample buffer
   // ===========================================================================
 
-  logic [29:0] head;
-  logic        head_valid;
-  logic        head_slot;
+  sample_t head;
+  logic    head_valid;
+  logic    head_slot;
+  logic    pop;
 
-  // Head offer
-  assign head        = entry[buffer_head];
-  assign head_valid  = entry_valid[buffer_head];
-  assign head_slot   = head[29];
-  assign smp_valid   = head_valid & slot_accepted[head_slot];
-  assign pop         = (smp_valid & smp_grant) | (head_valid & slot_dead[head_slot]);
+  // Head offer, tested samples outside the window leave without one
+  assign head       = entry[buffer_head];
+  assign head_valid = entry_valid[buffer_head];
+  assign head_slot  = head.slot;
+  assign smp_valid  = head_valid & head.keep & slot_accepted[head_slot];
+  assign pop        = (smp_valid & smp_grant)
+                    | (head_valid & (slot_dead[head_slot] | (head.tested & ~head.keep)));
 
   // Ring pointers and places taken
   always_ff @(posedge clk or negedge rst_n) begin
@@ -519,22 +588,34 @@ module efc_parser #(
       end
 
       // A place is taken at extraction and given back when the sample leaves
-      // the buffer or is not kept, so the two stages in flight always fit.
+      // the buffer or is not written, so the two stages in flight always fit.
       reserved <= reserved + {2'b0, extract} - {2'b0, pop} - {2'b0, split_valid & ~push};
     end
   end
 
-  // Entry write
+  // Entry write and test. A sample tested before the write is written only
+  // when it is kept. A push always goes to a free place and a test to a
+  // taken one, so the two never meet.
   always_ff @(posedge clk) begin
     if (push) begin
-      entry[buffer_tail] <= incoming;
+      entry[buffer_tail] <= '{slot:   split_slot,
+                              tested: split_tested,
+                              keep:   split_tested,
+                              index:  split_index,
+                              im:     rescale(split_im, split_scale),
+                              re:     rescale(split_re, split_scale)};
+    end
+    if (replay) begin
+      entry[replay_place].tested <= 1'b1;
+      entry[replay_place].keep   <= replay_keep;
+      entry[replay_place].index  <= replay_index;
     end
   end
 
   // Sample to the arbiter
-  assign smp_re     = head[11:0];
-  assign smp_im     = head[23:12];
-  assign smp_tone   = head[28:24];
+  assign smp_re     = head.re;
+  assign smp_im     = head.im;
+  assign smp_tone   = head.index;
   assign smp_symbol = slot_symbol[head_slot];
   assign smp_half   = slot_half[head_slot];
 
@@ -548,7 +629,7 @@ module efc_parser #(
   always_comb begin
     accepted_in_buffer = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (entry_valid[i] && slot_accepted[entry[i][29]]) begin
+      if (entry_valid[i] && slot_accepted[entry[i].slot]) begin
         accepted_in_buffer = 1'b1;
       end
     end
