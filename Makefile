@@ -1,0 +1,182 @@
+# =============================================================================
+# Makefile : synthesis and layout of gianyar_efc
+# =============================================================================
+
+ROOT       := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_HOME  ?= /opt/orfs/flow
+PDK_ROOT   ?= /opt/pdk
+PYTHON_EXE ?= python3
+NUM_CORES  ?= 8
+export FLOW_HOME PDK_ROOT PYTHON_EXE
+
+.DEFAULT_GOAL := help
+
+-include $(ROOT)/tb/bench.mk
+-include $(ROOT)/model/model.mk
+
+# =============================================================================
+# Run settings
+# =============================================================================
+
+LANES   ?= 8
+VARIANT ?= $(if $(filter 8,$(LANES)),base,lanes$(LANES))
+
+RTL_FILES ?= $(sort $(wildcard $(ROOT)/rtl/*.sv))
+FUNC_SDC  ?= $(ROOT)/constraints/gianyar_efc_func.sdc
+
+WORK_HOME := $(ROOT)/build/flow/$(VARIANT)
+RESULTS   := $(WORK_HOME)/results/sky130hd/gianyar_efc/$(VARIANT)
+REPORTS   := $(WORK_HOME)/reports/sky130hd/gianyar_efc/$(VARIANT)
+LOGS      := $(WORK_HOME)/logs/sky130hd/gianyar_efc/$(VARIANT)
+STAMPS    := $(WORK_HOME)/stamps
+OUTLINE   := $(WORK_HOME)/outline
+VIEWS     := $(ROOT)/build/views
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) \
+	LANES=$(LANES) EFC_VIEWS=$(VIEWS) EFC_OUTLINE=$(OUTLINE) \
+	VERILOG_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC)
+
+# One OpenROAD session with the run's settings, logged to LOG_DIR/<stem>.log
+ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)
+
+# =============================================================================
+# Content stamps
+# =============================================================================
+
+# A stamp holds the hashes of a stage's inputs and the stamp of the stage
+# before it. It is rewritten only when that text changes, so a stage is
+# rebuilt on a change of content and never on a change of date alone.
+define write_stamp
+	@mkdir -p $(STAMPS)
+	@{ echo '$(2)'; cat $(3) /dev/null; cd $(ROOT) && sha256sum $(patsubst $(ROOT)/%,%,$(1)); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+FLOW_CONFIG = $(ROOT)/flow/config.mk $(ROOT)/flow/session.tcl
+SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+VIEW_FILES  = $(foreach macro,$(SRAM_MACROS),$(VIEWS)/$(macro)_TT_1p8V_25C.lib $(VIEWS)/$(macro).lef)
+
+SYNTH_INPUTS     = $(FLOW_CONFIG) $(RTL_FILES) $(FUNC_SDC) $(VIEW_FILES)
+FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,pins.tcl floorplan.tcl macros.tcl \
+	blockages.tcl tapcell.tcl pdn.tcl) $(wildcard $(ROOT)/flow/scan_replace.tcl) \
+	$(OUTLINE)/outline.mk $(OUTLINE)/sizes.tcl
+GPLACE_INPUTS    = $(FLOW_CONFIG) $(ROOT)/flow/place.tcl $(wildcard $(ROOT)/flow/scan_stitch.tcl)
+PLACE_INPUTS     = $(FLOW_CONFIG) $(ROOT)/flow/padding.tcl
+CTS_INPUTS       = $(FLOW_CONFIG) $(ROOT)/flow/padding.tcl $(ROOT)/flow/cts.tcl
+ROUTE_INPUTS     = $(FLOW_CONFIG) $(ROOT)/flow/global_route.tcl
+FINISH_INPUTS    = $(FLOW_CONFIG)
+
+$(STAMPS)/synth.sum: views FORCE
+	$(call write_stamp,$(SYNTH_INPUTS),LANES=$(LANES))
+
+$(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum $(OUTLINE)/outline.mk FORCE
+	$(call write_stamp,$(FLOORPLAN_INPUTS),,$(STAMPS)/synth.sum)
+
+$(STAMPS)/gplace.sum: $(STAMPS)/floorplan.sum FORCE
+	$(call write_stamp,$(GPLACE_INPUTS),,$(STAMPS)/floorplan.sum)
+
+$(STAMPS)/place.sum: $(STAMPS)/gplace.sum FORCE
+	$(call write_stamp,$(PLACE_INPUTS),,$(STAMPS)/gplace.sum)
+
+$(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
+	$(call write_stamp,$(CTS_INPUTS),,$(STAMPS)/place.sum)
+
+$(STAMPS)/route.sum: $(STAMPS)/cts.sum FORCE
+	$(call write_stamp,$(ROUTE_INPUTS),,$(STAMPS)/cts.sum)
+
+$(STAMPS)/finish.sum: $(STAMPS)/route.sum FORCE
+	$(call write_stamp,$(FINISH_INPUTS),,$(STAMPS)/route.sum)
+
+# =============================================================================
+# Kit views
+# =============================================================================
+
+.PHONY: views
+views:
+	@$(PYTHON_EXE) $(ROOT)/flow/sram_views.py --pdk-root $(PDK_ROOT) --out $(VIEWS) > /dev/null
+
+# =============================================================================
+# Stages
+# =============================================================================
+
+.PHONY: synth floorplan place cts route finish ci-place
+
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+finish: $(RESULTS)/6_final.gds
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
+	@grep -qs '^ *module  *gianyar_efc\b' $(RTL_FILES) || { echo "no top module gianyar_efc in $(RTL_FILES)"; exit 1; }
+	@test -f $(FUNC_SDC) || { echo "$(FUNC_SDC) is missing"; exit 1; }
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@$(PYTHON_EXE) $(ROOT)/flow/outline.py --compare $(REPORTS)/synth_stat.txt
+
+# OUTLINE_ARGS takes trial values of the plan's sizes, for example
+# OUTLINE_ARGS="--set SPINE=100" with a VARIANT of its own.
+$(OUTLINE)/outline.mk: $(RESULTS)/1_synth.odb $(ROOT)/flow/outline.py FORCE
+	$(PYTHON_EXE) $(ROOT)/flow/outline.py --stat $(REPORTS)/synth_stat.txt \
+		--views $(VIEWS) --out $(OUTLINE) $(OUTLINE_ARGS)
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum | $(RESULTS)/1_synth.odb
+	$(ORFS) do-floorplan
+
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/gplace.sum | $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sum | $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum | $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sum | $(RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+$(RESULTS)/6_final.gds: $(STAMPS)/finish.sum | $(RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+
+# =============================================================================
+# Checks and reports
+# =============================================================================
+
+# Fails on an unconstrained endpoint, an SDC object that matches nothing,
+# an illegal macro or an unconnected supply pin.
+ci-place: $(RESULTS)/3_3_place_gp.odb
+	$(call ORFS_RUN,ci_checks)
+	@! grep -E '^(CHECK-FAIL|\[WARNING STA-[0-9]+\] .* not found)' $(LOGS)/ci_checks.log \
+		|| { echo "ci-place: FAILED, see $(LOGS)/ci_checks.log"; exit 1; }
+	@echo "ci-place: passed"
+
+# Cell count and standard-cell area at eight and four lanes
+.PHONY: synth-lanes
+synth-lanes:
+	$(MAKE) --no-print-directory synth LANES=8
+	$(MAKE) --no-print-directory synth LANES=4
+	$(PYTHON_EXE) $(ROOT)/flow/outline.py --compare \
+		$(ROOT)/build/flow/base/reports/sky130hd/gianyar_efc/base/synth_stat.txt \
+		$(ROOT)/build/flow/lanes4/reports/sky130hd/gianyar_efc/lanes4/synth_stat.txt \
+		| tee $(ROOT)/build/flow/synth_lanes.txt
+
+# Global route after global placement, with its congestion map, and a
+# picture of the latest placement
+.PHONY: congestion picture
+congestion: $(RESULTS)/3_3_place_gp.odb
+	$(call ORFS_RUN,congestion)
+
+picture: $(RESULTS)/3_3_place_gp.odb
+	$(call ORFS_RUN,picture)
+
+.PHONY: help
+help:
+	@echo "make synth | floorplan | place | cts | route | finish   ORFS stages (LANES=8)"
+	@echo "make ci-place                                          flow to global placement with checks"
+	@echo "make synth-lanes                                       cells and area at LANES=8 and 4"
+	@echo "make congestion | picture                              global route map, layout picture"

@@ -1,0 +1,124 @@
+# =============================================================================
+# config.mk : ORFS design settings for gianyar_efc
+# =============================================================================
+
+EFC_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+EFC_VIEWS ?= $(EFC_ROOT)/build/views
+LANES     ?= 8
+
+export DESIGN_NAME     = gianyar_efc
+export DESIGN_NICKNAME = gianyar_efc
+export PLATFORM        = sky130hd
+
+# =============================================================================
+# Kit views
+# =============================================================================
+
+SC_LIB_DIR  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+
+# Run-time copies from flow/sram_views.py: no 0.04 ns pin limit, antenna gate area
+SRAM_LIBS = $(foreach macro,$(SRAM_MACROS),$(EFC_VIEWS)/$(macro)_TT_1p8V_25C.lib)
+SRAM_LEFS = $(foreach macro,$(SRAM_MACROS),$(EFC_VIEWS)/$(macro).lef)
+
+export ADDITIONAL_LEFS = $(SRAM_LEFS)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+
+# The SRAMs have a typical view only, so it stands in at both corners.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES  = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+
+# Synthesis maps at the slow corner. The platform sets LIB_FILES to the
+# typical corner after this file is read, so the value is an override.
+override export LIB_FILES = $(SLOW_LIB_FILES)
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+export VERILOG_FILES      ?= $(sort $(wildcard $(EFC_ROOT)/rtl/*.sv))
+export SDC_FILE           ?= $(EFC_ROOT)/constraints/gianyar_efc_func.sdc
+export SYNTH_HDL_FRONTEND  = slang
+export VERILOG_TOP_PARAMS  = LANES $(LANES)
+
+# Delay-oriented mapping: the area script, no adder map and no ABC pass
+# inside synth. At the slow corner a full adder alone takes 1.2 ns.
+export ABC_AREA       = 1
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+
+# Units stay whole so that equal lane registers are never merged across
+# lanes. Slang names every instance's module apart (efc_lane$<path>), so
+# the units are kept by size, in NAND2 equivalents, and not by name.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 50
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# DIE_AREA, CORE_AREA and the Tcl sizes come from flow/outline.py.
+EFC_OUTLINE ?= $(WORK_HOME)/outline
+-include $(EFC_OUTLINE)/outline.mk
+export EFC_SIZES = $(EFC_OUTLINE)/sizes.tcl
+
+export PLATFORM_TCL        = $(EFC_ROOT)/flow/session.tcl
+export FOOTPRINT_TCL       = $(EFC_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL  = $(EFC_ROOT)/flow/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(EFC_ROOT)/flow/macros.tcl
+export POST_MACRO_PLACE_TCL = $(EFC_ROOT)/flow/blockages.tcl
+export TAPCELL_TCL         = $(EFC_ROOT)/flow/tapcell.tcl
+export PDN_TCL             = $(EFC_ROOT)/flow/pdn.tcl
+
+export MACRO_PLACE_HALO    = 2 2
+
+# Timing repair at the floorplan sees no wires and an unbuffered reset net
+# (2,400 loads, -9.9 ns), and loops for minutes without a fix. Its margin is
+# set so that it stops at once; placement and the clock tree step repair.
+ifneq ($(filter do-2_1_floorplan,$(MAKECMDGOALS)),)
+export SETUP_SLACK_MARGIN = -100
+endif
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+# A read channel holds its lanes at about 60%, so the target density is set
+# there. Routability mode rated its worst bins at 1.15 to 1.2 times their
+# capacity on every pass and placed the design again some 15 times, for
+# 19 minutes in all, so congestion is judged by a trial global route.
+export PLACE_DENSITY          = 0.60
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# Timing-driven placement spent most of its 19 minutes in its first
+# repair_design, on cells still piled at their starting places. The resize
+# step after it buffers the same nets in 20 seconds.
+export GPL_TIMING_DRIVEN = 0
+
+# Left to itself, buffer_ports picks a delay cell (clkdlybuf4s15_1).
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
+
+export POST_GLOBAL_PLACE_TCL  = $(EFC_ROOT)/flow/place.tcl
+export PRE_DETAIL_PLACE_TCL   = $(EFC_ROOT)/flow/padding.tcl
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# Timing repair runs in the hook, after the SDC is read again with the
+# tree built, so that port budgets count from the real clock arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(EFC_ROOT)/flow/padding.tcl
+export POST_CTS_TCL           = $(EFC_ROOT)/flow/cts.tcl
+export EFC_SDC_FILE           = $(SDC_FILE)
+
+export HOLD_SLACK_MARGIN = 0.05
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+export MIN_ROUTING_LAYER   = met1
+export MAX_ROUTING_LAYER   = met4
+export PRE_GLOBAL_ROUTE_TCL = $(EFC_ROOT)/flow/global_route.tcl

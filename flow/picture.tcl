@@ -1,0 +1,30 @@
+# =============================================================================
+# picture.tcl : layout picture of the latest placed database
+# =============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+foreach stage { 3_place 3_3_place_gp 2_floorplan } {
+  if { [file exists $::env(RESULTS_DIR)/$stage.odb] } {
+    break
+  }
+}
+read_db $::env(RESULTS_DIR)/$stage.odb
+set ::efc_picture $::env(REPORTS_DIR)/gianyar_efc_$stage.png
+
+# The views are drawn off screen in a GUI session of their own.
+gui::show {
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Misc/Instances/Names" visible true
+  gui::set_display_controls "Misc/Instances/Blockages" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::fit
+  save_image -width 2000 $::efc_picture
+} false
+
+puts "Picture written to $::efc_picture"
