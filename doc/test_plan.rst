@@ -25,7 +25,7 @@ The testbench is built from the files in Table 1.
    File                    Contents
    ======================  =====================================================================
    gianyar_efc_tb.sv       top module: clocks, the design, port checks and the run selection
-   efc_tb_if.sv            interface holding every port, used by the testbench class
+   efc_tb_if.sv            interface holding every port and the drive copies of the inputs
    efc_bench.sv            testbench class: stream senders, register master, strobes and runs
    efc_ref_model.sv        reference model and scoreboard, report builder
    efc_port_checker.sv     AXI4-Lite and AXI4-Stream protocol and reset checks
@@ -45,7 +45,15 @@ edge of ``clk_core``, so its rising edges coincide with every second one.
 ``clk_dsp`` runs at 18.870 ns with a start offset taken from ``+seed``.
 Inputs change 1 ns after the edge that launches them, and outputs are sampled
 on the edge, so a netlist with zero-delay clock buffers sees the same
-stimulus as the RTL.
+stimulus as the RTL. A register access whose caller returns on a rising edge
+of ``clk_core`` starts 1 ns later for the same reason.
+
+The testbench class never writes a design input directly. It writes a drive
+copy of each input in the interface, and a process of the interface moves
+the copies to the ports in the same time step. This is needed because
+Verilator 5.046 folds netlist assigns over inputs written by a class through
+a virtual interface into terms that it computes only at start-up, so the
+Yosys-read RTL and the netlists would never see the change.
 
 Every run starts with all three resets asserted for 32 core cycles. The port
 checks are enabled 8 core cycles into that reset, so no output is judged
@@ -137,10 +145,12 @@ R8 are the findings of the Gianyar-EFC design review, Table 1.
                        reading and clearing all 2048 words, then                                   pair_updates_per_kcycle (at least 8000) and
                        releases it. A strobe every 256 cycles.                                     round_change_cycles
    order               Each line sends its symbols in its own order     Table 4 rules 3 and 4,     both halves closed at once with the interrupt
-                       with gaps. Half 0 stays closed until round 1     Table 5; R5, R7            high, held lines take no bytes, no round 2
-                       has closed, so round 2 reports wait behind a                                sample in either half before the release,
-                       closed half. Half 1 is released first, then                                 round 2 opens only on the release of half 0
-                       half 0.
+                       with gaps. Half 0 stays closed until round 1     Table 5; R5, R7            high, held lines take no bytes, no round 2 sample
+                       has closed, so round 2 reports wait behind a                                in either half before the release, round 2 opens
+                       closed half. Half 1 is released first, then                                 only on the release of half 0, samples of the
+                       half 0. The ninth report of every round is a                                report before a bare header added under its own
+                       bare header, sent straight after a report with                              symbol and half
+                       samples and straight before the next one.
    drops               Wrong line while idle, short headers (tlast at   Table 4 rules 1, 2, 5, 6;  each counter exactly, held reports judged again
                        bytes 0, 1, 2 and 3), held reports judged        section 5.3; R4            at the opening, width fields 0, 7 and 15,
                        again when the round opens, duplicates, late                                header-only reports complete their symbol,
@@ -156,25 +166,33 @@ R8 are the findings of the Gianyar-EFC design review, Table 1.
                        round 5, which then opens and takes its held                                status between stop and close
                        and later reports. Round 31 ends by deadline
                        across the wrap to round 0.
-   saturate            Full-scale samples (and m = 2 at scale 15) of    sections 3.2, 4.3          words at both 16-bit limits in both parts,
-                       both signs, even disturbers adding and odd ones                             rebuild saturation, return from a limit, probe
-                       subtracting with all four codes. Halves are                                 codes 00, 01, 10, 11, sixteen one-sample
-                       released without clearing so that four rounds                               reports to one word in a row
-                       pile up.
-   registers           Reset values, reserved bits, read-only and       sections 5.1 to 5.3,       every response code and read value,
-                       write-only registers, DECERR regions, SLVERR     Table 10; R8               read-and-clear taken exactly once, write before
-                       on released halves and on the half in use                                   read, counter clear against a drop (0 or 1
-                       while its samples arrive, ROUND_START while                                 in the middle of the sweep, 0 and 1 at its
-                       active, probe writes between reports of one                                 ends), probe change seen by later samples only
-                       symbol, back-to-back accesses driven after
-                       either edge of clk_axi with gaps of 0 to 2
-                       cycles, a write and a read offered together,
-                       a counter clear swept across a drop.
-   reset_dsp           Two passes: lines streaming, held, in a header,  Table 2 rst_dsp_n; R1, R4  rpt_tready low in reset, truncated counts, cut
-                       dropping, done and paused when rst_dsp_n falls                              symbols duplicate when sent again, samples
-                       among the window samples of one line. A                                     taken before the reset kept as a prefix,
-                       register write and read run across it. New                                  register access unaffected, exact sums after
-                       reports start in the first cycle after it.
+   saturate            Full-scale samples (and m = 2 at scale 15) of    sections 3.2, 4.3          words at both 16-bit limits in both parts, rebuild
+                       both signs, even disturbers adding and odd ones                             saturation, return from a limit, probe codes 00,
+                       subtracting with all four codes. Halves are                                 01, 10, 11, sixteen one-sample reports to one word
+                       released without clearing so that four rounds                               in a row, rounds 0 and 1 close while those reports
+                       pile up. Lines 4 to 7 queue a two-sample report                             wait
+                       of the next round behind their last report of
+                       rounds 0 and 1, after 32 and after 34 samples
+                       of the line.
+   registers           Reset values, reserved bits, read-only and       sections 3.3, 5.1 to 5.3,  every response code and read value, read-and-clear
+                       write-only registers, DECERR regions, SLVERR on  Table 10; R8               taken exactly once, write before read, counter
+                       released halves and on the half in use while                                clear against a drop (0 or 1 in the middle of the
+                       its samples arrive, ROUND_START while active,                               sweep, 0 and 1 at its ends), probe change seen by
+                       probe writes between reports of one symbol,                                 later samples only, no sample beyond tone 8191
+                       back-to-back accesses driven after either edge                              kept
+                       of clk_axi with gaps of 0 to 2 cycles, a write
+                       and a read offered together, a counter clear
+                       swept across a drop. Line 3 sends a report with
+                       a tone step of 128 whose tones pass 8191.
+   reset_dsp           Two passes: lines streaming, held, in a header,  Table 2 rst_dsp_n and      rpt_tready low in reset, truncated counts, cut
+                       dropping, done and paused when rst_dsp_n falls   joint reset; R1, R4        symbols duplicate when sent again, samples taken
+                       among the window samples of one line. A                                     before the reset kept as a prefix, register access
+                       register write and read run across it. New                                  unaffected, exact sums after, registers, halves
+                       reports start in the first cycle after it. Then                             and counters at reset values after the joint
+                       all three resets fall together and rst_dsp_n                                reset, those reports held and then accepted,
+                       rises after the init sweep. Every line sends a                              PERF_GRANTS of round 1 above zero and at most its
+                       report while idle, and round 1 takes them with                              samples
+                       nothing after it.
    reset_core          Four passes of rst_core_n in mid-traffic: a      Table 2 rst_core_n; R1,    no byte or access taken before the sweep ends,
                        read in flight, a write in flight, and twice     R3                         registers and halves at reset values, probe
                        nothing in flight after a LINES write, with an                              table kept, tails of cut reports dropped
@@ -246,8 +264,16 @@ The drop counters are not driven to 0xFFFF, which would take 65,535 reports.
 Scan ports are held at 0 and scan shift is not simulated here. ROUND_START
 written while idle but before the last round has closed is not used, and the
 model flags it as a testbench fault. The exact PERF_CYCLES, PERF_GRANTS and
-PERF_SLOTS values are not predicted; they are held to their own sum and to
-the testbench's count in the workload run.
+PERF_SLOTS values are not predicted. They are held to their own sum, to the
+testbench's count in the workload run, and to the samples of the one round
+after the joint reset in the reset_dsp run.
+
+Two samples to one word three arbiter cycles apart give the same sums
+whether or not the design forwards the older result, because the SRAM model
+returns the new word when a read and a write to one address meet on an
+edge. Three samples to one word within three cycles, which would show the
+order of the forwarding compares, are not reached, as they would need three
+reports of one line within a few cycles.
 
 7 Running
 =========

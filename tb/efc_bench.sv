@@ -118,9 +118,9 @@ package efc_bench_pkg;
     bit      line_work    [8];
 
     function void line_idle(int n);
-      vif.rpt_tvalid[n] = 0;
-      vif.rpt_tlast[n]  = 1'($urandom_range(1));
-      vif.rpt_tdata[8*n +: 8] = 8'($urandom_range(255));
+      vif.drive_rpt_tvalid[n] = 0;
+      vif.drive_rpt_tlast[n]  = 1'($urandom_range(1));
+      vif.drive_rpt_tdata[8*n +: 8] = 8'($urandom_range(255));
     endfunction
 
     // Picks what line n shows in the coming cycle, 1 with a byte.
@@ -205,9 +205,9 @@ package efc_bench_pkg;
         if (!shown)
           shown = line_next(n, value, last);
         if (shown) begin
-          vif.rpt_tdata[8*n +: 8] = value;
-          vif.rpt_tlast[n]  = last;
-          vif.rpt_tvalid[n] = 1;
+          vif.drive_rpt_tdata[8*n +: 8] = value;
+          vif.drive_rpt_tlast[n]  = last;
+          vif.drive_rpt_tvalid[n] = 1;
         end else begin
           line_idle(n);
           if (line_item[n] == null && line_queue[n].size() == 0) begin
@@ -330,11 +330,11 @@ package efc_bench_pkg;
       for (int k = 0; k < count; k++) begin
         @(posedge vif.clk_core);
         #(DRIVE_NS);
-        vif.probe_strobe = 1;
+        vif.drive_probe_strobe = 1;
         @(posedge vif.clk_core);
         model.strobe();
         #(DRIVE_NS);
-        vif.probe_strobe = 0;
+        vif.drive_probe_strobe = 0;
         repeat (spacing) @(posedge vif.clk_core);
       end
     endtask
@@ -343,13 +343,13 @@ package efc_bench_pkg;
     task strobe_pair();
       @(posedge vif.clk_core);
       #(DRIVE_NS);
-      vif.probe_strobe = 1;
+      vif.drive_probe_strobe = 1;
       @(posedge vif.clk_core);
       model.strobe();
       @(posedge vif.clk_core);
       model.strobe();
       #(DRIVE_NS);
-      vif.probe_strobe = 0;
+      vif.drive_probe_strobe = 0;
     endtask
 
     // Strobes until the open round stops taking headers.
@@ -381,14 +381,14 @@ package efc_bench_pkg;
     int     axi_taken;
 
     function void axi_idle();
-      vif.s_axil_awvalid = 0;
-      vif.s_axil_wvalid  = 0;
-      vif.s_axil_arvalid = 0;
-      vif.s_axil_bready  = 0;
-      vif.s_axil_rready  = 0;
-      vif.s_axil_awaddr  = 16'($urandom);
-      vif.s_axil_wdata   = $urandom;
-      vif.s_axil_araddr  = 16'($urandom);
+      vif.drive_s_axil_awvalid = 0;
+      vif.drive_s_axil_wvalid  = 0;
+      vif.drive_s_axil_arvalid = 0;
+      vif.drive_s_axil_bready  = 0;
+      vif.drive_s_axil_rready  = 0;
+      vif.drive_s_axil_awaddr  = 16'($urandom);
+      vif.drive_s_axil_wdata   = $urandom;
+      vif.drive_s_axil_araddr  = 16'($urandom);
     endfunction
 
     // Phase 0 drives just after the rising edge of clk_axi, phase 1 just
@@ -401,6 +401,14 @@ package efc_bench_pkg;
         #(DRIVE_NS);
       end
     endtask
+
+    // True on a rising edge of clk_core, also before the clock process has
+    // run in this time step.
+    function bit on_core_edge();
+      real since;
+      since = $realtime - vif.core_rise_ns;
+      return since < 0.1 || (since > core_period_ns - 0.1 && since < core_period_ns + 0.1);
+    endfunction
 
     // Runs a write, a read or both at once. Returns after the last response,
     // at the next drive point, so a following call starts back to back.
@@ -423,10 +431,18 @@ package efc_bench_pkg;
       rdata   = 0;
       b_edge  = 0;
       r_edge  = 0;
-      if (!vif.rst_axi_n) begin
+
+      // The port copy of a reset released in this time step may still be
+      // low, so the bench's own drive value decides.
+      if (!vif.drive_rst_axi_n) begin
         aborted = 1;
         return;
       end
+
+      // A caller that waited for a clock edge starts DRIVE_NS later, so that
+      // no request changes on a capturing edge of clk_axi.
+      if (axi_gap == 0 && on_core_edge())
+        #(DRIVE_NS);
       repeat (axi_gap) begin
         @(posedge vif.clk_axi);
         axi_drive_point();
@@ -438,16 +454,16 @@ package efc_bench_pkg;
       r_wait  = do_read;
       counted = 0;
       if (do_write) begin
-        vif.s_axil_awaddr  = waddr;
-        vif.s_axil_awvalid = 1;
-        vif.s_axil_wdata   = wdata;
-        vif.s_axil_wvalid  = 1;
-        vif.s_axil_bready  = axi_ready_wait == 0;
+        vif.drive_s_axil_awaddr  = waddr;
+        vif.drive_s_axil_awvalid = 1;
+        vif.drive_s_axil_wdata   = wdata;
+        vif.drive_s_axil_wvalid  = 1;
+        vif.drive_s_axil_bready  = axi_ready_wait == 0;
       end
       if (do_read) begin
-        vif.s_axil_araddr  = raddr;
-        vif.s_axil_arvalid = 1;
-        vif.s_axil_rready  = axi_ready_wait == 0;
+        vif.drive_s_axil_araddr  = raddr;
+        vif.drive_s_axil_arvalid = 1;
+        vif.drive_s_axil_rready  = axi_ready_wait == 0;
       end
       b_seen = 0;
       r_seen = 0;
@@ -503,19 +519,19 @@ package efc_bench_pkg;
           return;
         end
         if (!aw_wait) begin
-          vif.s_axil_awvalid = 0;
-          vif.s_axil_awaddr  = 16'($urandom);
+          vif.drive_s_axil_awvalid = 0;
+          vif.drive_s_axil_awaddr  = 16'($urandom);
         end
         if (!w_wait) begin
-          vif.s_axil_wvalid = 0;
-          vif.s_axil_wdata  = $urandom;
+          vif.drive_s_axil_wvalid = 0;
+          vif.drive_s_axil_wdata  = $urandom;
         end
         if (!ar_wait) begin
-          vif.s_axil_arvalid = 0;
-          vif.s_axil_araddr  = 16'($urandom);
+          vif.drive_s_axil_arvalid = 0;
+          vif.drive_s_axil_araddr  = 16'($urandom);
         end
-        vif.s_axil_bready = b_wait && b_seen >= axi_ready_wait;
-        vif.s_axil_rready = r_wait && r_seen >= axi_ready_wait;
+        vif.drive_s_axil_bready = b_wait && b_seen >= axi_ready_wait;
+        vif.drive_s_axil_rready = r_wait && r_seen >= axi_ready_wait;
       end
     endtask
 
@@ -723,6 +739,16 @@ package efc_bench_pkg;
       return report;
     endfunction
 
+    // Tone step 128 from 'tone', so sample 64 lies 8192 tones above sample 0.
+    function efc_report far_tone_report(int n, int symbol, int tone);
+      efc_report report;
+      report = new(n, symbol, 7, 0, 2, tone);
+      for (int k = 0; k < 70; k++)
+        report.add_sample(1, -2);
+      report.pack();
+      return report;
+    endfunction
+
     function efc_report cut_report(efc_report report, int length);
       efc_report copy;
       copy = new(report.line_field, report.symbol, report.decimation, report.scale,
@@ -768,52 +794,72 @@ package efc_bench_pkg;
       repeat (24) @(posedge vif.clk_core);
       @(posedge vif.clk_dsp);
       #(4.0);
-      vif.rst_dsp_n = 1;
+      vif.drive_rst_dsp_n = 1;
       @(posedge vif.clk_axi);
       #(3.0);
-      vif.rst_axi_n = 1;
+      vif.drive_rst_axi_n = 1;
       @(posedge vif.clk_core);
       #(3.0);
-      vif.rst_core_n = 1;
+      vif.drive_rst_core_n = 1;
       reg_check(ADDR_ID);
       check_state("after power-up reset");
+    endtask
+
+    // All three resets asserted together. Unlike start_up, rst_dsp_n is
+    // released last, after the init sweep has ended.
+    task reset_all();
+      @(posedge vif.clk_core);
+      #(4.0);
+      vif.drive_rst_core_n = 0;
+      vif.drive_rst_axi_n  = 0;
+      vif.drive_rst_dsp_n  = 0;
+      axi_taken = 0;
+      model.power_up();
+      repeat (32) @(posedge vif.clk_core);
+      reset_axi_end();
+      @(posedge vif.clk_core);
+      #(3.0);
+      vif.drive_rst_core_n = 1;
+      reg_check(ADDR_ID);
+      reset_dsp_end();
+      check_state("after the joint reset");
     endtask
 
     task reset_dsp_begin();
       @(posedge vif.clk_dsp);
       #(5.0);
-      vif.rst_dsp_n = 0;
+      vif.drive_rst_dsp_n = 0;
       model.dsp_reset();
     endtask
 
     task reset_dsp_end(int cycles = 4);
       repeat (cycles) @(posedge vif.clk_dsp);
       #(4.0);
-      vif.rst_dsp_n = 1;
+      vif.drive_rst_dsp_n = 1;
     endtask
 
     task reset_core_begin();
       #(4.0);
-      vif.rst_core_n = 0;
+      vif.drive_rst_core_n = 0;
       model.core_reset_begin();
     endtask
 
     task reset_core_end();
       @(posedge vif.clk_core);
       #(3.0);
-      vif.rst_core_n = 1;
+      vif.drive_rst_core_n = 1;
       model.core_reset_end();
     endtask
 
     task reset_axi_begin();
       #(5.0);
-      vif.rst_axi_n = 0;
+      vif.drive_rst_axi_n = 0;
     endtask
 
     task reset_axi_end();
       @(posedge vif.clk_axi);
       #(3.0);
-      vif.rst_axi_n = 1;
+      vif.drive_rst_axi_n = 1;
     endtask
 
     // =========================================================================
@@ -920,13 +966,19 @@ package efc_bench_pkg;
       write_probes(0, 48);
       base = model.rounds_opened;
 
-      // each line in its own order, with gaps
+      // Each line in its own order, with gaps. The ninth report of each
+      // round is a bare header, sent straight after the one before and
+      // straight before the one after.
       for (int n = 0; n < 8; n++)
         for (int k = 0; k < 3; k++) begin
           send_control(n, ITEM_GATE, base + k);
           symbols_of_round(k, symbols);
           foreach (symbols[j]) begin
-            if (j > 0 && $urandom_range(3) == 0)
+            if (j == 8) begin
+              send_report(n, make_report(n, symbols[j], 0, 0, 12, 0, 0));
+              continue;
+            end
+            if (j > 0 && j != 9 && $urandom_range(3) == 0)
               send_control(n, ITEM_DELAY, $urandom_range(200));
             send_report(n, mixed_report(n, symbols[j]), $urandom_range(3) == 0 ? 20 : 0);
           end
@@ -1200,6 +1252,16 @@ package efc_bench_pkg;
       write_sign_probes(0, 64);
       base = model.rounds_opened;
 
+      // Lines 4 to 7 queue a two-sample report of the next round behind
+      // their last accepted report of rounds 0 and 1, which come after 32
+      // and after 34 samples of the line. Each must wait without holding
+      // up the end of the round.
+      for (int n = 4; n < 8; n++) begin
+        send_report(n, make_report(n, n, 0, 0, 12, 0, 32));
+        send_report(n, make_report(n, 16 + n, 0, 0, 12, 0, 2));
+        send_report(n, make_report(n, 32 + n, 0, 0, 12, 0, 2));
+      end
+
       // rounds 0 and 1 reach the limits, halves kept without clearing
       saturate_round(0, 1);
       reg_write(ADDR_ROUND_START, 0);
@@ -1362,6 +1424,9 @@ package efc_bench_pkg;
       set_window(10, 2);
       reg_write(ADDR_ROUND_START, 0);
       send_report(0, make_report(0, 3, 2, 0, 12, 10, 200), 50);
+
+      // tones past 8191 must not wrap into the window
+      send_report(3, far_tone_report(3, 9, 30));
       repeat (100) @(posedge vif.clk_core);
       for (int i = 0; i < 4; i++) begin
         reg_check(bank_address(bank_word(i, 0, 0, i), 1));
@@ -1464,6 +1529,11 @@ package efc_bench_pkg;
     endtask
 
     task test_reset_dsp();
+      int cycles;
+      int grants;
+      int slots;
+      int gap;
+      int kept;
       start_up();
       reg_write(ADDR_LINES, 8'h0F);
       reg_write(ADDR_DEADLINE, 2);
@@ -1513,6 +1583,31 @@ package efc_bench_pkg;
       check_half(0, 1, 8'h0F);
       reg_write(ADDR_RELEASE, 1);
       check_state("end");
+      check_counters();
+
+      // A joint reset clears everything, and reports sent after it are
+      // held. The next round uses half 1 and nothing follows it, so the
+      // measurement must come from that round alone.
+      reset_all();
+      write_probes(16, 16);
+      set_window(0, 0);
+      for (int n = 0; n < 8; n++)
+        send_report(n, window_report(n, 16 + n));
+      settle();
+      check_state("reports held after the joint reset");
+      check_counters();
+      reg_write(ADDR_ROUND_START, 1);
+      reg_write(ADDR_STOP, 1);
+      strobe_to_deadline();
+      wait_closed(1);
+      settle();
+      check_state("round 1 after the joint reset");
+      read_perf(cycles, grants, slots, gap);
+      kept = model.stats[model.stats.size() - 1].samples_kept;
+      if (grants == 0 || grants > kept)
+        fail($sformatf("round 1 after the joint reset: %0d grants measured, %0d samples kept", grants, kept));
+      check_half(1, 1, 8'h21);
+      reg_write(ADDR_RELEASE, 2);
       check_counters();
     endtask
 
@@ -1909,14 +2004,14 @@ package efc_bench_pkg;
     // =========================================================================
 
     task run();
-      vif.armed          = 0;
-      vif.rst_core_n     = 0;
-      vif.rst_axi_n      = 0;
-      vif.rst_dsp_n      = 0;
-      vif.probe_strobe   = 0;
-      vif.scan_en        = 0;
-      vif.scan_mode      = 0;
-      vif.scan_in        = 0;
+      vif.armed              = 0;
+      vif.drive_rst_core_n   = 0;
+      vif.drive_rst_axi_n    = 0;
+      vif.drive_rst_dsp_n    = 0;
+      vif.drive_probe_strobe = 0;
+      vif.drive_scan_en      = 0;
+      vif.drive_scan_mode    = 0;
+      vif.drive_scan_in      = 0;
       axi_idle();
       for (int n = 0; n < 8; n++)
         line_idle(n);

@@ -96,16 +96,18 @@ module gianyar_efc_tb;
   // the shared edge in the same time step.
   initial begin
     bit phase;
-    phase          = 0;
-    bus.clk_core   = 0;
-    bus.clk_axi    = 0;
-    core_period_ns = 13.333;
+    phase            = 0;
+    bus.clk_core     = 0;
+    bus.clk_axi      = 0;
+    bus.core_rise_ns = -1.0e9;
+    core_period_ns   = 13.333;
     if ($value$plusargs("period_ns=%f", core_period_ns)) ;
     forever begin
       #(core_period_ns / 2.0);
-      bus.clk_core = 1;
-      phase        = !phase;
-      bus.clk_axi  = phase;
+      bus.core_rise_ns = $realtime;
+      bus.clk_core     = 1;
+      phase            = !phase;
+      bus.clk_axi      = phase;
       #(core_period_ns / 2.0);
       bus.clk_core = 0;
     end
@@ -132,10 +134,10 @@ module gianyar_efc_tb;
   // ===========================================================================
 
   initial begin
-    bus.rst_core_n = 0;
-    bus.rst_axi_n  = 0;
-    bus.rst_dsp_n  = 0;
-    bus.armed      = 0;
+    bus.drive_rst_core_n = 0;
+    bus.drive_rst_axi_n  = 0;
+    bus.drive_rst_dsp_n  = 0;
+    bus.armed            = 0;
     bench = new(bus);
     bench.test_name = "workload";
     seed = 1;
