@@ -13,6 +13,7 @@ export FLOW_HOME PDK_ROOT PYTHON_EXE
 
 -include $(ROOT)/tb/bench.mk
 -include $(ROOT)/model/model.mk
+-include $(ROOT)/scripts/ci.mk
 
 # =============================================================================
 # Run settings

@@ -259,7 +259,9 @@ through RELEASE. A half can be in one of three states:
    ==========  ===============================  ====================================
 
 A write to STOP makes collection idle once the open round has stopped
-taking headers; no further round opens. A write to ROUND_START while
+taking headers, and no further round opens. A round opened by a later
+ROUND_START waits, like any other, until the stopped round has no report
+open and no sample left before the accumulate pipeline. A write to ROUND_START while
 collection is not idle is answered with SLVERR and has no effect.
 
 4.3 Accumulation

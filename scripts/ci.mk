@@ -1,0 +1,39 @@
+# =============================================================================
+# ci.mk : checks run on every landing
+# =============================================================================
+
+CI_OUT  := $(ROOT)/build/ci
+CI_ODB  := $(RESULTS)/3_3_place_gp.odb
+SIGNOFF := signoff run $(ROOT)/signoff/gianyar_efc.toml
+
+CI_FUNCTION  = $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(ROOT)/build/signoff/ci_function
+CI_PLACE     = $(MAKE) --no-print-directory ci-place
+CI_EARLY     = test -f $(CI_ODB) && $(SIGNOFF) --early $(CI_ODB)
+CI_FLOORPLAN = test -f $(CI_ODB) && openroad -python -no_splash $(ROOT)/scripts/check_floorplan.py --odb $(CI_ODB)
+CI_FAULTS    = bash $(ROOT)/tests/test_check_floorplan.sh
+
+# Each step logs to build/ci and is counted. The last line gives the
+# totals, and any failed step fails the target.
+define ci_step
+	@mkdir -p $(CI_OUT)
+	@if ( $($(2)) ) > $(CI_OUT)/$(1).log 2>&1; then \
+	  echo "PASS $(1)" | tee -a $(CI_OUT)/summary; \
+	else \
+	  echo "FAIL $(1), see build/ci/$(1).log" | tee -a $(CI_OUT)/summary; \
+	  tail -20 $(CI_OUT)/$(1).log; \
+	fi
+endef
+
+.PHONY: ci
+ci:
+	@rm -rf $(CI_OUT)
+	$(call ci_step,function,CI_FUNCTION)
+	@grep -h '^\(PASS\|FAIL\|ERROR\|OPEN\|SIGNOFF\)' $(CI_OUT)/function.log || true
+	$(call ci_step,place,CI_PLACE)
+	$(call ci_step,early,CI_EARLY)
+	@grep -h '^\(PASS\|FAIL\|ERROR\|OPEN\|SIGNOFF\)' $(CI_OUT)/early.log || true
+	$(call ci_step,floorplan,CI_FLOORPLAN)
+	@grep -h '^\(PASS\|FAIL\|OPEN\)' $(CI_OUT)/floorplan.log || true
+	$(call ci_step,floorplan_faults,CI_FAULTS)
+	@pass=$$(grep -c '^PASS' $(CI_OUT)/summary); fail=$$(grep -c '^FAIL' $(CI_OUT)/summary); \
+	  echo "$$pass passed, $$fail failed"; test $$fail -eq 0
