@@ -332,24 +332,25 @@ testbench.
    open while the report runs, so that its tlast cannot mark a symbol of
    r+1 complete. Without that rule, r+1 opens, its complete bits are
    cleared and the old tlast then marks a symbol of r+1 complete. The test
-   checks the missing count of r+1 and the drop counters.
+   checks the missing count of r+1 and the drop counters. Run: deadline.
 2. Held reports and LINES = 0. Lines 0 and 1 each send a report of round r
    while collection is idle. Software sets LINES to 0 and writes
    ROUND_START r. Both reports must be accepted, with their samples in half
-   r mod 2 and no late count.
+   r mod 2 and no late count. Run: drops.
 3. Timeout across the round change. With a large TIMEOUT, round r stops
    and its reports end at once. Round r+1 opens and accepts a long report
    that is still arriving TIMEOUT cycles after the stop of r. It must not
-   be cut.
+   be cut. Run: deadline.
 4. Cut with queued samples of a complete report. With TIMEOUT = 0 and all
    other lines streaming, a line sends a complete report of round r and
    then a second one, which is cut. Every sample of the first report must
    be in the bank.
 5. Cut against tlast. TIMEOUT is swept over the cycles around the tlast of
    a report. The report must be counted as complete or as truncated, never
-   both and never twice.
+   both and never twice. Run: deadline.
 6. Senders that stop. Every line stops inside an accepted report. The round
    must close TIMEOUT cycles after its stop and the next round must open.
+   Run: deadline.
 7. Round change under load. All lines stream round r with reports of r+1
    held behind them, and software releases late so that both halves are
    closed at once. No sample of r+1 may reach half r mod 2, and no sample

@@ -163,9 +163,15 @@ R8 are the findings of the Gianyar-EFC design review, Table 1.
                        the deadline. A sender stopped before tlast                                 round, TIMEOUT cut counted as truncated and its
                        and cut by TIMEOUT. Round 4 ends while half 1                               tail dropped, held reports accepted after a late
                        is closed and strobes run past the end of                                   opening, late reports after every deadline,
-                       round 5, which then opens and takes its held                                status between stop and close
-                       and later reports. Round 31 ends by deadline
-                       across the wrap to round 0.
+                       round 5, which then opens and takes its held                                status between stop and close,
+                       and later reports. Round 31 ends by deadline                                next round not open while the old report
+                       across the wrap to round 0.                                                 runs and its missing count, no cut of a report
+                       STOP and ROUND_START while line 1 is paused                                 of the next round, complete or truncated once
+                       inside an accepted report, which then ends.                                 (both seen in the sweep), close only after
+                       A long report of the next round accepted as                                 TIMEOUT, then the next round open
+                       the stopped round ends. TIMEOUT swept from 34
+                       to 48 cycles across a tlast that the sender
+                       holds back. Every line paused inside a report.
    saturate            Full-scale samples (and m = 2 at scale 15) of    sections 3.2, 4.3          words at both 16-bit limits in both parts, rebuild
                        both signs, even disturbers adding and odd ones                             saturation, return from a limit, probe codes 00,
                        subtracting with all four codes. Halves are                                 01, 10, 11, sixteen one-sample reports to one word

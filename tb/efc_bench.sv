@@ -635,7 +635,7 @@ package efc_bench_pkg;
     endtask
 
     // Polls a half until the DUT shows it closed, then checks its status.
-    task wait_closed(int h, real limit_us = 1500.0);
+    task wait_closed(int h, real limit_us = 1500.0, bit check = 1);
       bit [31:0] data;
       bit [1:0]  resp;
       real       start;
@@ -651,7 +651,8 @@ package efc_bench_pkg;
         repeat (40) @(posedge vif.clk_core);
         axi_drive_point();
       end
-      reg_check(h ? ADDR_HALF1 : ADDR_HALF0);
+      if (check)
+        reg_check(h ? ADDR_HALF1 : ADDR_HALF0);
     endtask
 
     task wait_opened(int count, real limit_us = 1500.0);
@@ -1096,6 +1097,23 @@ package efc_bench_pkg;
       check_counters();
       reg_write(ADDR_RELEASE, 3);
       check_state("released");
+
+      // With LINES = 0 the round stops as it opens, after its held reports
+      // have been judged
+      send_report(0, window_report(0, 82));
+      send_report(1, window_report(1, 83));
+      repeat (20) @(posedge vif.clk_dsp);
+      settle();
+      check_state("idle, two reports of round 5 held");
+      reg_write(ADDR_LINES, 0);
+      reg_write(ADDR_ROUND_START, 5);
+      reg_write(ADDR_STOP, 1);
+      wait_closed(1);
+      settle();
+      check_state("round 5 with LINES = 0 closed");
+      check_counters();
+      check_half(1, 1, 8'h03);
+      reg_write(ADDR_RELEASE, 2);
     endtask
 
     // =========================================================================
@@ -1158,6 +1176,7 @@ package efc_bench_pkg;
         send_report(n, window_report(n, 65 + n));
         send_report(n, window_report(n, 80 + n));
       end
+      repeat (20) @(posedge vif.clk_dsp);
       settle();
       strobe_to_deadline();
       wait_closed(0);
@@ -1207,6 +1226,175 @@ package efc_bench_pkg;
       check_half(0, 1, 8'h03);
       reg_write(ADDR_RELEASE, 3);
       check_state("released");
+
+      stop_with_report_open();
+      timeout_across_change();
+      cut_against_tlast();
+      senders_stopped();
+    endtask
+
+    // Round 4 stops by deadline while line 1 is paused inside a report. The
+    // ROUND_START that follows STOP must not open round 5 until that report
+    // has ended, or its tlast would complete symbol 5 of round 5.
+    task stop_with_report_open();
+      reg_write(ADDR_LINES, 8'h0F);
+      reg_write(ADDR_DEADLINE, 3);
+      reg_write(ADDR_TIMEOUT, 20000);
+      reg_write(ADDR_ROUND_START, 4);
+      for (int n = 0; n < 4; n++)
+        if (n != 1)
+          send_report(n, window_report(n, 64 + 2 * n));
+      send_stopping(1, window_report(1, 69), 5 + 3 * 10, 1);
+      wait_line_state(1, LINE_ACCEPTED);
+      settle();
+      strobe_to_deadline();
+      check_state("round 4 stopped with line 1 inside a report");
+
+      reg_write(ADDR_STOP, 1);
+      reg_write(ADDR_ROUND_START, 5);
+      send_report(0, window_report(0, 80));
+      send_report(2, window_report(2, 85));
+      send_report(1, window_report(1, 89));
+      repeat (20) @(posedge vif.clk_dsp);
+      settle();
+      check_state("round 5 waits for the report of round 4");
+      repeat (600) @(posedge vif.clk_core);
+      check_state("round 5 still waits");
+      for (int n = 0; n < 4; n++) begin
+        counter_check(n, REASON_LATE);
+        counter_check(n, REASON_DUPLICATE);
+      end
+
+      line_resume[1] = 1;
+      wait_closed(0);
+      settle();
+      check_state("round 4 closed, round 5 open");
+      reg_write(ADDR_STOP, 1);
+      strobe_to_deadline();
+      wait_closed(1);
+      settle();
+      check_state("round 5 closed");
+      check_counters();
+      check_half(0, 1, 8'h0F);
+      check_half(1, 1, 8'h07);
+      reg_write(ADDR_RELEASE, 3);
+    endtask
+
+    // Round 2 stops with nothing open, so its TIMEOUT must not carry into
+    // round 3, whose long report still arrives well after it.
+    task timeout_across_change();
+      efc_report report;
+      reg_write(ADDR_TIMEOUT, 300);
+      set_window(2000, 0);
+      reg_write(ADDR_ROUND_START, 2);
+      for (int n = 0; n < 4; n++)
+        send_report(n, window_report(n, 32 + n));
+      report = make_report(5, 53, 0, 0, 2, 0, 2100);
+      send_report(5, report);
+      wait_lines_empty(8'h0F);
+      settle();
+      strobe_to_deadline();
+      reg_write(ADDR_STOP, 1);
+      repeat (700) @(posedge vif.clk_core);
+      if (line_item[5] == null || line_pos[5] > report.bytes.size() - 200)
+        fail("setup: the long report of round 3 ended before the TIMEOUT of round 2");
+      wait_lines_empty(8'h20);
+      settle();
+      check_state("round 3 with its long report done");
+      strobe_to_deadline();
+      wait_closed(1);
+      settle();
+      check_state("rounds 2 and 3 closed");
+      check_counters();
+      check_half(0, 1, 8'h0F);
+      check_half(1, 1, 8'h20);
+      reg_write(ADDR_RELEASE, 3);
+      set_window(64, 0);
+    endtask
+
+    // TIMEOUT is swept across the arrival of a tlast that the sender holds
+    // back. The last byte carries only a sample outside the window, so the
+    // outcome shows only in the counter and the missing count.
+    task cut_against_tlast();
+      int complete_seen;
+      int cut_seen;
+      complete_seen = 0;
+      cut_seen      = 0;
+      reg_write(ADDR_LINES, 8'h04);
+      reg_write(ADDR_DEADLINE, 0);
+      for (int limit = 34; limit <= 48; limit++) begin
+        efc_report report;
+        bit [31:0] data;
+        bit [1:0]  resp;
+        int        flag;
+        flag = limit;
+        reg_write(ADDR_TIMEOUT, limit);
+        reg_write(ADDR_ROUND_START, 6);
+        reg_write(ADDR_STOP, 1);
+        report = make_report(2, 98, 0, 0, 12, window_first, 33);
+        send_stopping(2, report, report.bytes.size() - 1, flag);
+        wait_line_state(2, LINE_ACCEPTED);
+        settle();
+        strobe_to_deadline();
+        repeat (40) @(posedge vif.clk_core);
+        line_resume[2] = flag;
+        wait_lines_empty(8'h04);
+        wait_closed(0, 100.0, 0);
+        settle();
+        reg_peek(count_address(2, REASON_TRUNCATED), data, resp);
+        if (data > 1)
+          fail($sformatf("TIMEOUT %0d: report counted as truncated %0d times", limit, data));
+        if (data == 1) begin
+          model.retract_complete(2, 98, 0);
+          cut_seen++;
+        end else
+          complete_seen++;
+        check_state($sformatf("TIMEOUT %0d against the tlast", limit));
+        counter_check(2, REASON_TRUNCATED);
+        if (limit < 48)
+          reg_write(ADDR_RELEASE, 1);
+      end
+      if (complete_seen == 0 || cut_seen == 0)
+        fail($sformatf("setup: TIMEOUT sweep gave %0d complete and %0d cut reports", complete_seen, cut_seen));
+      check_counters();
+      check_half(0, 1, 8'h04);
+      reg_write(ADDR_RELEASE, 1);
+    endtask
+
+    // Every line stops inside an accepted report. The round closes only
+    // once TIMEOUT has cut them, and round 5 then opens.
+    task senders_stopped();
+      reg_write(ADDR_LINES, 8'hFF);
+      reg_write(ADDR_DEADLINE, 3);
+      reg_write(ADDR_TIMEOUT, 1000);
+      reg_write(ADDR_ROUND_START, 4);
+      for (int n = 0; n < 8; n++) begin
+        send_stopping(n, window_report(n, 64 + n), 5 + 3 * (4 + n), 100);
+        send_report(n, window_report(n, 80 + n));
+      end
+      repeat (20) @(posedge vif.clk_dsp);
+      settle();
+      strobe_to_deadline();
+      repeat (800) @(posedge vif.clk_core);
+      check_state("senders stopped, TIMEOUT not reached");
+      repeat (450) @(posedge vif.clk_core);
+      model.cut_timeout();
+      wait_closed(0, 20.0);
+      check_state("round 4 cut, round 5 open");
+      for (int n = 0; n < 8; n++)
+        line_resume[n] = 100;
+      reg_write(ADDR_STOP, 1);
+      wait_lines_empty(8'hFF);
+      settle();
+      strobe_to_deadline();
+      wait_closed(1);
+      settle();
+      check_state("round 5 closed");
+      check_counters();
+      check_half(0, 1, 8'h11);
+      check_half(1, 1, 8'h22);
+      reg_write(ADDR_RELEASE, 3);
+      check_state("idle");
     endtask
 
     // =========================================================================

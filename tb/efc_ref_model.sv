@@ -648,14 +648,14 @@ package efc_ref_pkg;
           stop_taking();
           progress = 1;
         end
-        if (opened && !taking && !closed_current && inflight == 0) begin
+        if (!taking && !closed_current && inflight == 0) begin
           close_round();
           progress = 1;
         end
         if (active && !stop_asked) begin
           int next;
           next = -1;
-          if (!opened)
+          if (!opened && inflight == 0)
             next = start_round;
           else if (!taking && inflight == 0)
             next = (open_round + 1) % 32;
@@ -682,8 +682,8 @@ package efc_ref_pkg;
     endfunction
 
     function void cut_timeout();
-      if (!opened || taking)
-        error("setup: timeout cut requested while the round still takes headers");
+      if (taking || (closed_current && inflight == 0))
+        error("setup: timeout cut requested with no stopped round");
       for (int n = 0; n < 8; n++)
         if (line_state[n] == LINE_ACCEPTED) begin
           if (recent(n, last_ns[n], last_ord[n]))
@@ -1032,8 +1032,6 @@ package efc_ref_pkg;
         ADDR_ROUND_START: begin
           if (active)
             return RESP_SLVERR;
-          if (!closed_current || inflight != 0)
-            error("setup: ROUND_START while the last round has not closed");
           active       = 1;
           stop_asked   = 0;
           opened       = 0;
@@ -1248,6 +1246,17 @@ package efc_ref_pkg;
         return 0;
       end
       return 1;
+    endfunction
+
+    // A cut that met the tlast of a report was seen to win. The report had
+    // no sample in its last byte, so only its symbol and counter change.
+    function void retract_complete(int n, int symbol, int h);
+      if (!complete[n][symbol % 16] || half_state[h] != HALF_CLOSED)
+        error($sformatf("setup: no complete symbol %0d on line %0d to retract", symbol, n));
+      complete[n][symbol % 16] = 0;
+      if (lines[n])
+        half_missing[h]++;
+      bump(n, REASON_TRUNCATED);
     endfunction
 
     // -------------------------------------------------------------------------
