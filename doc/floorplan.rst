@@ -137,12 +137,12 @@ Table 3.
    ===============================  ============
    Item                             Value
    ===============================  ============
-   Standard cells                   49,389
+   Standard cells                   49,701
    Flip-flops                       7,789
-   Cell area after synthesis        386,875 um2
+   Cell area after synthesis        388,974 um2
    Scan twins, added area           48,757 um2
    Taps, estimated                  20,102 um2
-   A at the floorplan               455,734 um2
+   A at the floorplan               457,833 um2
    Macro area                       2.480 mm2
    ===============================  ============
 
@@ -172,7 +172,7 @@ The west band is therefore 515.3 um wide, which meets its least width of
 475 um. With the macros on their y rule and the core on
 the row grid, the core is 1967.42 x 1882.24 um (3.703 mm2, aspect 1.045)
 and the die adds 10.12 um in x and 10.88 um in y on each side. The core
-outside the macros is 1.224 mm2, so utilization at the floorplan is 37.2%,
+outside the macros is 1.224 mm2, so utilization at the floorplan is 37.4%,
 below the 44% target. The outline is the smallest that holds the
 arrangement, and the shortfall stands as an open item until another
 arrangement is found that holds the probe table and the channels in less

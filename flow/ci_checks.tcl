@@ -22,7 +22,11 @@ set dbu [$block getDbUnitsPerMicron]
 
 # The committed SDC is read as written, so that a name that matches nothing
 # shows as an STA warning in this log (the flow's own copy has dropped it).
+# The check reads the SDC as sign-off does in functional mode, with the scan
+# controls held by case analysis. Left free, as the flow's copy has them,
+# every scan-enable pin would be an unclocked endpoint.
 source [file join [file dirname [info script]] session.tcl]
+set ::efc_scan_free 0
 puts "EFC-BEGIN read_sdc $::env(EFC_SDC_FILE)"
 read_sdc $::env(EFC_SDC_FILE)
 puts "EFC-END read_sdc"
@@ -124,14 +128,12 @@ foreach net { VDD VSS } {
 # Timing at placement
 # =============================================================================
 
-# Nets are not buffered until the resize step, so this session buffers
-# them first (the database is not written back).
-repair_design
-
 set timing_file $::env(REPORTS_DIR)/ci_place_timing.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} \
   -digits 3 > $timing_file
-puts "Setup at placement (worst of both corners, the slow one binds):"
+# The chains are stitched after the placer's last buffering, so scan_out
+# nets are unbuffered here until the resize step.
+puts "Setup at global placement (worst of both corners, the slow one binds):"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 

@@ -85,16 +85,10 @@ endif
 # =============================================================================
 
 # A read channel holds its lanes at about 60%, so the target density is set
-# there. Routability mode rated its worst bins at 1.15 to 1.2 times their
-# capacity on every pass and placed the design again some 15 times, for
-# 19 minutes in all, so congestion is judged by a trial global route.
+# there. Routability mode inflated the cells by a third (158,000 um2) and
+# packed the rest to fit, so congestion is judged by a trial global route.
 export PLACE_DENSITY          = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
-
-# Timing-driven placement spent most of its 19 minutes in its first
-# repair_design, on cells still piled at their starting places. The resize
-# step after it buffers the same nets in 20 seconds.
-export GPL_TIMING_DRIVEN = 0
 
 # Left to itself, buffer_ports picks a delay cell (clkdlybuf4s15_1).
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4

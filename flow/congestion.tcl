@@ -21,7 +21,11 @@ gui::show {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/Macro" visible true
   gui::set_display_controls "Instances/StdCells/*" visible true
-  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  foreach category [[ord::get_db_block] getMarkerCategories] {
+    if { [string match -nocase *congestion* [$category getName]] } {
+      gui::select_marker_category $category
+    }
+  }
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit
   save_image -width 2000 $::efc_picture

@@ -4,9 +4,14 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
-foreach stage { 3_place 3_3_place_gp 2_floorplan } {
-  if { [file exists $::env(RESULTS_DIR)/$stage.odb] } {
-    break
+# The newest of the placed and floorplan databases
+set stage ""
+set newest 0
+foreach candidate { 3_place 3_3_place_gp 2_floorplan } {
+  set path $::env(RESULTS_DIR)/$candidate.odb
+  if { [file exists $path] && [file mtime $path] > $newest } {
+    set stage $candidate
+    set newest [file mtime $path]
   }
 }
 read_db $::env(RESULTS_DIR)/$stage.odb

@@ -5,10 +5,6 @@
 source $::env(EFC_SIZES)
 
 set block [ord::get_db_block]
-set tech  [ord::get_db_tech]
-set dbu   [$block getDbUnitsPerMicron]
-
-lassign $efc::die  die_x0 die_y0 die_x1 die_y1
 lassign $efc::core core_x0 core_y0 core_x1 core_y1
 
 # =============================================================================
@@ -63,8 +59,8 @@ proc efc_place_edge { edge layer ports start stop } {
       -force_to_die_boundary
 
     set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
-    set x [expr { ([$box xMin] + [$box xMax]) / 2000.0 }]
-    set y [expr { ([$box yMin] + [$box yMax]) / 2000.0 }]
+    set x [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+    set y [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
     lappend ::efc_pin_order [list $edge $order $layer $x $y $port]
     incr order
   }
