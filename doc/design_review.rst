@@ -91,8 +91,10 @@ are listed in Table 2.
    S4    The skew between the clk_core and clk_axi pins is not       medium    The pin skew is limited to 0.25 ns either way     constraints, timing sign-off
          bounded, so a hold margin inside the block can be lost               (interface specification, section 2.1) and added
          outside it.                                                          to the uncertainty between the two clocks.
-   S5    Each side of a read channel must hold two lanes and one     high      The lane-control units are placed in the spine    trial placement density
-         lane-control unit at over 79% before the ECO reserve.                at the channel mouths, and the channel area is
-                                                                              checked from the first synthesis before the
-                                                                              outline is fixed.
+   S5    Each side of a read channel must hold two lanes and one     high      The channel area was checked from the first       trial placement (run r02)
+         lane-control unit at over 79% before the ECO reserve.                synthesis before the outline was fixed. Two lanes
+                                                                              and one lane control take 20,131 um2, 65% of a
+                                                                              52.66 um side with the 10% reserve, so the lane
+                                                                              controls stay in the channel. The case's 13.8 um2
+                                                                              a cell overstated the lanes.
    ====  ==========================================================  ========  ================================================  =====================================
