@@ -270,14 +270,14 @@ supply pins are the met5 straps.
 
 .. table:: Table 8. Grid
 
-   =========  ========  ========  =========  =========================================
-   Layer      Width um  Pitch um  Direction  Extent
-   =========  ========  ========  =========  =========================================
-   met1       0.48      2.72      rails      every row
-   met4       1.60      27.14     vertical   band, spine, channels and strips, stopping
-                                             2 um from the macros
-   met5       1.60      27.20     horizontal whole core, over the macros
-   =========  ========  ========  =========  =========================================
+   =====  ========  ========  ==========  ==========================================
+   Layer  Width um  Pitch um  Direction   Extent
+   =====  ========  ========  ==========  ==========================================
+   met1   0.48      2.72      rails       every row
+   met4   1.60      27.14     vertical    band, spine, channels and strips, stopping
+                                          2 um from the macros
+   met5   1.60      27.20     horizontal  whole core, over the macros
+   =====  ========  ========  ==========  ==========================================
 
 Each bank is 416.54 um tall, so 15 met5 straps of each net cross it and
 take vias onto both met4 sides of its ring. A read channel of 52.66 um is

@@ -196,17 +196,17 @@ Table 4. The first rule that applies gives the outcome.
 
 .. table:: Table 4. Judging a report header
 
-   ====  ====================================================  ===============================
-   Rule  Condition                                             Outcome
-   ====  ====================================================  ===============================
-   1     line field differs from the port number               dropped, counted as wrong line
-   2     collection idle, or no round open yet                 held
-   3     symbol in the next round (round of the open one + 1)  held
+   ====  =====================================================  ==============================
+   Rule  Condition                                              Outcome
+   ====  =====================================================  ==============================
+   1     line field differs from the port number                dropped, counted as wrong line
+   2     collection idle, or no round open yet                  held
+   3     symbol in the next round (round of the open one + 1)   held
    4     symbol in the open round, round still taking headers,  accepted, symbol marked taken
          symbol not taken by this line
    5     symbol in the open round, taking headers, taken        dropped, counted as duplicate
-   6     any other symbol                                      dropped, counted as late
-   ====  ====================================================  ===============================
+   6     any other symbol                                       dropped, counted as late
+   ====  =====================================================  ==============================
 
 A held report stops its line after the header, apart from the few samples
 that the parser unpacks ahead, until the next round opens. It is then
@@ -398,18 +398,18 @@ in Table 10.
 
 .. table:: Table 10. Outcomes
 
-   ====================================  =========================================================
-   Requests                              Outcome
-   ====================================  =========================================================
-   BANK_RC read and a sample, one word   Cannot meet: samples use the half in use and bank accesses
-                                         a closed half. The access to a half not closed gets SLVERR.
-   Probe write and a sample              Samples taken before the write's arbiter cycle use the old
-                                         byte, later ones the new. The order between a write and a
-                                         report arriving at the same time is free.
-   Two register accesses, one word       Done in the order taken, the second sees the first.
-   Counter write and a drop of that line The drop is counted after the clear (reads 1).
-   Write and read waiting together       The write is taken first.
-   RELEASE and a waiting round           The round opens at the earliest one core cycle later.
-   Reset during a transfer               Table 2.
-   Two samples to one word in a row      The second adds to the sum of the first.
-   ====================================  =========================================================
+   =====================================  ============================================================
+   Requests                               Outcome
+   =====================================  ============================================================
+   BANK_RC read and a sample, one word    Cannot meet: samples use the half in use and bank accesses a
+                                          closed half. The access to a half not closed gets SLVERR.
+   Probe write and a sample               Samples taken before the write's arbiter cycle use the old
+                                          byte, later ones the new. The order between a write and a
+                                          report arriving at the same time is free.
+   Two register accesses, one word        Done in the order taken, the second sees the first.
+   Counter write and a drop of that line  The drop is counted after the clear (reads 1).
+   Write and read waiting together        The write is taken first.
+   RELEASE and a waiting round            The round opens at the earliest one core cycle later.
+   Reset during a transfer                Table 2.
+   Two samples to one word in a row       The second adds to the sum of the first.
+   =====================================  ============================================================

@@ -33,23 +33,28 @@ of the first synthesis (Gianyar-EFC run records, trial synthesis).
 
 .. table:: Table 1. Units
 
-   ==========================================  ==================  ======  ==================
-   Unit                                        Module              Copies  Clock
-   ==========================================  ==================  ======  ==================
-   Stream FIFO, 16 x 9 bits, Gray pointers     efc_stream_fifo     8       clk_dsp, clk_core
-   Report parser                               efc_parser          8       clk_core
-   Merge arbiter and init sweep                efc_arbiter         1       clk_core
-   Round control                               efc_round_ctrl      1       clk_core
-   Accumulate lane                             efc_lane            LANES   clk_core
-   Lane address pipeline and compares          efc_lane_ctrl       LANES/2 clk_core
-   AXI4-Lite slave                             efc_axil_slave      1       clk_axi
-   Register file and drop counters             efc_regs            1       clk_core
-   Accumulator bank wrapper                    efc_bank            8       clk_core
-   Probe table wrapper                         efc_probe_ram       1       clk_core
-   Clock gate, synchronizer, reset wrappers    efc_clock_gate,     many
-                                               efc_sync,
-                                               efc_reset_sync
-   ==========================================  ==================  ======  ==================
+   ==========================================  ================  ========  ==================  ==========
+   Unit                                        Module            Copies    Clock               Cells each
+   ==========================================  ================  ========  ==================  ==========
+   Stream FIFO, 16 x 9 bits, Gray pointers     efc_stream_fifo   8         clk_dsp, clk_core   916
+   Report parser                               efc_parser        8         clk_core            2,700
+   Merge arbiter and init sweep                efc_arbiter       1         clk_core            1,593
+   Round control                               efc_round_ctrl    1         clk_core            4,146
+   Accumulate lane                             efc_lane          LANES     clk_core            1,038
+   Lane address pipeline and compares          efc_lane_ctrl     LANES/2   clk_core            220
+   AXI4-Lite slave                             efc_axil_slave    1         clk_axi             418
+   Register file and drop counters             efc_regs          1         clk_core            5,369
+   Accumulator bank wrapper                    efc_bank          8         clk_core            5
+   Probe table wrapper                         efc_probe_ram     1         clk_core            5
+   Top level, reset and clock gate wrappers    gianyar_efc and   1         all                 28
+                                               wrappers
+   ==========================================  ================  ========  ==================  ==========
+
+The total is 49,701 standard cells at LANES = 8, against the estimate of
+about 34,000. The parsers take 43% of the cells: each keeps the report's
+window, a four-entry sample buffer with two report slots, and the bit
+unpacking, rescale and window test in three pipeline stages. The register
+file holds the 32 drop counters of 16 bits.
 
 ``LANES`` is a parameter of the top, 8 or 4. At 4, lane i serves banks i and
 i+4 on alternate cycles and each sample takes two cycles, which halves the

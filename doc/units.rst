@@ -88,35 +88,35 @@ including the next ``tlast``.
 
 .. table:: Table 3. efc_parser ports
 
-   ===============  ====  ============================================================
-   Port             Dir   Function
-   ===============  ====  ============================================================
-   clk, rst_n       in    clk_core, synchronized core reset
-   rd_data[8]       in    from the FIFO
-   rd_last          in
-   rd_valid         in
-   rd_pop           out
-   dsp_down         in    end the report in progress, count it as truncated
-   window_first[12] in    WINDOW register
-   window_step[3]   in
-   hdr_valid        out   header received, waiting for a verdict (held while it waits)
-   hdr_line[3]      out   line field
-   hdr_symbol[9]    out   symbol field
-   vrd_valid        in    one-cycle verdict for the waiting header
-   vrd_code[2]      in    0 accept, 1 late, 2 duplicate, 3 wrong line
-   vrd_half         in    half for an accepted report
-   cut              in    one-cycle pulse: end the accepted report (timeout)
-   busy             out   an accepted report has not ended, or accepted samples wait
-   done             out   one-cycle pulse: an accepted report reached tlast
-   trunc            out   one-cycle pulse: a report is counted as truncated
-   smp_valid        out   an accepted sample is offered to the arbiter
-   smp_grant        in    the arbiter takes it this cycle
-   smp_tone[5]      out   tone index i
-   smp_symbol[9]    out
-   smp_half         out
-   smp_re[12]       out
-   smp_im[12]       out
-   ===============  ====  ============================================================
+   ================  ====  ============================================================
+   Port              Dir   Function
+   ================  ====  ============================================================
+   clk, rst_n        in    clk_core, synchronized core reset
+   rd_data[8]        in    from the FIFO
+   rd_last           in
+   rd_valid          in
+   rd_pop            out
+   dsp_down          in    end the report in progress, count it as truncated
+   window_first[12]  in    WINDOW register
+   window_step[3]    in
+   hdr_valid         out   header received, waiting for a verdict (held while it waits)
+   hdr_line[3]       out   line field
+   hdr_symbol[9]     out   symbol field
+   vrd_valid         in    one-cycle verdict for the waiting header
+   vrd_code[2]       in    0 accept, 1 late, 2 duplicate, 3 wrong line
+   vrd_half          in    half for an accepted report
+   cut               in    one-cycle pulse: end the accepted report (timeout)
+   busy              out   an accepted report has not ended, or accepted samples wait
+   done              out   one-cycle pulse: an accepted report reached tlast
+   trunc             out   one-cycle pulse: a report is counted as truncated
+   smp_valid         out   an accepted sample is offered to the arbiter
+   smp_grant         in    the arbiter takes it this cycle
+   smp_tone[5]       out   tone index i
+   smp_symbol[9]     out
+   smp_half          out
+   smp_re[12]        out
+   smp_im[12]        out
+   ================  ====  ============================================================
 
 The parser reads the five header bytes, raises ``hdr_valid`` and keeps
 unpacking samples into a small buffer (at least two samples) while it

@@ -68,13 +68,24 @@ chains, 685 in each of the two clk_dsp chains and 81 in the clk_axi chain.
 * Utilization at the floorplan is 37.5%, against 44%. The arrangement
   fixes the outline, and the measured area does not fill it. This stands
   as the open item ``floorplan_utilization``.
-* A trial global route of an earlier placement of the same floorplan
-  (the congestion map is ``runs/img/congestion.png``) ended with overflow
-  on every layer (25,645 in total, mostly met1 and met2). The overflow lies
-  in the read channels, at the spine crossings and in the west band, where
-  the stream logic sits at high pin density. Routing is not part of this
-  run. The channels and the band need more routing room, or the logic less
-  wire, before detailed routing can start.
+* A trial global route of the global placement (``make congestion``,
+  reported in ``congestion_3_3_place_gp.rpt``) ended with overflow on every
+  layer, 30,697 in all::
+
+     Layer   Resource   Demand   Usage (%)   Total Overflow
+     met1      138789    87704      63.19%            11269
+     met2      203997   144390      70.78%            16225
+     met3      225941   101134      44.76%             2216
+     met4      139235    46661      33.51%              987
+
+  Most overflow markers lie in the bank array, on gcells of zero capacity
+  beside and over the banks, which block met1 to met3 completely: nets
+  between the lanes, the spine and the banks' data edges do not fit in the
+  read channels and the spine crossings. The west band, where the stream
+  logic sits at high pin density, overflows on met1 and met2 as well. The
+  channels and the band need more routing room, or the logic less wire,
+  before detailed routing can start. An earlier placement of the same
+  floorplan gave 25,645.
 * Hold was not judged: the clocks are ideal until the tree is built.
 
 5 Not checked

@@ -13,13 +13,13 @@ record beside this file.
 
 .. table:: Table 1. Runs
 
-   =====  ======  ==================  ========  ========  ========  ===========  ======  ===========  ===============================
-   Run    Commit  Stage reached       WNS (ns)  TNS (ns)  Hold      GR overflow  DRC     Cell area    Decided
-   =====  ======  ==================  ========  ========  ========  ===========  ======  ===========  ===============================
-   r01    2930e16 synthesis           n/a       n/a       n/a       n/a          n/a     388,974 um2  LANES = 8; outline from A
-   r02    449ac4e detailed placement  +0.71     0.00      n/a       25,645 (1)   n/a     526,138 um2  timing at placement met;
-                                                                                                       channels and band congested
-   =====  ======  ==================  ========  ========  ========  ===========  ======  ===========  ===============================
+   ===  =======  ==================  ========  ========  ====  ===========  ===  ===========  ===========================
+   Run  Commit   Stage reached       WNS (ns)  TNS (ns)  Hold  GR overflow  DRC  Cell area    Decided
+   ===  =======  ==================  ========  ========  ====  ===========  ===  ===========  ===========================
+   r01  2930e16  synthesis           n/a       n/a       n/a   n/a          n/a  388,974 um2  LANES = 8, outline from A
+   r02  449ac4e  detailed placement  +0.71     0.00      n/a   30,697       n/a  526,138 um2  timing at placement met,
+                                                                                              channels and band congested
+   ===  =======  ==================  ========  ========  ====  ===========  ===  ===========  ===========================
 
-(1) Trial global route of an earlier placement of the same floorplan, not
-of r02 itself; see the r02 record.
+The global route overflow of r02 is that of a trial global route of its
+global placement.
