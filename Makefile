@@ -171,6 +171,8 @@ synth-lanes:
 .PHONY: congestion picture
 congestion: $(RESULTS)/3_3_place_gp.odb
 	$(call ORFS_RUN,congestion)
+	$(PYTHON_EXE) $(ROOT)/flow/congestion_map.py $(REPORTS)/congestion_3_3_place_gp.rpt \
+		$(OUTLINE)/sizes.tcl $(REPORTS)/congestion_map.png
 
 picture: $(RESULTS)/3_3_place_gp.odb
 	$(call ORFS_RUN,picture)

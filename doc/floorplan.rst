@@ -238,6 +238,24 @@ channel at the west band and the east strip. The global placer leaves
 those mouths free for routing, while repair can still put buffers there.
 The lane logic is free to use the rest of each read channel.
 
+4.3 Routing
+-----------
+
+A trial global route of the placed design (signals on met1 to met4,
+with their capacity reduced by 45%, 35%, 10% and 10%) ends with
+30,697 tracks of overflow. Nine tenths of it lies on routes that the
+router had to lay over the banks, above all those of the west column, and
+the rest in the spine beside rows 2 and 3 and in the read and write
+channels. Two loads cross the array: the lanes' read-back words
+(8 x 32 bits), which meet in a multiplexer in the arbiter in the west band,
+and the write data of every lane, which leaves its read channel and runs
+through the spine to the din0 edge on the far side of its bank. A trial
+with a 100 um spine, 80 um read channels and a 50 um write channel (core
+2007.44 x 1950.24 um, utilization 32.1%) left 9,085 tracks of overflow,
+over the west column's rows 2 and 3 next to the spine. The widths in
+Table 6 hold the cells but not yet the wires, and the outline stays open
+until the routing load across the array is reduced.
+
 5 Pins
 ======
 

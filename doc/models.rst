@@ -344,7 +344,7 @@ testbench.
 4. Cut with queued samples of a complete report. With TIMEOUT = 0 and all
    other lines streaming, a line sends a complete report of round r and
    then a second one, which is cut. Every sample of the first report must
-   be in the bank.
+   be in the bank. Run: deadline.
 5. Cut against tlast. TIMEOUT is swept over the cycles around the tlast of
    a report. The report must be counted as complete or as truncated, never
    both and never twice. Run: deadline.
@@ -354,16 +354,17 @@ testbench.
 7. Round change under load. All lines stream round r with reports of r+1
    held behind them, and software releases late so that both halves are
    closed at once. No sample of r+1 may reach half r mod 2, and no sample
-   may reach a half after it closed.
+   may reach a half after it closed. Run: order.
 8. Forwarding distances. One line sends reports with a single tone, and
    the other lines are loaded so that samples to one word follow each
    other at 1, 2, 3 and 4 cycles, with sums that reach both saturation
    limits. Software then reads and clears the closed half with BANK_RC,
    releases it, and the first samples of the next round in that half hit
    the cleared words. Every sum and read must match a model that applies
-   the ops in order.
+   the ops in order. Run: saturate.
 9. Two words in turn. Samples alternate between two words of one half so
    that one word is in W while the other is in W1 and W2. Neither sum may
-   take a value of the other word.
+   take a value of the other word. Run: saturate.
 10. Probe write then sample. A probe write is followed in the next arbiter
     cycle by a sample that uses the byte. The sample must use the new code.
+    Run: registers.

@@ -108,6 +108,8 @@ are listed in Table 2.
    Register read or write in flight at a core reset      normal response, or SLVERR with zero data
    BANK_RC read in flight at a register port reset       word cleared or not
    Probe write in flight at a register port reset        old or new byte
+   Probe write while samples of its symbol stream        old code for a prefix of each line's samples, new code
+                                                         for the rest
    Counter write meeting a drop of the same line         0 or 1
    ====================================================  ======================================================
 
@@ -151,6 +153,7 @@ R8 are the findings of the Gianyar-EFC design review, Table 1.
                        half 0. The ninth report of every round is a                                report before a bare header added under its own
                        bare header, sent straight after a report with                              symbol and half
                        samples and straight before the next one.
+                       Round 3 then reuses half 1 with one report.      and model test 7           no round 2 sample in half 1 when round 3 closes
    drops               Wrong line while idle, short headers (tlast at   Table 4 rules 1, 2, 5, 6;  each counter exactly, held reports judged again
                        bytes 0, 1, 2 and 3), held reports judged        section 5.3; R4            at the opening, width fields 0, 7 and 15,
                        again when the round opens, duplicates, late                                header-only reports complete their symbol,
@@ -172,6 +175,10 @@ R8 are the findings of the Gianyar-EFC design review, Table 1.
                        the stopped round ends. TIMEOUT swept from 34
                        to 48 cycles across a tlast that the sender
                        holds back. Every line paused inside a report.
+                       Every line drains a held report of round 7                                  every sample of the complete report of line 7,
+                       while line 7 starts a second one, which a        and model test 4           queued for the arbiter at the cut, in the bank
+                       stop strobe about 220 cycles after the
+                       opening cuts at once with TIMEOUT = 0.
    saturate            Full-scale samples (and m = 2 at scale 15) of    sections 3.2, 4.3          words at both 16-bit limits in both parts, rebuild
                        both signs, even disturbers adding and odd ones                             saturation, return from a limit, probe codes 00,
                        subtracting with all four codes. Halves are                                 01, 10, 11, sixteen one-sample reports to one word
@@ -180,6 +187,12 @@ R8 are the findings of the Gianyar-EFC design review, Table 1.
                        of the next round behind their last report of
                        rounds 0 and 1, after 32 and after 34 samples
                        of the line.
+                       Rounds 4, 6 and 8 open on held reports of all    Table 10 and model         sums of one word from samples 5 to 10 arbiter
+                       lines. Lines 0 to 3 then hit one word with 16    tests 8 and 9              cycles apart, through both limits and back,
+                       one-sample reports, line 4 two words in turn.                               cleared words starting again from zero
+                       Rounds 4 and 6 pile up in half 0, which is
+                       then read and cleared with BANK_RC, released
+                       and used again by round 8.
    registers           Reset values, reserved bits, read-only and       sections 3.3, 5.1 to 5.3,  every response code and read value, read-and-clear
                        write-only registers, DECERR regions, SLVERR on  Table 10; R8               taken exactly once, write before read, counter
                        released halves and on the half in use while                                clear against a drop (0 or 1 in the middle of the
@@ -190,6 +203,10 @@ R8 are the findings of the Gianyar-EFC design review, Table 1.
                        and a read offered together, a counter clear
                        swept across a drop. Line 3 sends a report with
                        a tone step of 128 whose tones pass 8191.
+                       A probe byte is rewritten with all four signs    and model test 10          old code for a prefix of the samples of each
+                       flipped just after a round opens on eight held                              line and new code after, exact sums for the
+                       reports of its symbol. A report of the next                                 report sent after the write
+                       symbol is sent after its bytes were written.
    reset_dsp           Two passes: lines streaming, held, in a header,  Table 2 rst_dsp_n and      rpt_tready low in reset, truncated counts, cut
                        dropping, done and paused when rst_dsp_n falls   joint reset; R1, R4        symbols duplicate when sent again, samples taken
                        among the window samples of one line. A                                     before the reset kept as a prefix, register access
@@ -277,9 +294,11 @@ after the joint reset in the reset_dsp run.
 Two samples to one word three arbiter cycles apart give the same sums
 whether or not the design forwards the older result, because the SRAM model
 returns the new word when a read and a write to one address meet on an
-edge. Three samples to one word within three cycles, which would show the
-order of the forwarding compares, are not reached, as they would need three
-reports of one line within a few cycles.
+edge. Samples to one word always come from different reports of one line,
+and a line delivers a one-sample report about every nine core cycles, so
+the saturate run reaches distances of 5 to 10 cycles only. Distances of 1
+to 4 cycles, and with them the forwarding entries W, W1 and W2, are not
+reached by any run.
 
 7 Running
 =========

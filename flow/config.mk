@@ -42,8 +42,9 @@ export SDC_FILE           ?= $(EFC_ROOT)/constraints/gianyar_efc_func.sdc
 export SYNTH_HDL_FRONTEND  = slang
 export VERILOG_TOP_PARAMS  = LANES $(LANES)
 
-# Delay-oriented mapping: the area script, no adder map and no ABC pass
-# inside synth. At the slow corner a full adder alone takes 1.2 ns.
+# ABC_AREA picks ORFS's area script, which in fact maps for delay. With no
+# adder map and no ABC pass inside synth, ABC maps the adders as well, since
+# a full adder cell alone takes 1.2 ns at the slow corner.
 export ABC_AREA       = 1
 export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
@@ -63,19 +64,18 @@ EFC_OUTLINE ?= $(WORK_HOME)/outline
 -include $(EFC_OUTLINE)/outline.mk
 export EFC_SIZES = $(EFC_OUTLINE)/sizes.tcl
 
-export PLATFORM_TCL        = $(EFC_ROOT)/flow/session.tcl
-export FOOTPRINT_TCL       = $(EFC_ROOT)/flow/pins.tcl
-export POST_FLOORPLAN_TCL  = $(EFC_ROOT)/flow/floorplan.tcl
-export MACRO_PLACEMENT_TCL = $(EFC_ROOT)/flow/macros.tcl
+export PLATFORM_TCL         = $(EFC_ROOT)/flow/session.tcl
+export FOOTPRINT_TCL        = $(EFC_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL   = $(EFC_ROOT)/flow/floorplan.tcl
+export MACRO_PLACEMENT_TCL  = $(EFC_ROOT)/flow/macros.tcl
 export POST_MACRO_PLACE_TCL = $(EFC_ROOT)/flow/blockages.tcl
-export TAPCELL_TCL         = $(EFC_ROOT)/flow/tapcell.tcl
-export PDN_TCL             = $(EFC_ROOT)/flow/pdn.tcl
-
-export MACRO_PLACE_HALO    = 2 2
+export TAPCELL_TCL          = $(EFC_ROOT)/flow/tapcell.tcl
+export PDN_TCL              = $(EFC_ROOT)/flow/pdn.tcl
+export MACRO_PLACE_HALO     = 2 2
 
 # Timing repair at the floorplan sees no wires and an unbuffered reset net
-# (2,400 loads, -9.9 ns), and loops for minutes without a fix. Its margin is
-# set so that it stops at once; placement and the clock tree step repair.
+# (2,400 loads, -9.9 ns), and looped for 278 s without a fix. Its margin is
+# set so that it stops at once. Placement and the clock tree step repair.
 ifneq ($(filter do-2_1_floorplan,$(MAKECMDGOALS)),)
 export SETUP_SLACK_MARGIN = -100
 endif
@@ -113,6 +113,6 @@ export HOLD_SLACK_MARGIN = 0.05
 # Routing
 # =============================================================================
 
-export MIN_ROUTING_LAYER   = met1
-export MAX_ROUTING_LAYER   = met4
+export MIN_ROUTING_LAYER    = met1
+export MAX_ROUTING_LAYER    = met4
 export PRE_GLOBAL_ROUTE_TCL = $(EFC_ROOT)/flow/global_route.tcl

@@ -1013,6 +1013,18 @@ package efc_bench_pkg;
       check_state("round 2 closed");
       check_half(0, 1, 8'h81);
       reg_write(ADDR_RELEASE, 1);
+
+      // round 3 reuses half 1, whose rows must hold nothing of round 2
+      write_probes(48, 1);
+      reg_write(ADDR_ROUND_START, 3);
+      reg_write(ADDR_STOP, 1);
+      send_report(0, window_report(0, 48));
+      settle();
+      strobe_to_deadline();
+      wait_closed(1);
+      settle();
+      check_half(1, 1, 8'h81);
+      reg_write(ADDR_RELEASE, 2);
       check_state("all released");
       check_counters();
     endtask
@@ -1231,6 +1243,7 @@ package efc_bench_pkg;
       timeout_across_change();
       cut_against_tlast();
       senders_stopped();
+      cut_with_queued_samples();
     endtask
 
     // Round 4 stops by deadline while line 1 is paused inside a report. The
@@ -1397,6 +1410,40 @@ package efc_bench_pkg;
       check_state("idle");
     endtask
 
+    // All eight lines hold a report of round 7 and drain it together when
+    // the round opens. Line 7 then starts a second report, which the stop
+    // strobe cuts at once with TIMEOUT = 0 while the arbiter still owes
+    // line 7 samples of the first. The strobe is placed for that by cycle
+    // count from the opening, as all bytes are inside the block by then.
+    localparam int QUEUED_CUT_CYCLES = 188;
+
+    task cut_with_queued_samples();
+      efc_report report;
+      reg_write(ADDR_LINES, 8'h80);
+      reg_write(ADDR_DEADLINE, 0);
+      reg_write(ADDR_TIMEOUT, 0);
+      write_probes(112, 16);
+      for (int n = 0; n < 8; n++)
+        send_report(n, make_report(n, 112 + n, 0, 0, 2, window_first, 32));
+      report = make_report(7, 121, 0, 0, 2, 3000, 40);
+      send_stopping(7, report, 6, line_resume[7] + 1);
+      settle();
+      #(model.settle_ns);
+      reg_write(ADDR_ROUND_START, 7);
+      reg_write(ADDR_STOP, 1);
+      strobe(15, 0);
+      repeat (QUEUED_CUT_CYCLES) @(posedge vif.clk_core);
+      strobe(1, 0);
+      model.cut_timeout();
+      line_resume[7]++;
+      wait_closed(1);
+      settle();
+      check_state("round 7 cut with samples of line 7 queued");
+      check_counters();
+      check_half(1, 1, 8'h80);
+      reg_write(ADDR_RELEASE, 2);
+    endtask
+
     // =========================================================================
     // Run: saturate
     // =========================================================================
@@ -1475,6 +1522,76 @@ package efc_bench_pkg;
       settle();
       check_state("after saturation");
       check_half(1, 1, 8'h1F);
+      check_counters();
+      forwarding_distances();
+    endtask
+
+    // Held first reports, in samples. Lines 0 to 3 end theirs on word 30,
+    // line 4 on words 9 and 10, and lines 5 to 7 only load the arbiter.
+    localparam int FORWARD_WORD = 30;
+    int forward_length[8] = '{14, 17, 20, 23, 11, 3, 6, 9};
+
+    // All held first reports drain together when the round opens, so the
+    // one-sample reports queued behind them reach the arbiter about as many
+    // cycles apart as lines still compete. They bring the sums to the
+    // limits, and symbols from 'turn' on send the other signs.
+    function void forwarding_round(int round, int turn);
+      for (int n = 0; n < 8; n++) begin
+        efc_report report;
+        int        first;
+        first = (n < 4) ? FORWARD_WORD + 1 - forward_length[n] : 0;
+        report = new(n, 16 * round, 0, 11, 2, first);
+        for (int k = 0; k < forward_length[n]; k++)
+          report.add_sample(1, -1);
+        report.pack();
+        send_report(n, report);
+        if (n > 4)
+          continue;
+        for (int s = 1; s < 16; s++) begin
+          bit up;
+          up = s < turn;
+          send_report(n, fixed_report(n, 16 * round + s, 11, 2, (n < 4) ? FORWARD_WORD : 9,
+                                      (n < 4) ? 1 : 2, up ? 1 : -2, up ? -1 : 1));
+        end
+      end
+    endfunction
+
+    task forwarding_words(int h, bit clear);
+      for (int d = 0; d < 8; d++) begin
+        for (int n = 0; n < 4; n++)
+          reg_check(bank_address(bank_word(d, h, n, FORWARD_WORD), clear));
+        reg_check(bank_address(bank_word(d, h, 4, 9), clear));
+        reg_check(bank_address(bank_word(d, h, 4, 10), clear));
+      end
+    endtask
+
+    task forwarding_collect(int round, int turn);
+      forwarding_round(round, turn);
+      repeat (20) @(posedge vif.clk_dsp);
+      settle();
+      reg_write(ADDR_ROUND_START, round);
+      reg_write(ADDR_STOP, 1);
+      wait_closed(round % 2);
+      settle();
+      check_state($sformatf("forwarding round %0d closed", round));
+    endtask
+
+    // Rounds 4 and 6 pile up in half 0 past both limits and back, then the
+    // words are read and cleared and round 8 starts again from zero.
+    task forwarding_distances();
+      reg_write(ADDR_LINES, 8'h1F);
+      reg_write(ADDR_RELEASE, 3);
+      write_sign_probes(64, 16);
+      write_sign_probes(96, 16);
+      write_sign_probes(128, 16);
+      forwarding_collect(4, 16);
+      reg_write(ADDR_RELEASE, 1);
+      forwarding_collect(6, 4);
+      forwarding_words(0, 1);
+      reg_write(ADDR_RELEASE, 1);
+      forwarding_collect(8, 16);
+      forwarding_words(0, 1);
+      reg_write(ADDR_RELEASE, 1);
       check_counters();
     endtask
 
@@ -1670,6 +1787,48 @@ package efc_bench_pkg;
       check_half(0, 0, 8'h0C);
       reg_write(ADDR_RELEASE, 3);
       check_state("released");
+      check_counters();
+      probe_write_race();
+    endtask
+
+    // Every line holds a report of symbol 40, and group 0 of its probe byte
+    // is rewritten with all four signs flipped just after the round opens,
+    // while those samples fill the arbiter. Each line must use the old code
+    // for a prefix of its samples and the new one after. Line 3 then sends
+    // symbol 41, whose bytes were written before the report was sent.
+    task probe_write_race();
+      bit [7:0] old_value;
+      bit [7:0] new_value;
+      old_value = 8'($urandom);
+      new_value = old_value ^ 8'h55;
+      reg_write(ADDR_LINES, 8'h01);
+      reg_write(probe_address(40, 0), old_value);
+      reg_write(probe_address(40, 1), $urandom);
+      reg_write(probe_address(41, 0), $urandom);
+      reg_write(probe_address(41, 1), $urandom);
+      for (int n = 0; n < 8; n++)
+        send_report(n, make_report(n, 40, window_shift, 0, 2, window_first, 8));
+      send_report(3, make_report(3, 41, window_shift, 3, 2, window_first, 8));
+      repeat (20) @(posedge vif.clk_dsp);
+      settle();
+      model.probe_race_begin(80, old_value, new_value);
+      reg_write(ADDR_ROUND_START, 2);
+      reg_write(probe_address(40, 0), new_value);
+      reg_write(ADDR_STOP, 1);
+      settle();
+      strobe_to_deadline();
+      wait_closed(0);
+      settle();
+      model.probe_race_end();
+      check_state("probe race round closed");
+      for (int n = 0; n < 8; n++)
+        for (int d = 0; d < 4; d++)
+          for (int i = 0; i < 8; i++)
+            reg_check(bank_address(bank_word(d, 0, n, i), 1));
+      for (int d = 4; d < 8; d++)
+        for (int i = 0; i < 8; i++)
+          reg_check(bank_address(bank_word(d, 0, 3, i), 1));
+      reg_write(ADDR_RELEASE, 1);
       check_counters();
     endtask
 

@@ -209,10 +209,15 @@ package efc_ref_pkg;
   // ---------------------------------------------------------------------------
 
   class efc_cut_record;
-    int id;
-    int low;
-    int high;
-    int words[$];
+    int    id;
+    int    low;
+    int    high;
+    int    words[$];
+    string what;
+
+    function new();
+      what = "the samples kept from a cut report are not a prefix";
+    endfunction
   endclass
 
   // ---------------------------------------------------------------------------
@@ -248,6 +253,14 @@ package efc_ref_pkg;
     int alt_owner [4096];
     int alt_index [4096];
     efc_cut_record cuts[$];
+
+    // probe byte written while its samples stream, old code up to some sample
+    bit            race_on;
+    int            race_probe;
+    bit [7:0]      race_old;
+    bit [7:0]      race_new;
+    int            race_count  [8];
+    efc_cut_record race_record [8];
 
     // halves
     int half_state   [2];
@@ -372,6 +385,7 @@ package efc_ref_pkg;
         alt_on[w]  = 0;
       end
       cuts.delete();
+      race_on = 0;
       for (int h = 0; h < 2; h++) begin
         half_state[h]   = HALF_RELEASED;
         half_round[h]   = 0;
@@ -556,6 +570,34 @@ package efc_ref_pkg;
         return;
       probe_other[k] = 1;
       probe_alt[k]   = value;
+    endfunction
+
+    // Samples of probe byte k taken between the two calls may use either
+    // code, but the old one only for a prefix of each line's samples.
+    function void probe_race_begin(int k, bit [7:0] old_value, bit [7:0] new_value);
+      race_on    = 1;
+      race_probe = k;
+      race_old   = old_value;
+      race_new   = new_value;
+      for (int n = 0; n < 8; n++) begin
+        race_count[n]       = 0;
+        race_record[n]      = new();
+        race_record[n].id   = cuts.size();
+        race_record[n].low  = 0;
+        race_record[n].high = 1 << 30;
+        race_record[n].what = $sformatf("line %0d used the old probe byte %0d after the new one", n, k);
+        cuts.push_back(race_record[n]);
+      end
+    endfunction
+
+    function void probe_race_end();
+      race_on = 0;
+      for (int n = 0; n < 8; n++) begin
+        if (race_record[n].high > race_count[n])
+          race_record[n].high = race_count[n];
+        if (race_record[n].low == race_record[n].high)
+          settle_record(race_record[n], race_record[n].low);
+      end
     endfunction
 
     function void counter_range(int n, int reason, int low, int high);
@@ -920,6 +962,25 @@ package efc_ref_pkg;
         code = probe[k][2 * (d % 4) +: 2];
         sign = code[0] ? -1 : 1;
         w = bank_word(d, half, victim, index);
+        if (race_on && k == race_probe) begin
+          int old_sign;
+          int new_sign;
+          old_sign = race_old[2 * (d % 4)] ? -1 : 1;
+          new_sign = race_new[2 * (d % 4)] ? -1 : 1;
+          if (alt_on[w]) begin
+            error($sformatf("setup: overlapping uncertain samples at word %0d", w));
+            continue;
+          end
+          alt_on[w]    = 1;
+          alt_re[w]    = saturate(bank_re[w] + old_sign * re, -32768, 32767);
+          alt_im[w]    = saturate(bank_im[w] + old_sign * im, -32768, 32767);
+          alt_owner[w] = race_record[victim].id;
+          alt_index[w] = race_count[victim];
+          bank_re[w]   = saturate(bank_re[w] + new_sign * re, -32768, 32767);
+          bank_im[w]   = saturate(bank_im[w] + new_sign * im, -32768, 32767);
+          race_record[victim].words.push_back(w);
+          continue;
+        end
         bank_re[w] = saturate(bank_re[w] + sign * re, -32768, 32767);
         bank_im[w] = saturate(bank_im[w] + sign * im, -32768, 32767);
         if (alt_on[w]) begin
@@ -927,6 +988,8 @@ package efc_ref_pkg;
           alt_im[w] = saturate(alt_im[w] + sign * im, -32768, 32767);
         end
       end
+      if (race_on && race_probe / 2 == symbol)
+        race_count[victim]++;
     endfunction
 
     // -------------------------------------------------------------------------
@@ -1228,7 +1291,7 @@ package efc_ref_pkg;
           alt_im[w]  = 0;
         end
         if (record.low > record.high) begin
-          why = $sformatf("word %0d: the samples kept from a cut report are not a prefix", w);
+          why = $sformatf("word %0d: %s", w, record.what);
           settle_record(record, record.low);
           return 0;
         end
