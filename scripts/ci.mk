@@ -3,7 +3,7 @@
 # =============================================================================
 
 CI_OUT  := $(ROOT)/build/ci
-CI_ODB  := $(RESULTS)/3_3_place_gp.odb
+CI_ODB   = $(RESULTS)/3_3_place_gp.odb
 SIGNOFF := signoff run $(ROOT)/signoff/gianyar_efc.toml
 
 CI_FUNCTION  = $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(ROOT)/build/signoff/ci_function
