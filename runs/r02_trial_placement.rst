@@ -85,7 +85,16 @@ chains, 685 in each of the two clk_dsp chains and 81 in the clk_axi chain.
   logic sits at high pin density, overflows on met1 and met2 as well. The
   channels and the band need more routing room, or the logic less wire,
   before detailed routing can start. An earlier placement of the same
-  floorplan gave 25,645.
+  floorplan gave 25,645. A trial with a 100 um spine, 80 um read channels
+  and a 50 um write channel (not kept) brought the overflow down to 9,085,
+  still beside the spine at rows 2 and 3 of the west column.
+* The largest single load on the channels is the lanes' 32-bit read-back
+  word: all eight travel to one multiplexer in the arbiter, 256 wires across
+  the array. Selecting the word within each read channel would leave 32.
+* The SDC limits every net to a 0.5 ns transition, for the sake of the SRAM
+  pins. At global placement that gives 41,493 slew violations, against
+  16,037 at the cells' own 1.5 ns, so repair takes most of the 20 minutes
+  of global placement and adds much of the 67,459 um2.
 * Hold was not judged: the clocks are ideal until the tree is built.
 
 5 Not checked
