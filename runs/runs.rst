@@ -23,3 +23,6 @@ record beside this file.
 
 The global route overflow of r02 is that of a trial global route of its
 global placement.
+
+The picture ``img/placed.png`` is that of r02's detailed placement, written
+by ``make picture`` and reduced to 640 pixels wide with ImageMagick.
