@@ -63,7 +63,7 @@ Open, in `signoff/pending` or below:
   ports cannot produce samples to one word closer than 5 cycles apart, and
   the kit SRAM model returns the new word on a same-edge read and write.
   Two mutant survivors lie there.
-* `make ci` takes about 30 minutes, over its 20-minute aim, most of it in
+* `make ci` took 27 minutes on a clean clone of cd9a957, over its 20-minute aim, most of it in
   timing-driven global placement.
 
 ## Tools
