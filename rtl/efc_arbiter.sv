@@ -45,7 +45,8 @@ module efc_arbiter #(
   output logic [11:0]           op_re,
   output logic [11:0]           op_im,
   output logic [7:0]            bank_read,
-  input  logic [32*LANES-1:0]   lane_word,
+  output logic [LANES-1:0]      read_select,
+  input  logic [63:0]           chain_word,
 
   // Probe table
   output logic                  probe_en0,
@@ -237,7 +238,8 @@ module efc_arbiter #(
 
   // Every op answers at E3, three cycles after reg_grant, so that the
   // register file sees a fixed latency. Bank words come from the forwarding
-  // select of the addressed lane.
+  // select of the addressed lane, which read_select puts on its read-back
+  // chain while every other lane adds zero.
   logic                 slot_bank_read;
   logic                 slot_probe_read;
   logic [LANE_BITS-1:0] slot_lane;
@@ -247,7 +249,6 @@ module efc_arbiter #(
   logic [LANE_BITS-1:0] l1_lane;
   logic                 l2_slot;
   logic                 l2_bank_read;
-  logic [LANE_BITS-1:0] l2_lane;
   logic [7:0]           probe_byte;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -273,11 +274,11 @@ module efc_arbiter #(
   end
 
   always_ff @(posedge clk) begin
-    slot_lane  <= reg_bank[LANE_BITS-1:0];
-    l1_lane    <= slot_lane;
-    l2_lane    <= l1_lane;
-    probe_byte <= l1_probe_read ? probe_rdata0 : 8'h00;
-    resp_data  <= l2_bank_read ? lane_word[32*l2_lane +: 32] : {24'h0, probe_byte};
+    slot_lane   <= reg_bank[LANE_BITS-1:0];
+    l1_lane     <= slot_lane;
+    read_select <= l1_bank_read ? LANES'(1) << l1_lane : '0;
+    probe_byte  <= l1_probe_read ? probe_rdata0 : 8'h00;
+    resp_data   <= l2_bank_read ? chain_word[63:32] | chain_word[31:0] : {24'h0, probe_byte};
   end
 
 endmodule

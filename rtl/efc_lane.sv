@@ -13,7 +13,9 @@ module efc_lane (
   input  logic [3:0]  forward_select,
   input  logic        add,
   output logic [31:0] write_data,
-  output logic [31:0] read_word
+  input  logic        read_select,
+  input  logic [31:0] chain_in,
+  output logic [31:0] chain_out
 );
 
   // ===========================================================================
@@ -59,6 +61,7 @@ module efc_lane (
   logic [31:0] w1_data;
   logic [31:0] w2_data;
   logic [31:0] next_data;
+  logic [31:0] read_word;
 
   always_ff @(posedge gclk) begin
     l1_re      <= sample_re;
@@ -80,6 +83,14 @@ module efc_lane (
                    | ({32{forward_select[1]}} & w1_data)
                    | ({32{forward_select[2]}} & w2_data)
                    | ({32{forward_select[3]}} & read_data);
+
+  // ===========================================================================
+  // Read-back chain
+  // ===========================================================================
+
+  // The lanes of one read channel are chained, so that a single 32-bit bus
+  // leaves the channel for the register slot instead of one bus a lane.
+  assign chain_out = chain_in | ({32{read_select}} & read_word);
 
   always_comb begin
     next_data = '0;

@@ -274,7 +274,8 @@ module gianyar_efc #(
   logic [11:0]          op_re;
   logic [11:0]          op_im;
   logic [7:0]           bank_read;
-  logic [32*LANES-1:0]  lane_word;
+  logic [LANES-1:0]     read_select;
+  logic [63:0]          chain_word;
 
   logic                 probe_en0;
   logic                 probe_we0;
@@ -317,7 +318,8 @@ module gianyar_efc #(
     .op_re        (op_re),
     .op_im        (op_im),
     .bank_read    (bank_read),
-    .lane_word    (lane_word),
+    .read_select  (read_select),
+    .chain_word   (chain_word),
     .probe_en0    (probe_en0),
     .probe_we0    (probe_we0),
     .probe_addr0  (probe_addr0),
@@ -400,7 +402,23 @@ module gianyar_efc #(
     );
   end
 
+  // Read-back chains, one for each half of the lanes, run from the highest
+  // lane to the lowest, which lies nearest the register slot.
+  localparam int CHAIN_LANES = LANES / 2;
+
+  logic [32*LANES-1:0] lane_chain;
+
+  assign chain_word = {lane_chain[32*CHAIN_LANES +: 32], lane_chain[31:0]};
+
   for (genvar d = 0; d < LANES; d++) begin : u_lane
+    logic [31:0] chain_in;
+
+    if (d % CHAIN_LANES == CHAIN_LANES - 1) begin : g_chain_end
+      assign chain_in = '0;
+    end else begin : g_chain_link
+      assign chain_in = lane_chain[32*(d + 1) +: 32];
+    end
+
     efc_lane u_lane (
       .clk            (clk_core),
       .scan_en        (scan_en),
@@ -412,7 +430,9 @@ module gianyar_efc #(
       .forward_select (lane_select[4*d +: 4]),
       .add            (lane_add[d/2]),
       .write_data     (write_data[32*d +: 32]),
-      .read_word      (lane_word[32*d +: 32])
+      .read_select    (read_select[d]),
+      .chain_in       (chain_in),
+      .chain_out      (lane_chain[32*d +: 32])
     );
   end
 
