@@ -68,9 +68,9 @@ FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,pins.tcl floorplan.t
 	$(OUTLINE)/outline.mk $(OUTLINE)/sizes.tcl
 GPLACE_INPUTS    = $(FLOW_CONFIG) $(ROOT)/flow/place.tcl $(wildcard $(ROOT)/flow/scan_stitch.tcl)
 PLACE_INPUTS     = $(FLOW_CONFIG) $(ROOT)/flow/padding.tcl
-CTS_INPUTS       = $(FLOW_CONFIG) $(ROOT)/flow/padding.tcl $(ROOT)/flow/cts.tcl
-ROUTE_INPUTS     = $(FLOW_CONFIG) $(ROOT)/flow/global_route.tcl
-FINISH_INPUTS    = $(FLOW_CONFIG)
+CTS_INPUTS       = $(FLOW_CONFIG) $(ROOT)/flow/config_cts.mk $(ROOT)/flow/padding.tcl $(ROOT)/flow/clock_trunk.tcl $(ROOT)/flow/cts.tcl
+ROUTE_INPUTS     = $(FLOW_CONFIG) $(ROOT)/flow/config_route.mk $(ROOT)/flow/global_route.tcl $(ROOT)/flow/antennas.tcl
+FINISH_INPUTS    = $(FLOW_CONFIG) $(ROOT)/flow/config_finish.mk
 
 $(STAMPS)/synth.sum: views FORCE
 	$(call write_stamp,$(SYNTH_INPUTS),LANES=$(LANES))

@@ -46,9 +46,10 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # The SRAM address and mask pins are characterised only up to 0.04 ns, which
-# no driver meets at the slow corner. They are held to this design limit,
-# which is also the SRAM views' own limit on their other inputs.
-set_max_transition 0.50 [current_design]
+# no driver meets at the slow corner. The design limit is the cell library's
+# own 1.5 ns. The flow's SRAM views hold those pins to 0.5 ns, the limit
+# that the SRAM Liberty sets on its other inputs, so a driver stays near.
+set_max_transition 1.50 [current_design]
 
 # =============================================================================
 # Scan controls

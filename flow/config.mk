@@ -97,22 +97,11 @@ export POST_GLOBAL_PLACE_TCL  = $(EFC_ROOT)/flow/place.tcl
 export PRE_DETAIL_PLACE_TCL   = $(EFC_ROOT)/flow/padding.tcl
 
 # =============================================================================
-# Clock tree
+# Later stages
 # =============================================================================
 
-# Timing repair runs in the hook, after the SDC is read again with the
-# tree built, so that port budgets count from the real clock arrival.
-export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(EFC_ROOT)/flow/padding.tcl
-export POST_CTS_TCL           = $(EFC_ROOT)/flow/cts.tcl
-export EFC_SDC_FILE           = $(SDC_FILE)
-
-export HOLD_SLACK_MARGIN = 0.05
-
-# =============================================================================
-# Routing
-# =============================================================================
-
-export MIN_ROUTING_LAYER    = met1
-export MAX_ROUTING_LAYER    = met4
-export PRE_GLOBAL_ROUTE_TCL = $(EFC_ROOT)/flow/global_route.tcl
+# Each stage after placement keeps its settings in a file of its own, so
+# that a change there does not rebuild the stages before it.
+include $(EFC_ROOT)/flow/config_cts.mk
+include $(EFC_ROOT)/flow/config_route.mk
+include $(EFC_ROOT)/flow/config_finish.mk

@@ -18,14 +18,17 @@ ASPECT_MAX      = 1.25    # width over height
 CHANNEL_DENSITY = 0.70    # highest density in a read channel
 ECO_RESERVE     = 0.10    # free share of a read channel kept for the ECO
 
-SOUTH_STRIP     = 35.0    # core edge to row 1 and to the probe table
-NORTH_STRIP     = 35.0    # row 4 to the core edge
+# Each lane's write bus runs round its bank, through the spine and then the
+# write channel or a strip, because the banks block met1 to met4. The widths
+# below hold two such buses a row (floorplan, section 4).
+SOUTH_STRIP     = 40.0    # core edge to row 1 and to the probe table
+NORTH_STRIP     = 40.0    # row 4 to the core edge
 EAST_STRIP      = 25.0    # east column to the core edge
 WEST_STRIP      = 25.0    # core edge to the probe table
 BAND_GAP        = 35.0    # probe table to the west column
-SPINE           = 60.0    # between the columns
-WRITE_CHANNEL   = 35.0    # rows 2 and 3, din0 edges
-READ_CHANNEL    = 50.0    # rows 1-2 and 3-4, dout1 edges, least width
+SPINE           = 100.0   # between the columns
+WRITE_CHANNEL   = 50.0    # rows 2 and 3, din0 edges
+READ_CHANNEL    = 80.0    # rows 1-2 and 3-4, dout1 edges, least width
 
 # SRAM top edges are put 0.8 um above a multiple of 6.9 um (from the die
 # origin); 2.5 and 3.6 um above overflowed in global routing.

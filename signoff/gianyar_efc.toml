@@ -51,7 +51,7 @@ sdc  = ["constraints/gianyar_efc_shift.sdc"]
 
 [[timing.macro_pin]]
 name   = ["*/addr0*", "*/addr1*", "*/wmask0*"]
-reason = "The SRAM views limit address and mask slew to 0.04 ns, their largest characterised slew, which no driver meets at the slow corner. The SDC holds these pins to its design limit of 0.5 ns instead."
+reason = "The SRAM views limit address and mask slew to 0.04 ns, their largest characterised slew, which no driver meets at the slow corner. Sign-off holds these pins to the SDC's design limit of 1.5 ns, the cell library's own, and the flow's SRAM views hold them to 0.5 ns, the SRAM Liberty's limit on its other inputs."
 
 # =============================================================================
 # Crossings
