@@ -67,7 +67,9 @@ A run passes when its last line is ``BENCH PASS``. Every mismatch prints an
 ``ERROR`` line with the time and the cause, and the run stops after ten of
 them with ``BENCH FAIL``. A watchdog ends the run with ``BENCH FAIL`` after
 6 ms of simulated time, and every wait inside the testbench (a register
-response, a round to close, the streams to settle) has its own limit.
+response, a round to close, the streams to settle) has its own limit. A run
+also fails when a line still holds bytes of its reports at the end, so a line
+that never raises ``rpt_tready`` cannot pass unnoticed.
 
 2 Reference model
 =================
@@ -179,6 +181,11 @@ R8 are the findings of the Gianyar-EFC design review, Table 1.
                        while line 7 starts a second one, which a        and model test 4           queued for the arbiter at the cut, in the bank
                        stop strobe about 220 cycles after the
                        opening cuts at once with TIMEOUT = 0.
+                       Every line holds a report of round 6 that lies                              each line cut by the early stops and complete
+                       wholly inside the block. The stop strobe, with                              after the later ones, never counted both
+                       TIMEOUT = 0, is stepped from 10 to 26 cycles                                complete and truncated, missing count of every
+                       after RELEASE, one cycle a pass, across the                                 pass
+                       tlast of all eight lines.
    saturate            Full-scale samples (and m = 2 at scale 15) of    sections 3.2, 4.3          words at both 16-bit limits in both parts, rebuild
                        both signs, even disturbers adding and odd ones                             saturation, return from a limit, probe codes 00,
                        subtracting with all four codes. Halves are                                 01, 10, 11, sixteen one-sample reports to one word
@@ -193,6 +200,10 @@ R8 are the findings of the Gianyar-EFC design review, Table 1.
                        Rounds 4 and 6 pile up in half 0, which is
                        then read and cleared with BANK_RC, released
                        and used again by round 8.
+                       Line 0 holds two four-sample reports that meet   Table 10 and the           sums of one word from two samples 1, 2, 3 and 4
+                       on one word, while lines 1 to 3 hold short       forwarding entries         arbiter cycles apart
+                       reports that keep the arbiter busy, in eight     W, W1 and W2
+                       passes with different report lengths.
    registers           Reset values, reserved bits, read-only and       sections 3.3, 5.1 to 5.3,  every response code and read value, read-and-clear
                        write-only registers, DECERR regions, SLVERR on  Table 10; R8               taken exactly once, write before read, counter
                        released halves and on the half in use while                                clear against a drop (0 or 1 in the middle of the
@@ -284,23 +295,104 @@ the reading in Table 5 or avoids depending on it.
 =============
 
 The drop counters are not driven to 0xFFFF, which would take 65,535 reports.
-Scan ports are held at 0 and scan shift is not simulated here. ROUND_START
-written while idle but before the last round has closed is not used, and the
-model flags it as a testbench fault. The exact PERF_CYCLES, PERF_GRANTS and
+Scan ports are held at 0 here. Scan shift is simulated on the layout netlist
+by the own checks (Gianyar-EFC own checks, section 2). ROUND_START written
+while idle but before the last round has closed is not used, and the model
+flags it as a testbench fault. The exact PERF_CYCLES, PERF_GRANTS and
 PERF_SLOTS values are not predicted. They are held to their own sum, to the
 testbench's count in the workload run, and to the samples of the one round
 after the joint reset in the reset_dsp run.
 
-Two samples to one word three arbiter cycles apart give the same sums
-whether or not the design forwards the older result, because the SRAM model
-returns the new word when a read and a write to one address meet on an
-edge. Samples to one word always come from different reports of one line,
-and a line delivers a one-sample report about every nine core cycles, so
-the saturate run reaches distances of 5 to 10 cycles only. Distances of 1
-to 4 cycles, and with them the forwarding entries W, W1 and W2, are not
-reached by any run.
+Three updates of one word within four arbiter cycles, where the priority
+between the forwarding entries W, W1 and W2 decides, are not produced by any
+run and cannot be produced at the ports (section 7.1). Two updates 1 to 4
+cycles apart are reached only by the contention passes of the saturate run.
+Samples to one word always come from different reports of one line, and a
+line that streams alone delivers them at least five cycles apart because
+each report starts with five header bytes. The short distances therefore
+need the arbiter to serve other lines while the parser still holds the last
+sample of a report. At a distance of three cycles the SRAM model returns the
+old word, so the W2 entry is checked there like the other two.
 
-7 Running
+7 Mutants
+=========
+
+The sign-off draws mutants from the RTL and requires that some run fails on
+each. Table 6 lists the survivors of the draw against the runs of Table 3 as
+they stood before the held-tlast sweep and the contention passes were added,
+with the run that now fails on each or the reason that no run can.
+
+.. table:: Table 6. Mutant survivors
+
+   ===================================================  ==========  ====================================================
+   Mutant                                               Failing     Behaviour at the ports
+                                                        run
+   ===================================================  ==========  ====================================================
+   efc_parser, ``~ended`` stuck at 1 in ``cut_now``     deadline    the stop that meets the tlast counts the report as
+                                                                    complete and as truncated
+   efc_lane_ctrl, ``~next_select[4*lane+1]`` inverted   saturate    a word updated three cycles after the update before
+   in the W2 select                                                 misses that earlier sample
+   efc_lane_ctrl, priority terms of the W2 select       none        none (section 7.1)
+   stuck at 1
+   efc_stream_fifo, ``write_bin`` not reset             none        none (section 7.2)
+   efc_parser, ``split_valid`` not reset                none        none (section 7.3)
+   efc_parser, ``hdr_valid`` stuck at 1 in ``verdict``  none        allowed by the specification (section 7.4)
+   ===================================================  ==========  ====================================================
+
+A survivor of an earlier draw, ``|busy`` stuck at 0 in the opening condition
+of efc_round_ctrl, is proved equivalent by the sign-off itself. A round
+opens only after the round before has finished, which needs every parser
+idle, and no header is accepted between the finish and the next opening.
+
+7.1 Priority of the W2 entry
+----------------------------
+
+The W2 entry is chosen over L2 and W only when the word in L1 was also
+written one or two cycles earlier. That takes three samples of one line to
+one word within four arbiter cycles. Samples of one report go to different
+words, and the parser keeps two reports in flight. The header of a third
+report completes only after every sample of the first has left the parser,
+and its first sample reaches the arbiter at least seven cycles after the
+last one of the first. No port sequence produces the three updates.
+
+7.2 Write pointer reset of the stream FIFO
+------------------------------------------
+
+The write pointer is reset only while ``rst_dsp_n`` and ``rst_core_n`` are
+both asserted. Without that reset it keeps its count, and its Gray copy
+takes that count at the first ``clk_dsp`` edge after either side leaves
+reset. At that time the core side is either still in reset or in its init
+sweep, and in both states it moves the read pointer onto the write pointer.
+The FIFO is therefore empty and consistent before ``rpt_tready`` can rise,
+and the reset has no effect at the ports.
+
+7.3 Split stage valid of the parser
+-----------------------------------
+
+``split_valid`` is loaded in every cycle from ``unpack_valid``, which the core
+reset clears. The synchronized core reset stays low across at least two
+``clk_core`` edges, so ``split_valid`` is zero after the first of them with or
+without its own reset. Before that edge it reaches only flops that the
+reset holds.
+
+7.4 Verdict of a header that a DSP reset ends
+---------------------------------------------
+
+The mutant differs only when the DSP reset, seen through its synchronizer,
+ends a header in the cycle in which round control accepts it. The parser
+then applies the accept to the report it has just ended. It reports busy
+for up to four more cycles while it discards the samples it unpacked
+ahead, which delays the next round change by those cycles. When samples of
+the report before still wait for the arbiter, the first samples of the
+ended report can also be accumulated behind them. The Gianyar-EFC interface
+specification (section 2.2, Table 2) lets a report ended by ``rst_dsp_n``
+keep any prefix of its samples and gives no cycle count for a round change,
+so no check written from it can tell the mutant from the design. A sweep of
+the DSP reset across the opening of a round on eight held headers hits that
+cycle on every line and reads back the same registers, counters and bank
+words with and without the mutant.
+
+8 Running
 =========
 
 ``make -f tb/bench.mk bench`` builds the testbench with Verilator into

@@ -1244,6 +1244,7 @@ package efc_bench_pkg;
       cut_against_tlast();
       senders_stopped();
       cut_with_queued_samples();
+      cut_against_held_tlast();
     endtask
 
     // Round 4 stops by deadline while line 1 is paused inside a report. The
@@ -1444,6 +1445,74 @@ package efc_bench_pkg;
       reg_write(ADDR_RELEASE, 2);
     endtask
 
+    // Every line holds a report of round 6 whose bytes all lie inside the
+    // block, so its tlast is taken a fixed number of cycles after RELEASE
+    // opens the round. The stop strobe, with TIMEOUT = 0, is stepped by one
+    // core cycle a pass across those tlasts. The samples lie outside the
+    // window, so the outcome shows only in the counters and missing counts.
+    // The second complete pass is the one whose cut meets the tlast.
+    localparam int HELD_CUT_FIRST = 10;
+    localparam int HELD_CUT_LAST  = 26;
+
+    task cut_against_held_tlast();
+      int cut_passes[8];
+      int complete_passes[8];
+      reg_write(ADDR_LINES, 8'hFF);
+      reg_write(ADDR_DEADLINE, 0);
+      reg_write(ADDR_TIMEOUT, 0);
+      for (int n = 0; n < 8; n++) begin
+        cut_passes[n]      = 0;
+        complete_passes[n] = 0;
+      end
+
+      // empty rounds 5 and 6 leave both halves closed
+      reg_write(ADDR_ROUND_START, 5);
+      strobe_to_deadline();
+      strobe_to_deadline();
+      reg_write(ADDR_STOP, 1);
+      wait_closed(1);
+      wait_closed(0);
+
+      for (int delay = HELD_CUT_FIRST; delay <= HELD_CUT_LAST; delay++) begin
+        bit [31:0] data;
+        bit [1:0]  resp;
+        for (int n = 0; n < 8; n++)
+          send_report(n, make_report(n, 96 + n, 0, 0, 2, window_first + 32, 40));
+        reg_write(ADDR_ROUND_START, 6);
+        settle();
+        if (!lines_empty(8'hFF))
+          fail("setup: a held report of round 6 does not fit inside the block");
+        strobe(15, 0);
+        reg_write(ADDR_RELEASE, 1);
+        repeat (delay) @(posedge vif.clk_core);
+        strobe(1, 0);
+        wait_closed(0, 100.0, 0);
+        reg_write(ADDR_STOP, 1);
+
+        for (int n = 0; n < 8; n++) begin
+          reg_peek(count_address(n, REASON_TRUNCATED), data, resp);
+          if (data > 1)
+            fail($sformatf("stop %0d cycles after RELEASE: line %0d counted as truncated %0d times", delay, n, data));
+          if (data == 1) begin
+            model.retract_complete(n, 96 + n, 0);
+            if (complete_passes[n] > 0)
+              fail($sformatf("line %0d cut by a stop %0d cycles after RELEASE, later than a stop that let it complete", n, delay));
+            cut_passes[n]++;
+          end else
+            complete_passes[n]++;
+          counter_check(n, REASON_TRUNCATED);
+        end
+        check_state($sformatf("stop %0d cycles after RELEASE", delay));
+      end
+
+      for (int n = 0; n < 8; n++)
+        if (cut_passes[n] == 0 || complete_passes[n] < 2)
+          fail($sformatf("setup: stop sweep gave line %0d %0d cut and %0d complete passes",
+                         n, cut_passes[n], complete_passes[n]));
+      reg_write(ADDR_RELEASE, 3);
+      check_counters();
+    endtask
+
     // =========================================================================
     // Run: saturate
     // =========================================================================
@@ -1524,6 +1593,7 @@ package efc_bench_pkg;
       check_half(1, 1, 8'h1F);
       check_counters();
       forwarding_distances();
+      forwarding_contention();
     endtask
 
     // Held first reports, in samples. Lines 0 to 3 end theirs on word 30,
@@ -1592,6 +1662,57 @@ package efc_bench_pkg;
       forwarding_collect(8, 16);
       forwarding_words(0, 1);
       reg_write(ADDR_RELEASE, 1);
+      check_counters();
+    endtask
+
+    // Line 0 holds two reports of four samples, the second starting on the
+    // tone index where the first ends, and lines 1 to 3 hold short reports
+    // that keep the arbiter busy. All bytes lie inside the block when the
+    // round opens, so the contention and the round-robin state left by the
+    // pass before fix the distance between the two updates of that word.
+    // The passes reach distances of 1, 2, 3 and 4 arbiter cycles.
+    localparam int CONTENTION_PASSES = 8;
+
+    int contention_length[CONTENTION_PASSES][3] = '{
+      '{2, 3, 2}, '{3, 3, 2}, '{0, 3, 2}, '{2, 5, 2},
+      '{6, 5, 2}, '{2, 5, 5}, '{6, 5, 5}, '{8, 7, 8}
+    };
+
+    task forwarding_contention();
+      reg_write(ADDR_LINES, 8'hFF);
+      write_probes(160, 32);
+      for (int k = 0; k < CONTENTION_PASSES; k++) begin
+        int round;
+        int h;
+        round = 10 + k % 2;
+        h     = round % 2;
+        send_report(0, make_report(0, 16 * round, 0, 3, 2, window_first, 4));
+        send_report(0, make_report(0, 16 * round + 1, 0, 3, 2, window_first + 3, 4));
+        for (int n = 1; n < 4; n++)
+          if (contention_length[k][n - 1] > 0)
+            send_report(n, make_report(n, 16 * round, 0, 3, 2, window_first, contention_length[k][n - 1]));
+        repeat (20) @(posedge vif.clk_dsp);
+        settle();
+        if (!lines_empty(8'h0F))
+          fail("setup: the contention reports do not fit inside the block");
+        reg_write(ADDR_ROUND_START, round);
+        reg_write(ADDR_STOP, 1);
+        strobe_to_deadline();
+        wait_closed(h);
+        settle();
+        check_state($sformatf("contention pass %0d closed", k));
+        for (int d = 0; d < 8; d++)
+          for (int i = 0; i < 7; i++)
+            reg_check(bank_address(bank_word(d, h, 0, i), 1));
+        reg_write(ADDR_RELEASE, 1 << h);
+      end
+
+      // rows of the busy lines
+      for (int h = 0; h < 2; h++)
+        for (int d = 0; d < 8; d++)
+          for (int n = 1; n < 4; n++)
+            for (int i = 0; i < 8; i++)
+              reg_check(bank_address(bank_word(d, h, n, i), 1));
       check_counters();
     endtask
 
@@ -2388,6 +2509,9 @@ package efc_bench_pkg;
         default:      fail($sformatf("unknown test %s", test_name));
       endcase
       repeat (20) @(posedge vif.clk_core);
+      for (int n = 0; n < 8; n++)
+        if (!lines_empty(8'(1 << n)))
+          fail($sformatf("line %0d still holds bytes at the end of the run", n));
       finish_run();
     endtask
 
