@@ -14,6 +14,9 @@ export FLOW_HOME PDK_ROOT PYTHON_EXE
 -include $(ROOT)/tb/bench.mk
 -include $(ROOT)/model/model.mk
 -include $(ROOT)/scripts/ci.mk
+-include $(ROOT)/scripts/checks.mk
+-include $(ROOT)/scripts/clock.mk
+-include $(ROOT)/scripts/signoff.mk
 
 # =============================================================================
 # Run settings
@@ -70,6 +73,7 @@ GPLACE_INPUTS    = $(FLOW_CONFIG) $(ROOT)/flow/place.tcl $(wildcard $(ROOT)/flow
 PLACE_INPUTS     = $(FLOW_CONFIG) $(ROOT)/flow/padding.tcl
 CTS_INPUTS       = $(FLOW_CONFIG) $(ROOT)/flow/config_cts.mk $(ROOT)/flow/padding.tcl $(ROOT)/flow/clock_trunk.tcl $(ROOT)/flow/cts.tcl
 ROUTE_INPUTS     = $(FLOW_CONFIG) $(ROOT)/flow/config_route.mk $(ROOT)/flow/global_route.tcl $(ROOT)/flow/antennas.tcl
+ECO_INPUTS       = $(FLOW_CONFIG) $(ROOT)/flow/config_route.mk $(ROOT)/flow/eco.tcl $(ROOT)/flow/padding.tcl
 FINISH_INPUTS    = $(FLOW_CONFIG) $(ROOT)/flow/config_finish.mk
 
 $(STAMPS)/synth.sum: views FORCE
@@ -90,8 +94,11 @@ $(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
 $(STAMPS)/route.sum: $(STAMPS)/cts.sum FORCE
 	$(call write_stamp,$(ROUTE_INPUTS),,$(STAMPS)/cts.sum)
 
-$(STAMPS)/finish.sum: $(STAMPS)/route.sum FORCE
-	$(call write_stamp,$(FINISH_INPUTS),,$(STAMPS)/route.sum)
+$(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
+	$(call write_stamp,$(ECO_INPUTS),,$(STAMPS)/route.sum)
+
+$(STAMPS)/finish.sum: $(STAMPS)/eco.sum FORCE
+	$(call write_stamp,$(FINISH_INPUTS),,$(STAMPS)/eco.sum)
 
 # =============================================================================
 # Kit views
@@ -105,13 +112,14 @@ views:
 # Stages
 # =============================================================================
 
-.PHONY: synth floorplan place cts route finish ci-place
+.PHONY: synth floorplan place cts route eco finish ci-place
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_3_routed.odb
+eco: $(RESULTS)/5_4_eco.odb
 finish: $(RESULTS)/6_final.gds
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
@@ -138,10 +146,19 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sum | $(RESULTS)/3_3_place_gp.odb
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum | $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route.sum | $(RESULTS)/4_cts.odb
+# The router's result is kept as 5_3_routed.odb, and the ECO stage repairs
+# what timing is left on a copy of it. Fill and GDS start from the ECO's.
+$(RESULTS)/5_3_routed.odb: $(STAMPS)/route.sum | $(RESULTS)/4_cts.odb
 	$(ORFS) do-route
+	cp $(RESULTS)/5_route.odb $@
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_3_routed.sdc
 
-$(RESULTS)/6_final.gds: $(STAMPS)/finish.sum | $(RESULTS)/5_route.odb
+$(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.sum | $(RESULTS)/5_3_routed.odb
+	$(call ORFS_RUN,eco)
+
+$(RESULTS)/6_final.gds: $(STAMPS)/finish.sum | $(RESULTS)/5_4_eco.odb
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_3_routed.sdc $(RESULTS)/5_route.sdc
 	$(ORFS) do-finish do-gds
 
 # =============================================================================
@@ -179,7 +196,7 @@ picture: $(RESULTS)/3_3_place_gp.odb
 
 .PHONY: help
 help:
-	@echo "make synth | floorplan | place | cts | route | finish   ORFS stages (LANES=8)"
+	@echo "make synth | floorplan | place | cts | route | eco | finish   ORFS stages (LANES=8)"
 	@echo "make ci-place                                          flow to global placement with checks"
 	@echo "make synth-lanes                                       cells and area at LANES=8 and 4"
 	@echo "make congestion | picture                              global route map, layout picture"
