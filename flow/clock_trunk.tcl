@@ -11,13 +11,15 @@ lassign $efc::core core_x0 core_y0 core_x1 core_y1
 lassign $efc::spine spine_x0 spine_x1
 set bank_height [lindex $efc::bank_size 1]
 
-# Buffer spacing along a trunk, in um. A clkbuf_16 drives this length of
-# met2 to met4 with an edge well under the 0.15 ns clock-pin slew.
-set ::efc_trunk_pitch 400.0
+# Buffer spacing along a trunk, in um. The wire's own delay is small and
+# each clkbuf_16 costs 0.4 to 0.5 ns at the slow corner, so the trunks have
+# a buffer at the pin and one at the tap. Trial trees with buffers every
+# 1,100 um were 0.9 ns slower.
+set ::efc_trunk_pitch [expr { [info exists ::env(EFC_TRUNK_PITCH)] ? $::env(EFC_TRUNK_PITCH) : 2500.0 }]
 
 # Builds a buffer chain from the port along the waypoints, moves every sink
 # of the port's net to the last buffer's output, and returns that net.
-proc efc_build_trunk { block port waypoints extra } {
+proc efc_build_trunk { block port waypoints } {
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
   set root [[$block findBTerm $port] getNet]
@@ -36,7 +38,7 @@ proc efc_build_trunk { block port waypoints extra } {
     lappend segments [list $x0 $y0 $x1 $y1 $span]
     set length [expr { $length + $span }]
   }
-  set count [expr { int(ceil($length / $::efc_trunk_pitch)) + 1 + $extra }]
+  set count [expr { int(ceil($length / $::efc_trunk_pitch)) + 1 }]
   set step [expr { $length / ($count - 1) }]
 
   set net $root
@@ -58,7 +60,8 @@ proc efc_build_trunk { block port waypoints extra } {
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
 
-    set net [odb::dbNet_create $block "${port}_trunk_$index"]
+    set name [expr { $index == $count - 1 ? "${port}_tap" : "${port}_trunk_$index" }]
+    set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
   }
@@ -94,6 +97,23 @@ proc efc_pin_centre { block port } {
 }
 
 # =============================================================================
+# Clock gates
+# =============================================================================
+
+# Each gate drives the root of its own subtree (177 flops in a lane). In a
+# trial tree the sdlclkp_1 gave that net a 1.6 ns edge and 1.3 ns of delay,
+# so every gate is sized up before the tree is built.
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set gates 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_1" } {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "Clock gates sized up: $gates"
+
+# =============================================================================
 # clk_core: south strip, then up the spine to the array centre
 # =============================================================================
 
@@ -113,16 +133,14 @@ efc_build_trunk $block clk_core [list \
   [list $pin_x [expr { $core_y0 + 2.0 }]] \
   [list $pin_x $strip_y] \
   [list $spine_x $strip_y] \
-  [list $spine_x $write_y]] 0
+  [list $spine_x $write_y]]
 
 # =============================================================================
 # clk_axi: up the west strip to its registers
 # =============================================================================
 
-# The register port's trunk runs the same length as clk_core's, so that
-# both trees start from a matched delay. EFC_AXI_TRUNK_EXTRA adds buffers
-# where the smaller tree below it needs more delay to match.
-set axi_extra [expr { [info exists ::env(EFC_AXI_TRUNK_EXTRA)] ? $::env(EFC_AXI_TRUNK_EXTRA) : 0 }]
+# The register port's trunk runs about as far as clk_core's. The rest of
+# the match is made after the trees are built (cts.tcl).
 lassign [efc_pin_centre $block clk_axi] pin_x pin_y
 lassign [efc_sink_centre $block clk_axi] axi_x axi_y
 set west_x [expr { $core_x0 + 12.0 }]
@@ -130,6 +148,6 @@ efc_build_trunk $block clk_axi [list \
   [list $pin_x [expr { $core_y0 + 2.0 }]] \
   [list $west_x [expr { $core_y0 + 2.0 }]] \
   [list $west_x $axi_y] \
-  [list $axi_x $axi_y]] $axi_extra
+  [list $axi_x $axi_y]]
 
 detailed_placement

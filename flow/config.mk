@@ -77,7 +77,7 @@ export MACRO_PLACE_HALO     = 2 2
 # (2,400 loads, -9.9 ns), and looped for 278 s without a fix. Its margin is
 # set so that it stops at once. Placement and the clock tree step repair.
 ifneq ($(filter do-2_1_floorplan,$(MAKECMDGOALS)),)
-export SETUP_SLACK_MARGIN = -100
+export SETUP_SLACK_MARGIN = -1000
 endif
 
 # =============================================================================

@@ -18,15 +18,16 @@ ASPECT_MAX      = 1.25    # width over height
 CHANNEL_DENSITY = 0.70    # highest density in a read channel
 ECO_RESERVE     = 0.10    # free share of a read channel kept for the ECO
 
-# Each lane's write bus runs round its bank, through the spine and then the
-# write channel or a strip, because the banks block met1 to met4. The widths
-# below hold two such buses a row (floorplan, section 4).
+# Each lane's write bus runs round its bank, through the band gap (west
+# column) or the spine (east column) and then the write channel or a strip,
+# because the banks block met1 to met4. The widths below hold one such bus
+# a row beside each column (floorplan, section 4).
 SOUTH_STRIP     = 40.0    # core edge to row 1 and to the probe table
 NORTH_STRIP     = 40.0    # row 4 to the core edge
 EAST_STRIP      = 25.0    # east column to the core edge
 WEST_STRIP      = 25.0    # core edge to the probe table
-BAND_GAP        = 35.0    # probe table to the west column
-SPINE           = 100.0   # between the columns
+BAND_GAP        = 100.0   # probe table to the west column
+SPINE           = 70.0    # between the columns
 WRITE_CHANNEL   = 50.0    # rows 2 and 3, din0 edges
 READ_CHANNEL    = 80.0    # rows 1-2 and 3-4, dout1 edges, least width
 
@@ -259,11 +260,12 @@ def write_outputs(size, out):
     rows = size["rows"]
     west, east = size["west_x"], size["east_x"]
     # Row 1 is southmost. Rows alternate R0 and MX so that dout1 edges face
-    # across the read channels and din0 edges across the write channel; the
-    # west column is mirrored in Y to put its port-0 end on the spine.
+    # across the read channels and din0 edges across the write channel. Both
+    # columns put their port-0 ends (din0, addr0) on the west side, towards
+    # the logic that pulls their lanes.
     slots = []
     for row, (y, flip) in enumerate(zip(rows, ["", "MX", "", "MX"]), start=1):
-        slots.append(("west", row, west, y, {"": "MY", "MX": "R180"}[flip]))
+        slots.append(("west", row, west, y, flip or "R0"))
         slots.append(("east", row, east, y, flip or "R0"))
     lines = [
         "namespace eval efc {",

@@ -23,15 +23,15 @@ BALANCE_LIMIT    = 0.10
 TOP_SIGNAL_LAYER = "met4"
 
 # Planned orientation of each macro, the same as flow/outline.py gives its
-# slot. Rows alternate R0 and MX from the south, and the west column is
-# mirrored in Y so that both columns put their port-0 ends on the spine.
+# slot. Rows alternate R0 and MX from the south in both columns, so that
+# every port-0 end faces west.
 MACRO_ORIENTATION = {
-    "u_bank[0].u_bank.u_sram": "MY",    # west column, row 1
-    "u_bank[1].u_bank.u_sram": "R180",  # west column, row 2
+    "u_bank[0].u_bank.u_sram": "R0",    # west column, row 1
+    "u_bank[1].u_bank.u_sram": "MX",    # west column, row 2
     "u_bank[2].u_bank.u_sram": "R0",    # east column, row 1
     "u_bank[3].u_bank.u_sram": "MX",    # east column, row 2
-    "u_bank[4].u_bank.u_sram": "MY",    # west column, row 3
-    "u_bank[5].u_bank.u_sram": "R180",  # west column, row 4
+    "u_bank[4].u_bank.u_sram": "R0",    # west column, row 3
+    "u_bank[5].u_bank.u_sram": "MX",    # west column, row 4
     "u_bank[6].u_bank.u_sram": "R0",    # east column, row 3
     "u_bank[7].u_bank.u_sram": "MX",    # east column, row 4
     "u_probe.u_sram":          "R0",    # west band, south end
