@@ -69,7 +69,8 @@ SYNTH_INPUTS     = $(FLOW_CONFIG) $(RTL_FILES) $(FUNC_SDC) $(VIEW_FILES)
 FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,pins.tcl floorplan.tcl macros.tcl \
 	blockages.tcl tapcell.tcl pdn.tcl) $(wildcard $(ROOT)/flow/scan_replace.tcl) \
 	$(OUTLINE)/outline.mk $(OUTLINE)/sizes.tcl
-GPLACE_INPUTS    = $(FLOW_CONFIG) $(ROOT)/flow/place.tcl $(wildcard $(ROOT)/flow/scan_stitch.tcl)
+GPLACE_INPUTS    = $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,place.tcl corridors.tcl) \
+	$(wildcard $(ROOT)/flow/scan_stitch.tcl)
 PLACE_INPUTS     = $(FLOW_CONFIG) $(ROOT)/flow/padding.tcl
 CTS_INPUTS       = $(FLOW_CONFIG) $(ROOT)/flow/config_cts.mk $(ROOT)/flow/padding.tcl $(ROOT)/flow/clock_trunk.tcl $(ROOT)/flow/cts.tcl
 ROUTE_INPUTS     = $(FLOW_CONFIG) $(ROOT)/flow/config_route.mk $(ROOT)/flow/global_route.tcl $(ROOT)/flow/antennas.tcl

@@ -103,3 +103,38 @@ are listed in Table 2.
                                                                        so the lane controls stay in the channel. The
                                                                        case's 13.8 um2 a cell overstated the lanes.
    ==  ====================================================  ========  =============================================  ============================
+
+4 Layout review
+===============
+
+The trial placements and global routes of the full design showed the
+faults listed in Table 3. Each was traced to its cause in the congestion
+report (which nets cross which macro) or in the clock paths, and fixed in
+the RTL, the floorplan or the flow.
+
+.. table:: Table 3. Layout review
+
+   ==  ====================================================  ========  =============================================  ============================
+   ID  Failing case                                          Severity  Fix                                            Covered by
+   ==  ====================================================  ========  =============================================  ============================
+   L1  The register slot read one 32-bit word from every     high      Each lane ORs its word, when selected, onto a  make bench, trial global
+       lane, 256 wires from the read channels into the                 chain that runs from the highest lane of each  route
+       west band, the largest bundle in the trial route.               half to the lowest. Two words reach the
+                                                                       arbiter, with the same latency.
+   L2  Lane logic was placed on both edges of its bank, so   high      Soft placement blockages over the spine, the   trial global route
+       its internal nets crossed the macro, where no track             write channel, the strips and the band gap
+       is free on met1 to met4.                                        keep the lanes in their read channels.
+   L3  With port 0 of the west column on the spine, the      high      Both columns put port 0 west. The west         trial global route
+       band pulled the west lanes away from their din0                 column's write buses run round their banks
+       pins, and their write buses and the band's buffer               through a 100 um band gap, the east column's
+       trees crossed the west banks (15,100 tracks of                  through a 70 um spine.
+       overflow).
+   L4  A design-wide transition limit of 0.5 ns made         medium    The design limit is the cell library's         placement logs
+       41,493 repairs at global placement and added area.              1.5 ns. The SRAM views keep their 0.5 ns on
+                                                                       the address and mask pins.
+   L5  The sdlclkp_1 clock gate gave its lane's subtree      medium    The flow sizes every gate to sdlclkp_4 before  trial clock trees
+       root a 1.6 ns edge and 1.3 ns of delay.                         the tree is built.
+   L6  clk_axi's small tree arrives about 3 ns before        high      After the tree, buffers are added between the  clock report
+       clk_core's, which the pair's synchronous crossing               clk_axi trunk and its tree until the mean
+       cannot take at the fast corner.                                 arrivals are within 0.15 ns.
+   ==  ====================================================  ========  =============================================  ============================

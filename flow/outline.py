@@ -20,16 +20,18 @@ ECO_RESERVE     = 0.10    # free share of a read channel kept for the ECO
 
 # Each lane's write bus runs round its bank, through the band gap (west
 # column) or the spine (east column) and then the write channel or a strip,
-# because the banks block met1 to met4. The widths below hold one such bus
-# a row beside each column (floorplan, section 4).
+# because the banks block met1 to met4. Where a read channel meets the band
+# gap or the spine, those buses cross the traffic between the band and the
+# lanes, and trial global routes overflowed there at 80 um read channels and
+# a 70 um spine (floorplan, section 4).
 SOUTH_STRIP     = 40.0    # core edge to row 1 and to the probe table
 NORTH_STRIP     = 40.0    # row 4 to the core edge
 EAST_STRIP      = 25.0    # east column to the core edge
 WEST_STRIP      = 25.0    # core edge to the probe table
-BAND_GAP        = 100.0   # probe table to the west column
-SPINE           = 70.0    # between the columns
+BAND_GAP        = 120.0   # probe table to the west column
+SPINE           = 110.0   # between the columns
 WRITE_CHANNEL   = 50.0    # rows 2 and 3, din0 edges
-READ_CHANNEL    = 80.0    # rows 1-2 and 3-4, dout1 edges, least width
+READ_CHANNEL    = 110.0   # rows 1-2 and 3-4, dout1 edges, least width
 
 # SRAM top edges are put 0.8 um above a multiple of 6.9 um (from the die
 # origin); 2.5 and 3.6 um above overflowed in global routing.

@@ -11,6 +11,8 @@ CI_PLACE     = $(MAKE) --no-print-directory ci-place
 CI_EARLY     = test -f $(CI_ODB) && $(SIGNOFF) --early $(CI_ODB)
 CI_FLOORPLAN = test -f $(CI_ODB) && openroad -python -no_splash $(ROOT)/scripts/check_floorplan.py --odb $(CI_ODB)
 CI_FAULTS    = bash $(ROOT)/tests/test_check_floorplan.sh
+CI_RESET_X   = $(MAKE) --no-print-directory test-reset-x
+CI_SCAN      = test -f $(CI_ODB) && $(MAKE) --no-print-directory test-scan-flush ODB=$(CI_ODB)
 
 # Each step logs to build/ci and is counted. The last line gives the
 # totals, and any failed step fails the target.
@@ -35,5 +37,9 @@ ci:
 	$(call ci_step,floorplan,CI_FLOORPLAN)
 	@grep -h '^\(PASS\|FAIL\|OPEN\)' $(CI_OUT)/floorplan.log || true
 	$(call ci_step,floorplan_faults,CI_FAULTS)
+	$(call ci_step,reset_x,CI_RESET_X)
+	@grep -h '^\(PASS\|FAIL\)' $(CI_OUT)/reset_x.log || true
+	$(call ci_step,scan_flush,CI_SCAN)
+	@grep -h '^\(PASS\|FAIL\)' $(CI_OUT)/scan_flush.log || true
 	@pass=$$(grep -c '^PASS' $(CI_OUT)/summary); fail=$$(grep -c '^FAIL' $(CI_OUT)/summary); \
 	  echo "$$pass passed, $$fail failed"; test $$fail -eq 0
