@@ -29,6 +29,101 @@ proc efc_mean_latency { clock } {
 }
 
 # =============================================================================
+# Gated branches
+# =============================================================================
+
+# The tree builder balances a gated branch against the free registers only
+# coarsely: in trial trees the lanes' registers arrived up to 1.1 ns before
+# the band's. Each clock gate's input gets buffers until the mean arrival
+# of its registers is within a quarter of a stage of the free registers'.
+proc efc_gate_of { iterm } {
+  while { 1 } {
+    set net [$iterm getNet]
+    if { $net eq "NULL" } {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match "*sdlclkp*" $master] } {
+      return $inst
+    }
+    if { ![regexp {__(clk)?buf_|__clkdlybuf} $master] } {
+      return ""
+    }
+    set iterm [$inst findITerm A]
+  }
+}
+
+proc efc_branch_latency { block } {
+  sta::worst_slack_cmd max
+  set sums [dict create]
+  foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
+    if { [get_property [$pin instance] is_memory] } {
+      continue
+    }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if { $path eq "NULL" } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set gate [efc_gate_of $iterm]
+    set key [expr { $gate eq "" ? "free" : [$gate getName] }]
+    dict update sums $key entry {
+      lassign [expr { [info exists entry] ? $entry : {0.0 0} }] total count
+      set entry [list [expr { $total + [$path arrival] * 1e9 }] [expr { $count + 1 }]]
+    }
+  }
+  set means [dict create]
+  dict for {key entry} $sums {
+    lassign $entry total count
+    dict set means $key [expr { $total / $count }]
+  }
+  return $means
+}
+
+# Inserts one clkbuf_16 ahead of an input pin, at its instance
+proc efc_buffer_ahead { block iterm name } {
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set net [$iterm getNet]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation {*}[[$iterm getInst] getLocation]
+  $inst setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block $name]
+  $branch setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $branch
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $branch
+}
+
+set block [ord::get_db_block]
+set added 0
+for { set round 0 } { $round < 8 } { incr round } {
+  set means [efc_branch_latency $block]
+  set free [dict get $means free]
+  set late 0
+  dict for {gate mean} $means {
+    if { $gate eq "free" || $free - $mean <= 0.15 } {
+      continue
+    }
+    set clock_pin [[$block findInst $gate] findITerm CLK]
+    efc_buffer_ahead $block $clock_pin "clk_core_gate_delay_$added"
+    incr added
+    incr late
+  }
+  if { $late == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+}
+set spread [lmap {gate mean} [efc_branch_latency $block] { format %.3f $mean }]
+puts "Gated branches: $added buffers, branch means [lsort -real $spread] ns"
+
+# =============================================================================
 # clk_axi delay match
 # =============================================================================
 
@@ -36,7 +131,6 @@ proc efc_mean_latency { clock } {
 # far smaller than the one under clk_core's tap. Buffers between its trunk
 # and its tree bring its mean arrival to within a quarter of a stage of
 # clk_core's, one at a time so that each step is measured.
-set block [ord::get_db_block]
 set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set trunk_net [$block findNet clk_axi_tap]
 set driver [$trunk_net getFirstOutput]
