@@ -81,28 +81,27 @@ and the supply is reached only through the met4 sides of the rings.
 2.2 Orientation
 ---------------
 
-Rows are counted from the south. They alternate R0 and MX in the east
-column, so that the dout1 edges of rows 1 and 2 face each other across read
-channel A, those of rows 3 and 4 across read channel B, and the din0 edges
-of rows 2 and 3 face each other across the write channel. Rows 1 and 4 put
-din0 on the south and north strips. The west column is mirrored in Y (MY
-and R180), which puts both columns' port-0 ends, with clk0, csb0, web0 and
-most of addr0, on the spine. The port-1 ends of the west column face the
-west band, where the arbiter register drives every port-1 address, and
-those of the east column face the east strip.
+Rows are counted from the south. Both columns alternate R0 and MX, so that
+the dout1 edges of rows 1 and 2 face each other across read channel A,
+those of rows 3 and 4 across read channel B, and the din0 edges of rows 2
+and 3 face each other across the write channel. Rows 1 and 4 put din0 on
+the south and north strips. Every port-0 end, with clk0, csb0, web0, most
+of addr0 and the din0 pins nearest it, faces west: the west column's faces
+the band gap and the east column's the spine. The lanes are drawn west by
+the band logic, so each lane then lies near its bank's din0 pins.
 
 .. table:: Table 2. Macro slots
 
    =====  ============  ===========  ===========  ============
    Row    West column   East column  Bottom y     dout1 edge
    =====  ============  ===========  ===========  ============
-   1      bank 0, MY    bank 2, R0   46.56        north
-   2      bank 1, R180  bank 3, MX   515.76       south
-   3      bank 4, MY    bank 6, R0   971.16       north
-   4      bank 5, R180  bank 7, MX   1440.36      south
+   1      bank 0, R0    bank 2, R0   53.46        north
+   2      bank 1, MX    bank 3, MX   584.76       south
+   3      bank 4, R0    bank 6, R0   1053.96      north
+   4      bank 5, MX    bank 7, MX   1585.26      south
    =====  ============  ===========  ===========  ============
 
-The columns start at x = 525.78 um (west) and 1269.14 um (east). Bank d is
+The columns start at x = 610.42 um (west) and 1403.92 um (east). Bank d is
 ``u_bank[d]`` and lane control c serves lanes 2c and 2c+1, so each lane
 control sits in one read channel between its two banks. The probe table
 (``u_probe``) is placed in R0 at (35.42, 51.14) um: its port-1 edges
@@ -137,46 +136,44 @@ Table 3.
    ===============================  ============
    Item                             Value
    ===============================  ============
-   Standard cells                   49,701
-   Flip-flops                       7,789
-   Cell area after synthesis        388,974 um2
-   Scan twins, added area           48,757 um2
-   Taps, estimated                  20,102 um2
-   A at the floorplan               457,833 um2
+   Standard cells                   49,228
+   Flip-flops                       7,794
+   Cell area after synthesis        386,305 um2
+   Scan twins, added area           48,788 um2
+   Taps, estimated                  29,436 um2
+   A at the floorplan               464,529 um2
    Macro area                       2.480 mm2
    ===============================  ============
 
-At 44%, A needs a core of 2.480 mm2 + A / 0.44 = 3.52 mm2.
+At 44%, A needs a core of 2.480 mm2 + A / 0.44 = 3.54 mm2.
 
-3.2 Smallest arrangement
-------------------------
+3.2 Outline
+-----------
 
-The arrangement needs more than that. Its width and height are the sums in
-Table 4, before the 6.9 um rule and the row grid are applied.
+The arrangement needs more than that, because its channels are sized by
+routing (section 4.3) and not by cell area. Its width and height are the
+sums in Table 4, before the 6.9 um rule and the row grid are applied.
 
 .. table:: Table 4. Core width and height
 
    ===========================  ==========  ==============================  ==========
    Across (west to east)        um          Up (south to north)             um
    ===========================  ==========  ==============================  ==========
-   west strip                   25.00       south strip                     35.00
+   west strip                   25.00       south strip                     40.00
    probe table                  455.30      rows 1 to 4                     1666.16
-   band gap to the west column  35.00       read channels A and B           2 x 50.00
-   two banks                    1366.20     write channel                   35.00
-   spine                        60.00       north strip                     35.00
+   band gap to the west column  120.00      read channels A and B           2 x 110.00
+   two banks                    1366.20     write channel                   50.00
+   spine                        110.00      north strip                     40.00
    east strip                   25.00
-   total                        1966.50     total                           1871.16
+   total                        2101.50     total                           2016.16
    ===========================  ==========  ==============================  ==========
 
-The west band is therefore 515.3 um wide, which meets its least width of
-475 um. With the macros on their y rule and the core on
-the row grid, the core is 1967.42 x 1882.24 um (3.703 mm2, aspect 1.045)
-and the die adds 10.12 um in x and 10.88 um in y on each side. The core
-outside the macros is 1.224 mm2, so utilization at the floorplan is 37.4%,
-below the 44% target. The outline is the smallest that holds the
-arrangement, and the shortfall stands as an open item until another
-arrangement is found that holds the probe table and the channels in less
-area.
+With the macros on their y rule and the core on the row grid, the core is
+2102.20 x 2031.84 um (4.271 mm2, aspect 1.035) and the die adds 10.12 um in
+x and 10.88 um in y on each side. The core outside the macros is
+1.792 mm2, so utilization at the floorplan is 25.9%, against the 44%
+target. These are the figures of ``flow/outline.py`` for the netlist of
+the first full pass.
 
 4 Channels and strips
 =====================
@@ -202,11 +199,11 @@ control. Their measured size, with scan twins, is given in Table 5.
    Width at 70% density, taps included                 48.7 um
    ==================================================  ============
 
-The lanes alone would need 41.3 um. The lane side with its lane control
-fits the 50 um channel below 70%, so the lane controls stay in the
-channels beside their lanes, and the nominal width of 50 um is kept. After
-the 6.9 um rule the read channels are 52.66 um wide, and the lane side is
-at 65% with the reserve.
+The lanes alone would need 41.3 um, and the lane side with its lane
+control fits 50 um below 70%, so the lane controls stay in the channels
+beside their lanes. The read channels are 110 um wide (114.76 um after the
+6.9 um rule) for routing, as section 4.3 explains, and the lane side is at
+26% of its channel side.
 
 4.2 Other spaces
 ----------------
@@ -219,51 +216,76 @@ No macro edge lies within 25 um of the core boundary.
    =============  ========  ====================================================
    Space          Width um  Use
    =============  ========  ====================================================
-   south strip    35.68     din0 of row 1, clock trunk from the south-west pins
-   north strip    35.00     din0 of row 4
-   write channel  38.86     din0 of rows 2 and 3, port-0 address drivers
-   spine          60.00     port-0 ends, sample broadcast, address drivers
-   east strip     25.00     port-1 ends of the east column
-   west strip     25.00     port-0 end of the probe table
-   band gap       35.00     port-1 ends of the probe table and the west column
+   south strip    42.58     din0 of row 1, clock trunks from the south-west pins
+   north strip    40.92     din0 of row 4
+   write channel  52.66     din0 of rows 2 and 3
+   spine          110.40    port-0 ends of the east column, port-1 ends of the
+                            west column, write buses of the east column,
+                            clk_core trunk to the array centre
+   east strip     25.30     port-1 ends of the east column
+   west strip     25.30     port-0 end of the probe table, clk_axi trunk
+   band gap       119.70    port-0 ends and write buses of the west column,
+                            port-1 ends of the probe table
    =============  ========  ====================================================
 
 The macros have a placement halo of 2 um. All row pieces left beside the
 macros are at least 25 um long, so every row gets a tap; the tap script
 stops the flow if a row shorter than 14 um remains.
 
-Soft placement blockages cover the crossings of the spine with the three
-channels (the spine plus 30 um on each side) and the last 30 um of each
-channel at the west band and the east strip. The global placer leaves
-those mouths free for routing, while repair can still put buffers there.
-The lane logic is free to use the rest of each read channel.
+Soft placement blockages cover the band gap, the spine, the write channel,
+the strips and the last 30 um of each read channel at the band gap, the
+spine and the east strip. The global placer keeps the lanes and lane
+controls in their read channels, beside their dout1 and din0 pins, and
+leaves the rest to the buses that run round the banks, while repair can
+still put buffers there.
 
 4.3 Routing
 -----------
 
-A trial global route of the placed design (signals on met1 to met4,
-with their capacity reduced by 45%, 35%, 10% and 10%) ends with
-30,697 tracks of overflow. Nine tenths of it lies on routes that the
-router had to lay over the banks, above all those of the west column, and
-the rest in the spine beside rows 2 and 3 and in the read and write
-channels. Two loads cross the array: the lanes' read-back words
-(8 x 32 bits), which meet in a multiplexer in the arbiter in the west band,
-and the write data of every lane, which leaves its read channel and runs
-through the spine to the din0 edge on the far side of its bank. A trial
-with a 100 um spine, 80 um read channels and a 50 um write channel (core
-2007.44 x 1950.24 um, utilization 32.1%) left 9,085 tracks of overflow,
-over the west column's rows 2 and 3 next to the spine. The widths in
-Table 6 hold the cells but not yet the wires, and the outline stays open
-until the routing load across the array is reduced.
+The banks block met1 to met4 completely, so a net with pins in two
+channels of one bank column must run round the bank, through the band gap
+(west column) or the spine (east column). Each lane's write bus does so,
+because a bank's din0 and dout1 pins lie on opposite edges. The global
+router's detours reach only a few gcells past a net's box, and in the trial
+routes it laid nets whose pins all lay within a column's width over the
+bank instead, where no track is free. Table 7 lists the trial global routes
+after global placement (signals on met1 to met4, capacity reduced by 45%,
+35%, 10% and 10%) and the change that each one tried.
+
+.. table:: Table 7. Trial global routes
+
+   ==============================================================  ===============
+   Arrangement                                                      Overflow
+   ==============================================================  ===============
+   west column mirrored (port 0 on the spine), 50 um read           30,697
+   channels, 60 um spine, 35 um band gap, lanes placed freely
+   as above, 80 um read channels, 100 um spine                      9,085
+   read-back chain, 1.5 ns transition limit, soft blockages         15,100
+   outside the read channels
+   both columns with port 0 west, 100 um band gap, 70 um spine      11,772
+   as above, 140 um band gap                                        11,415
+   as above, corridor buffers (trial on the same placement)         4,237
+   corridor buffers, 110 um read channels and spine, 120 um         993
+   band gap
+   ==============================================================  ===============
+
+After global placement, each group of a net's loads that lies in another
+channel than its driver is moved onto a buffer placed in the column's
+corridor beside that channel (``flow/corridors.tcl``), so that every
+connection has an L-shaped route through a channel and a corridor. The
+993 tracks left lie where the read channels meet the band gap and the
+spine, mostly on nets between the arbiter and the lanes whose driver lies
+in the band. The widths of Table 4 are those of this last route, and the
+first full pass is taken through detailed routing with that overflow.
 
 5 Pins
 ======
 
-The ports are placed by edge, as listed in Table 7. Positions are on the
+The ports are placed by edge, as listed in Table 8. Positions are on the
 tracks of the pin layer, and the pin script writes the placed order as
 ``gianyar_efc_pins.txt`` in the run's results folder.
 
-.. table:: Table 7. Pin edges
+.. table:: Table 8. Pin edges
 
    ==========  =====  ==========================================================
    Edge        Layer  Ports
@@ -282,11 +304,11 @@ tracks of the pin layer, and the pin script writes the placed order as
 6 Power grid
 ============
 
-The grid is listed in Table 8. VDD and VSS alternate, so a strap of either
+The grid is listed in Table 9. VDD and VSS alternate, so a strap of either
 net lies every half pitch. Signals route on met1 to met4, and the block's
 supply pins are the met5 straps.
 
-.. table:: Table 8. Grid
+.. table:: Table 9. Grid
 
    =====  ========  ========  ==========  ==========================================
    Layer  Width um  Pitch um  Direction   Extent
@@ -298,7 +320,7 @@ supply pins are the met5 straps.
    =====  ========  ========  ==========  ==========================================
 
 Each bank is 416.54 um tall, so 15 met5 straps of each net cross it and
-take vias onto both met4 sides of its ring. A read channel of 52.66 um is
-crossed by at least three met5 straps, which carry the met4 straps of the
+take vias onto both met4 sides of its ring. A read channel of 114.76 um is
+crossed by at least four met5 straps, which carry the met4 straps of the
 channel. The write channel and the strips are crossed by at least two.
 Static IR drop is judged by sign-off against the limit of 3% per rail.
