@@ -137,4 +137,11 @@ the RTL, the floorplan or the flow.
    L6  clk_axi's small tree arrives about 3 ns before        high      After the tree, buffers are added between the  clock report
        clk_core's, which the pair's synchronous crossing               clk_axi trunk and its tree until the mean
        cannot take at the fast corner.                                 arrivals are within 0.15 ns.
+   L7  Nets with pins in two channels of one bank column     high      After global placement, each load group in     trial global routes
+       were laid over the bank, because the global router's            another channel than its driver moves onto a
+       detours reach only a few gcells past a net's box                buffer in the column's corridor, and the read
+       (11,415 tracks of overflow with a 140 um band gap).             channels and spine are 110 um (993 left).
+   L8  The lanes' gated registers arrived up to 1.1 ns       medium    Each clock gate's input gets buffers until its  clock report
+       before the band's free registers at ss_100C_1v60.               registers' mean arrival matches the free
+                                                                       registers' within 0.15 ns.
    ==  ====================================================  ========  =============================================  ============================
