@@ -141,7 +141,7 @@ the RTL, the floorplan or the flow.
        were laid over the bank, because the global router's            another channel than its driver moves onto a
        detours reach only a few gcells past a net's box                buffer in the column's corridor, and the read
        (11,415 tracks of overflow with a 140 um band gap).             channels and spine are 110 um (993 left).
-   L8  The lanes' gated registers arrived up to 1.1 ns       medium    Each clock gate's input gets buffers until its  clock report
-       before the band's free registers at ss_100C_1v60.               registers' mean arrival matches the free
+   L8  The lanes' gated registers arrived up to 1.1 ns       medium    Each clock gate's input gets buffers until     clock report
+       before the band's free registers at ss_100C_1v60.               its registers' mean arrival matches the free
                                                                        registers' within 0.15 ns.
    ==  ====================================================  ========  =============================================  ============================
