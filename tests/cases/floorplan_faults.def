@@ -16,12 +16,12 @@ ROW ROW_0   unithd 10120 10880   N  DO 4277 BY 1 STEP 460 0 ;
 ROW ROW_691 unithd 10120 1890400 FS DO 4277 BY 1 STEP 460 0 ;
 
 COMPONENTS 9 ;
-  - u_bank\[0\].u_bank.u_sram sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 525780 46560 ) FN ;
-  - u_bank\[1\].u_bank.u_sram sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 525780 515760 ) S ;
+  - u_bank\[0\].u_bank.u_sram sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 525780 46560 ) N ;
+  - u_bank\[1\].u_bank.u_sram sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 525780 515760 ) FS ;
   - u_bank\[2\].u_bank.u_sram sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 1269140 10880 ) N ;
   - u_bank\[3\].u_bank.u_sram sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 1269140 515760 ) FS ;
-  - u_bank\[4\].u_bank.u_sram sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 525780 971160 ) FN ;
-  - u_bank\[5\].u_bank.u_sram sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 525780 1440360 ) S ;
+  - u_bank\[4\].u_bank.u_sram sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 525780 971160 ) N ;
+  - u_bank\[5\].u_bank.u_sram sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 525780 1440360 ) FS ;
   - u_bank\[6\].u_bank.u_sram sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 1269140 971160 ) N ;
   - u_bank\[7\].u_bank.u_sram sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 1269140 1440360 ) FS ;
   - u_probe.u_sram sky130_sram_1kbyte_1rw1r_8x1024_8 + FIXED ( 35420 51140 ) N ;
