@@ -1,13 +1,13 @@
 # =============================================================================
-# picture.tcl : layout picture of the latest placed database
+# picture.tcl : layout picture of the latest database
 # =============================================================================
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
-# The newest of the placed and floorplan databases
+# The newest of the final, placed and floorplan databases
 set stage ""
 set newest 0
-foreach candidate { 3_place 3_3_place_gp 2_floorplan } {
+foreach candidate { 6_final 3_place 3_3_place_gp 2_floorplan } {
   set path $::env(RESULTS_DIR)/$candidate.odb
   if { [file exists $path] && [file mtime $path] > $newest } {
     set stage $candidate
@@ -16,6 +16,7 @@ foreach candidate { 3_place 3_3_place_gp 2_floorplan } {
 }
 read_db $::env(RESULTS_DIR)/$stage.odb
 set ::efc_picture $::env(REPORTS_DIR)/gianyar_efc_$stage.png
+set ::efc_routed [expr { $stage eq "6_final" }]
 
 # The views are drawn off screen in a GUI session of their own.
 gui::show {
@@ -24,7 +25,8 @@ gui::show {
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Shape Types/Routing/*" visible $::efc_routed
+  gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true

@@ -1,0 +1,52 @@
+# =============================================================================
+# grt.tcl : global routing with repair, overflow allowed
+# =============================================================================
+
+# The stock stage stops at any overflow in its incremental routes
+# (GRT-0232). About 30 din0 pins of the row-4 banks get access points that
+# the global router counts inside the macro, a track each, which the
+# detailed router reaches from above. This stage is the stock one with
+# that overflow allowed and reported.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir global_route.tcl]
+
+set report_dir $::env(REPORTS_DIR)
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $report_dir/congestion.rpt \
+  -allow_congestion -verbose
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Slew and capacitance with routed parasitics
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $report_dir/congestion_post_repair_design.rpt
+
+# Setup and hold with routed parasitics
+estimate_parasitics -global_routing
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $report_dir/congestion_post_repair_timing.rpt
+
+# Antennas, with 30% of the ratio in hand for the detailed router's detours
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $report_dir/grt_antennas.log
+
+estimate_parasitics -global_routing
+report_metrics 5 "global route"
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
