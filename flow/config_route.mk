@@ -7,5 +7,7 @@ export MAX_ROUTING_LAYER     = met4
 
 # Global routing runs in flow/grt.tcl, which reads flow/global_route.tcl
 # for its layer capacities and allows the overflow that pin access leaves.
-# The detailed router stops after 40 iterations in the first full pass.
-export DETAILED_ROUTE_END_ITERATION = 40
+# The detailed router stops after 40 iterations in the first full pass, and
+# antennas get two rounds of diodes and routing after it.
+export DETAILED_ROUTE_END_ITERATION  = 40
+export MAX_REPAIR_ANTENNAS_ITER_DRT  = 2

@@ -6,7 +6,7 @@
 # (GRT-0232). About 30 din0 pins of the row-4 banks get access points that
 # the global router counts inside the macro, a track each, which the
 # detailed router reaches from above. This stage is the stock one with
-# that overflow allowed and reported.
+# that overflow allowed and reported, and without its antenna repair.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 
@@ -40,8 +40,8 @@ detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $report_dir/congestion_post_repair_timing.rpt
 
-# Antennas, with 30% of the ratio in hand for the detailed router's detours
-repair_antennas -iterations 5 -ratio_margin 30
+# Antennas are repaired after detailed routing: repair_antennas here routes
+# incrementally and stops at the same overflow (GRT-0232).
 check_placement -verbose
 check_antennas -report_file $report_dir/grt_antennas.log
 
