@@ -11,10 +11,14 @@ read_sdc $::env(EFC_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
+define_process_corner -ext_model_index 0 X
 
 # Timing from the routed wires
 proc efc_routed_slack { stage } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_4_eco_$stage.spef
+  write_spef $spef
+  read_spef $spef
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   puts [format "ECO %-6s worst setup slack %8.3f ns, worst hold slack %8.3f ns" $stage $setup $hold]
@@ -71,7 +75,7 @@ foreach net [dict values $nets] {
 }
 puts "ECO: $changed cells new, resized or moved, [dict size $nets] nets to route again"
 
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
