@@ -13,6 +13,19 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 
+# An instance that shares its name with a net makes the written netlist
+# illegal Verilog. The flow's own buffers once did so, so any such
+# instance is renamed here, before the final netlist is written.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$block findNet $name] ne "NULL" } {
+    $inst rename "${name}_cell"
+    incr renamed
+  }
+}
+puts "ECO: $renamed instances renamed apart from their nets"
+
 # Timing from the routed wires
 proc efc_routed_slack { stage } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
