@@ -74,7 +74,7 @@ GPLACE_INPUTS    = $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,place.tcl corridors.
 PLACE_INPUTS     = $(FLOW_CONFIG) $(ROOT)/flow/padding.tcl
 CTS_INPUTS       = $(FLOW_CONFIG) $(ROOT)/flow/config_cts.mk $(ROOT)/flow/padding.tcl $(ROOT)/flow/clock_trunk.tcl $(ROOT)/flow/cts.tcl
 ROUTE_INPUTS     = $(FLOW_CONFIG) $(ROOT)/flow/config_route.mk $(ROOT)/flow/global_route.tcl $(ROOT)/flow/grt.tcl
-ECO_INPUTS       = $(FLOW_CONFIG) $(ROOT)/flow/config_route.mk $(ROOT)/flow/eco.tcl $(ROOT)/flow/padding.tcl
+ECO_INPUTS       = $(FLOW_CONFIG) $(ROOT)/flow/config_route.mk $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_spef.tcl $(ROOT)/flow/global_route.tcl
 FINISH_INPUTS    = $(FLOW_CONFIG) $(ROOT)/flow/config_finish.mk
 
 $(STAMPS)/synth.sum: views FORCE
@@ -156,6 +156,7 @@ $(RESULTS)/5_3_routed.odb: $(STAMPS)/route.sum | $(RESULTS)/4_cts.odb
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_3_routed.sdc
 
 $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.sum | $(RESULTS)/5_3_routed.odb
+	$(call ORFS_RUN,eco_spef)
 	$(call ORFS_RUN,eco)
 
 $(RESULTS)/6_final.gds: $(STAMPS)/finish.sum | $(RESULTS)/5_4_eco.odb

@@ -11,7 +11,14 @@ read_sdc $::env(EFC_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-define_process_corner -ext_model_index 0 X
+
+# Timing from the routed wires, extracted by eco_spef.tcl under the
+# instance names that the router left
+read_spef $::env(RESULTS_DIR)/5_3_routed.spef
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "ECO: worst setup slack %.3f ns, worst hold slack %.3f ns on the routed wires" $setup $hold]
+report_tns -digits 3
 
 # An instance that shares its name with a net makes the written netlist
 # illegal Verilog. The flow's own buffers once did so, so any such
@@ -25,21 +32,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: $renamed instances renamed apart from their nets"
-
-# Timing from the routed wires
-proc efc_routed_slack { stage } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_4_eco_$stage.spef
-  write_spef $spef
-  read_spef $spef
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts [format "ECO %-6s worst setup slack %8.3f ns, worst hold slack %8.3f ns" $stage $setup $hold]
-  report_tns -digits 3
-  return [list $setup $hold]
-}
-
-lassign [efc_routed_slack before] setup hold
 
 if { $setup >= 0.0 && $hold >= 0.0 } {
   puts "ECO: no violation on the routed database, nothing changed"
@@ -58,7 +50,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-source [file join [file dirname [info script]] padding.tcl]
+source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] global_route.tcl]
 remove_fillers
 global_route -start_incremental
 repair_timing -setup_margin 0.02 -hold_margin 0.02 -verbose
@@ -89,13 +82,13 @@ foreach net [dict values $nets] {
 puts "ECO: $changed cells new, resized or moved, [dict size $nets] nets to route again"
 
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-efc_routed_slack after
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
