@@ -55,7 +55,7 @@ proc efc_build_trunk { block port waypoints } {
       set along [expr { $along - $span }]
     }
 
-    set inst [odb::dbInst_create $block $master "${port}_trunk_$index"]
+    set inst [odb::dbInst_create $block $master "${port}_trunk_buf_$index"]
     $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net

@@ -116,7 +116,7 @@ foreach net [$block getNets] {
     lassign [lindex $::efc_channels $channel] y0 y1
     set y [expr { ($y0 + $y1) / 2.0 }]
 
-    set inst [odb::dbInst_create $block $master "corridor_$buffers"]
+    set inst [odb::dbInst_create $block $master "corridor_buf_$buffers"]
     $inst setLocation [expr { round($corridor * $dbu) }] [expr { round($y * $dbu) }]
     $inst setPlacementStatus PLACED
     set branch [odb::dbNet_create $block "corridor_$buffers"]

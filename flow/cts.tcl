@@ -89,7 +89,7 @@ proc efc_branch_latency { block } {
 proc efc_buffer_ahead { block iterm name } {
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
   set net [$iterm getNet]
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master "${name}_buf"]
   $inst setLocation {*}[[$iterm getInst] getLocation]
   $inst setPlacementStatus PLACED
   set branch [odb::dbNet_create $block $name]
@@ -142,7 +142,7 @@ puts [format "clk_core mean arrival %.3f ns, clk_axi %.3f ns before the match" $
 
 set added 0
 while { $core_mean - $axi_mean > 0.15 && $added < 24 } {
-  set inst [odb::dbInst_create $block $master "clk_axi_match_$added"]
+  set inst [odb::dbInst_create $block $master "clk_axi_match_buf_$added"]
   $inst setLocation {*}$location
   $inst setPlacementStatus PLACED
   set net [odb::dbNet_create $block "clk_axi_match_$added"]

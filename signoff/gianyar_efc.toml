@@ -4,7 +4,7 @@
 
 include  = "signoff/gianyar_efc.limits.toml"
 design   = "design.json"
-patience = 4
+patience = 8
 
 # clk_axi is clk_core divided by two outside the block, with aligned rising
 # edges, and the SDC times the two together.
