@@ -13,16 +13,26 @@ record beside this file.
 
 .. table:: Table 1. Runs
 
-   ===  =======  ==================  ========  ========  ====  ===========  ===  ===========  ===========================
-   Run  Commit   Stage reached       WNS (ns)  TNS (ns)  Hold  GR overflow  DRC  Cell area    Decided
-   ===  =======  ==================  ========  ========  ====  ===========  ===  ===========  ===========================
-   r01  2930e16  synthesis           n/a       n/a       n/a   n/a          n/a  388,974 um2  LANES = 8, outline from A
-   r02  449ac4e  detailed placement  +0.71     0.00      n/a   30,697       n/a  526,138 um2  timing at placement met,
-                                                                                              channels and band congested
-   ===  =======  ==================  ========  ========  ====  ===========  ===  ===========  ===========================
+   ===  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
+   Run  Commit   Stage reached       WNS (ns)  TNS (ns)  Hold    GR overflow  DRC  Cell area    Decided
+   ===  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
+   r01  2930e16  synthesis           n/a       n/a       n/a     n/a          n/a  388,974 um2  LANES = 8, outline from A
+   r02  449ac4e  detailed placement  +0.71     0.00      n/a     30,697       n/a  526,138 um2  timing at placement met,
+                                                                                                channels and band congested
+   r03  c73b074  trial global route  +0.63     0.00      n/a     993          n/a  n/a          orientation, corridors and
+                                                                                                widths of the outline
+   r04  8f897bf  GDS, sign-off run   +0.327    0.00      +0.016  27           0    475,316 um2  first full pass: 26 checks
+                                                                                                pass, 3 fail (pending)
+   ===  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
 
-The global route overflow of r02 is that of a trial global route of its
-global placement.
+The global route overflow of r02 and r03 is that of a trial global route of
+the global placement, and r03's row is its last trial. The figures of r04
+are the sign-off run's: setup slack at ss_100C_1v60, hold slack at
+ff_n40C_1v95, both modes, with extracted parasitics; its overflow is that
+of the route stage's global route.
 
 The picture ``img/placed.png`` is that of r02's detailed placement, written
-by ``make picture`` and reduced to 640 pixels wide with ImageMagick.
+by ``make picture`` and reduced to 640 pixels wide with ImageMagick. The
+picture ``img/routed.png`` is ORFS's final routing view of r04
+(``final_routing.webp.png`` of the final report), reduced to 800 pixels
+wide.
