@@ -145,7 +145,10 @@ entries, newest first. Every lane sees the same ops and addresses, so the
 address pipeline, the valid bits and the compares are kept once for each
 read channel in efc_lane_ctrl. The write valid bit is kept per lane,
 because a bank clear writes one bank only. Register accesses are ops in the
-same pipeline and use the same forwarding.
+same pipeline and use the same forwarding. For a bank read, the addressed
+lane puts its forwarding word on a read-back chain that runs through the
+lanes of each half (lanes 3 to 0 and 7 to 4), and the arbiter ORs the two
+chain ends into the response at E3.
 
 6 Rounds and throughput
 =======================
@@ -179,11 +182,15 @@ macros. The macros take 2.480 mm2, so 44% gives a core of
 8 Clock, power and modes
 ========================
 
-clk_core enters at the southwest corner and most of its sinks are in the
-bank array. Targets are an insertion delay of at most 3.5 ns and a skew of
-at most 0.6 ns at the slow corner. clk_axi gets its own tree, matched to
-clk_core's insertion delay within 0.6 ns. clk_dsp has a small tree in the
-west band.
+clk_core enters at the southwest corner. A placed trunk of two clkbuf_16
+stages carries it along the south strip and up the spine to a tap at the
+centre of the bank array, and the tree builder balances every sink below
+that tap. Each clock gate's input then gets buffers until the mean arrival
+of its registers matches that of the free registers. Targets are an
+insertion delay of at most 3.5 ns and a skew of at most 0.6 ns at the slow
+corner. clk_axi has its own trunk up the west strip and its own tree, and
+buffers between the two bring its mean arrival within 0.6 ns of
+clk_core's. clk_dsp has a small tree in the west band.
 
 The grid uses met1 rails, met4 straps (vertical) and met5 straps
 (horizontal) over the whole core, crossing the macros and joining their

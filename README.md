@@ -7,83 +7,125 @@ common scale and correlates each one with the probe sequence of every
 disturber, in eight 16-bit saturating complex accumulators held in eight
 512 x 32 SRAM banks. Software loads the 1024 x 8 probe table and reads and
 clears the results over AXI4-Lite. The block is one flat level,
-`gianyar_efc`, in sky130hd at 75 MHz, so its sign-off timing is the flat
-timing.
+`gianyar_efc`, in sky130hd at 75 MHz. Its sign-off timing is therefore the
+flat timing: there is no partition and no timing view between levels.
 
-![Placed design, run r02](runs/img/placed.png)
+![Routed design, run r04](runs/img/routed.png)
 
 ## Status
 
-The design is placed, not routed, and not signed off. The bench,
-coverage and mutant figures come from `make ci` on commit cd9a957, the
-placement figures from run r02 on commit 449ac4e (`runs/`). The clock tree,
-routing, GDS and a whole sign-off run are the next work.
+The design is routed to GDS and has had a whole sign-off run in both modes
+(func and shift) at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95: run r04,
+built from commit 8f897bf (`runs/r04_first_full_pass.rst`). The run ended
+SIGNOFF FAIL: 26 checks passed, and antenna, clocks (clock-pin slew) and
+electrical (slew, capacitance, scan port buffers) failed. Every failure
+stands in `signoff/pending` with its figure and cause, so a run with the
+list reads SIGNOFF OPEN. Nothing is signed off. Commit 605e69c renames the
+flow's own buffers apart from their nets, which r04's ECO stage did on its
+database, and changes nothing else in the layout flow.
 
-| Target (customer's requirements)                    | Measured                                          | Source                  |
-|-----------------------------------------------------|---------------------------------------------------|-------------------------|
-| Core clock 75 MHz at ss_100C_1v60 with 5% OCV       | setup slack +0.71 ns, TNS 0, ideal clocks         | r02, detailed placement |
-| Hold met at ss and ff                               | not measured (no clock tree)                      | open                    |
-| Uncertainty 0.4 ns setup, 50 ps hold                | in both SDCs; early sign-off `sdc` passes         | `make ci`               |
-| DSP clock 52.992 MHz, asynchronous                  | crossings bounded at 10 ns; `constrained` passes  | `make ci`               |
-| AXI4-Lite clock = core / 2, synchronous             | timed as synchronous, 0.25 ns pin skew added      | SDC                     |
-| Report streams 10.4 ns in and out                   | in the SDC; early `sdc` passes                    | `make ci`               |
-| AXI4-Lite 10.7 ns                                   | in the SDC; early `sdc` passes                    | `make ci`               |
-| Probe strobe and interrupt 4.7 ns                   | in the SDC; early `sdc` passes                    | `make ci`               |
-| Modes: functional, scan shift at 25 MHz             | two SDCs, ten chains, early run in both modes     | `make ci`, r02          |
-| Insertion delay at most 3.5 ns, skew at most 0.6 ns | not measured (no clock tree)                      | open                    |
-| Utilization 44% at the start, aspect 1.0 to 1.25    | 37.5% at the floorplan, aspect 1.045              | r02, open item          |
-| Pins: streams west, AXI4-Lite north, clock SW       | all 228 ports on their planned edges              | r02, floorplan check    |
-| Signals on met1 to met4, grid on met4 and met5      | settings hold it; not routed yet                  | floorplan check         |
-| Static IR drop at most 3% per rail                  | not measured                                      | open                    |
-| Sustained rate, 8000 pair updates per kcycle        | 8000 (round change gap 3 cycles)                  | bench, workload run     |
-| About 34,000 cells                                  | 49,701 at LANES = 8, 45,404 at LANES = 4          | r01                     |
-| Functional ECO                                      | not started                                       | open                    |
+| Target (customer's requirements)                    | Measured                                                   | Source                 |
+|-----------------------------------------------------|------------------------------------------------------------|------------------------|
+| Core clock 75 MHz at ss_100C_1v60 with 5% OCV       | setup slack +0.327 ns (func), +3.705 ns (shift)            | r04 sign-off `slack`   |
+| Hold met at every corner                            | hold slack +0.016 ns at ff_n40C_1v95, +0.298 ns at ss      | r04 sign-off `slack`   |
+| Uncertainty 0.4 ns setup, 50 ps hold                | in both SDCs; `sdc` passes                                 | r04 sign-off           |
+| DSP clock 52.992 MHz, asynchronous                  | crossings bounded at 10 ns; `crossings`, `constrained` pass | r04 sign-off           |
+| AXI4-Lite clock = core / 2, synchronous             | clk_axi mean arrival within 0.14 to 0.49 ns of clk_core's  | r04 own clock report   |
+| Report streams 10.4 ns, AXI4-Lite 10.7 ns, strobe 4.7 ns | port budgets in the SDC; `sdc` and `slack` pass; port skew 0.174 ns | r04 sign-off |
+| Modes: functional, scan shift at 25 MHz             | both modes timed; 10 chains flushed on the final netlist   | r04                    |
+| Insertion delay at most 3.5 ns at ss                | 5.236 ns at ss (3.029 at tt, 2.121 at ff): **open**        | r04 own clock report   |
+| Skew at most 0.6 ns at ss                           | 0.750 ns at ss (0.468 at tt, 0.339 at ff): **open**        | r04 own clock report   |
+| Clock-pin slew at most 150 ps at tt                 | 416 ps on 131 of 7,779 pins: **open**                      | r04 sign-off `clocks`  |
+| Utilization 44% at the start, aspect 1.0 to 1.25    | 25.9% at the floorplan (28.2% final), aspect 1.035: **open** | r04, floorplan check |
+| Pins: streams west, AXI4-Lite north, clocks SW      | all 228 ports on their planned edges                       | r04 floorplan check    |
+| Signals on met1 to met4, grid on met4 and met5      | router violations 0; `routing` passes                      | r04 sign-off           |
+| DRC and LVS                                         | DRC 0 (kit deck); LVS passes, SRAMs as the kit's black boxes | r04 sign-off         |
+| Antennas                                            | 21 nets over the ratio on met3: **open**                   | r04 sign-off `antenna` |
+| Slew, capacitance, port buffers                     | 67 slew, 16 capacitance pins, 13 scan inputs: **open**     | r04 sign-off `electrical` |
+| Static IR drop at most 3% per rail                  | 0.046% (0.82 mV) at 115.8 mW                               | r04 sign-off `ir`      |
+| Sustained rate, 8000 pair updates per kcycle        | 8000 (round change gap 3 cycles)                           | bench, workload run    |
+| About 34,000 cells (ceiling 68,000)                 | 49,228 synthesized; `size` passes                          | r04 sign-off           |
+| Functional ECO                                      | provision checked (free area, clock leaves, chain record) | r04 own ECO check      |
 
-Closed: the specification, the protocol models, the RTL of every unit at
-full size, the bench (11 runs pass, coverage 98.8% of lines and 99.1% of
-branches, mutants 26 of 30 and 18 of 20 in control logic), both SDCs, the
-flow to detailed placement with scan, and timing at placement. The
-sign-off tool's gate-level check passes all 11 runs from four starts on the
-synthesized netlist (run outside CI); the final netlist does not exist yet.
+Closed: the RTL (frozen, below), the bench (11 runs; coverage 98.8% of
+lines and 99.1% of branches; mutants 27 of 30 and 19 of 20 in control
+logic), gate simulation of both netlists, equivalence, RTL match,
+crossings, structure, DRC, LVS, routing, timing in both modes at all three
+corners, IR drop, power, and the own checks of scan shift, four-state
+reset, floorplan and ECO provision on the final database (run r04). `make
+ci` runs the function checks with coverage, the flow to global placement
+with the early sign-off run, the floorplan check and its planted faults,
+and the tests of the reset and scan checks.
 
 Open, in `signoff/pending` or below:
 
-* Utilization at the floorplan is 37.5% against 44%, because the planned
-  arrangement fixes an outline that the measured area does not fill
-  (42.7% once placement has buffered the design).
-* A trial global route of r02 overflows by 30,697, mostly over the banks
-  beside the read channels and the spine, and in the west band. Wider
-  channels (100 um spine, 80 um read channels) brought a trial down to
-  9,085. The lanes' 32-bit read-back words, which all travel to one
-  multiplexer in the arbiter (256 wires across the array), are the largest
-  single load on the channels.
-* The SDC limits every net to a 0.5 ns transition, which the SRAM pins
-  need but the cells do not. It makes placement repair slow and adds area.
-* Forwarding at 1 to 4 cycles is checked by the pipeline model only: the
-  ports cannot produce samples to one word closer than 5 cycles apart, and
-  the kit SRAM model returns the new word on a same-edge read and write.
-  Two mutant survivors lie there.
-* `make ci` took 27 minutes on a clean clone of cd9a957, over its 20-minute aim, most of it in
-  timing-driven global placement.
+* Antennas (21 nets), slew (67 pins), capacitance (16 pins) and scan
+  port buffers (13 inputs). Repair after global routing stops at 27
+  tracks of pin-access overflow at the row-4 banks' din0 pins, and no
+  slew or capacitance repair runs after detailed routing.
+* Clock-pin slew up to 416 ps at tt (clusters of up to 30 sinks), and
+  clk_core insertion delay 5.236 ns and skew 0.750 ns at ss, against 3.5
+  and 0.6 ns. Both pass at tt and ff.
+* Utilization 25.9% against 44%: the channels, band gap and spine are
+  sized by routing (runs r03 and r04, and the floorplan document,
+  section 4.3).
+* `make signoff` exists but was not yet run as one command from a clean
+  checkout; r04's stages were run one by one (about 65 minutes of flow and
+  16 minutes of sign-off), so the target's own run time is not recorded.
+* Four mutants survive; the test plan, section 7, shows why no port
+  sequence reaches three of them and why the fourth is allowed.
+* The cell count is 49,228 against the 34,000 estimate (parsers 43%).
+* The trial route of the global placement leaves 993 tracks, mostly on
+  nets from the band to the lanes; corridor buffers for band drivers were
+  not tried.
+
+## RTL freeze
+
+The RTL is frozen at commit c8e3023 (the lanes' read-back chain), the last
+change to `rtl/`. Run r04 called for no further RTL change: its timing
+passes in both modes at every corner, and its failures lie in the flow.
+
+The outline for the limits is the smallest that holds the arrangement and
+routes (run r03's trials at narrower widths overflowed). A 44% utilization
+would need a 3.54 mm2 core, which this arrangement cannot hold with its
+routing channels.
+
+| Item                          | Value                                  |
+|-------------------------------|----------------------------------------|
+| Die, width x height           | 2122.44 x 2053.60 um, 4.359 mm2        |
+| Core, width x height          | 2102.20 x 2031.84 um, 4.271 mm2        |
+| Aspect (width over height)    | 1.035                                  |
+| Core outside the macros       | 1.792 mm2                              |
+| Standard-cell area A          | 0.465 mm2 at the floorplan (0.505 mm2 final, with taps) |
+| Utilization (plan definition) | 25.9% at the floorplan, 28.2% final    |
 
 ## Tools
 
 The project needs the machine's tools where they lie: the `signoff`
-command (sign-off, not part of this repository), OpenROAD-flow-scripts in
-`$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator, KLayout and the
-sky130A kit in `$PDK_ROOT` with its SRAM macros. `make model` also needs
-Debian's `rumur`.
+command (the sign-off, not part of this repository), OpenROAD-flow-scripts
+in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator, Icarus
+Verilog, KLayout and the sky130A kit in `$PDK_ROOT` with its SRAM macros.
+`make model` also needs Debian's `rumur`. Only a run of `signoff` that
+ends in SIGNOFF PASS is signed off.
 
-| Command            | Does                                                                 |
-|--------------------|----------------------------------------------------------------------|
-| `make ci`          | the test command: function checks, flow to global placement, checks |
-| `make bench`       | the testbench runs on the RTL                                        |
-| `make model`       | the Murphi models (outside CI)                                       |
-| `make place`       | the flow through detailed placement                                  |
-| `make synth-lanes` | cell count and area at LANES = 8 and 4                               |
+| Command              | Does                                                                  |
+|----------------------|-----------------------------------------------------------------------|
+| `make ci`            | the test command: function checks, flow to global placement, checks |
+| `make signoff`       | every stage to GDS from a clean checkout, the sign-off run, own checks|
+| `make bench`         | the testbench runs on the RTL                                         |
+| `make model`         | the Murphi models (outside CI)                                        |
+| `make place`, `cts`, `route`, `eco`, `finish` | the flow stage by stage, each rebuilt when its inputs change |
+| `make congestion`    | trial global route of the global placement, with its map              |
+| `make scan-flush`, `reset-x`, `clock-report`, `eco-provision` | the own checks (Gianyar-EFC own checks) |
+
+`build/` is kept outside the repository (a link to a folder under
+`/var/cache` on the development machine), so every result is rebuilt from
+the committed files.
 
 ## Documents
 
 `doc/` holds the design specification, the interface specification, the
-unit interfaces, the floorplan, the protocol models, the test plan and the
-design review. `runs/` holds the run table and a record of each run.
+unit interfaces, the floorplan, the protocol models, the test plan, the own
+checks and the design review. `runs/` holds the run table, a record of each
+run that decided something, the layout picture and `signoff.csv`, the
+figures that the sign-off run's record check compares.
