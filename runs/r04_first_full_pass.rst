@@ -107,8 +107,14 @@ The three failing checks stand in ``signoff/pending`` with their causes:
 21 nets over the antenna ratio on met3, clock-pin slew above 150 ps at tt
 on 131 of 7,779 pins, and under electrical 67 pins above 1.5 ns at ss, 16
 pins above their capacitance limit and 13 scan inputs without a port
-buffer. A second run with those rows listed was made to confirm the
-verdict OPEN.
+buffer. A second whole run with those rows listed, on the same files,
+ended as follows, its record check comparing the figures with
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN gianyar_efc (not signed off): 27 passed; open: antenna,
+   clocks, electrical; not applicable: frozen, rebuilt, levels, faults
 
 4 Own checks
 ============

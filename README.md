@@ -19,8 +19,9 @@ The design is routed to GDS and has had a whole sign-off run in both modes
 built from commit 8f897bf (`runs/r04_first_full_pass.rst`). The run ended
 SIGNOFF FAIL: 26 checks passed, and antenna, clocks (clock-pin slew) and
 electrical (slew, capacitance, scan port buffers) failed. Every failure
-stands in `signoff/pending` with its figure and cause, so a run with the
-list reads SIGNOFF OPEN. Nothing is signed off. Commit 605e69c renames the
+stands in `signoff/pending` with its figure and cause, and a second whole
+run on the same files with that list read SIGNOFF OPEN (27 passed, record
+included). Nothing is signed off. Commit 605e69c renames the
 flow's own buffers apart from their nets, which r04's ECO stage did on its
 database, and changes nothing else in the layout flow.
 
