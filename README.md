@@ -56,7 +56,8 @@ corners, IR drop, power, and the own checks of scan shift, four-state
 reset, floorplan and ECO provision on the final database (run r04). `make
 ci` runs the function checks with coverage, the flow to global placement
 with the early sign-off run, the floorplan check and its planted faults,
-and the tests of the reset and scan checks.
+and the tests of the reset and scan checks. On a clean clone of commit
+97d9c7d with an empty HOME it gave 7 passed, 0 failed in 16 minutes.
 
 Open, in `signoff/pending` or below:
 
