@@ -276,8 +276,8 @@ each disturber d updates word (h, v, i) of bank d:
 * the real and imaginary parts are updated separately, each saturated to
   the 16-bit range -32768 to 32767.
 
-Codes 10 and 11 act as 00 and 01. Each sample updates all eight banks in
-one core cycle. At most one sample is taken from the lines in each core
+Codes 10 and 11 act as 00 and 01. The second revision changes code 10
+(section 7). Each sample updates all eight banks in one core cycle. At most one sample is taken from the lines in each core
 cycle, so the sustained rate is eight pair updates a cycle between register
 accesses.
 
@@ -413,3 +413,74 @@ in Table 10.
    Reset during a transfer                Table 2.
    Two samples to one word in a row       The second adds to the sum of the first.
    =====================================  ============================================================
+
+7 Second revision
+=================
+
+7.1 Probe codes
+---------------
+
+The second revision differs from the base revision only in probe code 10,
+which becomes a zero element. The firmware sends it while a line joins.
+Everything else in this document applies to both revisions, and the ID
+register reads the same in both. The codes are listed in Table 11.
+
+.. table:: Table 11. Probe codes in the second revision
+
+   ====  ===========================================================
+   Code  Effect on word (h, v, i) of bank d
+   ====  ===========================================================
+   00    the sample is added
+   01    the sample is subtracted
+   10    the word is left unchanged
+   11    the sample is subtracted (reserved, as in the base revision)
+   ====  ===========================================================
+
+A zero element concerns only its own disturber. The same sample updates
+the other seven banks by their own codes.
+
+7.2 Bank contents
+-----------------
+
+A BANK or BANK_RC read returns the word built by section 4.3 from the
+samples whose code for that disturber is not 10, in the order they were
+taken. The word is saturated after each of those samples, and a zero
+element neither saturates it nor releases it from a limit. A word that gets
+only zero elements in a round keeps the value it had when the round opened.
+
+7.3 Samples after a zero element
+--------------------------------
+
+Samples to one word can be taken in consecutive core cycles, and a zero
+element between them changes nothing that the later ones add to. Table 12
+gives sequences to word w of bank d, one core cycle apart, from a cleared
+word. A, B and C are samples with code 00 for d, Z is a sample with code
+10 for d, and a dash is a cycle without a sample to w (an empty cycle, a
+register access or a sample to another word). The sums stay within the
+16-bit range.
+
+.. table:: Table 12. Samples after a zero element
+
+   ========  ==============================  ============
+   Distance  Sequence to w                   Word after B
+   ========  ==============================  ============
+   1         A, Z, B                         A + B
+   2         A, Z, -, B                      A + B
+   2         A, Z, C, B                      A + C + B
+   3         A, Z, -, -, B                   A + B
+   4         A, Z, -, -, -, B                A + B
+   1 and 2   A, Z, Z, B                      A + B
+   ========  ==============================  ============
+
+The distance is the number of core cycles from Z to B. At every distance
+the word is the one that the same sequence gives without Z.
+
+7.4 Counters
+------------
+
+A sample with zero elements counts as one sample taken. PERF_GRANTS counts
+it, and the rate of section 5.4 counts its eight pair updates, the
+unchanged words included. PERF_CYCLES, PERF_SLOTS and PERF_GAP do not
+depend on the codes. The drop counters and the missing reports of HALF0
+and HALF1 count reports, so zero elements do not change them. A probe
+write that turns a code into 10 or back takes effect as in Table 10.

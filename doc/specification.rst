@@ -113,7 +113,7 @@ edge, and a 0.04 ns slew limit on address and mask pins.
 A bank word is addressed {half, victim line, tone index} and holds
 {imaginary, real}. A probe byte at {symbol, group} holds the four 2-bit
 codes of disturbers 4 x group + 0 to 3. Only bit 0 of a code is decoded in
-this revision.
+this revision. The second revision also decodes bit 1 (section 11).
 
 5 Accumulate pipeline
 =====================
@@ -237,3 +237,96 @@ instances moved. The base design keeps about 10% free area in each read
 channel beside the lane logic, clock leaf buffers beside each lane with
 room for one more sink, and a chain order file, so that new flops join
 existing clock leaves and chains.
+
+11 Second revision
+==================
+
+11.1 Zero element
+-----------------
+
+The second revision is the base revision with one functional ECO. Probe
+code 10 becomes a zero element, which the firmware sends while a line
+joins. The lane of that disturber leaves its bank word unchanged, and the
+other lanes update their words as usual. Code 11 stays reserved and keeps
+its base behaviour, so it subtracts like 01. The codes of both revisions are
+listed in Table 6.
+
+.. table:: Table 6. Probe codes
+
+   ====  ======================  =================================
+   Code  Base revision           Second revision
+   ====  ======================  =================================
+   00    add                     add
+   01    subtract                subtract
+   10    add (reserved)          zero element, word unchanged
+   11    subtract (reserved)     subtract (reserved)
+   ====  ======================  =================================
+
+What the second revision shows at the ports and registers, the counters
+included, is given in the interface specification, section 7.
+
+11.2 Lanes
+----------
+
+Each lane registers bit 1 of its code at E2, beside bit 0 (P) on the lane's
+gated clock. Between E2 and E3 the lane flags a zero element when the op is
+a sample (``add``) and the registered code is 10. The lane control then
+clears that lane's write valid bit on its way into W, so port 0 is not
+written and W, W1 and W2 carry the entry as invalid. The compare for the
+entry that is about to become W uses the same cleared bit. The sum is still
+formed and registered in W, where nothing reads it. A later sample to the
+word therefore takes the newest valid entry older than the zero element, or
+the bank word, and both hold the word as it was before the zero element.
+Table 7 follows the word through each distance between a zero element Z,
+taken from the arbiter at edge t, and a later sample B to the same word. An
+entry is taken only when it holds the word and is valid.
+
+.. table:: Table 7. Forwarding after a zero element
+
+   ========  ======================  ==============================================
+   Distance  Z when B selects        B adds to
+   ========  ======================  ==============================================
+   1         in W, invalid           W1, else W2, else the bank word
+   2         in W1, invalid          W, else W2, else the bank word
+   3         in W2, invalid          W, else W1, else the bank word
+   4         out of the pipeline     W, W1 or W2 of later ops, else the bank word,
+                                     whose read is latched after Z's empty write
+                                     slot at t + 4
+   ========  ======================  ==============================================
+
+A lane with a zero element could instead write back its forwarded word
+unchanged, which keeps every entry valid. That needs a 32-bit select between
+the sum and the forwarded word in each lane, which is about 256 cells for
+eight lanes and over the ECO's limit of 80. It also puts a select after the
+saturation on the one-cycle compute path. Clearing the valid bit costs one
+flop and two kit gates a lane and leaves the compute path as it is. Both give
+the same bank contents and the same forwarded words.
+
+Bit 1 is registered with no gate ahead of the flop. The probe read data is
+valid only after the falling edge and runs from the probe table to every
+lane, so the decode is placed after the register, where a whole cycle is
+free. The register's input path then matches that of bit 0.
+
+11.3 Cost
+---------
+
+The generic cell count of each lane module, with and without the change,
+is given in Table 8 (``make eco-synth-check``, Yosys without ABC, so that
+the difference is the added logic itself).
+
+.. table:: Table 8. Added logic at LANES = 8
+
+   =============  ======  ===========================  =====================
+   Module         Copies  Added in each copy           Added in all copies
+   =============  ======  ===========================  =====================
+   efc_lane       8       1 flop, 3 gates              8 flops, 24 gates
+   efc_lane_ctrl  4       4 gates                      16 gates
+   Total                                               48, 8 of them flops
+   =============  ======  ===========================  =====================
+
+In kit cells each lane needs one flop, one three-input and one two-input
+gate, or 24 cells in all. The eight nets that carry bit 1 from the probe
+table to the lanes are new, and their repeaters add to that count. They are
+known only once the ECO is placed. The total stays under 60 cells while the
+eight nets take at most 36 repeaters. The eight flops join the clock leaf
+and the scan chain of their lane's write stage.
