@@ -12,11 +12,14 @@ export FLOW_HOME PDK_ROOT PYTHON_EXE
 .DEFAULT_GOAL := help
 
 -include $(ROOT)/tb/bench.mk
+-include $(ROOT)/tb/lane/lane.mk
 -include $(ROOT)/model/model.mk
 -include $(ROOT)/scripts/ci.mk
 -include $(ROOT)/scripts/checks.mk
 -include $(ROOT)/scripts/clock.mk
 -include $(ROOT)/scripts/signoff.mk
+-include $(ROOT)/eco/eco.mk
+-include $(ROOT)/eco/eco_flow.mk
 
 # =============================================================================
 # Run settings
@@ -67,13 +70,14 @@ VIEW_FILES  = $(foreach macro,$(SRAM_MACROS),$(VIEWS)/$(macro)_TT_1p8V_25C.lib $
 
 SYNTH_INPUTS     = $(FLOW_CONFIG) $(RTL_FILES) $(FUNC_SDC) $(VIEW_FILES)
 FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,pins.tcl floorplan.tcl macros.tcl \
-	blockages.tcl tapcell.tcl pdn.tcl) $(wildcard $(ROOT)/flow/scan_replace.tcl) \
+	blockages.tcl tapcell.tcl pdn.tcl pdn_post.tcl) $(wildcard $(ROOT)/flow/scan_replace.tcl) \
 	$(OUTLINE)/outline.mk $(OUTLINE)/sizes.tcl
-GPLACE_INPUTS    = $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,place.tcl corridors.tcl) \
+GPLACE_INPUTS    = $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,place.tcl) \
 	$(wildcard $(ROOT)/flow/scan_stitch.tcl)
 PLACE_INPUTS     = $(FLOW_CONFIG) $(ROOT)/flow/padding.tcl
 CTS_INPUTS       = $(FLOW_CONFIG) $(ROOT)/flow/config_cts.mk $(ROOT)/flow/padding.tcl $(ROOT)/flow/clock_trunk.tcl $(ROOT)/flow/cts.tcl
-ROUTE_INPUTS     = $(FLOW_CONFIG) $(ROOT)/flow/config_route.mk $(ROOT)/flow/global_route.tcl $(ROOT)/flow/grt.tcl
+ROUTE_INPUTS     = $(FLOW_CONFIG) $(ROOT)/flow/config_route.mk $(ROOT)/flow/global_route.tcl \
+	$(ROOT)/flow/antennas.tcl $(ROOT)/flow/padding.tcl
 ECO_INPUTS       = $(FLOW_CONFIG) $(ROOT)/flow/config_route.mk $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_spef.tcl $(ROOT)/flow/global_route.tcl
 FINISH_INPUTS    = $(FLOW_CONFIG) $(ROOT)/flow/config_finish.mk
 
@@ -150,14 +154,28 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum | $(RESULTS)/3_place.odb
 # The router's result is kept as 5_3_routed.odb, and the ECO stage repairs
 # what timing is left on a copy of it. Fill and GDS start from the ECO's.
 $(RESULTS)/5_3_routed.odb: $(STAMPS)/route.sum | $(RESULTS)/4_cts.odb
-	$(call ORFS_RUN,grt)
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_3_routed.sdc
 
+# Each round extracts the routed wires, repairs slew, capacitance, setup
+# and hold on them, and routes what changed. Rounds repeat until one finds
+# nothing to repair, at most ECO_ROUNDS times.
+ECO_ROUNDS ?= 3
+
 $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.sum | $(RESULTS)/5_3_routed.odb
-	$(call ORFS_RUN,eco_spef)
-	$(call ORFS_RUN,eco)
+	@rm -f $(RESULTS)/5_4_eco_*.odb $(LOGS)/eco_round_*.log
+	@input=5_3_routed; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  export EFC_ECO_ROUND=$$round EFC_ECO_IN=$$input EFC_ECO_OUT=5_4_eco_$$round; \
+	  $(call ORFS_RUN,eco_spef) || exit 1; \
+	  $(call ORFS_RUN,eco) || exit 1; \
+	  cp $(LOGS)/eco.log $(LOGS)/eco_round_$$round.log; \
+	  input=5_4_eco_$$round; \
+	  if grep -q '^ECO: clean' $(LOGS)/eco.log; then break; fi; \
+	done; \
+	grep -h '^ECO round' $(LOGS)/eco_round_*.log; \
+	cp $(RESULTS)/$$input.odb $@
 
 $(RESULTS)/6_final.gds: $(STAMPS)/finish.sum | $(RESULTS)/5_4_eco.odb
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
@@ -203,3 +221,25 @@ help:
 	@echo "make ci-place                                          flow to global placement with checks"
 	@echo "make synth-lanes                                       cells and area at LANES=8 and 4"
 	@echo "make congestion | picture                              global route map, layout picture"
+
+# The trial route and a picture of a variant's databases as they stand,
+# without bringing its stages up to date, so that they can run beside the
+# later stages of the same variant
+.PHONY: congestion-as-is picture-as-is
+congestion-as-is:
+	$(call ORFS_RUN,congestion)
+	$(PYTHON_EXE) $(ROOT)/flow/congestion_map.py $(REPORTS)/congestion_3_3_place_gp.rpt \
+		$(OUTLINE)/sizes.tcl $(REPORTS)/congestion_map.png
+
+picture-as-is:
+	$(call ORFS_RUN,picture)
+
+-include $(ROOT)/scripts/views.mk
+
+# Routing demand and supply of the floorplan's spaces, as the table that
+# the floorplan document includes
+.PHONY: channels
+channels: $(RESULTS)/2_floorplan.odb
+	openroad -python -no_splash $(ROOT)/flow/channel_demand.py --odb $< \
+		--sizes $(OUTLINE)/sizes.tcl --out $(WORK_HOME)/channels --table 5
+	cp $(WORK_HOME)/channels/channel_table.rst $(ROOT)/doc/floorplan_channels.rst

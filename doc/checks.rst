@@ -148,7 +148,7 @@ expects each to fail.
 functional ECO needs beside the lane's write stage (the 32 ``write_data``
 flops). Within 20 um of those flops the row area not taken by cells (fill,
 decap and taps count as free) must be at least 500 um2. At least one clock
-leaf buffer that drives them must have fewer than 30 sinks, the tree's
+leaf buffer that drives them must have fewer than 24 sinks, the tree's
 cluster size, so that a new flop can join it. Every one of the flops must be
 in the chain record, so that a new flop can be stitched beside them.
 
@@ -181,6 +181,12 @@ in Table 3.
    ECO provision         free-area bar of 1e9 um2, leaf bar of 0 sinks,     the lanes fail
                          chain record without the lanes
    ECO provision         database missing                                   exit status 2
+   Floorplan             bank 2 on the core's west edge, rst_axi_n on the   macros and pins fail, orientation passes
+                         west edge (planted-fault DEF)
+   Channel demand        west-column write channel removed from the sizes   fails, a din0 pin faces no space
+                         file, or no placed macro in the database
+   Lane pipeline bench   W2 placed over W1 in the forwarding select         the bench fails at distance 1
+   ECO patch             broken context line, offset hunk, wrong path       eco-src fails
    ====================  =================================================  ==========================================
 
 The clock and scan tests were first run on development databases (a clock

@@ -145,3 +145,54 @@ the RTL, the floorplan or the flow.
        before the band's free registers at ss_100C_1v60.               its registers' mean arrival matches the free
                                                                        registers' within 0.15 ns.
    ==  ====================================================  ========  =============================================  ============================
+
+5 Review of the central floorplan
+=================================
+
+The central arrangement replaced the west band for the 3.62 mm2 outline, so
+it was reviewed in the same way, from the requirements and the new floorplan
+section only. The cases that held are listed in Table 4. Rows L3, L7 and L8
+of Table 3 belong to the west band and are replaced by C1 to C8.
+
+.. table:: Table 4. Review of the central floorplan
+
+   ===  ====================================================  ========  =============================================  ============================
+   ID   Failing case                                          Severity  Fix                                            Covered by
+   ===  ====================================================  ========  =============================================  ============================
+   C1   The probe table is 29.9 um taller than a bank, so     high      Row 1 is raised until its top clears the       trial global route (run r05),
+        with row 1 on the south strip it closes read                    probe table's (south strip 56.38 um), so read  floorplan check
+        channel A to a 35 um doorway beside it, which both              channel A opens onto the band over its whole
+        channel A and the probe gap must pass (193 nets                 width.
+        against about 89 tracks on the west side).
+   C2   Banks 0 and 1 stand beside the probe table, so        medium    Lanes 0 and 1 and lane control 0 lie at the    ECO provision check, routing
+        their port-0 ends face the probe gaps and not the               band's south corners above the gaps, and the   demand table
+        band, and their lanes cannot lie at those ends.                 port-0 nets of banks 0 and 1 are counted in
+                                                                        the gaps.
+   C3   The demand table has spaces over their supply and     high      The pass rule is the global route: no          trial global routes (run r05),
+        no pass rule, and the trial routes were missing.                overflow at the trial route after global       global route of the full run
+                                                                        placement. The trial routes are recorded.
+   C4   Rows beside the probe table and in the south strip    high      The probe gaps and the strip below the probe   power grid and IR-drop sign-off,
+        meet no met4 strap, so their rails float.                       table are part of the band and keep its        supply-pin check in CI
+                                                                        straps. Rows under a bank column are fed
+                                                                        through their rails from the band, which
+                                                                        every such row reaches.
+   C5   Utilization is 42.7% against the plan's 44%, and      medium    The outline is the specification's die limit   floorplan check, open item
+        the C1 fix costs band width.                                    of 3.62 mm2, which holds 42.7% by the plan's
+                                                                        definition. The shortfall is listed as an
+                                                                        open item with its figure.
+   C6   The trunk drawn up the band's middle runs through     medium    The trunk runs along the south strip and up    clock report
+        the probe table, and the tap at the array centre                the west probe gap, and the tap is at the
+        lies 680 to 850 um from the north lanes.                        centre of the band's logic above the probe
+                                                                        table (960.02, 1178.94 um).
+   C7   Each bank's clk1 pin lies 654 um along its channel,   medium    The tree builder places the macro clock pins   clock report, timing sign-off
+        1,360 um from the tap, beyond three levels of                   on a tree of their own, and the skew check
+        400 um.                                                         covers register clock pins.
+   C8   A clock gate far from the tap finds no balancing net  medium    Gates may tap any tree net within 600 um.      clock report
+        within 250 um.
+   C9   The OCV allowance counts one branch only.             low       The skew budget takes 5% of both uncommon      clock report
+                                                                        branches.
+   C10  A leaf at the 24-sink limit has no room for the ECO   low       The ECO provision check requires a leaf below  ECO provision check
+        flop.                                                           24 sinks beside each lane's write stage.
+   C11  The probe table's port-1 address and clock pins lie   low       The floorplan document states the probe        routing demand table
+        on its east edge, not as the bank's.                            table's own pin edges.
+   ===  ====================================================  ========  =============================================  ============================

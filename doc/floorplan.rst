@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. floorplan.rst : outline, macro slots, channels, pins and grid
+.. floorplan.rst : outline, macro slots, routing spaces, clock and pins
 .. ===========================================================================
 
 =========================
@@ -9,40 +9,44 @@ Gianyar-EFC floorplan
 1 Design
 ========
 
-``gianyar_efc`` is laid out flat in sky130hd. Nine SRAM macros take most of
-the core: eight accumulator banks in two columns of four, and the probe
-table at the south end of a west band that holds the stream, parser,
-arbiter, round control and register logic. The lanes of each bank pair sit
-in the read channel that both banks' read-data edges face. Every size below
-is computed by ``flow/outline.py`` from the macro LEF and the synthesized
-netlist, and the hook scripts in ``flow/`` read those sizes and find the
-macros and ports by query.
+``gianyar_efc`` is laid out flat in sky130hd. Eight accumulator banks stand
+in two columns of four, with their port-0 ends facing a central band. The
+band holds every standard cell of the design: the stream FIFOs and parsers
+near the west ports, the arbiter and round control at mid-height, the
+register logic under the north ports, and the lanes and lane controls at
+the port-0 ends of their banks. The probe table closes the band at its
+south end. Both the sample broadcast and the clock tap start at the centre
+of the band, so no lane is further than half a band from either.
 
-The arrangement is shown in Figure 1, with north up.
+Every size below is computed by ``flow/outline.py`` from the macro LEF and
+the synthesized netlist (``ARRANGEMENT = central``), and the hook scripts in
+``flow/`` read those sizes. The arrangement is shown in Figure 1, with
+north up.
 
 .. code-block:: text
 
-   Figure 1. Arrangement, not to scale
+   Figure 1. Central arrangement, not to scale
 
-   +------------------------------------------------------------------+
-   |                          north strip                             |
-   |               +-----------------+     +-----------------+        |
-   |               | row 4   bank 5  |     | row 4   bank 7  |        |
-   |               +-----------------+     +-----------------+        |
-   |                   read channel B  (dout1 edges)                  |
-   |               +-----------------+  s  +-----------------+        |
-   |   west band   | row 3   bank 4  |  p  | row 3   bank 6  |  east  |
-   |               +-----------------+  i  +-----------------+  strip |
-   |                   write channel   (din0 edges)                   |
-   |               +-----------------+  n  +-----------------+        |
-   |               | row 2   bank 1  |  e  | row 2   bank 3  |        |
-   |               +-----------------+     +-----------------+        |
-   |   +-------+       read channel A  (dout1 edges)                  |
-   |   | probe |   +-----------------+     +-----------------+        |
-   |   | table |   | row 1   bank 0  |     | row 1   bank 2  |        |
-   |   +-------+   +-----------------+     +-----------------+        |
-   |                          south strip                             |
-   +------------------------------------------------------------------+
+   +--------------------------------------------------------------------+
+   |  north strip                                         north strip   |
+   |  +----------------------+ +----------+ +----------------------+    |
+   |  | bank 6  R180       p0| |          | |p0  bank 7  MX        |    |
+   |  +----------------------+ |          | +----------------------+    |
+   |  read channel B           |   band   |           read channel B    |
+   |  +----------------------+ |          | +----------------------+    |
+   |  | bank 4  MY         p0| |  lanes,  | |p0  bank 5  R0        |    |
+   |  +----------------------+ | arbiter, | +----------------------+    |
+   |  write channel            |  round   |            write channel    |
+   |  +----------------------+ | control, | +----------------------+    |
+   |  | bank 2  R180       p0| | registers| |p0  bank 3  MX        |    |
+   |  +----------------------+ |          | +----------------------+    |
+   |  read channel A           |          |           read channel A    |
+   |  +----------------------+ +----------+ +----------------------+    |
+   |  | bank 0  MY         p0| |  probe   | |p0  bank 1  R0        |    |
+   |  +----------------------+ |  table   | +----------------------+    |
+   |  south strip              +----------+              south strip    |
+   +--------------------------------------------------------------------+
+     west strip                                             east strip
 
 2 Macros
 ========
@@ -75,46 +79,44 @@ Table 1 for the bank (``sky130_sram_2kbyte_1rw1r_32x512_8``, 683.10 x
 The supplies are two rings just inside the outline: vssd1 from 1.36 to
 3.10 um and vccd1 from 4.76 to 6.50 um from each edge, with met3 on the
 long sides and met4 on the short sides. The macro blocks met1 to met3
-completely and met4 in detail, so every signal to a bank uses the channels,
-and the supply is reached only through the met4 sides of the rings.
+completely and met4 in detail, so every signal to a bank uses the routing
+spaces around it.
 
-2.2 Orientation
----------------
+2.2 Orientation and slots
+-------------------------
 
-Rows are counted from the south. Both columns alternate R0 and MX, so that
-the dout1 edges of rows 1 and 2 face each other across read channel A,
-those of rows 3 and 4 across read channel B, and the din0 edges of rows 2
-and 3 face each other across the write channel. Rows 1 and 4 put din0 on
-the south and north strips. Every port-0 end, with clk0, csb0, web0, most
-of addr0 and the din0 pins nearest it, faces west: the west column's faces
-the band gap and the east column's the spine. The lanes are drawn west by
-the band logic, so each lane then lies near its bank's din0 pins.
+Rows are counted from the south. The west column is mirrored in Y and the
+east column is not, so that every port-0 end (clk0, csb0, web0, addr0,
+wmask0 and din0) lies on the band. Rows alternate so that the dout1 edges
+of rows 1 and 2 face each other across read channel A, those of rows 3
+and 4 across read channel B, and the din0 edges of rows 2 and 3 face each
+other across the write channel. Pair c is row c + 1, with bank 2c in the
+west column and bank 2c + 1 in the east column, so lane control c lies in
+the band between its two banks. The slots are listed in Table 2.
 
 .. table:: Table 2. Macro slots
 
-   =====  ============  ===========  ===========  ============
-   Row    West column   East column  Bottom y     dout1 edge
-   =====  ============  ===========  ===========  ============
-   1      bank 0, R0    bank 2, R0   53.46        north
-   2      bank 1, MX    bank 3, MX   584.76       south
-   3      bank 4, R0    bank 6, R0   1053.96      north
-   4      bank 5, MX    bank 7, MX   1585.26      south
-   =====  ============  ===========  ===========  ============
+   =========  ==============  ===============  ===========  ============
+   Row        West column     East column      Bottom y um  dout1 edge
+   =========  ==============  ===============  ===========  ============
+   1          bank 0, MY      bank 1, R0       39.66        north
+   2          bank 2, R180    bank 3, MX       495.06       south
+   3          bank 4, MY      bank 5, R0       950.46       north
+   4          bank 6, R180    bank 7, MX       1405.86      south
+   probe      u_probe, R0 at x = 746.58 um     37.34        north
+   =========  ==============  ===============  ===========  ============
 
-The columns start at x = 610.42 um (west) and 1403.92 um (east). Bank d is
-``u_bank[d]`` and lane control c serves lanes 2c and 2c+1, so each lane
-control sits in one read channel between its two banks. The probe table
-(``u_probe``) is placed in R0 at (35.42, 51.14) um: its port-1 edges
-(dout1 north, addr1 east) face the band logic and the west column, and its
-port-0 edges face the west and south strips.
+The columns start at x = 24.38 um (west) and 1240.62 um (east). The probe
+table's read port (dout1 on its north edge) faces the band, and its
+register port (addr0 on its west edge, din0 and dout0 on its south edge)
+is reached through the south strip and the gap west of it.
 
-Every macro origin lies on the 0.46 um site grid in x, and so on the
-manufacturing grid. In y each macro is placed at the lowest position above
-its strip or channel whose top edge is 0.8 um above a multiple of 6.9 um
-from the die origin. The sign-off tool's notes for sky130hd report that
-SRAM top edges at that offset routed, while offsets of 2.5 and 3.6 um
-overflowed in global routing. The rule widens each strip and channel by up
-to 6.9 um over its nominal width.
+Every macro origin lies on the 0.46 um site grid in x. In y each macro is
+placed at the lowest position above its strip or channel whose top edge is
+0.8 um above a multiple of 6.9 um from the die origin. The sign-off tool's
+notes for sky130hd report that SRAM top edges at that offset routed, while
+offsets of 2.5 and 3.6 um overflowed in global routing. The rule widens
+each strip and channel by up to 6.9 um over its nominal width.
 
 3 Outline
 =========
@@ -127,8 +129,7 @@ buffers and taps, without fill or decap) over the core area outside the
 macros, and the target is 44% at the floorplan. A is taken from the
 synthesized netlist at the slow corner, with every flip-flop counted as its
 scan twin and the taps counted at one sky130_fd_sc_hd__tapvpwrvgnd_1
-(1.25 um2) for every 28 um of row, as the platform's tap rule places them
-(1.7% of the free area). The figures at LANES = 8 are listed in
+(1.25 um2) for every 28 um of row. The figures at LANES = 8 are listed in
 Table 3.
 
 .. table:: Table 3. Cell area at LANES = 8
@@ -140,145 +141,142 @@ Table 3.
    Flip-flops                       7,794
    Cell area after synthesis        386,305 um2
    Scan twins, added area           48,788 um2
-   Taps, estimated                  29,436 um2
-   A at the floorplan               464,529 um2
+   Taps, estimated                  17,414 um2
    Macro area                       2.480 mm2
    ===============================  ============
-
-At 44%, A needs a core of 2.480 mm2 + A / 0.44 = 3.54 mm2.
 
 3.2 Outline
 -----------
 
-The arrangement needs more than that, because its channels are sized by
-routing (section 4.3) and not by cell area. Its width and height are the
-sums in Table 4, before the 6.9 um rule and the row grid are applied.
+The outline is fixed by the specification's limit of 3.62 mm2 of die. The
+banks, the strips and the channels take a fixed width and height, and the
+band takes the rest of the width, so that the die meets the limit within
+two sites. The widths are listed in Table 4.
 
-.. table:: Table 4. Core width and height
+.. table:: Table 4. Widths of the central arrangement
 
-   ===========================  ==========  ==============================  ==========
-   Across (west to east)        um          Up (south to north)             um
-   ===========================  ==========  ==============================  ==========
-   west strip                   25.00       south strip                     40.00
-   probe table                  455.30      rows 1 to 4                     1666.16
-   band gap to the west column  120.00      read channels A and B           2 x 110.00
-   two banks                    1366.20     write channel                   50.00
-   spine                        110.00      north strip                     40.00
-   east strip                   25.00
-   total                        2101.50     total                           2016.16
-   ===========================  ==========  ==============================  ==========
+   ===============  ==========  ===============  ==========
+   Across           um          Up               um
+   ===============  ==========  ===============  ==========
+   west strip       14.26       south strip      28.78
+   west column      683.10      rows 1 to 4      4 x 416.54
+   band             533.14      read channel A   38.86
+   east column      683.10      write channel    38.86
+   east strip       14.26       read channel B   38.86
+                                north strip      24.48
+   total (core)     1927.86     total (core)     1836.00
+   ===============  ==========  ===============  ==========
 
-With the macros on their y rule and the core on the row grid, the core is
-2102.20 x 2031.84 um (4.271 mm2, aspect 1.035) and the die adds 10.12 um in
-x and 10.88 um in y on each side. The core outside the macros is
-1.792 mm2, so utilization at the floorplan is 25.9%, against the 44%
-target. These are the figures of ``flow/outline.py`` for the netlist of
-the first full pass.
+The core is 1927.86 x 1836.00 um (3.540 mm2, aspect 1.050) and the die adds
+10.12 um in x and 10.88 um in y on each side, 1948.10 x 1857.76 um
+(3.619 mm2). The core outside the macros is 1.060 mm2, so utilization at
+the floorplan is 42.7% by the definition above.
 
-4 Channels and strips
-=====================
+4 Routing spaces
+================
 
-4.1 Read channels
------------------
+4.1 Rows, blockages and grid
+----------------------------
 
-Each side of a read channel (683.10 um long) holds two lanes and one lane
-control. Their measured size, with scan twins, is given in Table 5.
+The strips and channels beside the banks are routing spaces. Soft
+placement blockages keep the global placer out of them, while repair can
+still place buffers there, such as the ones that the dout1 pins need for
+their 27.6 fF limit. No met4 strap of the grid runs over a routing space,
+because each strap's via stack to the met1 rails would close a met3 track
+at every row. The rows there are fed through their met1 rails from the
+band. The west and east strips, 12 um wide beside the macro halo, keep no
+rows at all, since a row shorter than the 14 um tap pitch gets no tap.
 
-.. table:: Table 5. Lane side of a read channel
+4.2 Demand and supply
+---------------------
 
-   ==================================================  ============
-   Item                                                Value
-   ==================================================  ============
-   efc_lane, one copy                                  1,038 cells, 8,771 um2
-   efc_lane_ctrl, one copy                             220 cells, 2,589 um2
-   Two lanes and one lane control                      2,296 cells, 20,131 um2
-   With 10% ECO reserve                                22,144 um2
-   Clock leaf buffers (one clkbuf_8 for 20 flops)      447 um2
-   Port-1 address drivers of two banks (buf_4)         165 um2
-   Total                                               22,756 um2
-   Width at 70% density, taps included                 48.7 um
-   ==================================================  ============
+The demand of each space is counted from the floorplan database by
+``flow/channel_demand.py``. A net counts in a space when one of its macro
+pins faces the space, and it runs along the space from the band to that
+pin. Port nets count in the spaces that lie between their pin and the band.
+The supply is the number of tracks that run along the space on met1 to
+met4 over its width less the 2 um halos, less the tracks under rails,
+straps and their via pads, and less the global router's derating (met1
+40%, met2 30%, met3 10%, met4 10%). The figures are listed in Table 5.
 
-The lanes alone would need 41.3 um, and the lane side with its lane
-control fits 50 um below 70%, so the lane controls stay in the channels
-beside their lanes. The read channels are 110 um wide (114.76 um after the
-6.9 um rule) for routing, as section 4.3 explains, and the lane side is at
-26% of its channel side.
+.. include:: floorplan_channels.rst
 
-4.2 Other spaces
-----------------
+4.3 Trial arrangements
+----------------------
 
-The remaining spaces are listed in Table 6 with the use that sets them.
-No macro edge lies within 25 um of the core boundary.
+Three arrangements that differ in structure were built for the 3.62 mm2
+die and judged by a global route of their global placement. The results
+are listed in Table 6 and recorded with their maps in run r05.
 
-.. table:: Table 6. Strips, channels and keep-outs
+.. table:: Table 6. Trial global routes at 3.62 mm2
 
-   =============  ========  ====================================================
-   Space          Width um  Use
-   =============  ========  ====================================================
-   south strip    42.58     din0 of row 1, clock trunks from the south-west pins
-   north strip    40.92     din0 of row 4
-   write channel  52.66     din0 of rows 2 and 3
-   spine          110.40    port-0 ends of the east column, port-1 ends of the
-                            west column, write buses of the east column,
-                            clk_core trunk to the array centre
-   east strip     25.30     port-1 ends of the east column
-   west strip     25.30     port-0 end of the probe table, clk_axi trunk
-   band gap       119.70    port-0 ends and write buses of the west column,
-                            port-1 ends of the probe table
-   =============  ========  ====================================================
+   ========  ==================================================  ==========
+   Trial     Arrangement                                         Overflow
+   ========  ==================================================  ==========
+   (filled from run r05)
+   ========  ==================================================  ==========
 
-The macros have a placement halo of 2 um. All row pieces left beside the
-macros are at least 25 um long, so every row gets a tap; the tap script
-stops the flow if a row shorter than 14 um remains.
+5 Clock
+=======
 
-Soft placement blockages cover the band gap, the spine, the write channel,
-the strips and the last 30 um of each read channel at the band gap, the
-spine and the east strip. The global placer keeps the lanes and lane
-controls in their read channels, beside their dout1 and din0 pins, and
-leaves the rest to the buses that run round the banks, while repair can
-still put buffers there.
+5.1 Trunks
+----------
 
-4.3 Routing
------------
+clk_core enters at the south-west corner, as the interface fixes. A placed
+trunk of two clkbuf_16 stages runs along the south strip to the band and
+up its middle to a tap at the centre of the band (974.05, 931.03 um), and
+the tree builder works below the tap. clk_axi has its own trunk from the
+same corner to the centre of its registers under the north edge, and
+clk_dsp gets a tree below its port.
 
-The banks block met1 to met4 completely, so a net with pins in two
-channels of one bank column must run round the bank, through the band gap
-(west column) or the spine (east column). Each lane's write bus does so,
-because a bank's din0 and dout1 pins lie on opposite edges. The global
-router's detours reach only a few gcells past a net's box, and in the trial
-routes it laid nets whose pins all lay within a column's width over the
-bank instead, where no track is free. Table 7 lists the trial global routes
-after global placement (signals on met1 to met4, capacity reduced by 45%,
-35%, 10% and 10%) and the change that each one tried.
+5.2 Latency budget
+------------------
 
-.. table:: Table 7. Trial global routes
+The budget of each segment at the slow corner is listed in Table 7. Stage
+delays are those of the library for the loads given. A free register's path
+is the trunk, at most three distribution levels and one leaf. A gated
+register's path taps the distribution at the level that balances it, and
+then passes its gate and the gate's own two levels.
 
-   ==============================================================  ===============
-   Arrangement                                                      Overflow
-   ==============================================================  ===============
-   west column mirrored (port 0 on the spine), 50 um read           30,697
-   channels, 60 um spine, 35 um band gap, lanes placed freely
-   as above, 80 um read channels, 100 um spine                      9,085
-   read-back chain, 1.5 ns transition limit, soft blockages         15,100
-   outside the read channels
-   both columns with port 0 west, 100 um band gap, 70 um spine      11,772
-   as above, 140 um band gap                                        11,415
-   as above, corridor buffers (trial on the same placement)         4,237
-   corridor buffers, 110 um read channels and spine, 120 um         993
-   band gap
-   ==============================================================  ===============
+.. table:: Table 7. clk_core latency budget, ss_100C_1v60
 
-After global placement, each group of a net's loads that lies in another
-channel than its driver is moved onto a buffer placed in the column's
-corridor beside that channel (``flow/corridors.tcl``), so that every
-connection has an L-shaped route through a channel and a corridor. The
-993 tracks left lie where the read channels meet the band gap and the
-spine, mostly on nets between the arbiter and the lanes whose driver lies
-in the band. The widths of Table 4 are those of this last route, and the
-first full pass is taken through detailed routing with that overflow.
+   ==================  ==============================================  ========
+   Segment             Stages and load                                 Budget
+   ==================  ==============================================  ========
+   trunk               clkbuf_16 at the pin driving about 1,900 um     1.20 ns
+                       of wire, clkbuf_16 at the tap
+   distribution        up to three clkbuf_16 levels, a buffer every    1.30 ns
+                       400 um or less
+   leaf                clkbuf_16 driving at most 24 sinks within       0.40 ns
+                       80 um (about 80 fF)
+   clock gate          sdlclkp_4 driving one buffer (0.55 ns) and its  1.40 ns
+                       own two levels, in place of about three
+                       distribution levels
+   total, free         trunk, distribution and leaf                    2.90 ns
+   limit                                                               3.50 ns
+   ==================  ==============================================  ========
 
-5 Pins
+The skew limit is 0.6 ns. The 5% OCV on the uncommon part of two paths
+(below the tap, at most 1.7 ns) takes 0.09 ns, which leaves 0.5 ns for
+the imbalance between branches.
+
+5.3 Gates and leaves
+--------------------
+
+Each clock gate is moved to the centroid of its registers before the tree
+is built, and sized up to sdlclkp_4. The tree builder builds a tree below
+the tap, below each gate and below the other roots, and leaves the trunks
+as placed. Gated branches are then balanced by where their gates tap the
+tree: each gate's clock input is moved to the tree net within 250 um whose
+arrival, plus the gate and its subtree, comes nearest the mean arrival of
+the free registers. No delay buffers are added for balance.
+
+A leaf drives at most 24 sinks within 80 um: 24 flip-flop clock pins
+(about 43 fF) and 35 fF of wire give a clkbuf_16 a 105 ps edge at the
+typical corner, against the 150 ps limit. clk_axi is matched to clk_core
+within half the 0.6 ns limit by buffers between its trunk and its tree.
+
+6 Pins
 ======
 
 The ports are placed by edge, as listed in Table 8. Positions are on the
@@ -291,17 +289,17 @@ tracks of the pin layer, and the pin script writes the placed order as
    Edge        Layer  Ports
    ==========  =====  ==========================================================
    west        met3   rpt_tdata, rpt_tvalid, rpt_tlast, rpt_tready by line,
-                      line 0 southmost, from 40 um above the probe table to
-                      150 um below the north core edge; clk_dsp, rst_dsp_n and
+                      line 0 southmost, at the mouths of the five strips and
+                      channels (shared by length); clk_dsp, rst_dsp_n and
                       probe_strobe between lines 3 and 4
    north       met2   s_axil_* in channel order (aw, w, b, ar, r),
-                      irq_round_done and rst_axi_n, over the west band
+                      irq_round_done and rst_axi_n, over the band
    south       met2   clk_core, clk_axi, rst_core_n at x = 20 to 40 um;
-                      scan_en, scan_mode and each scan_in beside its scan_out,
-                      spread from x = 80 um to 60 um short of the east edge
+                      scan_en, scan_mode and each scan_in beside its
+                      scan_out, over the band
    ==========  =====  ==========================================================
 
-6 Power grid
+7 Power grid
 ============
 
 The grid is listed in Table 9. VDD and VSS alternate, so a strap of either
@@ -314,13 +312,30 @@ supply pins are the met5 straps.
    Layer  Width um  Pitch um  Direction   Extent
    =====  ========  ========  ==========  ==========================================
    met1   0.48      2.72      rails       every row
-   met4   1.60      27.14     vertical    band, spine, channels and strips, stopping
-                                          2 um from the macros
+   met4   1.60      27.14     vertical    band only, stopping 2 um from the macros
    met5   1.60      27.20     horizontal  whole core, over the macros
    =====  ========  ========  ==========  ==========================================
 
 Each bank is 416.54 um tall, so 15 met5 straps of each net cross it and
-take vias onto both met4 sides of its ring. A read channel of 114.76 um is
-crossed by at least four met5 straps, which carry the met4 straps of the
-channel. The write channel and the strips are crossed by at least two.
-Static IR drop is judged by sign-off against the limit of 3% per rail.
+take vias onto both met4 sides of its ring. Static IR drop is judged by
+sign-off against the limit of 3% per rail.
+
+8 Scan chains
+=============
+
+The chains are stitched after global placement. Each clock's flip-flops
+are cut into stripes of equal count from west to east, and each stripe is
+walked in columns, so that a chain starts and ends at the south edge, where
+its ports lie. Every flip-flop lies in the band, so no link crosses a bank.
+Each scan_in and scan_out gets its buf_4 at the port as the chain is made,
+since port buffering runs before the chains exist.
+
+9 ECO provision
+===============
+
+The lanes lie in the band at the port-0 ends of their banks, and the band
+is filled to about 61% of its rows after placement, which leaves free area
+beside every lane's write stage for the planned ECO. The clock leaves
+beside each lane hold at most 24 sinks against the builder's limit, so a
+new flop can join one. The chain order is written with each run and read
+by the own ECO provision check.

@@ -173,28 +173,32 @@ registers, as the interface specification gives in section 5.4.
 7 Floorplan
 ===========
 
-The floorplan is derived in the Gianyar-EFC floorplan document.
-Utilization is the standard-cell area A (logic, scan, clock tree, repair
-buffers and taps, without fill or decap) over the core area outside the
-macros. The macros take 2.480 mm2, so 44% gives a core of
-2.480 mm2 + A / 0.44.
+The floorplan is derived in the Gianyar-EFC floorplan document. The eight
+banks stand in two columns of four with their port-0 ends on a central
+band, which holds every standard cell and the probe table at its south
+end. The die is at most 3.62 mm2, fixed at RTL freeze. Utilization is the
+standard-cell area A (logic, scan, clock tree, repair buffers and taps,
+without fill or decap) over the core area outside the macros. The macros
+take 2.480 mm2, so 44% gives a core of 2.480 mm2 + A / 0.44.
 
 8 Clock, power and modes
 ========================
 
 clk_core enters at the southwest corner. A placed trunk of two clkbuf_16
-stages carries it along the south strip and up the spine to a tap at the
-centre of the bank array, and the tree builder balances every sink below
-that tap. Each clock gate's input then gets buffers until the mean arrival
-of its registers matches that of the free registers. Targets are an
-insertion delay of at most 3.5 ns and a skew of at most 0.6 ns at the slow
-corner. clk_axi has its own trunk up the west strip and its own tree, and
-buffers between the two bring its mean arrival within 0.6 ns of
-clk_core's. clk_dsp has a small tree in the west band.
+stages carries it along the south strip to the central band and up its
+middle to a tap at the centre of the band, and the tree builder builds the
+tree below that tap and below each clock gate. Each gated branch is
+balanced by the point where its gate taps the tree, not by delay buffers.
+Targets are an insertion delay of at most 3.5 ns and a skew of at most
+0.6 ns at the slow corner, and a clock-pin slew of at most 150 ps at the
+typical corner. clk_axi has its own trunk from the same corner to its
+registers and its own tree, and buffers between the two bring its mean
+arrival within 0.6 ns of clk_core's. clk_dsp has a small tree below its
+port. The budget of each segment is derived in the floorplan document.
 
-The grid uses met1 rails, met4 straps (vertical) and met5 straps
-(horizontal) over the whole core, crossing the macros and joining their
-supply rings. Static IR drop is at most 3% per rail, with 5 mW for each
+The grid uses met1 rails, met4 straps (vertical) over the band and met5
+straps (horizontal) over the whole core, crossing the macros and joining
+their supply rings. Static IR drop is at most 3% per rail, with 5 mW for each
 bank and 2 mW for the probe table added to the workload's power. Signals
 route on met1 to met4.
 

@@ -71,6 +71,7 @@ export MACRO_PLACEMENT_TCL  = $(EFC_ROOT)/flow/macros.tcl
 export POST_MACRO_PLACE_TCL = $(EFC_ROOT)/flow/blockages.tcl
 export TAPCELL_TCL          = $(EFC_ROOT)/flow/tapcell.tcl
 export PDN_TCL              = $(EFC_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL         = $(EFC_ROOT)/flow/pdn_post.tcl
 export MACRO_PLACE_HALO     = 2 2
 
 # Timing repair at the floorplan sees no wires and an unbuffered reset net
@@ -84,10 +85,11 @@ endif
 # Placement
 # =============================================================================
 
-# A read channel holds its lanes at about 60%, so the target density is set
-# there. Routability mode inflated the cells by a third (158,000 um2) and
-# packed the rest to fit, so congestion is judged by a trial global route.
-export PLACE_DENSITY          = 0.60
+# Only the band has rows, and the cells fill about 61% of them at the
+# floorplan. Routability mode inflated the cells by a third (158,000 um2)
+# and packed the rest to fit, so congestion is judged by a trial global
+# route.
+export PLACE_DENSITY          = 0.68
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # Left to itself, buffer_ports picks a delay cell (clkdlybuf4s15_1).

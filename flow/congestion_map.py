@@ -31,16 +31,14 @@ def read_macros(path):
     with open(path) as handle:
         text = handle.read()
     die = [float(value) for value in re.search(r"variable die\s+\{([^}]*)\}", text).group(1).split()]
-    bank_w, bank_h = (float(value) for value in
-                      re.search(r"variable bank_size\s+\{([^}]*)\}", text).group(1).split())
     probe_w, probe_h = (float(value) for value in
                         re.search(r"variable probe_size\s+\{([^}]*)\}", text).group(1).split())
     probe_x, probe_y = (float(value) for value in
                         re.search(r"variable probe_slot\s+\{([^}]*)\}", text).group(1).split()[:2])
     boxes = [(probe_x, probe_y, probe_x + probe_w, probe_y + probe_h)]
-    for slot in re.findall(r"\{(?:west|east) \d ([\d.]+) ([\d.]+) \w+\}", text):
-        x, y = (float(value) for value in slot)
-        boxes.append((x, y, x + bank_w, y + bank_h))
+    for slot in re.findall(r"\{\d ([\d.]+) ([\d.]+) \w+ ([\d.]+) ([\d.]+)\}", text):
+        x, y, width, height = (float(value) for value in slot)
+        boxes.append((x, y, x + width, y + height))
     return die, boxes
 
 

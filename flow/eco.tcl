@@ -1,24 +1,40 @@
 # =============================================================================
-# eco.tcl : last timing repair on the routed database
+# eco.tcl : repair round on the routed database
 # =============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_routed.odb 5_3_routed.sdc
+load_design $::env(EFC_ECO_IN).odb 5_3_routed.sdc
 
 set ::clock_tree_built 1
 set ::efc_scan_free 1
 read_sdc $::env(EFC_SDC_FILE)
 set_propagated_clock [all_clocks]
-
 set block [ord::get_db_block]
+set round $::env(EFC_ECO_ROUND)
 
-# Timing from the routed wires, extracted by eco_spef.tcl under the
-# instance names that the router left
-read_spef $::env(RESULTS_DIR)/5_3_routed.spef
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "ECO: worst setup slack %.3f ns, worst hold slack %.3f ns on the routed wires" $setup $hold]
+# Every corner's delays from the routed wires, extracted by eco_spef.tcl
+# under the instance names that the router left
+proc efc_read_parasitics { } {
+  foreach corner [sta::corners] {
+    read_spef -corner [$corner name] $::env(RESULTS_DIR)/$::env(EFC_ECO_IN).spef
+  }
+}
+
+proc efc_violations { label } {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  set fanout [sta::max_fanout_violation_count]
+  puts [format "ECO round %s, %s: setup %.3f ns, hold %.3f ns, slew %d, capacitance %d, fanout %d" \
+    $::env(EFC_ECO_ROUND) $label $setup $hold $slew $capacitance $fanout]
+  return [expr { ($setup < 0.0) + ($hold < 0.0) + $slew + $capacitance + $fanout }]
+}
+
+efc_read_parasitics
 report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay min -group_path_count 5 -format end
 
 # An instance that shares its name with a net makes the written netlist
 # illegal Verilog. The flow's own buffers once did so, so any such
@@ -33,9 +49,9 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $renamed instances renamed apart from their nets"
 
-if { $setup >= 0.0 && $hold >= 0.0 } {
-  puts "ECO: no violation on the routed database, nothing changed"
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+if { [efc_violations "before"] == 0 } {
+  puts "ECO: clean"
+  orfs_write_db $::env(RESULTS_DIR)/$::env(EFC_ECO_OUT).odb
   exit
 }
 
@@ -52,10 +68,27 @@ foreach inst [$block getInsts] {
 
 source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] global_route.tcl]
+set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental
-repair_timing -setup_margin 0.02 -hold_margin 0.02 -verbose
+repair_design -verbose
+repair_timing -setup -setup_margin 0.02 -verbose
+repair_timing -hold -hold_margin 0.02 -verbose
+
+# Only new and resized cells move in legalisation
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+       && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 set changed 0
@@ -79,16 +112,19 @@ foreach net [dict values $nets] {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: $changed cells new, resized or moved, [dict size $nets] nets to route again"
+puts "ECO round $round: $changed cells new, resized or moved, [dict size $nets] nets to route again"
 
-global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_${round}_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${round}_drc.rpt -verbose 1
+
+# Rerouted long nets can break the antenna rule again
+repair_antennas -iterations 5 -ratio_margin 30
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${round}_antenna_drc.rpt -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${round}_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+efc_violations "after, global-route estimate"
+orfs_write_db $::env(RESULTS_DIR)/$::env(EFC_ECO_OUT).odb

@@ -12,3 +12,4 @@ set_global_routing_layer_adjustment met1 0.40
 set_global_routing_layer_adjustment met2 0.30
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
+

@@ -45,18 +45,46 @@ if { [lsort -integer [dict keys $slot_of_bank]] ne {0 1 2 3 4 5 6 7} } {
 # Bank array
 # =============================================================================
 
-# Banks 2k and 2k+1 face one read channel and share one lane control:
-# pairs 0 and 1 use the channel between rows 1 and 2 (west, east), pairs
-# 2 and 3 the channel between rows 3 and 4.
-foreach slot $efc::bank_slots {
-  lassign $slot column row x y orient
-  set pair [expr { ($row > 2 ? 2 : 0) + ($column eq "east" ? 1 : 0) }]
-  set index [expr { 2 * $pair + (($row - 1) % 2) }]
-  set inst [dict get $slot_of_bank $index]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+# place_macro takes the MXR90 box as unrotated, so the database is set
+# directly: the location is the lower-left corner of the oriented box.
+proc efc_place { inst x y orient } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient $orient
+  $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
   $inst setPlacementStatus FIRM
-  puts [format "bank %d  %-36s  %-4s row %d  %9.3f %9.3f  %s" $index [$inst getName] \
-    $column $row $x $y $orient]
+}
+
+# Each slot names its bank, so lane control c sits between banks 2c and
+# 2c + 1 in every arrangement.
+foreach slot $efc::bank_slots {
+  lassign $slot index x y orient
+  set inst [dict get $slot_of_bank $index]
+  efc_place $inst $x $y $orient
+  puts [format "bank %d  %-36s  %9.3f %9.3f  %s" $index [$inst getName] $x $y $orient]
+}
+
+# Every bank's port-0 pins must face the band: din0[0] and addr0[8] lie
+# nearer the band than dout1[0] lies to the far edge.
+lassign $efc::band band_x0 band_y0 band_x1 band_y1
+proc efc_pin_centre { inst pin } {
+  lassign [[$inst findITerm $pin] getAvgXY] found x y
+  return [list $x $y]
+}
+proc efc_band_distance { point box } {
+  lassign $point x y
+  lassign $box x0 y0 x1 y1
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set dx [expr { max(0.0, max($x0 * $dbu - $x, $x - $x1 * $dbu)) }]
+  set dy [expr { max(0.0, max($y0 * $dbu - $y, $y - $y1 * $dbu)) }]
+  return [expr { hypot($dx, $dy) / $dbu }]
+}
+foreach slot $efc::bank_slots {
+  set inst [dict get $slot_of_bank [lindex $slot 0]]
+  set near [efc_band_distance [efc_pin_centre $inst {addr0[8]}] $efc::band]
+  set far  [efc_band_distance [efc_pin_centre $inst {addr1[8]}] $efc::band]
+  if { $near > $far } {
+    utl::error FLW 514 "[$inst getName]: port 0 is $near um from the band, port 1 $far um"
+  }
 }
 
 # =============================================================================
@@ -65,6 +93,5 @@ foreach slot $efc::bank_slots {
 
 set probe [lindex $probes 0]
 lassign $efc::probe_slot x y orient
-place_macro -macro_name [$probe getName] -location [list $x $y] -orientation $orient -exact
-$probe setPlacementStatus FIRM
-puts [format "probe    %-36s  west band    %9.3f %9.3f  %s" [$probe getName] $x $y $orient]
+efc_place $probe $x $y $orient
+puts [format "probe    %-36s  %9.3f %9.3f  %s" [$probe getName] $x $y $orient]

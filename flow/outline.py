@@ -15,23 +15,26 @@ import sys
 
 UTILIZATION     = 0.44    # standard-cell area over core area outside the macros
 ASPECT_MAX      = 1.25    # width over height
-CHANNEL_DENSITY = 0.70    # highest density in a read channel
-ECO_RESERVE     = 0.10    # free share of a read channel kept for the ECO
+DIE_AREA_MAX    = 3.62e6  # um2, outline fixed at RTL freeze
 
-# Each lane's write bus runs round its bank, through the band gap (west
-# column) or the spine (east column) and then the write channel or a strip,
-# because the banks block met1 to met4. Where a read channel meets the band
-# gap or the spine, those buses cross the traffic between the band and the
-# lanes, and trial global routes overflowed there at 80 um read channels and
-# a 70 um spine (floorplan, section 4).
-SOUTH_STRIP     = 40.0    # core edge to row 1 and to the probe table
-NORTH_STRIP     = 40.0    # row 4 to the core edge
-EAST_STRIP      = 25.0    # east column to the core edge
-WEST_STRIP      = 25.0    # core edge to the probe table
-BAND_GAP        = 120.0   # probe table to the west column
-SPINE           = 110.0   # between the columns
-WRITE_CHANNEL   = 50.0    # rows 2 and 3, din0 edges
-READ_CHANNEL    = 110.0   # rows 1-2 and 3-4, dout1 edges, least width
+# Arrangement: central, west or rotated (floorplan, section 3)
+ARRANGEMENT     = "central"
+
+# Space widths in um, before the SRAM offset rule and the row grid. They
+# are derived from the routing demand of each space (floorplan, section 4).
+PROBE_END       = "south" # end of the central band that holds the probe table
+SOUTH_STRIP     = 22.0
+NORTH_STRIP     = 22.0
+WEST_STRIP      = 14.0
+EAST_STRIP      = 14.0
+READ_CHANNEL    = 38.0    # dout1 edges of two banks
+WRITE_CHANNEL   = 34.0    # din0 edges of two banks
+BAND            = 505.0   # front end and lanes (central, west)
+SPINE           = 57.0    # east lanes (west arrangement)
+PROBE_GAP       = 24.0    # probe table to a bank column
+COLUMN_GAP_DIN  = 38.0    # rotated: din0 edges of two columns
+COLUMN_GAP_DOUT = 52.0    # rotated: dout1 edges of two columns
+SIDE_STRIP      = 40.0    # rotated: dout1 edge of an outer column
 
 # SRAM top edges are put 0.8 um above a multiple of 6.9 um (from the die
 # origin); 2.5 and 3.6 um above overflowed in global routing.
@@ -47,14 +50,6 @@ GRID            = 0.005
 # Tap cells: one sky130_fd_sc_hd__tapvpwrvgnd_1 (1.25 um2) every 28 um of
 # row, as the platform's tapcell -distance 14 places them.
 TAP_SHARE       = 0.46 * 2.72 / (28.0 * 2.72)
-
-# Lane side of a read channel: one clock leaf buffer (clkbuf_8, 21.3 um2)
-# for every 20 flops, and port-1 address drivers (buf_4, 7.5 um2) for the
-# two banks that face it.
-LEAF_FLOPS      = 20
-LEAF_AREA       = 21.27
-DRIVER_AREA     = 7.51
-DRIVERS         = 2 * 11
 
 BANK_MASTER     = "sky130_sram_2kbyte_1rw1r_32x512_8"
 PROBE_MASTER    = "sky130_sram_1kbyte_1rw1r_8x1024_8"
@@ -156,6 +151,201 @@ def sram_bottom(least_bottom, height):
     return round(count * SRAM_PITCH + SRAM_OFFSET - height, 3)
 
 
+def stack(start, gaps, height):
+    """Bottoms of macro rows above start, each after its gap, on the SRAM rule."""
+    bottoms = []
+    top = start
+    for gap in gaps:
+        bottom = sram_bottom(top + gap, height)
+        bottoms.append(bottom)
+        top = bottom + height
+    return bottoms, top
+
+
+def band_for_area(fixed_width, height):
+    """Widest band that keeps the die within DIE_AREA_MAX."""
+    die_height = height + 2 * DIE_MARGIN_Y
+    die_width = DIE_AREA_MAX / die_height
+    # Two sites below the bound leave room for the snaps of the slots
+    return snap(die_width - 2 * DIE_MARGIN_X - fixed_width, SITE_WIDTH, up=False) - 2 * SITE_WIDTH
+
+
+def central(bank_w, bank_h, probe_w, probe_h):
+    """Two bank columns with their port-0 ends on a central band."""
+    x0, y0 = DIE_MARGIN_X, DIE_MARGIN_Y
+
+    # The probe table is 29.9 um taller than a bank. At the south end, row 1
+    # is raised until its top clears the probe's, so that read channel A
+    # opens onto the band over its whole width.
+    south = SOUTH_STRIP
+    if PROBE_END == "south":
+        probe_top = sram_bottom(y0 + SOUTH_STRIP, probe_h) + probe_h
+        south = max(south, probe_top - bank_h - y0)
+    rows, top = stack(y0, [south, READ_CHANNEL, WRITE_CHANNEL, READ_CHANNEL], bank_h)
+    y1 = y0 + snap(top + NORTH_STRIP - y0, ROW_HEIGHT)
+    band = band_for_area(WEST_STRIP + 2 * bank_w + EAST_STRIP, y1 - y0)
+    west_x = snap(x0 + WEST_STRIP, SITE_WIDTH)
+    band_x0 = west_x + bank_w
+    east_x = snap(band_x0 + band, SITE_WIDTH)
+    x1 = x0 + snap(east_x + bank_w + EAST_STRIP - x0, SITE_WIDTH)
+
+    # Pair c is row c + 1: bank 2c west, bank 2c + 1 east, and their lane
+    # control between them in the band
+    slots = []
+    for row, y in enumerate(rows):
+        south = row % 2 == 0
+        slots.append((2 * row, west_x, y, "MY" if south else "R180", bank_w, bank_h))
+        slots.append((2 * row + 1, east_x, y, "R0" if south else "MX", bank_w, bank_h))
+
+    # Probe table at one end of the band, its read port facing the band.
+    # At the south end it leaves the north edge to the register port.
+    probe_x = snap((band_x0 + east_x - probe_w) / 2, SITE_WIDTH)
+    if PROBE_END == "north":
+        probe = (probe_x, sram_bottom(y1 - NORTH_STRIP - probe_h - SRAM_PITCH, probe_h), "MX")
+        logic_y0, logic_y1 = y0, probe[1]
+    else:
+        probe = (probe_x, sram_bottom(y0 + SOUTH_STRIP, probe_h), "R0")
+        logic_y0, logic_y1 = probe[1] + probe_h, y1
+
+    # The clock tap is at the centre of the band's logic. The trunk runs
+    # from the south-west corner along the south strip and up the west
+    # gap beside the probe table.
+    tap = ((band_x0 + east_x) / 2, (logic_y0 + logic_y1) / 2)
+    gap_x = (band_x0 + probe_x) / 2
+    strip_y = (y0 + rows[0]) / 2 if PROBE_END == "north" else (y0 + probe[1]) / 2
+    if PROBE_END == "north":
+        route = [(gap_x, strip_y), (tap[0], strip_y), tap]
+    else:
+        route = [(gap_x, strip_y), (gap_x, logic_y0 + 10.0), (tap[0], logic_y0 + 10.0), tap]
+
+    spaces = []
+    edges = [y0] + [edge for y in rows for edge in (y, y + bank_h)] + [y1]
+    for column_x in (west_x, east_x):
+        for low, high in zip(edges[0::2], edges[1::2]):
+            spaces.append((column_x, low, column_x + bank_w, high))
+    spaces.append((x0, y0, west_x, y1))
+    spaces.append((east_x + bank_w, y0, x1, y1))
+    return {
+        "core": (x0, y0, x1, y1), "slots": slots, "probe": probe,
+        "band": (band_x0, y0, east_x, y1), "blockages": spaces,
+        "tap": tap, "clock_route": route,
+        "west_pins": [(low + 3.0, high - 3.0) for low, high in zip(edges[0::2], edges[1::2])
+                      if PROBE_END == "north" or low > y0],
+        "north_pins": (band_x0 + 20.0, east_x - 20.0),
+        "south_pins": (band_x0 + 60.0, east_x - 20.0),
+        "widths": [("west strip", west_x - x0), ("band", band),
+                   ("east strip", x1 - east_x - bank_w),
+                   ("south strip", rows[0] - y0), ("read channel A", rows[1] - rows[0] - bank_h),
+                   ("write channel", rows[2] - rows[1] - bank_h),
+                   ("read channel B", rows[3] - rows[2] - bank_h),
+                   ("north strip", y1 - rows[3] - bank_h)],
+    }
+
+
+def west(bank_w, bank_h, probe_w, probe_h):
+    """West band with the probe table, both columns' port-0 ends facing west."""
+    x0, y0 = DIE_MARGIN_X, DIE_MARGIN_Y
+    rows, top = stack(y0, [SOUTH_STRIP, READ_CHANNEL, WRITE_CHANNEL, READ_CHANNEL], bank_h)
+    y1 = y0 + snap(top + NORTH_STRIP - y0, ROW_HEIGHT)
+    band = probe_w + PROBE_GAP
+    spine = band_for_area(WEST_STRIP + band + 2 * bank_w + EAST_STRIP, y1 - y0)
+    west_x = snap(x0 + WEST_STRIP + band, SITE_WIDTH)
+    east_x = snap(west_x + bank_w + spine, SITE_WIDTH)
+    x1 = x0 + snap(east_x + bank_w + EAST_STRIP - x0, SITE_WIDTH)
+
+    # Banks 2c and 2c + 1 are rows 1 and 2 or rows 3 and 4 of one column,
+    # and their lane control lies at the port-0 ends between them
+    slots = []
+    for row, y in enumerate(rows):
+        orient = "R0" if row % 2 == 0 else "MX"
+        slots.append(((row // 2) * 2 + row % 2, west_x, y, orient, bank_w, bank_h))
+        slots.append((4 + (row // 2) * 2 + row % 2, east_x, y, orient, bank_w, bank_h))
+
+    probe = (snap(x0 + WEST_STRIP, SITE_WIDTH), sram_bottom(y0 + SOUTH_STRIP, probe_h), "R0")
+
+    spaces = []
+    edges = [y0] + [edge for y in rows for edge in (y, y + bank_h)] + [y1]
+    for column_x in (west_x, east_x):
+        for low, high in zip(edges[0::2], edges[1::2]):
+            spaces.append((column_x, low, column_x + bank_w, high))
+    spaces.append((east_x + bank_w, y0, x1, y1))
+    probe_top = probe[1] + probe_h
+    return {
+        "core": (x0, y0, x1, y1), "slots": slots, "probe": probe,
+        "band": (x0, y0, west_x, y1), "blockages": spaces,
+        "tap": (west_x - 40.0, (rows[1] + bank_h + rows[2]) / 2),
+        "clock_route": [(west_x - 40.0, (y0 + rows[0]) / 2), (west_x - 40.0, (rows[1] + bank_h + rows[2]) / 2)],
+        "west_pins": [(probe_top + 30.0, y1 - 30.0)],
+        "north_pins": (x0 + 20.0, west_x - 20.0),
+        "south_pins": (west_x + 20.0, east_x + bank_w - 20.0),
+        "widths": [("west strip", probe[0] - x0), ("band", west_x - x0 - WEST_STRIP),
+                   ("spine", east_x - west_x - bank_w), ("east strip", x1 - east_x - bank_w),
+                   ("south strip", rows[0] - y0), ("read channel A", rows[1] - rows[0] - bank_h),
+                   ("write channel", rows[2] - rows[1] - bank_h),
+                   ("read channel B", rows[3] - rows[2] - bank_h),
+                   ("north strip", y1 - rows[3] - bank_h)],
+    }
+
+
+def rotated(bank_w, bank_h, probe_w, probe_h):
+    """Banks upright in four columns of two, port-0 ends on a central band."""
+    x0, y0 = DIE_MARGIN_X, DIE_MARGIN_Y
+    width, height = bank_h, bank_w
+    columns = []
+    x = snap(x0 + SIDE_STRIP, SITE_WIDTH)
+    for gap in (COLUMN_GAP_DIN, COLUMN_GAP_DOUT, COLUMN_GAP_DIN, None):
+        columns.append(x)
+        if gap is not None:
+            x = snap(x + width + gap, SITE_WIDTH)
+    x1 = x0 + snap(columns[-1] + width + SIDE_STRIP - x0, SITE_WIDTH)
+
+    # Band height from the area goal, then rows on the SRAM rule
+    die_width = (x1 - x0) + 2 * DIE_MARGIN_X
+    core_height = DIE_AREA_MAX / die_width - 2 * DIE_MARGIN_Y
+    band = core_height - SOUTH_STRIP - NORTH_STRIP - 2 * height - 2 * SRAM_PITCH
+    (bottom_y, top_y), top = stack(y0, [SOUTH_STRIP, band], height)
+    y1 = y0 + snap(top + NORTH_STRIP - y0, ROW_HEIGHT, up=False)
+
+    # Column k holds bank 2k above the band and bank 2k + 1 below it
+    upper = ["R90", "MXR90", "R90", "MXR90"]
+    lower = ["MYR90", "R270", "MYR90", "R270"]
+    slots = []
+    for column, x in enumerate(columns):
+        slots.append((2 * column, x, top_y, upper[column], width, height))
+        slots.append((2 * column + 1, x, bottom_y, lower[column], width, height))
+
+    band_y0, band_y1 = bottom_y + height, top_y
+    probe = (snap(columns[-1] + width - probe_w, SITE_WIDTH),
+             sram_bottom((band_y0 + band_y1 - probe_h) / 2, probe_h), "MY")
+
+    spaces = []
+    for low, high in ((y0, band_y0), (band_y1, y1)):
+        spaces.append((x0, low, columns[0], high))
+        for left, right in zip(columns, columns[1:]):
+            spaces.append((left + width, low, right, high))
+        spaces.append((columns[-1] + width, low, x1, high))
+    spaces.append((x0, y0, x1, bottom_y))
+    spaces.append((x0, top_y + height, x1, y1))
+    return {
+        "core": (x0, y0, x1, y1), "slots": slots, "probe": probe,
+        "band": (x0, band_y0, x1, band_y1), "blockages": spaces,
+        "tap": ((x0 + x1) / 2, (band_y0 + band_y1) / 2),
+        "clock_route": [((x0 + x1) / 2, (y0 + bottom_y) / 2), ((x0 + x1) / 2, (band_y0 + band_y1) / 2)],
+        "west_pins": [(band_y0 + 10.0, band_y1 - 10.0)],
+        "north_pins": (columns[1] - COLUMN_GAP_DIN, columns[3]),
+        "south_pins": (columns[1] - COLUMN_GAP_DIN, columns[3]),
+        "widths": [("west strip", columns[0] - x0),
+                   ("din0 channels", columns[1] - columns[0] - width),
+                   ("dout1 channel", columns[2] - columns[1] - width),
+                   ("east strip", x1 - columns[-1] - width),
+                   ("south strip", bottom_y - y0), ("band", band_y1 - band_y0),
+                   ("north strip", y1 - top_y - height)],
+    }
+
+
+ARRANGEMENTS = {"central": central, "west": west, "rotated": rotated}
+
+
 def derive(args):
     bank_w, bank_h = read_lef_size(os.path.join(args.views, BANK_MASTER + ".lef"), BANK_MASTER)
     probe_w, probe_h = read_lef_size(os.path.join(args.views, PROBE_MASTER + ".lef"), PROBE_MASTER)
@@ -166,76 +356,27 @@ def derive(args):
     cells, logic_area, flops, scan_area = tally(total, areas)
     units = unit_figures(modules, areas)
 
-    # Read channel from the lane side: two lanes and one lane control, with
-    # their scan twins
-    lane = units.get("efc_lane", (0, 0, 0, 0))
-    control = units.get("efc_lane_ctrl", (0, 0, 0, 0))
-    side_cells = 2 * lane[0] + control[0]
-    side_logic = 2 * (lane[1] + lane[3]) + control[1] + control[3]
-    side_flops = 2 * lane[2] + control[2]
-    side_need = side_logic * (1 + ECO_RESERVE) \
-        + math.ceil(side_flops / LEAF_FLOPS) * LEAF_AREA + DRIVERS * DRIVER_AREA
-    side_width = side_need / ((CHANNEL_DENSITY - TAP_SHARE) * bank_w)
-    read_channel = max(READ_CHANNEL, snap(side_width, ROW_HEIGHT))
+    if ARRANGEMENT not in ARRANGEMENTS:
+        sys.exit(f"ARRANGEMENT {ARRANGEMENT} is not one of {sorted(ARRANGEMENTS)}")
+    size = ARRANGEMENTS[ARRANGEMENT](bank_w, bank_h, probe_w, probe_h)
+    core_x0, core_y0, core_x1, core_y1 = (round(value, 3) for value in size["core"])
+    size["core"] = (core_x0, core_y0, core_x1, core_y1)
+    size["die"] = (0.0, 0.0, round(core_x1 + DIE_MARGIN_X, 3), round(core_y1 + DIE_MARGIN_Y, 3))
 
-    # Standard-cell area to hold: logic, scan twins and taps
     cell_area = logic_area + scan_area
-    free_needed = cell_area / (UTILIZATION - TAP_SHARE)
-
-    # Smallest core that holds the arrangement
-    band = WEST_STRIP + probe_w + BAND_GAP
-    width = band + 2 * bank_w + SPINE + EAST_STRIP
-    height = SOUTH_STRIP + 4 * bank_h + 2 * read_channel + WRITE_CHANNEL + NORTH_STRIP
-    extra_band = 0.0
-    extra_channel = 0.0
-    if width * height - macro_area < free_needed:
-        scale = math.sqrt((free_needed + macro_area) / (width * height))
-        extra_band = width * (scale - 1)
-        extra_channel = height * (scale - 1) / 2
-        if (width + extra_band) / (height + 2 * extra_channel) > ASPECT_MAX:
-            extra_band = 0.0
-            extra_channel = ((free_needed + macro_area) / width - height) / 2
-        band += extra_band
-        read_channel = snap(read_channel + extra_channel, ROW_HEIGHT)
-
-    # Slots, from the south-west
-    core_x0 = DIE_MARGIN_X
-    core_y0 = DIE_MARGIN_Y
-    probe_x = snap(core_x0 + WEST_STRIP, SITE_WIDTH)
-    probe_y = sram_bottom(core_y0 + SOUTH_STRIP, probe_h)
-    west_x = snap(core_x0 + band, SITE_WIDTH)
-    east_x = snap(west_x + bank_w + SPINE, SITE_WIDTH)
-    gaps = [SOUTH_STRIP, read_channel, WRITE_CHANNEL, read_channel]
-    rows = []
-    top = core_y0
-    for gap in gaps:
-        bottom = sram_bottom(top + gap, bank_h)
-        rows.append(bottom)
-        top = bottom + bank_h
-    core_x1 = core_x0 + snap(east_x + bank_w + EAST_STRIP - core_x0, SITE_WIDTH)
-    core_y1 = core_y0 + snap(top + NORTH_STRIP - core_y0, ROW_HEIGHT)
-    die_x1 = round(core_x1 + DIE_MARGIN_X, 3)
-    die_y1 = round(core_y1 + DIE_MARGIN_Y, 3)
-
     core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
     taps = TAP_SHARE * (core_area - macro_area)
-    return {
+    size.update({
+        "arrangement": ARRANGEMENT,
         "bank_w": bank_w, "bank_h": bank_h, "probe_w": probe_w, "probe_h": probe_h,
         "macro_area": macro_area, "cells": cells, "logic_area": logic_area,
         "flops": flops, "scan_area": scan_area, "units": units,
-        "side_cells": side_cells, "side_logic": side_logic, "side_need": side_need,
-        "side_width": side_width, "read_channel": read_channel,
-        "lane_only_width": 2 * (lane[1] + lane[3]) * (1 + ECO_RESERVE)
-        / ((CHANNEL_DENSITY - TAP_SHARE) * bank_w),
-        "band": west_x - core_x0, "extra_band": extra_band, "extra_channel": extra_channel,
-        "core": (core_x0, core_y0, round(core_x1, 3), round(core_y1, 3)),
-        "die": (0.0, 0.0, die_x1, die_y1),
-        "probe": (probe_x, probe_y), "west_x": west_x, "east_x": east_x, "rows": rows,
         "core_area": core_area, "free_area": core_area - macro_area,
         "cell_area": cell_area, "taps": taps,
         "utilization": (cell_area + taps) / (core_area - macro_area),
-        "free_needed": free_needed,
-    }
+        "die_area": size["die"][2] * size["die"][3],
+    })
+    return size
 
 
 # =============================================================================
@@ -252,6 +393,10 @@ def write_if_changed(path, text):
         handle.write(text)
 
 
+def tcl_box(box):
+    return "{" + " ".join(f"{value:.3f}" for value in box) + "}"
+
+
 def write_outputs(size, out):
     os.makedirs(out, exist_ok=True)
     core = " ".join(f"{value:.3f}" for value in size["core"])
@@ -259,34 +404,29 @@ def write_outputs(size, out):
     write_if_changed(os.path.join(out, "outline.mk"),
                      f"export DIE_AREA  = {die}\nexport CORE_AREA = {core}\n")
 
-    rows = size["rows"]
-    west, east = size["west_x"], size["east_x"]
-    # Row 1 is southmost. Rows alternate R0 and MX so that dout1 edges face
-    # across the read channels and din0 edges across the write channel. Both
-    # columns put their port-0 ends (din0, addr0) on the west side, towards
-    # the logic that pulls their lanes.
-    slots = []
-    for row, (y, flip) in enumerate(zip(rows, ["", "MX", "", "MX"]), start=1):
-        slots.append(("west", row, west, y, flip or "R0"))
-        slots.append(("east", row, east, y, flip or "R0"))
     lines = [
         "namespace eval efc {",
+        f"  variable arrangement   {size['arrangement']}",
         f"  variable core          {{{core}}}",
         f"  variable die           {{{die}}}",
         f"  variable bank_master   {BANK_MASTER}",
         f"  variable probe_master  {PROBE_MASTER}",
         f"  variable bank_size     {{{size['bank_w']} {size['bank_h']}}}",
         f"  variable probe_size    {{{size['probe_w']} {size['probe_h']}}}",
-        f"  variable probe_slot    {{{size['probe'][0]:.3f} {size['probe'][1]:.3f} R0}}",
-        f"  variable band_width    {size['band']:.3f}",
-        f"  variable spine         {{{west + size['bank_w']:.3f} {east:.3f}}}",
-        f"  variable read_channel  {size['read_channel']:.3f}",
-        f"  variable write_channel {WRITE_CHANNEL:.3f}",
-        f"  variable edge_keepout  {min(EAST_STRIP, WEST_STRIP, SOUTH_STRIP, NORTH_STRIP):.3f}",
+        f"  variable probe_slot    {{{size['probe'][0]:.3f} {size['probe'][1]:.3f} {size['probe'][2]}}}",
+        f"  variable band          {tcl_box(size['band'])}",
+        f"  variable clock_tap     {tcl_box(size['tap'])}",
+        f"  variable clock_route   {{{' '.join(tcl_box(point) for point in size['clock_route'])}}}",
+        f"  variable west_pins     {{{' '.join(tcl_box(span) for span in size['west_pins'])}}}",
+        f"  variable north_pins    {tcl_box(size['north_pins'])}",
+        f"  variable south_pins    {tcl_box(size['south_pins'])}",
         "  variable bank_slots {",
     ]
-    for column, row, x, y, orient in slots:
-        lines.append(f"    {{{column} {row} {x:.3f} {y:.3f} {orient}}}")
+    for index, x, y, orient, width, height in sorted(size["slots"]):
+        lines.append(f"    {{{index} {x:.3f} {y:.3f} {orient} {width:.3f} {height:.3f}}}")
+    lines += ["  }", "  variable routing_spaces {"]
+    for box in size["blockages"]:
+        lines.append(f"    {tcl_box(box)}")
     lines += ["  }", "}", ""]
     write_if_changed(os.path.join(out, "sizes.tcl"), "\n".join(lines))
     write_if_changed(os.path.join(out, "outline.txt"), report(size))
@@ -300,6 +440,7 @@ def report(size):
         if area > 20:
             lines.append(f"{base:16s} {count:6.0f} {area:10.0f} {flops:7.0f} {area + scan:15.0f}")
     core = size["core"]
+    die = size["die"]
     lines += [
         "",
         f"standard cells          {size['cells']:10d}",
@@ -308,23 +449,25 @@ def report(size):
         f"scan twins, added area  {size['scan_area']:10.0f} um2",
         f"tap cells, estimated    {size['taps']:10.0f} um2",
         f"macro area              {size['macro_area']:10.0f} um2",
-        f"free area at 44%        {size['free_needed']:10.0f} um2",
         "",
-        f"read channel side       {size['side_cells']:10.0f} cells, {size['side_logic']:.0f} um2",
-        f"  with reserve          {size['side_need']:10.0f} um2",
-        f"  width at 70%          {size['side_width']:10.1f} um (lanes alone {size['lane_only_width']:.1f} um)",
-        f"  read channel          {size['read_channel']:10.2f} um",
-        f"west band               {size['band']:10.2f} um (extra {size['extra_band']:.1f})",
+        f"arrangement             {size['arrangement']}",
+    ]
+    for name, width in size["widths"]:
+        lines.append(f"  {name:21s} {width:10.2f} um")
+    lines += [
         "",
         f"core                    {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um",
+        f"die                     {die[2]:.2f} x {die[3]:.2f} um",
         f"aspect                  {(core[2] - core[0]) / (core[3] - core[1]):10.3f}",
         f"core area               {size['core_area'] / 1e6:10.4f} mm2",
+        f"die area                {size['die_area'] / 1e6:10.4f} mm2",
         f"utilization             {100 * size['utilization']:10.1f} %",
         "",
-        "rows (bottom y)         " + " ".join(f"{y:.2f}" for y in size["rows"]),
-        f"probe table             {size['probe'][0]:.2f} {size['probe'][1]:.2f}",
-        f"columns (x)             {size['west_x']:.2f} {size['east_x']:.2f}",
+        "banks (index x y orient)",
     ]
+    for index, x, y, orient, _, _ in sorted(size["slots"]):
+        lines.append(f"  {index}  {x:9.2f} {y:9.2f}  {orient}")
+    lines.append(f"probe table             {size['probe'][0]:.2f} {size['probe'][1]:.2f} {size['probe'][2]}")
     return "\n".join(lines) + "\n"
 
 
@@ -351,9 +494,9 @@ def main():
 
     for setting in args.set:
         name, value = setting.split("=", 1)
-        if name not in globals() or not isinstance(globals()[name], float):
+        if name not in globals() or not isinstance(globals()[name], (float, str)):
             sys.exit(f"{name} is not a plan constant")
-        globals()[name] = float(value)
+        globals()[name] = value if isinstance(globals()[name], str) else float(value)
 
     if args.compare:
         compare(args.compare, args.pdk_root)

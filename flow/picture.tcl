@@ -14,6 +14,9 @@ foreach candidate { 6_final 3_place 3_3_place_gp 2_floorplan } {
     set newest [file mtime $path]
   }
 }
+if { [info exists ::env(EFC_PICTURE_STAGE)] } {
+  set stage $::env(EFC_PICTURE_STAGE)
+}
 read_db $::env(RESULTS_DIR)/$stage.odb
 set ::efc_picture $::env(REPORTS_DIR)/gianyar_efc_$stage.png
 set ::efc_routed [expr { $stage eq "6_final" }]

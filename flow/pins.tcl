@@ -33,19 +33,20 @@ proc efc_ports { block patterns } {
 
 # Places the ports evenly from start to stop along one edge, on the layer's
 # tracks, and adds them to ::efc_pin_order
-proc efc_place_edge { edge layer ports start stop } {
+proc efc_place_edge { edge layer ports start stop { width_factor 2.0 } } {
   lassign $efc::die die_x0 die_y0 die_x1 die_y1
   set layer_obj [[ord::get_db_tech] findLayer $layer]
-  set width  [expr { 2.0 * [$layer_obj getWidth] / 1000.0 }]
+  set width  [expr { $width_factor * [$layer_obj getWidth] / 1000.0 }]
   set length [expr { max(1.0, 2.0 * [$layer_obj getArea] / $width) }]
   set pitch  [expr { [$layer_obj getPitch] / 1000.0 }]
   set offset [expr { $pitch / 2.0 }]
   set count  [llength $ports]
   set step   [expr { $count > 1 ? ($stop - $start) / ($count - 1) : 0.0 }]
 
-  set order 0
+  set order [expr { [info exists ::efc_edge_count($edge)] ? $::efc_edge_count($edge) : 0 }]
+  set index 0
   foreach port $ports {
-    set along [expr { $start + $order * $step }]
+    set along [expr { $start + $index * $step }]
     set along [expr { $offset + round(($along - $offset) / $pitch) * $pitch }]
     set inset [expr { $length / 2.0 }]
     switch $edge {
@@ -63,17 +64,17 @@ proc efc_place_edge { edge layer ports start stop } {
     set y [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
     lappend ::efc_pin_order [list $edge $order $layer $x $y $port]
     incr order
+    incr index
   }
+  set ::efc_edge_count($edge) $order
 }
 
 set ::efc_pin_order {}
+array unset ::efc_edge_count
 
 # =============================================================================
 # West edge: report streams, line 0 southmost
 # =============================================================================
-
-lassign $efc::probe_slot probe_x probe_y
-set probe_top [expr { $probe_y + [lindex $efc::probe_size 1] }]
 
 set stream_ports {}
 for { set line 0 } { $line < 8 } { incr line } {
@@ -92,13 +93,27 @@ for { set line 0 } { $line < 8 } { incr line } {
 }
 set stream_ports [efc_ports $block $stream_ports]
 
-# From above the probe table to below the register port's corner
-set west_start [expr { $probe_top + 40.0 }]
-set west_stop  [expr { $core_y1 - 150.0 }]
-efc_place_edge west met3 $stream_ports $west_start $west_stop
+# In the central arrangement the edge is open only at the mouths of the
+# channels and the north strip, so the ports are shared among those spans
+# by length. They are drawn at the layer's own width, so that one may stand
+# on every track.
+set span_total 0.0
+foreach span $efc::west_pins {
+  set span_total [expr { $span_total + [lindex $span 1] - [lindex $span 0] }]
+}
+set placed 0
+set covered 0.0
+foreach span $efc::west_pins {
+  lassign $span start stop
+  set covered [expr { $covered + $stop - $start }]
+  set share [expr { round([llength $stream_ports] * $covered / $span_total) - $placed }]
+  set ports [lrange $stream_ports $placed [expr { $placed + $share - 1 }]]
+  efc_place_edge west met3 $ports $start $stop 1.0
+  incr placed $share
+}
 
 # =============================================================================
-# North edge: register port over the west band
+# North edge: register port over the band
 # =============================================================================
 
 set axi_ports [efc_ports $block {
@@ -109,8 +124,8 @@ set axi_ports [efc_ports $block {
   s_axil_rdata* s_axil_rresp* s_axil_rvalid s_axil_rready
   irq_round_done rst_axi_n
 }]
-efc_place_edge north met2 $axi_ports [expr { $core_x0 + 20.0 }] \
-  [expr { $core_x0 + $efc::band_width - 20.0 }]
+lassign $efc::north_pins north_start north_stop
+efc_place_edge north met2 $axi_ports $north_start $north_stop
 
 # =============================================================================
 # South-west corner: core and register clocks, core reset
@@ -122,13 +137,12 @@ efc_place_edge south met2 [efc_ports $block {clk_core clk_axi rst_core_n}] 20.0 
 # South edge: scan, each chain's input beside its output
 # =============================================================================
 
-# Chains are cut from west to east in the order of their input ports, so
-# the pairs are spread over the whole edge.
 set scan_ports [efc_ports $block {scan_en scan_mode}]
 foreach port [efc_ports $block {scan_in*}] {
   lappend scan_ports $port [string map {scan_in scan_out} $port]
 }
-efc_place_edge south met2 $scan_ports 80.0 [expr { $core_x1 - 60.0 }]
+lassign $efc::south_pins south_start south_stop
+efc_place_edge south met2 $scan_ports $south_start $south_stop
 
 # =============================================================================
 # Checks and hand-off

@@ -17,24 +17,25 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # Plan
 # =============================================================================
 
-EDGE_KEEPOUT_UM  = 25.0
+EDGE_KEEPOUT_UM  = 14.0
 CORNER_RADIUS_UM = 60.0
 BALANCE_LIMIT    = 0.10
 TOP_SIGNAL_LAYER = "met4"
 
 # Planned orientation of each macro, the same as flow/outline.py gives its
-# slot. Rows alternate R0 and MX from the south in both columns, so that
-# every port-0 end faces west.
+# slot in the central arrangement. The west column is mirrored in Y, so
+# that every port-0 end faces the band, and rows alternate so that the
+# dout1 edges of rows 1 and 2, and of rows 3 and 4, face each other.
 MACRO_ORIENTATION = {
-    "u_bank[0].u_bank.u_sram": "R0",    # west column, row 1
-    "u_bank[1].u_bank.u_sram": "MX",    # west column, row 2
-    "u_bank[2].u_bank.u_sram": "R0",    # east column, row 1
+    "u_bank[0].u_bank.u_sram": "MY",    # west column, row 1
+    "u_bank[1].u_bank.u_sram": "R0",    # east column, row 1
+    "u_bank[2].u_bank.u_sram": "R180",  # west column, row 2
     "u_bank[3].u_bank.u_sram": "MX",    # east column, row 2
-    "u_bank[4].u_bank.u_sram": "R0",    # west column, row 3
-    "u_bank[5].u_bank.u_sram": "MX",    # west column, row 4
-    "u_bank[6].u_bank.u_sram": "R0",    # east column, row 3
+    "u_bank[4].u_bank.u_sram": "MY",    # west column, row 3
+    "u_bank[5].u_bank.u_sram": "R0",    # east column, row 3
+    "u_bank[6].u_bank.u_sram": "R180",  # west column, row 4
     "u_bank[7].u_bank.u_sram": "MX",    # east column, row 4
-    "u_probe.u_sram":          "R0",    # west band, south end
+    "u_probe.u_sram":          "R0",    # south end of the band
 }
 
 # Planned edge of every port

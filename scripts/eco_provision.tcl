@@ -15,7 +15,7 @@ set odb_file    [setting ECO_ODB ""]
 set chain_file  [setting ECO_CHAINS ""]
 set min_free    [setting ECO_MIN_FREE_UM2 500.0]
 set window      [setting ECO_WINDOW_UM 20.0]
-set max_fanout  [setting ECO_MAX_LEAF_FANOUT 30]
+set max_fanout  [setting ECO_MAX_LEAF_FANOUT 24]
 set lanes       [setting ECO_LANES 8]
 
 foreach file [list $odb_file $chain_file] {

@@ -104,3 +104,11 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_pair_updates_per_kcycle"
 min    = 8000
+
+# Outline fixed at RTL freeze: 44% utilization of the core outside the
+# macros, with A = 464,529 um2 at the floorplan and 2.480 mm2 of macros,
+# gives a 3.535 mm2 core and, with the row margins, a 3.62 mm2 die at any
+# aspect from 1.0 to 1.25
+[[goal]]
+figure = "die_area_um2"
+max    = 3620000

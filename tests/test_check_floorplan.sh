@@ -39,7 +39,7 @@ expect_failure() {
 
 # Bank 2 on the core edge and rst_axi_n on the west edge
 expect_failure floorplan_faults \
-  "^FAIL +macros +u_bank\[2\]\.u_bank\.u_sram is 0\.00 um from the core's south edge" \
+  "^FAIL +macros +u_bank\[2\]\.u_bank\.u_sram is 0\.00 um from the core's west edge" \
   "^PASS +orientation " \
   "^FAIL +pins +rst_axi_n is on the west edge, planned north" \
   -- openroad -python -no_splash scripts/check_floorplan.py \
