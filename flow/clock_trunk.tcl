@@ -8,8 +8,6 @@ source $::env(EFC_SIZES)
 set block [ord::get_db_block]
 
 lassign $efc::core core_x0 core_y0 core_x1 core_y1
-lassign $efc::spine spine_x0 spine_x1
-set bank_height [lindex $efc::bank_size 1]
 
 # Buffer spacing along a trunk, in um. The wire's own delay is small and
 # each clkbuf_16 costs 0.4 to 0.5 ns at the slow corner, so the trunks have
@@ -102,52 +100,85 @@ proc efc_pin_centre { block port } {
 
 # Each gate drives the root of its own subtree (177 flops in a lane). In a
 # trial tree the sdlclkp_1 gave that net a 1.6 ns edge and 1.3 ns of delay,
-# so every gate is sized up before the tree is built.
+# so every gate is sized up and moved to the centre of its registers, where
+# its subtree is shortest.
+set dbu [$block getDbUnitsPerMicron]
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 set gates 0
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_1" } {
-    $inst swapMaster $gate_master
-    incr gates
+  if { ![string match "sky130_fd_sc_hd__sdlclkp_*" [[$inst getMaster] getName]] } {
+    continue
   }
+  $inst swapMaster $gate_master
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if { [$iterm getInst] eq $inst } {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2.0 }]
+    set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2.0 }]
+    incr count
+  }
+  if { $count > 0 } {
+    $inst setLocation [expr { round($sum_x / $count) }] [expr { round($sum_y / $count) }]
+  }
+  incr gates
 }
-puts "Clock gates sized up: $gates"
+puts "Clock gates sized up and moved to their registers: $gates"
 
 # =============================================================================
-# clk_core: south strip, then up the spine to the array centre
+# clk_core: along the south strip, then up to the tap
 # =============================================================================
 
-# Rows from the south, for the write channel's centre
-set bottoms {}
-foreach slot $efc::bank_slots {
-  lappend bottoms [lindex $slot 3]
-}
-set bottoms [lsort -real -unique $bottoms]
-set row1_y0 [lindex $bottoms 0]
-set write_y [expr { ([lindex $bottoms 1] + $bank_height + [lindex $bottoms 2]) / 2.0 }]
-set strip_y [expr { ($core_y0 + $row1_y0) / 2.0 }]
-set spine_x [expr { ($spine_x0 + $spine_x1) / 2.0 }]
-
-lassign [efc_pin_centre $block clk_core] pin_x pin_y
-efc_build_trunk $block clk_core [list \
-  [list $pin_x [expr { $core_y0 + 2.0 }]] \
-  [list $pin_x $strip_y] \
-  [list $spine_x $strip_y] \
-  [list $spine_x $write_y]]
+# The pin is at the south-west corner, as the interface fixes, and the
+# route to the tap at the centre of the band's logic comes from the plan.
+set route [list [list [lindex [efc_pin_centre $block clk_core] 0] [expr { $core_y0 + 2.0 }]]]
+set strip_y [lindex $efc::clock_route 0 1]
+lappend route [list [lindex $route 0 0] $strip_y]
+lappend route {*}$efc::clock_route
+efc_build_trunk $block clk_core $route
 
 # =============================================================================
-# clk_axi: up the west strip to its registers
+# clk_axi: to the centre of its registers
 # =============================================================================
 
-# The register port's trunk runs about as far as clk_core's. The rest of
-# the match is made after the trees are built (cts.tcl).
+# The register port's trunk runs towards its registers near the north edge.
+# The rest of the match is made after the trees are built (cts.tcl).
 lassign [efc_pin_centre $block clk_axi] pin_x pin_y
 lassign [efc_sink_centre $block clk_axi] axi_x axi_y
-set west_x [expr { $core_x0 + 12.0 }]
+lassign [lindex $efc::clock_route 0] gap_x strip_y
+set rise_y [lindex $efc::clock_route 1 1]
 efc_build_trunk $block clk_axi [list \
   [list $pin_x [expr { $core_y0 + 2.0 }]] \
-  [list $west_x [expr { $core_y0 + 2.0 }]] \
-  [list $west_x $axi_y] \
+  [list $pin_x $strip_y] \
+  [list $gap_x $strip_y] \
+  [list $gap_x $rise_y] \
+  [list $axi_x $rise_y] \
   [list $axi_x $axi_y]]
 
 detailed_placement
+
+# =============================================================================
+# Tree builder settings
+# =============================================================================
+
+# The builder works below the taps, the clk_dsp port and every clock gate,
+# and leaves the trunks as placed. Leaves are clkbuf_16 with at most 24
+# sinks within 80 um: 24 flop clock pins (43 fF) and about 35 fF of wire give
+# 105 ps at the typical corner, against the 150 ps limit. A buffer every
+# 400 um keeps the far leaves within four levels of the tap.
+set clock_nets [list clk_core_tap clk_axi_tap [[[$block findBTerm clk_dsp] getNet] getName]]
+foreach inst [$block getInsts] {
+  if { [string match "sky130_fd_sc_hd__sdlclkp_*" [[$inst getMaster] getName]] } {
+    lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 80 \
+  -distance_between_buffers 400 \
+  -buf_list sky130_fd_sc_hd__clkbuf_16 -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -clk_nets $clock_nets]
+puts "Tree builder nets: [llength $clock_nets]"

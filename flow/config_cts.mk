@@ -11,8 +11,5 @@ export EFC_SDC_FILE           = $(SDC_FILE)
 
 export HOLD_SLACK_MARGIN = 0.05
 
-# Clusters of up to 30 sinks within 100 um took the trial tree from 905 to
-# 564 buffers, with the same latency.
-export CTS_CLUSTER_SIZE     = 30
-export CTS_CLUSTER_DIAMETER = 100
-
+# The tree builder's arguments (CTS_ARGS) are set in clock_trunk.tcl,
+# which names the nets below the trunks and the clock gates.

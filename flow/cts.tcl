@@ -85,43 +85,94 @@ proc efc_branch_latency { block } {
   return $means
 }
 
-# Inserts one clkbuf_16 ahead of an input pin, at its instance
-proc efc_buffer_ahead { block iterm name } {
-  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-  set net [$iterm getNet]
-  set inst [odb::dbInst_create $block $master "${name}_buf"]
-  $inst setLocation {*}[[$iterm getInst] getLocation]
-  $inst setPlacementStatus PLACED
-  set branch [odb::dbNet_create $block $name]
-  $branch setSigType CLOCK
-  $iterm disconnect
-  $iterm connect $branch
-  [$inst findITerm A] connect $net
-  [$inst findITerm X] connect $branch
-}
-
-set block [ord::get_db_block]
-set added 0
-for { set round 0 } { $round < 8 } { incr round } {
-  set means [efc_branch_latency $block]
-  set free [dict get $means free]
-  set late 0
-  dict for {gate mean} $means {
-    if { $gate eq "free" || $free - $mean <= 0.15 } {
+# Arrival at the output of every clock buffer of the core tree, with the
+# buffer's location, as candidate taps for the gates
+proc efc_tree_taps { block } {
+  sta::worst_slack_cmd max
+  set taps {}
+  foreach inst [$block getInsts] {
+    if { ![regexp {__clkbuf_} [[$inst getMaster] getName]] } {
       continue
     }
-    set clock_pin [[$block findInst $gate] findITerm CLK]
-    efc_buffer_ahead $block $clock_pin "clk_core_gate_delay_$added"
-    incr added
-    incr late
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/X"]
+    if { $pin eq "NULL" || $pin eq "" } {
+      continue
+    }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if { $path eq "NULL" } {
+      continue
+    }
+    set clocks [get_property [get_pins [get_full_name $pin]] clocks]
+    if { [get_name $clocks] ne "clk_core" } {
+      continue
+    }
+    lassign [$output getAvgXY] found x y
+    lappend taps [list $net [expr { [$path arrival] * 1e9 }] $x $y]
   }
-  if { $late == 0 } {
+  return $taps
+}
+
+# Arrival at a gate's clock pin
+proc efc_pin_arrival { inst pin_name } {
+  set pin [sta::find_pin "[$inst getName]/$pin_name"]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  return [expr { [$path arrival] * 1e9 }]
+}
+
+# A gated branch is balanced by the point where its gate taps the core
+# tree, not by buffers ahead of the gate: each gate is moved to the tree net
+# within reach whose arrival, plus the gate and its own subtree, comes
+# nearest the mean of the free registers.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr { 600.0 * $dbu }]
+set moved 0
+for { set round 0 } { $round < 3 } { incr round } {
+  set means [efc_branch_latency $block]
+  set free [dict get $means free]
+  set taps [efc_tree_taps $block]
+  set changed 0
+  dict for {gate mean} $means {
+    if { $gate eq "free" || abs($free - $mean) <= 0.10 } {
+      continue
+    }
+    set inst [$block findInst $gate]
+    set clock_pin [$inst findITerm CLK]
+    set own [efc_pin_arrival $inst CLK]
+    set below [expr { $mean - $own }]
+    lassign [$clock_pin getAvgXY] found gate_x gate_y
+    set best [$clock_pin getNet]
+    set best_error [expr { abs($free - $mean) }]
+    foreach tap $taps {
+      lassign $tap net arrival x y
+      if { abs($x - $gate_x) + abs($y - $gate_y) > $reach } {
+        continue
+      }
+      set error [expr { abs($arrival + $below - $free) }]
+      if { $error < $best_error - 0.02 } {
+        set best $net
+        set best_error $error
+      }
+    }
+    if { $best ne [$clock_pin getNet] } {
+      $clock_pin disconnect
+      $clock_pin connect $best
+      incr moved
+      incr changed
+    }
+  }
+  if { $changed == 0 } {
     break
   }
   estimate_parasitics -placement
 }
 set spread [lmap {gate mean} [efc_branch_latency $block] { format %.3f $mean }]
-puts "Gated branches: $added buffers, branch means [lsort -real $spread] ns"
+puts "Gated branches: $moved gates moved to new taps, branch means [lsort -real $spread] ns"
 
 # =============================================================================
 # clk_axi delay match
@@ -129,7 +180,7 @@ puts "Gated branches: $added buffers, branch means [lsort -real $spread] ns"
 
 # clk_axi is timed with clk_core as one synchronous pair, but its tree is
 # far smaller than the one under clk_core's tap. Buffers between its trunk
-# and its tree bring its mean arrival to within a quarter of a stage of
+# and its tree bring its mean arrival to within half the 0.6 ns limit of
 # clk_core's, one at a time so that each step is measured.
 set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set trunk_net [$block findNet clk_axi_tap]
@@ -141,7 +192,7 @@ set axi_mean [efc_mean_latency clk_axi]
 puts [format "clk_core mean arrival %.3f ns, clk_axi %.3f ns before the match" $core_mean $axi_mean]
 
 set added 0
-while { $core_mean - $axi_mean > 0.15 && $added < 24 } {
+while { $core_mean - $axi_mean > 0.30 && $added < 8 } {
   set inst [odb::dbInst_create $block $master "clk_axi_match_buf_$added"]
   $inst setLocation {*}$location
   $inst setPlacementStatus PLACED

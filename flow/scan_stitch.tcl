@@ -273,6 +273,19 @@ proc scan_remove_dead {net} {
   }
 }
 
+# A buf_4 between two nets, placed inside the core next to the port
+proc scan_port_buffer {block name bterm input output} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  set port_box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - 5000, [$port_box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - 5000, [$port_box yMin]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 set scan_en_net [[$block findBTerm scan_en] getNet]
 set report {}
 set lengths [dict create]
@@ -295,11 +308,16 @@ foreach index [lsort -integer [dict keys $chains]] {
   set members [concat $head $tail]
 
   set scan_in [$block findBTerm "scan_in\[$index\]"]
-  set previous [$scan_in getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$index\]"]
-    $scan_in connect $previous
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $scan_in connect $port_net
   }
+
+  # Port buffering ran before the chains existed, so each scan port gets
+  # its buffer here, at the port.
+  set previous [odb::dbNet_create $block "scan_in_net_$index"]
+  scan_port_buffer $block "scan_in_buffer_$index" $scan_in $port_net $previous
 
   set position 0
   foreach inst $members {
@@ -332,15 +350,9 @@ foreach index [lsort -integer [dict keys $chains]] {
   if {$tie_net ne "NULL"} {
     $scan_out disconnect
   }
-  if {[llength [$previous getBTerms]] > 0} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] "scan_out_buffer_$index"]
-    [$buffer findITerm A] connect $previous
-    set previous [odb::dbNet_create $block "scan_out_net_$index"]
-    [$buffer findITerm X] connect $previous
-    $buffer setLocation {*}[[lindex $members end] getLocation]
-    $buffer setPlacementStatus PLACED
-  }
-  $scan_out connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_net_$index"]
+  $scan_out connect $port_net
+  scan_port_buffer $block "scan_out_buffer_$index" $scan_out $previous $port_net
   if {$tie_net ne "NULL"} {
     scan_remove_dead $tie_net
   }
