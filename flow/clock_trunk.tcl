@@ -9,10 +9,10 @@ set block [ord::get_db_block]
 
 lassign $efc::core core_x0 core_y0 core_x1 core_y1
 
-# Buffer spacing along a trunk, in um. The wire's own delay is small and
-# each clkbuf_16 costs 0.4 to 0.5 ns at the slow corner, so the trunks have
-# a buffer at the pin and one at the tap. Trial trees with buffers every
-# 1,100 um were 0.9 ns slower.
+# Buffer spacing along a trunk, in um. Each clkbuf_16 costs 0.45 to 0.65 ns
+# at the slow corner, so the trunks have a buffer at the pin and one at the
+# tap. On the central trunk (2,106 um) a third buffer made the trunk 0.29 ns
+# slower.
 set ::efc_trunk_pitch [expr { [info exists ::env(EFC_TRUNK_PITCH)] ? $::env(EFC_TRUNK_PITCH) : 2500.0 }]
 
 # Builds a buffer chain from the port along the waypoints, moves every sink
@@ -180,5 +180,5 @@ set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 24 -sink_clustering_max_diameter 80 \
   -distance_between_buffers 400 \
   -buf_list sky130_fd_sc_hd__clkbuf_16 -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -clk_nets $clock_nets]
+  -clk_nets [join $clock_nets " "]]
 puts "Tree builder nets: [llength $clock_nets]"

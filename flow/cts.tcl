@@ -29,6 +29,30 @@ proc efc_mean_latency { clock } {
 }
 
 # =============================================================================
+# Register tree root
+# =============================================================================
+
+# The tree builder splits the tap into a tree for the clock gates and SRAM
+# clock pins and one for the registers, whose root is a buffer with a
+# single load (0.25 ns at ss_100C_1v60). That buffer is removed, so the register tree starts at the
+# tap.
+set block [ord::get_db_block]
+set regs_net [$block findNet clk_core_tap_regs]
+if { $regs_net ne "NULL" } {
+  set root [[$regs_net getFirstOutput] getInst]
+  set loads [lsearch -all -inline -not [lmap iterm [$regs_net getITerms] { expr { [$iterm isOutputSignal] ? "" : $iterm } }] ""]
+  if { [llength $loads] == 1 && [regexp {__clkbuf_} [[$root getMaster] getName]] } {
+    set input_net [[$root findITerm A] getNet]
+    set load [lindex $loads 0]
+    $load disconnect
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $regs_net
+    $load connect $input_net
+    puts "Register tree root buffer removed"
+  }
+}
+
+# =============================================================================
 # Gated branches
 # =============================================================================
 
@@ -90,29 +114,33 @@ proc efc_branch_latency { block } {
 proc efc_tree_taps { block } {
   sta::worst_slack_cmd max
   set taps {}
-  foreach inst [$block getInsts] {
-    if { ![regexp {__clkbuf_} [[$inst getMaster] getName]] } {
-      continue
+  set todo [list [$block findNet clk_core_tap]]
+  while { [llength $todo] > 0 } {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    set driver [$net getFirstOutput]
+    if { $driver ne "NULL" } {
+      set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+      if { $pin ne "NULL" && $pin ne "" } {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        if { $path ne "NULL" } {
+          lassign [$driver getAvgXY] found x y
+          lappend taps [list $net [expr { [$path arrival] * 1e9 }] $x $y]
+        }
+      }
     }
-    set output [$inst findITerm X]
-    set net [$output getNet]
-    if { $net eq "NULL" } {
-      continue
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [regexp {__clkbuf_} [[$inst getMaster] getName]] } {
+        set output [[$inst findITerm X] getNet]
+        if { $output ne "NULL" } {
+          lappend todo $output
+        }
+      }
     }
-    set pin [sta::find_pin "[$inst getName]/X"]
-    if { $pin eq "NULL" || $pin eq "" } {
-      continue
-    }
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if { $path eq "NULL" } {
-      continue
-    }
-    set clocks [get_property [get_pins [get_full_name $pin]] clocks]
-    if { [get_name $clocks] ne "clk_core" } {
-      continue
-    }
-    lassign [$output getAvgXY] found x y
-    lappend taps [list $net [expr { [$path arrival] * 1e9 }] $x $y]
   }
   return $taps
 }

@@ -25,11 +25,12 @@ ARRANGEMENT     = "central"
 PROBE_END       = "south" # end of the central band that holds the probe table
 SOUTH_STRIP     = 22.0
 NORTH_STRIP     = 22.0
-WEST_STRIP      = 14.0
-EAST_STRIP      = 14.0
+WEST_STRIP      = 21.0
+EAST_STRIP      = 21.0
 READ_CHANNEL    = 38.0    # dout1 edges of two banks
 WRITE_CHANNEL   = 34.0    # din0 edges of two banks
-BAND            = 505.0   # front end and lanes (central, west)
+BAND            = 610.0   # central band width; 0 takes what the die limit leaves
+ROW_CLEAR       = 0.0     # 1 raises row 1 clear of a south probe table
 SPINE           = 57.0    # east lanes (west arrangement)
 PROBE_GAP       = 24.0    # probe table to a bank column
 COLUMN_GAP_DIN  = 38.0    # rotated: din0 edges of two columns
@@ -178,12 +179,12 @@ def central(bank_w, bank_h, probe_w, probe_h):
     # is raised until its top clears the probe's, so that read channel A
     # opens onto the band over its whole width.
     south = SOUTH_STRIP
-    if PROBE_END == "south":
+    if PROBE_END == "south" and ROW_CLEAR:
         probe_top = sram_bottom(y0 + SOUTH_STRIP, probe_h) + probe_h
         south = max(south, probe_top - bank_h - y0)
     rows, top = stack(y0, [south, READ_CHANNEL, WRITE_CHANNEL, READ_CHANNEL], bank_h)
     y1 = y0 + snap(top + NORTH_STRIP - y0, ROW_HEIGHT)
-    band = band_for_area(WEST_STRIP + 2 * bank_w + EAST_STRIP, y1 - y0)
+    band = BAND or band_for_area(WEST_STRIP + 2 * bank_w + EAST_STRIP, y1 - y0)
     west_x = snap(x0 + WEST_STRIP, SITE_WIDTH)
     band_x0 = west_x + bank_w
     east_x = snap(band_x0 + band, SITE_WIDTH)
