@@ -159,11 +159,11 @@ of Table 3 belong to the west band and are replaced by C1 to C8.
    ===  ====================================================  ========  =============================================  ============================
    ID   Failing case                                          Severity  Fix                                            Covered by
    ===  ====================================================  ========  =============================================  ============================
-   C1   The probe table is 29.9 um taller than a bank, so     high      Row 1 is raised until its top clears the       trial global route (run r05),
-        with row 1 on the south strip it closes read                    probe table's (south strip 56.38 um), so read  floorplan check
-        channel A to a 35 um doorway beside it, which both              channel A opens onto the band over its whole
-        channel A and the probe gap must pass (193 nets                 width.
-        against about 89 tracks on the west side).
+   C1   The probe table is 29.9 um taller than a bank, so     high      The band is 610 um wide, so the probe gaps     trial global routes (run r05),
+        with row 1 on the south strip it closes read                    and the doorway beside read channel A are 77   global route of the full run
+        channel A to a 35 um doorway beside it, which both              um wide. Raising row 1 clear of the probe
+        channel A and the probe gap must pass (193 nets                 table narrowed the gaps at the same die and
+        against about 89 tracks on the west side).                      routed worse (trial g, 6,107 against 4,706).
    C2   Banks 0 and 1 stand beside the probe table, so        medium    Lanes 0 and 1 and lane control 0 lie at the    ECO provision check, routing
         their port-0 ends face the probe gaps and not the               band's south corners above the gaps, and the   demand table
         band, and their lanes cannot lie at those ends.                 port-0 nets of banks 0 and 1 are counted in
@@ -176,17 +176,19 @@ of Table 3 belong to the west band and are replaced by C1 to C8.
                                                                         straps. Rows under a bank column are fed
                                                                         through their rails from the band, which
                                                                         every such row reaches.
-   C5   Utilization is 42.7% against the plan's 44%, and      medium    The outline is the specification's die limit   floorplan check, open item
-        the C1 fix costs band width.                                    of 3.62 mm2, which holds 42.7% by the plan's
-                                                                        definition. The shortfall is listed as an
-                                                                        open item with its figure.
+   C5   Utilization is 42.7% against the plan's 44%, and      medium    No arrangement routed at the 3.62 mm2 die.     floorplan check, open items
+        the C1 fix costs band width.                                    The die is 3.788 mm2 with the 610 um band,
+                                                                        37.1% by the plan's definition. Both misses
+                                                                        are listed as open items with their figures.
    C6   The trunk drawn up the band's middle runs through     medium    The trunk runs along the south strip and up    clock report
         the probe table, and the tap at the array centre                the west probe gap, and the tap is at the
         lies 680 to 850 um from the north lanes.                        centre of the band's logic above the probe
-                                                                        table (960.02, 1178.94 um).
-   C7   Each bank's clk1 pin lies 654 um along its channel,   medium    The tree builder places the macro clock pins   clock report, timing sign-off
-        1,360 um from the tap, beyond three levels of                   on a tree of their own, and the skew check
-        400 um.                                                         covers register clock pins.
+                                                                        table (1019.59, 1165.34 um).
+   C7   Each bank's clk1 pin lies 654 um along its channel,   medium    The tree builder gives the SRAM clock pins     clock report, timing sign-off
+        1,360 um from the tap, beyond three levels of                   and the clock gates a tree of their own below
+        400 um.                                                         the tap. The own clock report judges
+                                                                        insertion over every sink, SRAM pins
+                                                                        included.
    C8   A clock gate far from the tap finds no balancing net  medium    Gates may tap any tree net within 600 um.      clock report
         within 250 um.
    C9   The OCV allowance counts one branch only.             low       The skew budget takes 5% of both uncommon      clock report

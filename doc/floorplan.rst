@@ -15,7 +15,7 @@ band holds every standard cell of the design: the stream FIFOs and parsers
 near the west ports, the arbiter and round control at mid-height, the
 register logic under the north ports, and the lanes and lane controls at
 the port-0 ends of their banks. The probe table closes the band at its
-south end. Both the sample broadcast and the clock tap start at the centre
+south end, beside row 1. Both the sample broadcast and the clock tap start at the centre
 of the band, so no lane is further than half a band from either.
 
 Every size below is computed by ``flow/outline.py`` from the macro LEF and
@@ -103,10 +103,10 @@ the band between its two banks. The slots are listed in Table 2.
    2          bank 2, R180    bank 3, MX       495.06       south
    3          bank 4, MY      bank 5, R0       950.46       north
    4          bank 6, R180    bank 7, MX       1405.86      south
-   probe      u_probe, R0 at x = 746.58 um     37.34        north
+   probe      u_probe, R0 at x = 792.12 um     37.34        north
    =========  ==============  ===============  ===========  ============
 
-The columns start at x = 24.38 um (west) and 1240.62 um (east). The probe
+The columns start at x = 31.28 um (west) and 1324.80 um (east). The probe
 table's read port (dout1 on its north edge) faces the band, and its
 register port (addr0 on its west edge, din0 and dout0 on its south edge)
 is reached through the south strip and the gap west of it.
@@ -148,29 +148,31 @@ Table 3.
 3.2 Outline
 -----------
 
-The outline is fixed by the specification's limit of 3.62 mm2 of die. The
-banks, the strips and the channels take a fixed width and height, and the
-band takes the rest of the width, so that the die meets the limit within
-two sites. The widths are listed in Table 4.
+The specification limits the die to 3.62 mm2. The banks, the strips and
+the channels take a fixed width and height, and the band would take the
+rest of the width (533 um). No trial at that die routed (section 4.3), so
+the band is 610 um, the narrowest that the trials support, and the die
+exceeds the limit by 4.6%. The widths are listed in Table 4.
 
 .. table:: Table 4. Widths of the central arrangement
 
    ===============  ==========  ===============  ==========
    Across           um          Up               um
    ===============  ==========  ===============  ==========
-   west strip       14.26       south strip      28.78
+   west strip       21.16       south strip      28.78
    west column      683.10      rows 1 to 4      4 x 416.54
-   band             533.14      read channel A   38.86
+   band             610.00      read channel A   38.86
    east column      683.10      write channel    38.86
-   east strip       14.26       read channel B   38.86
+   east strip       21.16       read channel B   38.86
                                 north strip      24.48
-   total (core)     1927.86     total (core)     1836.00
+   total (core)     2018.94     total (core)     1836.00
    ===============  ==========  ===============  ==========
 
-The core is 1927.86 x 1836.00 um (3.540 mm2, aspect 1.050) and the die adds
-10.12 um in x and 10.88 um in y on each side, 1948.10 x 1857.76 um
-(3.619 mm2). The core outside the macros is 1.060 mm2, so utilization at
-the floorplan is 42.7% by the definition above.
+The core is 2018.94 x 1836.00 um (3.707 mm2, aspect 1.100) and the die adds
+10.12 um in x and 10.88 um in y on each side, 2039.18 x 1857.76 um
+(3.788 mm2). The core outside the macros is 1.227 mm2, so utilization at
+the floorplan is 37.1% by the definition above, against the target of 44%.
+At the 3.62 mm2 die it would be 42.7%.
 
 4 Routing spaces
 ================
@@ -184,8 +186,8 @@ still place buffers there, such as the ones that the dout1 pins need for
 their 27.6 fF limit. No met4 strap of the grid runs over a routing space,
 because each strap's via stack to the met1 rails would close a met3 track
 at every row. The rows there are fed through their met1 rails from the
-band. The west and east strips, 12 um wide beside the macro halo, keep no
-rows at all, since a row shorter than the 14 um tap pitch gets no tap.
+band. The west and east strips keep no rows, since the bank columns cut
+their row pieces off from the band's straps.
 
 4.2 Demand and supply
 ---------------------
@@ -205,16 +207,32 @@ straps and their via pads, and less the global router's derating (met1
 ----------------------
 
 Three arrangements that differ in structure were built for the 3.62 mm2
-die and judged by a global route of their global placement. The results
-are listed in Table 6 and recorded with their maps in run r05.
+die and judged by a global route of their global placement, and the best
+was changed at the causes that its overflow maps showed. The trials are
+listed in Table 6 and recorded with their maps in run r05.
 
-.. table:: Table 6. Trial global routes at 3.62 mm2
+.. table:: Table 6. Trial global routes
 
-   ========  ==================================================  ==========
-   Trial     Arrangement                                         Overflow
-   ========  ==================================================  ==========
-   (filled from run r05)
-   ========  ==================================================  ==========
+   =====  ========================================================  ==========  ========
+   Trial  Arrangement and change                                    Die mm2     Overflow
+   =====  ========================================================  ==========  ========
+   a      central, probe table north, straps over channels          3.619       16,485
+   b      west band, spine for the east lanes                       3.619       19,334
+   c      banks turned upright, four columns of two                 3.604       25,068
+   d      a with free channels and ports at the mouths              3.619       6,921
+   e      b with free channels and ports at the mouths              3.619       10,717
+   f      d with the probe table at the south end                   3.619       4,706
+   g      f with row 1 raised clear of the probe table              3.619       6,107
+   h      f with a 590 um band                                      3.725       1,221
+   i      g with a 590 um band                                      3.780       1,273
+   =====  ========================================================  ==========  ========
+
+What remains at 3.62 mm2 lies over the probe table and its gaps, where the
+port-0 nets of banks 0 and 1 and the probe table's own pins meet. The banks
+fill the core outside the band, so the probe table cannot leave it, and
+the gaps beside it are what the band's width leaves. The outline takes a
+610 um band, which gives gaps of 77 um, and 21 um side strips for the
+west column's far pins and the ports at the mouths.
 
 5 Clock
 =======
@@ -224,8 +242,9 @@ are listed in Table 6 and recorded with their maps in run r05.
 
 clk_core enters at the south-west corner, as the interface fixes. A placed
 trunk of two clkbuf_16 stages runs along the south strip to the band and
-up its middle to a tap at the centre of the band (974.05, 931.03 um), and
-the tree builder works below the tap. clk_axi has its own trunk from the
+up the west gap beside the probe table to a tap at the centre of the
+band's logic above it (1019.59, 1165.34 um), and the tree builder works
+below the tap. clk_axi has its own trunk from the
 same corner to the centre of its registers under the north edge, and
 clk_dsp gets a tree below its port.
 
@@ -256,9 +275,9 @@ then passes its gate and the gate's own two levels.
    limit                                                               3.50 ns
    ==================  ==============================================  ========
 
-The skew limit is 0.6 ns. The 5% OCV on the uncommon part of two paths
-(below the tap, at most 1.7 ns) takes 0.09 ns, which leaves 0.5 ns for
-the imbalance between branches.
+The skew limit is 0.6 ns. The 5% OCV applies to the uncommon part of both
+paths (below the tap, at most 1.7 ns each), which takes 0.17 ns and leaves
+0.43 ns for the imbalance between branches.
 
 5.3 Gates and leaves
 --------------------

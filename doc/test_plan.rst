@@ -355,6 +355,15 @@ report completes only after every sample of the first has left the parser,
 and its first sample reaches the arbiter at least seven cycles after the
 last one of the first. No port sequence produces the three updates.
 
+The lane pipeline bench (section 8.1) drives the lane control, its two
+lanes and a model of each bank directly, so it reaches every distance from
+1 to 4 and every case of W, W1 and W2 matching at once. It kills this
+mutant, the W2 select without its W or W1 term, W2 swapped above W1 or W,
+and W2 loaded from W. One mutant of that bench survives: ``w1_valid``
+removed from the lane enable. An op that reads W2 was in L1 one cycle
+earlier and enables the lane already, so the term is taken to be redundant;
+no proof of that was run.
+
 7.2 Write pointer reset of the stream FIFO
 ------------------------------------------
 
@@ -400,3 +409,34 @@ words with and without the mutant.
 run's last line and its time, then a closing line ``N passed, N failed``.
 One run is repeated by hand with, for example,
 ``build/bench/obj/Vgianyar_efc_tb +test=random +seed=2 +period_ns=13.333``.
+
+8.1 Lane pipeline bench
+-----------------------
+
+``make lane-bench`` builds the unit bench in ``tb/lane`` (one efc_lane_ctrl,
+its two efc_lane instances and a behavioural model of each bank) and runs
+it. The bank model writes at the rising edge, returns read data after the
+falling edge, starts with random contents and returns a random word for a
+read and a write of one word on one edge, so only forwarding can supply that
+sum. Expected words come from the reference model's update rule. The runs
+are the init sweep, two updates at every distance from 1 to 5 with every op
+between them, all 243 five-step and all 2,401 four-step sequences of ops,
+saturation at both limits at every distance, every pair of probe codes on
+the two lanes, and 20,000 random ops. ``make lane-bench-rev2`` runs the same
+bench on the second revision's patched sources with ``EFC_REV2`` set, where a
+zero element must leave port 0 unwritten, and ``make lane-bench-fault``
+passes only when the bench fails on a copy with W2 placed over W1. All three
+run in ``make ci``.
+
+8.2 Second revision
+-------------------
+
+The second revision's bench changes are the patch ``eco/bench.patch``, which
+``make eco-src`` applies to a copy of the sources after the RTL patch. It
+adds the reference model's rule for the zero element behind ``EFC_REV2`` and
+three runs: ``zero_codes`` (codes 10 and 11 side by side, and rounds that
+alternate symbols of code 10 with normal ones), ``zero_saturate`` (zero
+elements on words held at both limits) and ``zero_forwarding`` (code pairs
+before and after the other update of every disturber at the shortest
+distances the ports can reach). On the patched tree the bench gave 14
+passed, 0 failed; on the base RTL the three new runs fail.

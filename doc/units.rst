@@ -207,13 +207,30 @@ core reset it first issues the 512 sweep writes (``sweep_busy`` high).
 ``resp_valid`` follows ``reg_grant`` by a fixed number of cycles for every
 op, including op 0 and writes (data zero then).
 
+In the second revision the lanes and lane controls gain the ports listed in
+Table 6, which carry bit 1 of each probe code and the zero-element flag.
+The top level wires bit 1 of every code from the probe table to the lane
+controls. The base revision has none of them.
+
+.. table:: Table 6. Lane ports of the second revision
+
+   ==============  ===============  ====  ================================================
+   Unit            Signal           Dir   Function
+   ==============  ===============  ====  ================================================
+   efc_lane_ctrl   probe_high[2P]   in    bit 1 of the probe code of each lane, per phase
+   efc_lane_ctrl   lane_high[2]     out   bit 1 of the code of each of its two lanes
+   efc_lane_ctrl   lane_zero[2]     in    zero-element flag of each of its two lanes
+   efc_lane        probe_high       in    bit 1 of the lane's code, registered at E2
+   efc_lane        zero_element     out   the op is a sample and the registered code is 10
+   ==============  ===============  ====  ================================================
+
 7 Register file and AXI4-Lite slave
 ===================================
 
 ``efc_axil_slave`` (clk_axi) and ``efc_regs`` (clk_core) exchange one access
 at a time through toggles.
 
-.. table:: Table 6. Register request crossing
+.. table:: Table 7. Register request crossing
 
    =================  =========  =================================================
    Signal             From       Function

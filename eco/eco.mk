@@ -135,3 +135,12 @@ eco-synth-check: eco-src
 	@added=$$(sed -n 's/^Added at LANES = 8: \(-\{0,1\}[0-9]*\) generic.*/\1/p' $(ECO_DIR)/synth_check.txt); \
 	if [ -z "$$added" ] || [ $$added -gt $(ECO_CELL_LIMIT) ]; then echo "eco-synth-check: FAILED"; exit 1; fi; \
 	echo "eco-synth-check: passed"
+
+# =============================================================================
+# Bench of the second revision
+# =============================================================================
+
+# The patched bench runs in the patched copy, and builds inside it.
+.PHONY: eco-bench
+eco-bench: eco-src
+	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/bench.mk bench BENCH_DIR=build/bench BENCH_THREADS=2
