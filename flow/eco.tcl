@@ -15,8 +15,8 @@ set round $::env(EFC_ECO_ROUND)
 # Every corner's delays from the routed wires, extracted by eco_spef.tcl
 # under the instance names that the router left
 proc efc_read_parasitics { } {
-  foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $::env(RESULTS_DIR)/$::env(EFC_ECO_IN).spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(EFC_ECO_IN).spef
   }
 }
 
