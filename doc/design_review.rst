@@ -159,11 +159,11 @@ of Table 3 belong to the west band and are replaced by C1 to C8.
    ===  ====================================================  ========  =============================================  ============================
    ID   Failing case                                          Severity  Fix                                            Covered by
    ===  ====================================================  ========  =============================================  ============================
-   C1   The probe table is 29.9 um taller than a bank, so     high      The band is 610 um wide, so the probe gaps     trial global routes (run r05),
-        with row 1 on the south strip it closes read                    and the doorway beside read channel A are 77   global route of the full run
-        channel A to a 35 um doorway beside it, which both              um wide. Raising row 1 clear of the probe
-        channel A and the probe gap must pass (193 nets                 table narrowed the gaps at the same die and
-        against about 89 tracks on the west side).                      routed worse (trial g, 6,107 against 4,706).
+   C1   The probe table is 29.9 um taller than a bank, so     high      Row 1 is raised until its top clears the       trial global routes (run r05),
+        with row 1 on the south strip it closes read                    probe table's (south strip 56.38 um), and the  global route of the full run
+        channel A to a 35 um doorway beside it, which both              band is 610 um, so the gaps are 77 um. Without
+        channel A and the probe gap must pass (193 nets                 the raise the full run's global route kept 89
+        against about 89 tracks on the west side).                      tracks along the probe table's top edge.
    C2   Banks 0 and 1 stand beside the probe table, so        medium    Lanes 0 and 1 and lane control 0 lie at the    ECO provision check, routing
         their port-0 ends face the probe gaps and not the               band's south corners above the gaps, and the   demand table
         band, and their lanes cannot lie at those ends.                 port-0 nets of banks 0 and 1 are counted in
@@ -177,13 +177,14 @@ of Table 3 belong to the west band and are replaced by C1 to C8.
                                                                         through their rails from the band, which
                                                                         every such row reaches.
    C5   Utilization is 42.7% against the plan's 44%, and      medium    No arrangement routed at the 3.62 mm2 die.     floorplan check, open items
-        the C1 fix costs band width.                                    The die is 3.788 mm2 with the 610 um band,
-                                                                        37.1% by the plan's definition. Both misses
-                                                                        are listed as open items with their figures.
+        the C1 fix costs band width.                                    The die is 3.844 mm2 with the 610 um band and
+                                                                        row 1 raised, 35.6% by the plan's definition.
+                                                                        Both misses are listed as open items with
+                                                                        their figures.
    C6   The trunk drawn up the band's middle runs through     medium    The trunk runs along the south strip and up    clock report
         the probe table, and the tap at the array centre                the west probe gap, and the tap is at the
         lies 680 to 850 um from the north lanes.                        centre of the band's logic above the probe
-                                                                        table (1019.59, 1165.34 um).
+                                                                        table (1019.59, 1178.94 um).
    C7   Each bank's clk1 pin lies 654 um along its channel,   medium    The tree builder gives the SRAM clock pins     clock report, timing sign-off
         1,360 um from the tap, beyond three levels of                   and the clock gates a tree of their own below
         400 um.                                                         the tap. The own clock report judges

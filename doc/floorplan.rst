@@ -99,10 +99,10 @@ the band between its two banks. The slots are listed in Table 2.
    =========  ==============  ===============  ===========  ============
    Row        West column     East column      Bottom y um  dout1 edge
    =========  ==============  ===============  ===========  ============
-   1          bank 0, MY      bank 1, R0       39.66        north
-   2          bank 2, R180    bank 3, MX       495.06       south
-   3          bank 4, MY      bank 5, R0       950.46       north
-   4          bank 6, R180    bank 7, MX       1405.86      south
+   1          bank 0, MY      bank 1, R0       67.26        north
+   2          bank 2, R180    bank 3, MX       522.66       south
+   3          bank 4, MY      bank 5, R0       978.06       north
+   4          bank 6, R180    bank 7, MX       1433.46      south
    probe      u_probe, R0 at x = 792.12 um     37.34        north
    =========  ==============  ===============  ===========  ============
 
@@ -151,28 +151,30 @@ Table 3.
 The specification limits the die to 3.62 mm2. The banks, the strips and
 the channels take a fixed width and height, and the band would take the
 rest of the width (533 um). No trial at that die routed (section 4.3), so
-the band is 610 um, the narrowest that the trials support, and the die
-exceeds the limit by 4.6%. The widths are listed in Table 4.
+the band is 610 um, the narrowest that the trials support, and with row 1
+raised (below) the die exceeds the limit by 6.2%. The widths are listed in Table 4.
 
 .. table:: Table 4. Widths of the central arrangement
 
    ===============  ==========  ===============  ==========
    Across           um          Up               um
    ===============  ==========  ===============  ==========
-   west strip       21.16       south strip      28.78
+   west strip       21.16       south strip      56.38
    west column      683.10      rows 1 to 4      4 x 416.54
    band             610.00      read channel A   38.86
    east column      683.10      write channel    38.86
    east strip       21.16       read channel B   38.86
-                                north strip      24.48
-   total (core)     2018.94     total (core)     1836.00
+                                north strip      24.08
+   total (core)     2018.94     total (core)     1863.20
    ===============  ==========  ===============  ==========
 
-The core is 2018.94 x 1836.00 um (3.707 mm2, aspect 1.100) and the die adds
-10.12 um in x and 10.88 um in y on each side, 2039.18 x 1857.76 um
-(3.788 mm2). The core outside the macros is 1.227 mm2, so utilization at
-the floorplan is 37.1% by the definition above, against the target of 44%.
-At the 3.62 mm2 die it would be 42.7%.
+The probe table is 29.9 um taller than a bank, so row 1 is raised until its
+top clears the probe table's, and read channel A opens onto the band above
+it. That sets the south strip at 56.38 um. The core is 2018.94 x 1863.20 um
+(3.762 mm2, aspect 1.084) and the die adds 10.12 um in x and 10.88 um in y
+on each side, 2039.18 x 1884.96 um (3.844 mm2). The core outside the macros
+is 1.282 mm2, so utilization at the floorplan is 35.6% by the definition
+above, against the target of 44%. At the 3.62 mm2 die it would be 42.7%.
 
 4 Routing spaces
 ================
@@ -232,7 +234,10 @@ port-0 nets of banks 0 and 1 and the probe table's own pins meet. The banks
 fill the core outside the band, so the probe table cannot leave it, and
 the gaps beside it are what the band's width leaves. The outline takes a
 610 um band, which gives gaps of 77 um, and 21 um side strips for the
-west column's far pins and the ports at the mouths.
+west column's far pins and the ports at the mouths. The global route of the
+full run on that outline kept 89 tracks of overflow, all along the probe
+table's top edge, where read channel A met its west edge, so row 1 is
+raised clear of the probe table (3.844 mm2).
 
 5 Clock
 =======
@@ -243,7 +248,7 @@ west column's far pins and the ports at the mouths.
 clk_core enters at the south-west corner, as the interface fixes. A placed
 trunk of two clkbuf_16 stages runs along the south strip to the band and
 up the west gap beside the probe table to a tap at the centre of the
-band's logic above it (1019.59, 1165.34 um), and the tree builder works
+band's logic above it (1019.59, 1178.94 um), and the tree builder works
 below the tap. clk_axi has its own trunk from the
 same corner to the centre of its registers under the north edge, and
 clk_dsp gets a tree below its port.

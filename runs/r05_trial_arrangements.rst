@@ -57,8 +57,13 @@ demand table of the floorplan document were read for each step.
   left 1,221 and 1,273 tracks.
 
 The outline is therefore the smallest that these trials support: a 610 um
-band and 21 um side strips, 3.788 mm2, 4.6% over the specification's die
-limit. It is listed as an open item.
+band and 21 um side strips, 3.788 mm2. The global route of the full run on
+it (with pin access, after the tree and repair) kept 89 tracks of overflow
+(met1 9, met2 54, met3 19, met4 7), all in the gcells along the probe
+table's top edge and at the mouth of read channel A, where the channel's
+flow met the probe table's west edge. Row 1 is therefore raised clear of
+the probe table, as in trial i: 3.844 mm2, 6.2% over the specification's
+die limit. The miss is listed as an open item.
 
 .. figure:: img/r05_trial_maps.png
 
