@@ -77,7 +77,7 @@ GPLACE_INPUTS    = $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,place.tcl) \
 PLACE_INPUTS     = $(FLOW_CONFIG) $(ROOT)/flow/padding.tcl
 CTS_INPUTS       = $(FLOW_CONFIG) $(ROOT)/flow/config_cts.mk $(ROOT)/flow/padding.tcl $(ROOT)/flow/clock_trunk.tcl $(ROOT)/flow/cts.tcl
 ROUTE_INPUTS     = $(FLOW_CONFIG) $(ROOT)/flow/config_route.mk $(ROOT)/flow/global_route.tcl \
-	$(ROOT)/flow/antennas.tcl $(ROOT)/flow/padding.tcl
+	$(ROOT)/flow/grt.tcl $(ROOT)/flow/padding.tcl
 ECO_INPUTS       = $(FLOW_CONFIG) $(ROOT)/flow/config_route.mk $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_spef.tcl $(ROOT)/flow/global_route.tcl
 FINISH_INPUTS    = $(FLOW_CONFIG) $(ROOT)/flow/config_finish.mk
 
@@ -154,7 +154,8 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum | $(RESULTS)/3_place.odb
 # The router's result is kept as 5_3_routed.odb, and the ECO stage repairs
 # what timing is left on a copy of it. Fill and GDS start from the ECO's.
 $(RESULTS)/5_3_routed.odb: $(STAMPS)/route.sum | $(RESULTS)/4_cts.odb
-	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call ORFS_RUN,grt)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_3_routed.sdc
 

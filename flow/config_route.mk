@@ -5,11 +5,8 @@
 export MIN_ROUTING_LAYER     = met1
 export MAX_ROUTING_LAYER     = met4
 
-# Global routing is the stock stage, which stops on any overflow. Padding
-# and layer capacities come first, antenna repair with a ratio margin last.
-export PRE_GLOBAL_ROUTE_TCL         = $(EFC_ROOT)/flow/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL        = $(EFC_ROOT)/flow/antennas.tcl
-export MAX_REPAIR_ANTENNAS_ITER_GRT =
+# Global routing runs in flow/grt.tcl, which reads flow/global_route.tcl
+# for its layer capacities and allows the overflow that remains.
 
 # The detailed router stops after 40 iterations in the first full pass, and
 # antennas get two rounds of diodes and routing after it.
