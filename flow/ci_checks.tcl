@@ -49,8 +49,10 @@ foreach line [split $setup_text "\n"] {
 # Macros
 # =============================================================================
 
+# The side strips of the central arrangement are 21 um; a bank's far-end
+# pins need at least 14 um of strip beside them.
 lassign $efc::core core_x0 core_y0 core_x1 core_y1
-set keepout [expr { round(25.0 * $dbu) }]
+set keepout [expr { round(14.0 * $dbu) }]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set macros {}
 foreach inst [$block getInsts] {
