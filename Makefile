@@ -162,7 +162,7 @@ $(RESULTS)/5_3_routed.odb: $(STAMPS)/route.sum | $(RESULTS)/4_cts.odb
 # Each round extracts the routed wires, repairs slew, capacitance, setup
 # and hold on them, and routes what changed. Rounds repeat until one finds
 # nothing to repair, at most ECO_ROUNDS times.
-ECO_ROUNDS ?= 3
+ECO_ROUNDS ?= 2
 
 $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.sum | $(RESULTS)/5_3_routed.odb
 	@rm -f $(RESULTS)/5_4_eco_*.odb $(LOGS)/eco_round_*.log
