@@ -81,25 +81,28 @@ Open, in `signoff/pending` or below:
   nets from the band to the lanes; corridor buffers for band drivers were
   not tried.
 
-## RTL freeze
+## RTL freeze and outline
 
 The RTL is frozen at commit c8e3023 (the lanes' read-back chain), the last
-change to `rtl/`. Run r04 called for no further RTL change: its timing
-passes in both modes at every corner, and its failures lie in the flow.
+change to `rtl/`. The second revision's changes stand apart as patches in
+`eco/` (`make eco-src` applies them to a copy).
 
-The outline for the limits is the smallest that holds the arrangement and
-routes (run r03's trials at narrower widths overflowed). A 44% utilization
-would need a 3.54 mm2 core, which this arrangement cannot hold with its
-routing channels.
+The outline is the central arrangement of the floorplan document: two
+columns of four banks with their port-0 ends on a central band that holds
+all logic, and the probe table at the band's south end. The specification
+limits the die to 3.62 mm2. No arrangement routed there (run r05: three
+arrangements and six changes left 4,706 to 25,068 tracks of trial
+overflow), so the band is 610 um and row 1 is raised clear of the probe
+table, which gives the figures below (commit 2923316 onwards).
 
 | Item                          | Value                                  |
 |-------------------------------|----------------------------------------|
-| Die, width x height           | 2122.44 x 2053.60 um, 4.359 mm2        |
-| Core, width x height          | 2102.20 x 2031.84 um, 4.271 mm2        |
-| Aspect (width over height)    | 1.035                                  |
-| Core outside the macros       | 1.792 mm2                              |
-| Standard-cell area A          | 0.465 mm2 at the floorplan (0.505 mm2 final, with taps) |
-| Utilization (plan definition) | 25.9% at the floorplan, 28.2% final    |
+| Die, width x height           | 2039.18 x 1884.96 um, 3.844 mm2 (limit 3.62 mm2): **open** |
+| Core, width x height          | 2018.94 x 1863.20 um, 3.762 mm2        |
+| Aspect (width over height)    | 1.084                                  |
+| Core outside the macros       | 1.282 mm2                              |
+| Standard-cell area A          | 0.456 mm2 at the floorplan (with taps, as the floorplan check counts 0.459 mm2) |
+| Utilization (plan definition) | 35.6% at the floorplan (target 44%): **open** |
 
 ## Tools
 
@@ -118,7 +121,11 @@ ends in SIGNOFF PASS is signed off.
 | `make model`         | the Murphi models (outside CI)                                        |
 | `make place`, `cts`, `route`, `eco`, `finish` | the flow stage by stage, each rebuilt when its inputs change |
 | `make congestion`    | trial global route of the global placement, with its map              |
+| `make congestion-as-is`, `picture-as-is` | the same, and a layout picture, on a variant's databases as they stand |
+| `make channels`      | routing demand and supply of each space (floorplan document, Table 5) |
 | `make scan-flush`, `reset-x`, `clock-report`, `eco-provision` | the own checks (Gianyar-EFC own checks) |
+| `make lane-bench`, `lane-bench-rev2`, `lane-bench-fault` | the lane pipeline bench on both revisions, and its planted fault |
+| `make eco-src`, `eco-bench`, `eco-lint`, `eco-synth-check` | the second revision's patched sources, bench, lint and first cost |
 
 `build/` is kept outside the repository (a link to a folder under
 `/var/cache` on the development machine), so every result is rebuilt from
