@@ -14,16 +14,21 @@ flat timing: there is no partition and no timing view between levels.
 
 ## Status
 
-The design is routed to GDS and has had a whole sign-off run in both modes
-(func and shift) at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95: run r04,
-built from commit 8f897bf (`runs/r04_first_full_pass.rst`). The run ended
-SIGNOFF FAIL: 26 checks passed, and antenna, clocks (clock-pin slew) and
-electrical (slew, capacitance, scan port buffers) failed. Every failure
-stands in `signoff/pending` with its figure and cause, and a second whole
-run on the same files with that list read SIGNOFF OPEN (27 passed, record
-included). Nothing is signed off. Commit 605e69c renames the
-flow's own buffers apart from their nets, which r04's ECO stage did on its
-database, and changes nothing else in the layout flow.
+The outline has changed since the last whole sign-off run. The layout now
+follows the central arrangement of the floorplan document (below), chosen by
+the trial routes of run r05, and the full design on it (run r06, commits
+2923316 and 58799b8) has been placed, given its clock tree and routed
+globally. Its detailed route had not converged when this state was landed,
+so the central outline has no sign-off verdict yet, and nothing is signed
+off.
+
+The last whole sign-off run is run r04, on the earlier west-band outline
+(4.359 mm2), built from commit 8f897bf (`runs/r04_first_full_pass.rst`).
+It ended SIGNOFF FAIL: 26 checks passed, and antenna, clocks (clock-pin
+slew) and electrical (slew, capacitance, scan port buffers) failed; with
+those rows in `signoff/pending` a second run read SIGNOFF OPEN. The table
+below gives r04's figures except where a row names r05 or r06. The rows of
+r04 describe a layout that the flow no longer builds.
 
 | Target (customer's requirements)                    | Measured                                                   | Source                 |
 |-----------------------------------------------------|------------------------------------------------------------|------------------------|
@@ -34,11 +39,11 @@ database, and changes nothing else in the layout flow.
 | AXI4-Lite clock = core / 2, synchronous             | clk_axi mean arrival within 0.14 to 0.49 ns of clk_core's  | r04 own clock report   |
 | Report streams 10.4 ns, AXI4-Lite 10.7 ns, strobe 4.7 ns | port budgets in the SDC; `sdc` and `slack` pass; port skew 0.174 ns | r04 sign-off |
 | Modes: functional, scan shift at 25 MHz             | both modes timed; 10 chains flushed on the final netlist   | r04                    |
-| Insertion delay at most 3.5 ns at ss                | 5.236 ns at ss (3.029 at tt, 2.121 at ff): **open**        | r04 own clock report   |
-| Skew at most 0.6 ns at ss                           | 0.750 ns at ss (0.468 at tt, 0.339 at ff): **open**        | r04 own clock report   |
+| Insertion delay at most 3.5 ns at ss                | 4.080 ns at ss (2.365 at tt, 1.636 at ff), placement estimate: **open** | r06 own clock report   |
+| Skew at most 0.6 ns at ss                           | 0.876 ns at ss (0.491 at tt, 0.336 at ff), placement estimate: **open** | r06 own clock report   |
 | Clock-pin slew at most 150 ps at tt                 | 416 ps on 131 of 7,779 pins: **open**                      | r04 sign-off `clocks`  |
-| Utilization 44% at the start, aspect 1.0 to 1.25    | 25.9% at the floorplan (28.2% final), aspect 1.035: **open** | r04, floorplan check |
-| Pins: streams west, AXI4-Lite north, clocks SW      | all 228 ports on their planned edges                       | r04 floorplan check    |
+| Utilization 44% at the start, aspect 1.0 to 1.25    | 35.6% at the floorplan, aspect 1.084; die 3.844 mm2 against 3.62: **open** | r05, r06 floorplan check |
+| Pins: streams west, AXI4-Lite north, clocks SW      | all 228 ports on their planned edges (central outline)     | floorplan check in CI, commit c8aea34 |
 | Signals on met1 to met4, grid on met4 and met5      | router violations 0; `routing` passes                      | r04 sign-off           |
 | DRC and LVS                                         | DRC 0 (kit deck); LVS passes, SRAMs as the kit's black boxes | r04 sign-off         |
 | Antennas                                            | 21 nets over the ratio on met3: **open**                   | r04 sign-off `antenna` |
@@ -52,34 +57,36 @@ Closed: the RTL (frozen, below), the bench (11 runs; coverage 98.8% of
 lines and 99.1% of branches; mutants 27 of 30 and 19 of 20 in control
 logic), gate simulation of both netlists, equivalence, RTL match,
 crossings, structure, DRC, LVS, routing, timing in both modes at all three
-corners, IR drop, power, and the own checks of scan shift, four-state
-reset, floorplan and ECO provision on the final database (run r04). `make
-ci` runs the function checks with coverage, the flow to global placement
-with the early sign-off run, the floorplan check and its planted faults,
-and the tests of the reset and scan checks. On a clean clone of commit
-97d9c7d with an empty HOME it gave 7 passed, 0 failed in 16 minutes.
+corners, IR drop and power, on the r04 layout. `make ci` runs the function
+checks with coverage, the flow to global placement with the early sign-off
+run, the floorplan check and its planted faults, the tests of the reset and
+scan checks, and the lane pipeline bench of both revisions with its
+planted fault. On a clean clone of commit c8aea34 with an empty HOME it
+gave 8 passed, 0 failed in 36 minutes.
 
 Open, in `signoff/pending` or below:
 
-* Antennas (21 nets), slew (67 pins), capacitance (16 pins) and scan
-  port buffers (13 inputs). Repair after global routing stops at 27
-  tracks of pin-access overflow at the row-4 banks' din0 pins, and no
-  slew or capacitance repair runs after detailed routing.
-* Clock-pin slew up to 416 ps at tt (clusters of up to 30 sinks), and
-  clk_core insertion delay 5.236 ns and skew 0.750 ns at ss, against 3.5
-  and 0.6 ns. Both pass at tt and ff.
-* Utilization 25.9% against 44%: the channels, band gap and spine are
-  sized by routing (runs r03 and r04, and the floorplan document,
-  section 4.3).
-* `make signoff` exists but was not yet run as one command from a clean
-  checkout; r04's stages were run one by one (about 65 minutes of flow and
-  16 minutes of sign-off), so the target's own run time is not recorded.
-* Four mutants survive; the test plan, section 7, shows why no port
-  sequence reaches three of them and why the fourth is allowed.
+* Die 3.844 mm2 against the specification's 3.62 mm2, and utilization
+  35.6% against 44%. Three arrangements and six changes at 3.62 mm2 left
+  4,706 to 25,068 tracks of trial overflow (run r05), all over the probe
+  table and its gaps in the best arrangement.
+* Global routing keeps 46 tracks of overflow, at most one a gcell, along
+  the line where row 1 and the probe table end (run r06), so it runs in
+  `flow/grt.tcl` with the overflow allowed and antenna repair after
+  detailed routing only. The stock stop on overflow does not apply yet.
+* clk_core insertion delay and skew at ss, 4.080 and 0.876 ns against 3.5
+  and 0.6 ns on the central outline (placement estimate, run r06). Clock-pin
+  slew at tt was not yet measured on it.
+* The detailed route, ECO rounds, sign-off run and own checks of the
+  central outline, and one `make signoff` from a clean clone: a clone run
+  was stopped at global routing when the stage-by-stage run stopped there.
+* Antennas, slew, capacitance and scan port buffers stand in the pending
+  list with r04's figures; the fixes (port buffers in the stitch, repair
+  rounds after routing) have not yet been judged by a sign-off run.
+* Four mutants of the top-level bench survive (test plan, section 7); the
+  W2 priority survivor is killed by the lane pipeline bench, and one mutant
+  of that bench (`w1_valid` in the lane enable) survives.
 * The cell count is 49,228 against the 34,000 estimate (parsers 43%).
-* The trial route of the global placement leaves 993 tracks, mostly on
-  nets from the band to the lanes; corridor buffers for band drivers were
-  not tried.
 
 ## RTL freeze and outline
 
