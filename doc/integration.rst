@@ -1,0 +1,163 @@
+.. ===========================================================================
+.. integration.rst : what chip integration needs from the block
+.. ===========================================================================
+
+=================================
+Gianyar-EFC integration notes
+=================================
+
+1 Outline and layers
+====================
+
+``gianyar_efc`` is one flat hard block in sky130hd. Its outline is a
+rectangle of 2039.18 x 1884.96 um (3.844 mm2), the central arrangement of
+the floorplan document, with the origin at the lower-left corner. The
+specification's die limit is 3.62 mm2, which this outline exceeds by 6.2%
+(an open item of the block). The layers the block uses are listed in
+Table 1.
+
+.. table:: Table 1. Layers
+
+   ======  ==========================================================================
+   Layer   Use inside the outline
+   ======  ==========================================================================
+   met1    signals, standard-cell rails
+   met2    signals, north and south pins
+   met3    signals, west pins, SRAM ring sides
+   met4    signals, vertical grid straps over the band (1.60 um, pitch 27.14 um),
+           SRAM ring sides
+   met5    horizontal grid straps over the whole outline (1.60 um, pitch 27.20 um),
+           the block's supply pins
+   ======  ==========================================================================
+
+The chip's grid connects to the block's met5 straps from above. Chip
+signals must not cross the outline on met1 to met4, and met5 is taken by
+the block's straps, so the outline is a keep-out for chip routing below
+met5.
+
+2 Pins
+======
+
+The ports stand on three edges, as listed in Table 2, and the order file
+``gianyar_efc_pins.txt`` that the flow writes in its results folder gives
+each port's edge, place in order, layer and position. The clock pins are
+at the south-west corner.
+
+.. table:: Table 2. Pin edges
+
+   ======  =====  =================================================================
+   Edge    Layer  Ports
+   ======  =====  =================================================================
+   west    met3   rpt_tdata, rpt_tvalid, rpt_tlast, rpt_tready by line (line 0
+                  southmost), clk_dsp, rst_dsp_n and probe_strobe between lines 3
+                  and 4, at the mouths of the channels and the north strip
+   north   met2   s_axil_* (aw, w, b, ar, r), irq_round_done, rst_axi_n
+   south   met2   clk_core, clk_axi, rst_core_n at x = 20 to 40 um; scan_en,
+                  scan_mode, each scan_in beside its scan_out
+   ======  =====  =================================================================
+
+3 Clocks
+========
+
+The clocks are listed in Table 3. clk_axi must come from clk_core by a
+divider by two with rising edges aligned, and the skew between the
+clk_core and clk_axi pins must stay within 0.25 ns in either direction.
+The block's timing includes that skew as uncertainty between the two.
+
+.. table:: Table 3. Clocks
+
+   =========  ===========  =========  ==========================================
+   Clock      Pin          Period     Relation
+   =========  ===========  =========  ==========================================
+   clk_core   south-west   13.333 ns  master
+   clk_axi    south-west   26.666 ns  clk_core / 2, rising edges aligned
+   clk_dsp    west         18.870 ns  asynchronous
+   =========  ===========  =========  ==========================================
+
+The insertion delay of each clock, for balance with the DSP cluster, is
+listed in Table 4 as the mean latency from the pin to the register clock
+pins. These figures come from the own clock report on the clock tree's
+database of run r06 with parasitics estimated from placement; the routed
+figures were not yet measured.
+
+.. table:: Table 4. Mean insertion delay to the registers, run r06, placement estimate
+
+   =========  ============  ============  ============
+   Clock      ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+   =========  ============  ============  ============
+   clk_core   3.759 ns      2.191 ns      1.509 ns
+   clk_axi    3.673 ns      2.123 ns      1.471 ns
+   clk_dsp    2.786 ns      1.603 ns      1.093 ns
+   =========  ============  ============  ============
+
+4 Port budgets
+==============
+
+The block's constraints leave the outside the delays listed in Table 5 at
+every port, measured from the clock pin. They are the same in both
+revisions.
+
+.. table:: Table 5. Port budgets
+
+   ============================  =========  ===========================  ==================
+   Ports                         Clock      Outside the block (max)      Mode
+   ============================  =========  ===========================  ==================
+   rpt_tdata, rpt_tvalid,        clk_dsp    10.4 ns                      func
+   rpt_tlast, rpt_tready
+   s_axil_*                      clk_axi    10.7 ns                      func
+   probe_strobe, irq_round_done  clk_core   4.7 ns                       func
+   scan_in, scan_out             own clock  10.0 ns                      shift (25 MHz)
+   ============================  =========  ===========================  ==================
+
+Every minimum delay outside the block is zero. Paths between clk_core and
+clk_axi inside the block are timed by the block and are not carried by its
+Liberty view, which holds only the arcs at the ports.
+
+5 Resets
+========
+
+Each of rst_core_n, rst_axi_n and rst_dsp_n is asserted asynchronously,
+active low, and released through two flip-flops of its own clock inside
+the block, so it needs no timing outside it. A reset of one domain alone
+acts on the other domains only through synchronizers, so the block asks
+for no order of release. The core's init sweep writes zero to every bank word in 512
+clk_core cycles after rst_core_n is released, and the report streams and
+register port take nothing until it ends. The effect of each reset alone is
+given in the interface specification, section 2.2.
+
+6 Scan
+======
+
+The block has ten scan chains, each on one clock, as listed in Table 6.
+scan_en selects the scan inputs of every scan flip-flop, and scan_mode
+holds the internal resets inactive. Shift runs at 25 MHz on all three
+clocks, and chains of one clock are balanced within 10%. The chain order is
+written by the flow as ``scan_chains.txt`` in its results folder.
+
+.. table:: Table 6. Scan chains, run r06
+
+   ======  =========  ==============
+   Chain   Clock      Flip-flops
+   ======  =========  ==============
+   0       clk_axi    81
+   1, 2    clk_dsp    685 each
+   3 to 9  clk_core   904 each
+   ======  =========  ==============
+
+7 Power
+=======
+
+The supplies are VDD (1.8 V) and VSS, joined to the SRAMs' vccd1 and
+vssd1. The power of the central outline was not yet measured. On the r04
+layout the sign-off power check gave 115.8 mW in the bench's workload run
+(78.2 mW of it SRAMs), with a static IR drop of 0.046% per rail fed at
+every met5 strap; the specification allows 3% per rail.
+
+8 Revisions
+===========
+
+The second revision changes only the lanes beside the banks: probe code 10
+becomes a zero element that leaves its bank word unchanged (specification,
+section 11, and interface specification, section 7). Its ports, outline,
+pins, clocks, budgets, resets and scan chains are those of the base, apart
+from the ECO's new flip-flops, which join existing chains.
