@@ -1,0 +1,122 @@
+# =============================================================================
+# eco_route.tcl : place and route the functional ECO incrementally
+# =============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(EFC_ECO_BASE).odb $::env(EFC_ECO_BASE).sdc
+set block [ord::get_db_block]
+
+set ::eco_mark [clock milliseconds]
+set ::eco_times {}
+proc eco_time { label } {
+  set now [clock milliseconds]
+  set seconds [expr { ($now - $::eco_mark) / 1000.0 }]
+  lappend ::eco_times [list $label $seconds]
+  puts [format "ECO step %-24s %8.1f s" $label $seconds]
+  set ::eco_mark $now
+}
+
+# Every cell as the base left it
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+eco_time "load base"
+
+# =============================================================================
+# Edits inside the incremental global route
+# =============================================================================
+
+source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] .. flow global_route.tcl]
+remove_fillers
+global_route -start_incremental
+eco_time "incremental start"
+
+source $::env(EFC_ECO_EDITS)
+global_connect
+eco_time "edits"
+
+# Every cell of the base is locked until the antenna repair is done, so
+# that legalisation and the repair's diodes move only new cells.
+set locked {}
+foreach inst [$block getInsts] {
+  if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+check_placement -verbose
+eco_time "legalise"
+
+# Wires of nets whose pins changed or moved
+set nets [dict create]
+foreach name $eco_nets {
+  dict set nets $name [$block findNet $name]
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] eq [$inst getLocation] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set destroyed 0
+foreach net [dict values $nets] {
+  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "ECO: [dict size $nets] nets to route again, $destroyed wires removed"
+
+# The base's global route keeps its overflow along the top of row 1, which
+# an incremental route would otherwise stop at (GRT-0232).
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+eco_time "global route"
+
+# =============================================================================
+# Detailed route and antennas
+# =============================================================================
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
+if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+eco_time "detailed route"
+
+# Rerouted long nets can break the antenna rule again
+repair_antennas -iterations 5 -ratio_margin 30
+detailed_route {*}$route_args
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+eco_time "antennas"
+
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# =============================================================================
+# Fill and write
+# =============================================================================
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+eco_time "fill"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+eco_time "write database"
+
+set stream [open $::env(REPORTS_DIR)/eco_steps.txt w]
+foreach entry $::eco_times {
+  puts $stream [join $entry "\t"]
+}
+close $stream
