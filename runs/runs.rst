@@ -23,10 +23,16 @@ record beside this file.
                                                                                                 widths of the outline
    r04  8f897bf  GDS, sign-off run   +0.327    0.00      +0.016  27           0    475,316 um2  first full pass: 26 checks
                                                                                                 pass, 3 fail (pending)
+   r05  bba4af0  trial global route  n/a       n/a       n/a     1,221        n/a  n/a          central arrangement, probe
+                                                                                                table south, 610 um band
+   r06  58799b8  detailed route      +0.006    0.00      n/a     46           n/a  n/a          row 1 raised; detailed route
+                 (not converged)                                                                not converged at landing
    ===  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
 
-The global route overflow of r02 and r03 is that of a trial global route of
-the global placement, and r03's row is its last trial. The figures of r04
+The global route overflow of r02, r03 and r05 is that of a trial global
+route of the global placement; r03's row is its last trial and r05's its
+best at 3.725 mm2. r06's slack is the flow's own figure at ss_100C_1v60
+after repair at global routing, with parasitics from the global route. The figures of r04
 are the sign-off run's: setup slack at ss_100C_1v60, hold slack at
 ff_n40C_1v95, both modes, with extracted parasitics; its overflow is that
 of the route stage's global route.
