@@ -87,6 +87,12 @@ Open, in `signoff/pending` or below:
   W2 priority survivor is killed by the lane pipeline bench, and one mutant
   of that bench (`w1_valid` in the lane enable) survives.
 * The cell count is 49,228 against the 34,000 estimate (parsers 43%).
+* The second revision: its specification, RTL and bench patches in `eco/`,
+  the lane pipeline bench (both revisions, in `make ci`) and the patched
+  top-level bench (`make eco-bench`, 14 passed, 0 failed) are in place,
+  and the ECO stage (`make eco-layout`) added 40 cells and moved none on
+  the base's placed and globally routed databases. It has not run on a
+  routed base, so the ECO's layout and sign-off are open.
 
 ## RTL freeze and outline
 
