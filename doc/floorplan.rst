@@ -284,6 +284,14 @@ The skew limit is 0.6 ns. The 5% OCV applies to the uncommon part of both
 paths (below the tap, at most 1.7 ns each), which takes 0.17 ns and leaves
 0.43 ns for the imbalance between branches.
 
+The tree of run r06 misses this budget. On the path to a late register at
+ss_100C_1v60 the trunk took 1.27 ns (its first clkbuf_16 drives 410 fF of
+wire), and the tree builder's first level below the tap drove 12 buffers
+and 456 fF (0.81 ns), the next 218 fF (0.74 ns), and the leaf 0.46 ns. The
+own clock report at the clock tree, with parasitics estimated from
+placement, gave an insertion delay of 4.080 ns and a skew of 0.876 ns at
+ss_100C_1v60, which stand as open items.
+
 5.3 Gates and leaves
 --------------------
 
