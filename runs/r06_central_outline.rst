@@ -36,8 +36,8 @@ The stages are listed in Table 1 with their times and results.
                                                               buffers
    global route and repair                       about 12     46 tracks of overflow, slack +0.006 ns after
                                                               repair at ss, 677 antenna pin violations
-   detailed route                                over 57      15,855 violations after the third iteration,
-                                                              still running when the work was landed
+   detailed route                                over 90      53 violations after the ninth pass, in the
+                                                              stubborn-tile passes when the work was landed
    ============================================  ===========  ===============================================
 
 The first global route of this outline, without row 1 raised (3.788 mm2),
@@ -56,6 +56,12 @@ router's final report.
    met3   239690   72677  30.32%   1 / 0 / 10
    met4   153731   49622  32.28%   0 / 1 /  4
    Total  858383  308065  35.89%   2 / 2 / 46
+
+The detailed router's violation count after each pass was 24,318, 16,543,
+15,855, 4,564, 968, 207, 62, 53 and 53, at about 15 minutes a pass for the
+first four. The first full pass (run r04) reached zero in 41 minutes on the
+west-band outline. The violations were not read, since the router writes
+its report only at the end.
 
 3 Clock tree
 ============

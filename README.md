@@ -18,9 +18,9 @@ The outline has changed since the last whole sign-off run. The layout now
 follows the central arrangement of the floorplan document (below), chosen by
 the trial routes of run r05, and the full design on it (run r06, commits
 2923316 and 58799b8) has been placed, given its clock tree and routed
-globally. Its detailed route had not converged when this state was landed,
-so the central outline has no sign-off verdict yet, and nothing is signed
-off.
+globally. Its detailed route had not converged when this state was landed
+(53 violations after the ninth pass, from 24,318 after the first), so the
+central outline has no sign-off verdict yet, and nothing is signed off.
 
 The last whole sign-off run is run r04, on the earlier west-band outline
 (4.359 mm2), built from commit 8f897bf (`runs/r04_first_full_pass.rst`).
