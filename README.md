@@ -43,7 +43,7 @@ r04 describe a layout that the flow no longer builds.
 | Skew at most 0.6 ns at ss                           | 0.876 ns at ss (0.491 at tt, 0.336 at ff), placement estimate: **open** | r06 own clock report   |
 | Clock-pin slew at most 150 ps at tt                 | 416 ps on 131 of 7,779 pins: **open**                      | r04 sign-off `clocks`  |
 | Utilization 44% at the start, aspect 1.0 to 1.25    | 35.6% at the floorplan, aspect 1.084; die 3.844 mm2 against 3.62: **open** | r05, r06 floorplan check |
-| Pins: streams west, AXI4-Lite north, clocks SW      | all 228 ports on their planned edges (central outline)     | floorplan check in CI, commit c8aea34 |
+| Pins: streams west, AXI4-Lite north, clocks SW      | all 228 ports on their planned edges (central outline)     | floorplan check in CI, commit 899b2d2 |
 | Signals on met1 to met4, grid on met4 and met5      | router violations 0; `routing` passes                      | r04 sign-off           |
 | DRC and LVS                                         | DRC 0 (kit deck); LVS passes, SRAMs as the kit's black boxes | r04 sign-off         |
 | Antennas                                            | 21 nets over the ratio on met3: **open**                   | r04 sign-off `antenna` |
@@ -61,8 +61,8 @@ corners, IR drop and power, on the r04 layout. `make ci` runs the function
 checks with coverage, the flow to global placement with the early sign-off
 run, the floorplan check and its planted faults, the tests of the reset and
 scan checks, and the lane pipeline bench of both revisions with its
-planted fault. On a clean clone of commit c8aea34 with an empty HOME it
-gave 8 passed, 0 failed in 36 minutes.
+planted fault. On a clean clone of commit 899b2d2 with an empty HOME it
+gave 8 passed, 0 failed in 42 minutes.
 
 Open, in `signoff/pending` or below:
 
