@@ -15,8 +15,9 @@ logic, leaves of at most 24 sinks, chains stitched with their port
 buffers, and the stock global route. The stages ran as ``make route`` in
 the variant ``base`` at seven and eight threads, from an empty build
 folder, on commits 2923316 (floorplan to clock tree) and 58799b8 (global
-and detailed route). The run had not finished detailed routing when the
-work was landed, so it has no sign-off verdict.
+and detailed route). The detailed route reached zero violations, but the
+run had not finished its antenna rounds when the work was landed, so it has
+no sign-off verdict.
 
 2 Stages
 ========
@@ -36,8 +37,8 @@ The stages are listed in Table 1 with their times and results.
                                                               buffers
    global route and repair                       about 12     46 tracks of overflow, slack +0.006 ns after
                                                               repair at ss, 677 antenna pin violations
-   detailed route                                over 90      53 violations after the ninth pass, in the
-                                                              stubborn-tile passes when the work was landed
+   detailed route                                about 96     0 violations after the tenth pass; antenna
+                                                              rounds still running when the work was landed
    ============================================  ===========  ===============================================
 
 The first global route of this outline, without row 1 raised (3.788 mm2),
@@ -58,10 +59,10 @@ router's final report.
    Total  858383  308065  35.89%   2 / 2 / 46
 
 The detailed router's violation count after each pass was 24,318, 16,543,
-15,855, 4,564, 968, 207, 62, 53 and 53, at about 15 minutes a pass for the
-first four. The first full pass (run r04) reached zero in 41 minutes on the
-west-band outline. The violations were not read, since the router writes
-its report only at the end.
+15,855, 4,564, 968, 207, 62, 53, 53 and 0, at about 15 minutes a pass for
+the first four. The first full pass (run r04) reached zero in 41 minutes on
+the west-band outline. The antenna rounds after the route (repair and
+routing again, twice) had not ended when the work was landed.
 
 3 Clock tree
 ============
@@ -96,8 +97,8 @@ The clock-pin slew at tt was not measured in this run.
 4 Not done
 ==========
 
-Detailed routing had not converged when the work was landed, so the ECO
-stage, fill, GDS, the sign-off run, the own checks on the final database
+The antenna rounds after detailed routing had not ended when the work was
+landed, so the ECO stage, fill, GDS, the sign-off run, the own checks on the final database
 and the comparison with ``make signoff`` from a clean clone were not run on
 this outline. A ``make signoff`` on a clean clone of commit 2923316 was
 started and stopped by hand when the stage-by-stage run showed the stop at

@@ -25,8 +25,8 @@ record beside this file.
                                                                                                 pass, 3 fail (pending)
    r05  bba4af0  trial global route  n/a       n/a       n/a     1,221        n/a  n/a          central arrangement, probe
                                                                                                 table south, 610 um band
-   r06  58799b8  detailed route      +0.006    0.00      n/a     46           n/a  n/a          row 1 raised; detailed route
-                 (not converged)                                                                not converged at landing
+   r06  58799b8  detailed route      +0.006    0.00      n/a     46           n/a  n/a          row 1 raised; 0 router
+                                                                                                violations, no verdict yet
    ===  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
 
 The global route overflow of r02, r03 and r05 is that of a trial global

@@ -18,9 +18,10 @@ The outline has changed since the last whole sign-off run. The layout now
 follows the central arrangement of the floorplan document (below), chosen by
 the trial routes of run r05, and the full design on it (run r06, commits
 2923316 and 58799b8) has been placed, given its clock tree and routed
-globally. Its detailed route had not converged when this state was landed
-(53 violations after the ninth pass, from 24,318 after the first), so the
-central outline has no sign-off verdict yet, and nothing is signed off.
+globally and in detail (zero router violations after ten passes, from
+24,318 after the first). Its antenna rounds had not ended when this state
+was landed, so the central outline has no sign-off verdict yet, and nothing
+is signed off.
 
 The last whole sign-off run is run r04, on the earlier west-band outline
 (4.359 mm2), built from commit 8f897bf (`runs/r04_first_full_pass.rst`).
@@ -77,7 +78,7 @@ Open, in `signoff/pending` or below:
 * clk_core insertion delay and skew at ss, 4.080 and 0.876 ns against 3.5
   and 0.6 ns on the central outline (placement estimate, run r06). Clock-pin
   slew at tt was not yet measured on it.
-* The detailed route, ECO rounds, sign-off run and own checks of the
+* The antenna rounds, ECO rounds, sign-off run and own checks of the
   central outline, and one `make signoff` from a clean clone: a clone run
   was stopped at global routing when the stage-by-stage run stopped there.
 * Antennas, slew, capacitance and scan port buffers stand in the pending
