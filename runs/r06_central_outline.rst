@@ -61,8 +61,9 @@ router's final report.
 The detailed router's violation count after each pass was 24,318, 16,543,
 15,855, 4,564, 968, 207, 62, 53, 53 and 0, at about 15 minutes a pass for
 the first four. The first full pass (run r04) reached zero in 41 minutes on
-the west-band outline. The antenna rounds after the route (repair and
-routing again, twice) had not ended when the work was landed.
+the west-band outline. The first antenna round after the route found 489
+violations (GRT-0012) and was repairing and routing again when the work
+was landed.
 
 3 Clock tree
 ============
