@@ -365,9 +365,10 @@ since port buffering runs before the chains exist.
 9 ECO provision
 ===============
 
-The lanes lie in the band at the port-0 ends of their banks, and the band
-is filled to about 61% of its rows after placement, which leaves free area
-beside every lane's write stage for the planned ECO. The clock leaves
+The lanes lie in the band at the port-0 ends of their banks, and the cells
+take about half of the band's 0.93 mm2 outside the probe table at the
+floorplan, which leaves free area beside every lane's write stage for the
+planned ECO. The clock leaves
 beside each lane hold at most 24 sinks against the builder's limit, so a
 new flop can join one. The chain order is written with each run and read
 by the own ECO provision check.

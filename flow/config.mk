@@ -85,10 +85,10 @@ endif
 # Placement
 # =============================================================================
 
-# Only the band has rows, and the cells fill about 61% of them at the
-# floorplan. Routability mode inflated the cells by a third (158,000 um2)
-# and packed the rest to fit, so congestion is judged by a trial global
-# route.
+# The soft blockages leave the placer the band, which the cells fill to
+# about half at the floorplan, and 61% at the 3.62 mm2 die. Routability mode
+# inflated the cells by a third (158,000 um2) and packed the rest to fit,
+# so congestion is judged by a trial global route.
 export PLACE_DENSITY          = 0.68
 export GPL_ROUTABILITY_DRIVEN = 0
 
