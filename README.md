@@ -140,6 +140,7 @@ ends in SIGNOFF PASS is signed off.
 | `make scan-flush`, `reset-x`, `clock-report`, `eco-provision` | the own checks (Gianyar-EFC own checks) |
 | `make lane-bench`, `lane-bench-rev2`, `lane-bench-fault` | the lane pipeline bench on both revisions, and its planted fault |
 | `make eco-src`, `eco-bench`, `eco-lint`, `eco-synth-check` | the second revision's patched sources, bench, lint and first cost |
+| `make eco-layout`    | the functional ECO on the base's final database: patched synthesis, netlist carry-over, incremental route, GDS and counts |
 
 `build/` is kept outside the repository (a link to a folder under
 `/var/cache` on the development machine), so every result is rebuilt from
