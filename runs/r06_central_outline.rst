@@ -37,8 +37,8 @@ The stages are listed in Table 1 with their times and results.
                                                               buffers
    global route and repair                       about 12     46 tracks of overflow, slack +0.006 ns after
                                                               repair at ss, 677 antenna pin violations
-   detailed route                                about 96     0 violations after the tenth pass; antenna
-                                                              rounds still running when the work was landed
+   detailed route                                about 96     0 violations after the tenth pass; the
+                                                              first antenna round stopped by hand
    ============================================  ===========  ===============================================
 
 The first global route of this outline, without row 1 raised (3.788 mm2),
@@ -62,8 +62,9 @@ The detailed router's violation count after each pass was 24,318, 16,543,
 15,855, 4,564, 968, 207, 62, 53, 53 and 0, at about 15 minutes a pass for
 the first four. The first full pass (run r04) reached zero in 41 minutes on
 the west-band outline. The first antenna round after the route found 489
-violations (GRT-0012) and was repairing and routing again when the work
-was landed.
+violations (GRT-0012). Its diodes and the routing after them brought the
+router back to 11,631 violations at 30% of its first pass, where the run
+was stopped by hand to land the work.
 
 3 Clock tree
 ============
