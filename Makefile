@@ -235,6 +235,14 @@ congestion-as-is:
 picture-as-is:
 	$(call ORFS_RUN,picture)
 
+# Trial global route of the clock tree database with row 1 and the probe table
+# moved by EFC_TRIAL_DY um (flow/trial_gcell.tcl); a routing estimate only
+.PHONY: trial-gcell
+trial-gcell:
+	$(call ORFS_RUN,trial_gcell)
+	$(PYTHON_EXE) $(ROOT)/flow/congestion_map.py $(REPORTS)/congestion_trial.rpt \
+		$(OUTLINE)/sizes.tcl $(REPORTS)/congestion_trial.png
+
 -include $(ROOT)/scripts/views.mk
 
 # Routing demand and supply of the floorplan's spaces, as the table that

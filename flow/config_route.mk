@@ -6,7 +6,8 @@ export MIN_ROUTING_LAYER     = met1
 export MAX_ROUTING_LAYER     = met4
 
 # Global routing runs in flow/grt.tcl, which reads flow/global_route.tcl
-# for its layer capacities and allows the overflow that remains.
+# for its layer capacities, stops on overflow as the stock stage does and
+# repairs antennas with a margin before detailed routing.
 
 # The detailed router stops after 40 iterations in the first full pass, and
 # antennas get two rounds of diodes and routing after it.

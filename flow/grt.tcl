@@ -1,13 +1,14 @@
 # =============================================================================
-# grt.tcl : global routing with repair, overflow allowed
+# grt.tcl : global routing with repair and antenna repair
 # =============================================================================
 
-# The stock stage stops at any overflow, in its first route (GRT-0116) and
-# in the incremental routes after repair (GRT-0232). The route of the
-# central outline keeps 46 tracks of overflow, at most one a gcell, along
-# the line where row 1 and the probe table end (y = 483.8 um). This stage is
-# the stock one with that overflow allowed and reported, and without its
-# antenna repair, which routes incrementally and stops at the same overflow.
+# The stock stage with its stop on overflow (GRT-0116 in the first route,
+# GRT-0232 in the incremental routes), plus the antenna repair that the
+# stock stage leaves out unless MAX_REPAIR_ANTENNAS_ITER_GRT is set, here
+# with a ratio margin so that the detailed route's longer wires stay under
+# the rule. The central outline's macro edges are on the gcell grid rule of
+# the floorplan document (section 4), which left no overflow in the trial
+# route.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 
@@ -17,7 +18,7 @@ source [file join $flow_dir global_route.tcl]
 set report_dir $::env(REPORTS_DIR)
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $report_dir/congestion.rpt \
-  -allow_congestion -verbose
+  -verbose
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -30,7 +31,7 @@ estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion \
+global_route -end_incremental \
   -congestion_report_file $report_dir/congestion_post_repair_design.rpt
 
 # Setup and hold with routed parasitics
@@ -38,11 +39,12 @@ estimate_parasitics -global_routing
 repair_timing_helper
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion \
+global_route -end_incremental \
   -congestion_report_file $report_dir/congestion_post_repair_timing.rpt
 
-# Antennas are repaired after detailed routing: repair_antennas here routes
-# incrementally and stops at the same overflow (GRT-0232).
+# Antennas, with a margin of 30% under the ratio
+check_antennas -report_file $report_dir/grt_antennas_before.log
+repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $report_dir/grt_antennas.log
 

@@ -37,10 +37,18 @@ COLUMN_GAP_DIN  = 38.0    # rotated: din0 edges of two columns
 COLUMN_GAP_DOUT = 52.0    # rotated: dout1 edges of two columns
 SIDE_STRIP      = 40.0    # rotated: dout1 edge of an outer column
 
-# SRAM top edges are put 0.8 um above a multiple of 6.9 um (from the die
-# origin); 2.5 and 3.6 um above overflowed in global routing.
+# Macro edges on the global router's 6.9 um gcell grid (from the die
+# origin). Rows 2 and 4 keep their top edges 0.8 um above a grid line
+# (2.5 and 3.6 um above overflowed in global routing). An edge 0.8 um above
+# a line leaves the obstruction and the pins in a gcell of free space and
+# takes all of that gcell's vertical tracks: the dout1 edges of row 1 and
+# the probe table kept 40 of 46 tracks of overflow there, and 1.1 um below
+# the line they kept none (floorplan, section 4). The north-facing dout1
+# edges of rows 1 and 3 and the probe table's top therefore end 1.1 um
+# below a grid line.
 SRAM_PITCH      = 6.9
 SRAM_OFFSET     = 0.8
+PIN_TOP_OFFSET  = 5.8
 
 SITE_WIDTH      = 0.46
 ROW_HEIGHT      = 2.72
@@ -146,18 +154,19 @@ def snap(value, step, up=True):
     return round(count * step, 4)
 
 
-def sram_bottom(least_bottom, height):
+def sram_bottom(least_bottom, height, offset=None):
     """Lowest bottom at or above least_bottom whose top edge meets the rule."""
-    count = math.ceil((least_bottom + height - SRAM_OFFSET) / SRAM_PITCH - 1e-9)
-    return round(count * SRAM_PITCH + SRAM_OFFSET - height, 3)
+    offset = SRAM_OFFSET if offset is None else offset
+    count = math.ceil((least_bottom + height - offset) / SRAM_PITCH - 1e-9)
+    return round(count * SRAM_PITCH + offset - height, 3)
 
 
-def stack(start, gaps, height):
+def stack(start, gaps, height, offsets=None):
     """Bottoms of macro rows above start, each after its gap, on the SRAM rule."""
     bottoms = []
     top = start
-    for gap in gaps:
-        bottom = sram_bottom(top + gap, height)
+    for index, gap in enumerate(gaps):
+        bottom = sram_bottom(top + gap, height, offsets[index] if offsets else None)
         bottoms.append(bottom)
         top = bottom + height
     return bottoms, top
@@ -180,9 +189,11 @@ def central(bank_w, bank_h, probe_w, probe_h):
     # opens onto the band over its whole width.
     south = SOUTH_STRIP
     if PROBE_END == "south" and ROW_CLEAR:
-        probe_top = sram_bottom(y0 + SOUTH_STRIP, probe_h) + probe_h
+        probe_top = sram_bottom(y0 + SOUTH_STRIP, probe_h, PIN_TOP_OFFSET) + probe_h
         south = max(south, probe_top - bank_h - y0)
-    rows, top = stack(y0, [south, READ_CHANNEL, WRITE_CHANNEL, READ_CHANNEL], bank_h)
+    # Rows 1 and 3 have their dout1 pins on the top edge
+    rows, top = stack(y0, [south, READ_CHANNEL, WRITE_CHANNEL, READ_CHANNEL], bank_h,
+                      [PIN_TOP_OFFSET, SRAM_OFFSET, PIN_TOP_OFFSET, SRAM_OFFSET])
     y1 = y0 + snap(top + NORTH_STRIP - y0, ROW_HEIGHT)
     band = BAND or band_for_area(WEST_STRIP + 2 * bank_w + EAST_STRIP, y1 - y0)
     west_x = snap(x0 + WEST_STRIP, SITE_WIDTH)
@@ -205,7 +216,7 @@ def central(bank_w, bank_h, probe_w, probe_h):
         probe = (probe_x, sram_bottom(y1 - NORTH_STRIP - probe_h - SRAM_PITCH, probe_h), "MX")
         logic_y0, logic_y1 = y0, probe[1]
     else:
-        probe = (probe_x, sram_bottom(y0 + SOUTH_STRIP, probe_h), "R0")
+        probe = (probe_x, sram_bottom(y0 + SOUTH_STRIP, probe_h, PIN_TOP_OFFSET), "R0")
         logic_y0, logic_y1 = probe[1] + probe_h, y1
 
     # The clock tap is at the centre of the band's logic. The trunk runs
