@@ -114,9 +114,8 @@ foreach net [dict values $nets] {
 }
 puts "ECO round $round: $changed cells new, resized or moved, [dict size $nets] nets to route again"
 
-# The global route keeps the overflow along the top of row 1 (grt.tcl),
-# which an incremental route would otherwise stop at (GRT-0232).
-global_route -end_incremental -allow_congestion \
+# The stock stop on overflow applies here too (GRT-0232).
+global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_${round}_congestion.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${round}_drc.rpt -verbose 1
 
