@@ -160,7 +160,7 @@ of Table 3 belong to the west band and are replaced by C1 to C8.
    ID   Failing case                                          Severity  Fix                                            Covered by
    ===  ====================================================  ========  =============================================  ============================
    C1   The probe table is 29.9 um taller than a bank, so     high      Row 1 is raised until its top clears the       trial global routes (run r05),
-        with row 1 on the south strip it closes read                    probe table's (south strip 56.38 um), and the  global route of the full run
+        with row 1 on the south strip it closes read                    probe table's (south strip 54.48 um), and the  global route of the full run
         channel A to a 35 um doorway beside it, which both              band is 610 um, so the gaps are 77 um. Without
         channel A and the probe gap must pass (193 nets                 the raise the full run's global route kept 89
         against about 89 tracks on the west side).                      tracks along the probe table's top edge.
@@ -198,4 +198,9 @@ of Table 3 belong to the west band and are replaced by C1 to C8.
         flop.                                                           24 sinks beside each lane's write stage.
    C11  The probe table's port-1 address and clock pins lie   low       The floorplan document states the probe        routing demand table
         on its east edge, not as the bank's.                            table's own pin edges.
+   C12  The dout1 edges of row 1 and the probe table end      high      Those edges and row 3's end 1.1 um below a     trial global routes (run r07),
+        0.8 um above a gcell line, so the gcell row above               gcell line (floorplan, section 2.2). Found by   global route of the full run
+        them has no vertical capacity, and every dout1 net              the global route of run r06, not by the
+        must leave through it (46 tracks of overflow in                 review.
+        run r06).
    ===  ====================================================  ========  =============================================  ============================

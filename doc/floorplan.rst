@@ -99,11 +99,11 @@ the band between its two banks. The slots are listed in Table 2.
    =========  ==============  ===============  ===========  ============
    Row        West column     East column      Bottom y um  dout1 edge
    =========  ==============  ===============  ===========  ============
-   1          bank 0, MY      bank 1, R0       67.26        north
+   1          bank 0, MY      bank 1, R0       65.36        north
    2          bank 2, R180    bank 3, MX       522.66       south
-   3          bank 4, MY      bank 5, R0       978.06       north
+   3          bank 4, MY      bank 5, R0       976.16       north
    4          bank 6, R180    bank 7, MX       1433.46      south
-   probe      u_probe, R0 at x = 792.12 um     37.34        north
+   probe      u_probe, R0 at x = 792.12 um     35.44        north
    =========  ==============  ===============  ===========  ============
 
 The columns start at x = 31.28 um (west) and 1324.80 um (east). The probe
@@ -112,11 +112,21 @@ register port (addr0 on its west edge, din0 and dout0 on its south edge)
 is reached through the south strip and the gap west of it.
 
 Every macro origin lies on the 0.46 um site grid in x. In y each macro is
-placed at the lowest position above its strip or channel whose top edge is
-0.8 um above a multiple of 6.9 um from the die origin. The sign-off tool's
-notes for sky130hd report that SRAM top edges at that offset routed, while
-offsets of 2.5 and 3.6 um overflowed in global routing. The rule widens
-each strip and channel by up to 6.9 um over its nominal width.
+placed at the lowest position above its strip or channel whose top edge
+meets a rule on the global router's 6.9 um gcell grid (from the die
+origin). The top edges of rows 2 and 4 are 0.8 um above a grid line: the
+sign-off tool's notes for sky130hd report that SRAM top edges at that
+offset routed, while offsets of 2.5 and 3.6 um overflowed in global
+routing. The north-facing dout1 edges of rows 1 and 3 and the probe
+table's top end 1.1 um below a grid line. At 0.8 um above a line, the
+macro's obstruction (0.62 um inside its edge) and its met4 pins reach into
+the gcell above, which then has no vertical capacity on met2 and met4
+although 6.1 um of it is free; every dout1 net of row 1 and the probe table
+has to leave through that gcell row. Run r06 kept 46 tracks of overflow
+along it (y = 483.8 um), and the trial routes of run r07 on the same
+database with row 1 and the probe table moved 0.8 and 1.9 um down kept
+none (run r07, section 2). The rule widens each strip and channel by up to
+6.9 um over its nominal width.
 
 3 Outline
 =========
@@ -159,18 +169,18 @@ raised (below) the die exceeds the limit by 6.2%. The widths are listed in Table
    ===============  ==========  ===============  ==========
    Across           um          Up               um
    ===============  ==========  ===============  ==========
-   west strip       21.16       south strip      56.38
+   west strip       21.16       south strip      54.48
    west column      683.10      rows 1 to 4      4 x 416.54
-   band             610.00      read channel A   38.86
-   east column      683.10      write channel    38.86
-   east strip       21.16       read channel B   38.86
+   band             610.00      read channel A   40.76
+   east column      683.10      write channel    36.96
+   east strip       21.16       read channel B   40.76
                                 north strip      24.08
    total (core)     2018.94     total (core)     1863.20
    ===============  ==========  ===============  ==========
 
 The probe table is 29.9 um taller than a bank, so row 1 is raised until its
 top clears the probe table's, and read channel A opens onto the band above
-it. That sets the south strip at 56.38 um. The core is 2018.94 x 1863.20 um
+it. That sets the south strip at 54.48 um. The core is 2018.94 x 1863.20 um
 (3.762 mm2, aspect 1.084) and the die adds 10.12 um in x and 10.88 um in y
 on each side, 2039.18 x 1884.96 um (3.844 mm2). The core outside the macros
 is 1.282 mm2, so utilization at the floorplan is 35.6% by the definition
@@ -248,7 +258,7 @@ raised clear of the probe table (3.844 mm2).
 clk_core enters at the south-west corner, as the interface fixes. A placed
 trunk of two clkbuf_16 stages runs along the south strip to the band and
 up the west gap beside the probe table to a tap at the centre of the
-band's logic above it (1019.59, 1178.94 um), and the tree builder works
+band's logic above it (1019.59, 1177.99 um), and the tree builder works
 below the tap. clk_axi has its own trunk from the
 same corner to the centre of its registers under the north edge, and
 clk_dsp gets a tree below its port.

@@ -76,9 +76,9 @@ foreach net [dict values $nets] {
 }
 puts "ECO: [dict size $nets] nets to route again, $destroyed wires removed"
 
-# The base's global route keeps its overflow along the top of row 1, which
-# an incremental route would otherwise stop at (GRT-0232).
-global_route -end_incremental -allow_congestion \
+# The base's global route ends without overflow, and the stock stop on
+# overflow applies here too (GRT-0232).
+global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 eco_time "global route"
 
