@@ -58,8 +58,7 @@ if { $regs_net ne "NULL" } {
 
 # The tree builder balances a gated branch against the free registers only
 # coarsely: in trial trees the lanes' registers arrived up to 1.1 ns before
-# the band's. Each clock gate's input gets buffers until the mean arrival
-# of its registers is within a quarter of a stage of the free registers'.
+# the band's. The procedures below measure each branch and the tree's taps.
 proc efc_gate_of { iterm } {
   while { 1 } {
     set net [$iterm getNet]
@@ -134,7 +133,9 @@ proc efc_tree_taps { block } {
         continue
       }
       set inst [$iterm getInst]
-      if { [regexp {__clkbuf_} [[$inst getMaster] getName]] } {
+      # A gate's feed buffer is a branch of its own, not a tap for others
+      if { [regexp {__clkbuf_} [[$inst getMaster] getName]]
+           && ![string match "clk_gate_feed_*" [$inst getName]] } {
         set output [[$inst findITerm X] getNet]
         if { $output ne "NULL" } {
           lappend todo $output
@@ -153,14 +154,24 @@ proc efc_pin_arrival { inst pin_name } {
 }
 
 # A gated branch is balanced by the point where its gate taps the core
-# tree, not by buffers ahead of the gate: each gate is moved to the tree net
-# within reach whose arrival, plus the gate and its own subtree, comes
-# nearest the mean of the free registers.
+# tree, not by chains of buffers ahead of the gate: each gate is moved to
+# the tree net within reach whose arrival, plus the gate and its own
+# subtree, comes nearest the mean of the free registers. Run r06 joined the
+# gates' clock pins to the tree nets directly, which hung up to 587 um of
+# wire and 29 gates on one net of the register tree (0.68 pF, 1.0 ns slew
+# at ss_100C_1v60), and so slowed every branch below that net. A moved gate
+# is therefore fed by one clkbuf_8 of its own, placed at the tap net's
+# driver, so that the tap net carries only that buffer's input.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr { 600.0 * $dbu }]
+set iso_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+# First estimate of the feed buffer's delay at ss_100C_1v60, for a gate
+# that has none yet; later rounds measure it
+set iso_delay 0.30
 set moved 0
-for { set round 0 } { $round < 3 } { incr round } {
+set feeds 0
+for { set round 0 } { $round < 4 } { incr round } {
   set means [efc_branch_latency $block]
   set free [dict get $means free]
   set taps [efc_tree_taps $block]
@@ -171,28 +182,55 @@ for { set round 0 } { $round < 3 } { incr round } {
     }
     set inst [$block findInst $gate]
     set clock_pin [$inst findITerm CLK]
-    set own [efc_pin_arrival $inst CLK]
+    # The pin that joins the tree: the feed buffer's input where there is one
+    set feed_inst ""
+    set feed_driver [[$clock_pin getNet] getFirstOutput]
+    if { $feed_driver ne "NULL" && [string match "clk_gate_feed_*" [[$feed_driver getInst] getName]] } {
+      set feed_inst [$feed_driver getInst]
+      set join_pin [$feed_inst findITerm A]
+      set own [efc_pin_arrival $feed_inst A]
+      set extra 0.0
+    } else {
+      set join_pin $clock_pin
+      set own [efc_pin_arrival $inst CLK]
+      set extra $iso_delay
+    }
     set below [expr { $mean - $own }]
     lassign [$clock_pin getAvgXY] found gate_x gate_y
-    set best [$clock_pin getNet]
+    set best [$join_pin getNet]
     set best_error [expr { abs($free - $mean) }]
     foreach tap $taps {
       lassign $tap net arrival x y
       if { abs($x - $gate_x) + abs($y - $gate_y) > $reach } {
         continue
       }
-      set error [expr { abs($arrival + $below - $free) }]
+      set error [expr { abs($arrival + $extra + $below - $free) }]
       if { $error < $best_error - 0.02 } {
         set best $net
         set best_error $error
       }
     }
-    if { $best ne [$clock_pin getNet] } {
-      $clock_pin disconnect
-      $clock_pin connect $best
-      incr moved
-      incr changed
+    if { $best eq [$join_pin getNet] } {
+      continue
     }
+    set driver_location [[[$best getFirstOutput] getInst] getLocation]
+    if { $feed_inst eq "" } {
+      set feed_inst [odb::dbInst_create $block $iso_master "clk_gate_feed_$feeds"]
+      set feed_net [odb::dbNet_create $block "clk_gate_feed_net_$feeds"]
+      $feed_net setSigType CLOCK
+      $clock_pin disconnect
+      $clock_pin connect $feed_net
+      [$feed_inst findITerm X] connect $feed_net
+      set join_pin [$feed_inst findITerm A]
+      incr feeds
+    } else {
+      $join_pin disconnect
+    }
+    $join_pin connect $best
+    $feed_inst setLocation {*}$driver_location
+    $feed_inst setPlacementStatus PLACED
+    incr moved
+    incr changed
   }
   if { $changed == 0 } {
     break
@@ -200,7 +238,7 @@ for { set round 0 } { $round < 3 } { incr round } {
   estimate_parasitics -placement
 }
 set spread [lmap {gate mean} [efc_branch_latency $block] { format %.3f $mean }]
-puts "Gated branches: $moved gates moved to new taps, branch means [lsort -real $spread] ns"
+puts "Gated branches: $moved moves to new taps, $feeds feed buffers, branch means [lsort -real $spread] ns"
 
 # =============================================================================
 # clk_axi delay match
