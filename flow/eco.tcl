@@ -20,15 +20,18 @@ proc efc_read_parasitics { } {
   }
 }
 
-proc efc_violations { label } {
+# Antenna violations count only where the database is routed in detail,
+# which it is before the repair and not in the global-route estimate after.
+proc efc_violations { label { antennas -1 } } {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
   set fanout [sta::max_fanout_violation_count]
-  puts [format "ECO round %s, %s: setup %.3f ns, hold %.3f ns, slew %d, capacitance %d, fanout %d" \
-    $::env(EFC_ECO_ROUND) $label $setup $hold $slew $capacitance $fanout]
-  return [expr { ($setup < 0.0) + ($hold < 0.0) + $slew + $capacitance + $fanout }]
+  puts [format "ECO round %s, %s: setup %.3f ns, hold %.3f ns, slew %d, capacitance %d, fanout %d, antenna nets %s" \
+    $::env(EFC_ECO_ROUND) $label $setup $hold $slew $capacitance $fanout \
+    [expr { $antennas < 0 ? "not counted" : $antennas }]]
+  return [expr { ($setup < 0.0) + ($hold < 0.0) + $slew + $capacitance + $fanout + max($antennas, 0) }]
 }
 
 efc_read_parasitics
@@ -49,7 +52,8 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $renamed instances renamed apart from their nets"
 
-if { [efc_violations "before"] == 0 } {
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${round}_antennas_before.log]
+if { [efc_violations "before" $antenna_nets] == 0 } {
   puts "ECO: clean"
   orfs_write_db $::env(RESULTS_DIR)/$::env(EFC_ECO_OUT).odb
   exit

@@ -1,0 +1,130 @@
+.. ===========================================================================
+.. r07_gcell_rule.rst : full design with the gcell rule, routed and signed off
+.. ===========================================================================
+
+=============================================
+Run r07: gcell rule, full design and sign-off
+=============================================
+
+1 Purpose
+=========
+
+Run r06 kept 46 tracks of global route overflow along y = 483.8 um, where
+the dout1 edges of row 1 and the probe table end, so its global route ran
+with the overflow allowed and without antenna repair, and its first
+antenna round after detailed routing sent the router back to 11,631
+violations. This run finds the cause of that overflow by trial routes,
+applies the fix to the outline, and takes the full design through global
+route with the stock stop on overflow and antenna repair, detailed route,
+the ECO rounds on extracted parasitics, GDS and a whole sign-off run.
+
+2 Trial routes of the macro edge
+================================
+
+The router's gcells are 6.9 um squares from the die origin. The dout1 pins
+of a bank lie on met4 in the top 1.06 um of its R0 outline, and its
+obstruction on met1 and met2 ends 0.62 um inside the outline. With the top
+edge at y = 483.8 um, 0.8 um above the grid line at 483.0 um, both reach
+into the gcell row from 483.0 to 489.9 um. Every overflow entry of run
+r06's congestion report lies in that gcell row, as vertical congestion with
+a capacity of 0 and a usage of 1, on the dout1, address and data nets of
+row 1's banks, the probe table and the lanes that cross there: the
+obstruction sliver takes every vertical track of the gcell although 6.1 um
+of it is free.
+
+Each trial read the clock tree's database of run r06, moved the banks of
+row 1 and the probe table by the offset given (standard cells stay, so the
+trial estimates routing only) and ran a global route with the flow's layer
+adjustments (``make trial-gcell``, ``flow/trial_gcell.tcl``, commit
+6e1ec1a, three threads each, side by side). The global route of the
+placed database stops on the unbuilt clock net (GRT-0229), so the trials
+start from the clock tree. The results are in Table 1.
+
+.. table:: Table 1. Trial routes of the dout1 edge
+
+   =====  =========  ==================  ===================  ===========  =========
+   Trial  Offset um  Top edge y um       Adjustments m1-m4    Overflow     GR time
+   =====  =========  ==================  ===================  ===========  =========
+   gA     0          483.8 (0.8 above)   0.40 0.30 0.10 0.10  22 tracks    4:42
+   gB     -0.8       483.0 (on line)     0.40 0.30 0.10 0.10  0            1:32
+   gC     -1.9       481.9 (1.1 below)   0.40 0.30 0.10 0.10  0            1:41
+   gD     -1.9       481.9 (1.1 below)   0.50 0.40 0.15 0.15  0            3:22
+   =====  =========  ==================  ===================  ===========  =========
+
+The overflow is that of the router's final table (met2 5, met3 9 and met4 8
+in gA); the congestion report files list the gcells of the two-dimensional
+stage, which lie at y = 483.0 to 489.9 um in gA and scattered over the
+band in the others. gA keeps 22 tracks rather than run r06's 46 because the
+trial has no repair buffers and no incremental routes. The outline now puts
+the north-facing dout1 edges of rows 1 and 3 and the probe table's top
+1.1 um below a grid line (gC), which moves them 1.9 um down and leaves the
+die unchanged (``flow/outline.py``, commit 6e1ec1a). gD shows that the
+larger adjustments that the sign-off tool's notes give for a faster
+detailed route also end without overflow, but took twice the route time;
+they were not taken into the full run, which keeps the adjustments of run
+r06.
+
+3 Clock tree
+============
+
+The clock tree step of this run differs from run r06's in one change
+(``flow/cts.tcl``, commit a6c9bf4). In run r06 each clock gate that was
+moved to balance its branch joined a tree net with its own clock pin: one
+net of the register tree then carried 29 gates and wire to gates up to
+587 um away (0.68 pF, a slew of 1.0 ns and a stage delay of 0.95 ns at
+ss_100C_1v60 without derating), and that stage lay on the path to the
+latest register. Here each moved gate is fed by a clkbuf_8 of its own,
+placed at the tap net's driver, so that the tap net carries only that
+buffer's input. The own clock report on the clock tree's database, with
+parasitics estimated from placement (``make clock-report
+CLOCK_ARGS=--estimate``), is compared with run r06's in Table 2.
+
+.. table:: Table 2. clk_core at the clock tree, placement estimate
+
+   ============  ===================  ===================  ==================
+   Corner        Insertion r06 / r07  Skew r06 / r07 (ns)  Mean r06 / r07
+                 (ns)                                      (ns)
+   ============  ===================  ===================  ==================
+   ss_100C_1v60  4.080 / 4.064        0.876 / 1.277        3.76 / 3.383
+   tt_025C_1v80  2.365 / 2.340        0.491 / 0.697        2.19 / 1.973
+   ff_n40C_1v95  1.636 / 1.610        0.336 / 0.463        1.51 / 1.366
+   ============  ===================  ===================  ==================
+
+The feed buffers lowered the mean latency by 0.38 ns at ss_100C_1v60 but
+not the largest, and the skew rose, because the free registers near the
+tap now arrive earlier (2.787 ns) while the latest register, in lane 0's
+gated branch at the band's south-west corner, arrives as late as before
+(4.064 ns). The path to it has seven stages of about 0.5 ns each at
+ss_100C_1v60 without derating: the two trunk buffers (0.59 and 0.57 ns),
+the register tree's root and one level (0.47 and 0.50 ns), the gate's feed
+buffer driving 127 fF (0.50 ns), the clock gate (0.41 ns) and the gate's
+own tree of 177 registers in two levels (0.42 and 0.36 ns). No tree net
+within the gates' reach of 600 um arrives earlier, so the balance cannot
+bring that branch in; the 3.5 ns limit leaves room for about six such
+stages after the 5% derate. Both clock figures stay open (section 6). The
+branch means after the step were 3.09 to 4.24 ns (129 moves of 40 gates in
+four rounds, 40 feed buffers), clk_axi took four match buffers, and the
+repair after the tree inserted 131 hold buffers and left setup slack at
++0.020 ns at the flow's own estimate.
+
+4 Global route
+==============
+
+Global routing ran in ``flow/grt.tcl`` with the stock stop on overflow.
+The first route ended without overflow, as the trial of section 2 had:
+
+.. code-block:: text
+
+   met1            225935         90636           40.12%             0 /  0 /  0
+   met2            242781        102210           42.10%             0 /  0 /  0
+   met3            239276         69447           29.02%             0 /  0 /  0
+   met4            156681         48350           30.86%             0 /  0 /  0
+   Total           864673        310643           35.93%             0 /  0 /  0
+
+The repairs on routed parasitics and their incremental routes passed the
+stop as well. Timing repair left one setup endpoint at -0.028 ns (in
+u_parser[0]) and inserted 79 hold buffers. Antenna repair with a 30% ratio
+margin then found 525 nets (792 violations with the margin) and took five
+rounds of diodes (2,516, 1,041, 493, 277 and 173), after which the router's
+check found 7 nets over the ratio without the margin. The stage took 12
+minutes.
