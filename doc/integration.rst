@@ -161,3 +161,43 @@ becomes a zero element that leaves its bank word unchanged (specification,
 section 11, and interface specification, section 7). Its ports, outline,
 pins, clocks, budgets, resets and scan chains are those of the base, apart
 from the ECO's new flip-flops, which join existing chains.
+
+9 Hand-off views
+================
+
+``make views-handoff`` builds the views of one revision from its final
+database into ``build/handoff/VARIANT`` (``base`` or ``rev2``), as listed
+in Table 7, and reads each back once. It rebuilds a view only when the
+content of its inputs changes.
+
+.. table:: Table 7. Hand-off views
+
+   ==================================  ==========================================================
+   File                                Content
+   ==================================  ==========================================================
+   gianyar_efc.gds                     layout, the flow's final GDS with the cells merged
+   gianyar_efc.lef                     abstract: pins, obstructions on met1 to met5, and the
+                                       met4 and met5 grid straps as supply pins
+   gianyar_efc.v                       final netlist, without fill, tap and decap cells
+   gianyar_efc_CORNER.spef             parasitics, one extraction with the kit's rules, written
+                                       under each corner's name
+   gianyar_efc_CORNER.lib              timing model at ss_100C_1v60, tt_025C_1v80 and
+                                       ff_n40C_1v95, each written in a session with that corner
+                                       alone
+   gianyar_efc_func.sdc,               constraints of each mode, written out resolved by the
+   gianyar_efc_shift.sdc               timer, sourcing no other file
+   gianyar_efc_pins.txt                pin order: edge, place in order, layer and position
+   compare.txt                         the model's port timing against the block's own, per
+                                       corner, with the difference
+   ==================================  ==========================================================
+
+The read-back checks are: the LEF and each Liberty model on a parent
+module that instantiates the block, in OpenROAD and OpenSTA (every LEF
+signal pin has a Liberty pin, and chosen ports of each interface carry
+setup, hold and clock-to-output arcs); the GDS in KLayout (one top cell of
+the block's name, with a bounding box equal to the LEF's size), the LEF's
+signal pins on met1 to met4 and its supply pins on the grid layers, and the
+order file's ports on their LEF pins; and each SDC read back against the design, giving
+the same worst slacks as the source constraints. The timing models leave
+out the SDC's clock uncertainty and derates, and the clock ports' driving
+cells, which the parent sets for itself.

@@ -50,22 +50,19 @@ detailed_placement
 check_placement -verbose
 eco_time "legalise"
 
-# Wires of nets whose pins changed or moved
-set nets [dict create]
-foreach name $eco_nets {
-  dict set nets $name [$block findNet $name]
-}
+# Wires of nets whose pins changed or moved, and of the cells that abut a
+# new or moved cell (flow/eco_neighbours.tcl)
+source [file join [file dirname [info script]] .. flow eco_neighbours.tcl]
+set changed_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] eq [$inst getLocation] } {
-    continue
+  if { ![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation] } {
+    lappend changed_insts $inst
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set nets [$net getName] $net
-    }
-  }
+}
+set nets [efc_nets_of [dict values [efc_neighbours $block $changed_insts 3.0]]]
+foreach name $eco_nets {
+  dict set nets $name [$block findNet $name]
 }
 set destroyed 0
 foreach net [dict values $nets] {

@@ -11,6 +11,7 @@ read_sdc $::env(EFC_SDC_FILE)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set round $::env(EFC_ECO_ROUND)
+set dbu [$block getDbUnitsPerMicron]
 
 # Every corner's delays from the routed wires, extracted by eco_spef.tcl
 # under the instance names that the router left
@@ -95,28 +96,27 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-set changed 0
-set nets [dict create]
+set changed_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [$inst getLocation] [[$inst getMaster] getName]]
   if { ![dict exists $before $name] || [dict get $before $name] ne $now } {
-    incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && ![$net isSpecial] } {
-        dict set nets [$net getName] $net
-      }
-    }
+    lappend changed_insts $inst
   }
 }
+set changed [llength $changed_insts]
+
+# The nets of the cells that abut a changed cell are routed again too
+source [file join [file dirname [info script]] eco_neighbours.tcl]
+set touched [efc_neighbours $block $changed_insts 3.0]
+set nets [efc_nets_of [dict values $touched]]
 foreach net [dict values $nets] {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO round $round: $changed cells new, resized or moved, [dict size $nets] nets to route again"
+puts "ECO round $round: $changed cells new, resized or moved, [expr { [dict size $touched] - $changed }] neighbours, [dict size $nets] nets to route again"
 
 # The stock stop on overflow applies here too (GRT-0232).
 global_route -end_incremental \

@@ -128,3 +128,19 @@ margin then found 525 nets (792 violations with the margin) and took five
 rounds of diodes (2,516, 1,041, 493, 277 and 173), after which the router's
 check found 7 nets over the ratio without the margin. The stage took 12
 minutes.
+
+5 Detailed route
+================
+
+The detailed route and its antenna rounds took 2:15 at eight threads. The
+router's violation count after each pass was 35,540, 20,994, 20,267,
+5,278, 1,166, 348, 251, 197, 120, 106, 32, 4, 4 and 0 (run r06: 24,318 at
+the first pass and zero after ten). The 4,500 diodes of the global route
+stage add pins for the router to reach, which is the likely cause of the
+larger first counts; it was not measured apart. The antenna rounds after
+the route (``MAX_REPAIR_ANTENNAS_ITER_DRT = 2``) found 54 violations and
+inserted 320 diodes, rerouted to zero (2,465 at the first pass), then
+found 11 and inserted 87, rerouted to zero again (721 at the first pass),
+and left 4 nets over the ratio by at most 3% (a side-area ratio of 6,804
+against 6,604). Run r06's first antenna round after the route had found
+489 violations and sent the router back to 11,631.
