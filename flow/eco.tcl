@@ -76,19 +76,33 @@ source [file join [file dirname [info script]] global_route.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental
+
+# Registers and clock gates keep their size and place: a resized register
+# moves in legalisation, and in run r07 the router then found no access
+# point on the reset pin of a flop that the first round had resized
+# (DRT-1231). Their loads are buffered instead.
+set_dont_touch [all_registers -cells]
 repair_design -verbose
 repair_timing -setup -setup_margin 0.02 -verbose
 repair_timing -hold -hold_margin 0.02 -verbose
+unset_dont_touch [all_registers -cells]
 
-# Only new and resized cells move in legalisation
+# Only new and resized cells move in legalisation, each with a site of
+# space on either side so that it leaves its neighbours' pins reachable
 set locked {}
+set placed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
        && [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+    lappend placed [$inst getName]
   }
+}
+if { [llength $placed] > 0 } {
+  set_placement_padding -instances [get_cells $placed] -left 1 -right 1
 }
 detailed_placement
 foreach inst $locked {
