@@ -80,12 +80,20 @@ global_route -start_incremental
 # Registers and clock gates keep their size and place: a resized register
 # moves in legalisation, and in run r07 the router then found no access
 # point on the reset pin of a flop that the first round had resized
-# (DRT-1231). Their loads are buffered instead.
-set_dont_touch [all_registers -cells]
+# (DRT-1231). Their loads are buffered instead. The SRAMs, which the
+# timer counts as registers too, stay free, since the repair buffers ahead
+# of their input pins.
+set fixed_registers {}
+foreach cell [all_registers -cells] {
+  if { ![get_property $cell is_memory] } {
+    lappend fixed_registers $cell
+  }
+}
+set_dont_touch $fixed_registers
 repair_design -verbose
 repair_timing -setup -setup_margin 0.02 -verbose
 repair_timing -hold -hold_margin 0.02 -verbose
-unset_dont_touch [all_registers -cells]
+unset_dont_touch $fixed_registers
 
 # Only new and resized cells move in legalisation, each with a site of
 # space on either side so that it leaves its neighbours' pins reachable
