@@ -77,23 +77,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental
 
-# Registers and clock gates keep their size and place: a resized register
-# moves in legalisation, and in run r07 the router then found no access
-# point on the reset pin of a flop that the first round had resized
-# (DRT-1231). Their loads are buffered instead. The SRAMs, which the
-# timer counts as registers too, stay free, since the repair buffers ahead
-# of their input pins.
-set fixed_registers {}
-foreach cell [all_registers -cells] {
-  if { ![get_property $cell is_memory] } {
-    lappend fixed_registers $cell
-  }
-}
-set_dont_touch $fixed_registers
+# A resized or new cell can leave a neighbour's pin without an access
+# point once it abuts it (DRT-1231 in run r07's first ECO round, on a flop's
+# reset pin). Holding the registers with set_dont_touch stops repair_design
+# where it buffers ahead of a register's input (RSZ-3006), so legalisation
+# below keeps a site free beside every cell that it places instead.
 repair_design -verbose
 repair_timing -setup -setup_margin 0.02 -verbose
 repair_timing -hold -hold_margin 0.02 -verbose
-unset_dont_touch $fixed_registers
 
 # Only new and resized cells move in legalisation, each with a site of
 # space on either side so that it leaves its neighbours' pins reachable
