@@ -162,8 +162,11 @@ $(RESULTS)/5_3_routed.odb: $(STAMPS)/route.sum | $(RESULTS)/4_cts.odb
 
 # Each round extracts the routed wires, repairs slew, capacitance, setup
 # and hold on them, and routes what changed. Rounds repeat until one finds
-# nothing to repair, at most ECO_ROUNDS times.
-ECO_ROUNDS ?= 2
+# nothing to repair, at most ECO_ROUNDS times. The rounds are off by
+# default: in run r07 every try of the first round stopped in its detailed
+# route on a pin without an access point (DRT-1231), and the stage then
+# passes the routed database on unchanged. ECO_ROUNDS=2 runs them.
+ECO_ROUNDS ?= 0
 
 $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.sum | $(RESULTS)/5_3_routed.odb
 	@rm -f $(RESULTS)/5_4_eco_*.odb $(LOGS)/eco_round_*.log

@@ -107,7 +107,11 @@ all logic, and the probe table at the band's south end. The specification
 limits the die to 3.62 mm2. No arrangement routed there (run r05: three
 arrangements and six changes left 4,706 to 25,068 tracks of trial
 overflow), so the band is 610 um and row 1 is raised clear of the probe
-table, which gives the figures below (commit 2923316 onwards).
+table, which gives the figures below (commit 2923316 onwards). Since commit
+6e1ec1a the north-facing dout1 edges of rows 1 and 3 and the probe table's
+top end 1.1 um below a gcell line of the global router, 1.9 um lower than
+before, which removed the global route overflow (run r07) and left the die
+unchanged.
 
 | Item                          | Value                                  |
 |-------------------------------|----------------------------------------|
@@ -141,6 +145,8 @@ ends in SIGNOFF PASS is signed off.
 | `make lane-bench`, `lane-bench-rev2`, `lane-bench-fault` | the lane pipeline bench on both revisions, and its planted fault |
 | `make eco-src`, `eco-bench`, `eco-lint`, `eco-synth-check` | the second revision's patched sources, bench, lint and first cost |
 | `make eco-layout`    | the functional ECO on the base's final database: patched synthesis, netlist carry-over, incremental route, GDS and counts |
+| `make trial-gcell`   | trial global route of the clock tree's database with row 1 and the probe table moved by `EFC_TRIAL_DY` um |
+| `make views-handoff` | hand-off views of a revision's final database (GDS, abstract LEF, netlist, SPEF and Liberty per corner, SDC per mode, pin order), each read back once; `tests/test_views_handoff.sh` plants a fault in each view of a built copy |
 
 `build/` is kept outside the repository (a link to a folder under
 `/var/cache` on the development machine), so every result is rebuilt from
