@@ -76,19 +76,18 @@ The block's timing includes that skew as uncertainty between the two.
 
 The insertion delay of each clock, for balance with the DSP cluster, is
 listed in Table 4 as the mean latency from the pin to the register clock
-pins. These figures come from the own clock report on the clock tree's
-database of run r06 with parasitics estimated from placement; the routed
-figures were not yet measured.
+pins, with the largest in brackets. These figures come from the own clock
+report on the final database of run r07 with extracted wires.
 
-.. table:: Table 4. Mean insertion delay to the registers, run r06, placement estimate
+.. table:: Table 4. Mean (largest) insertion delay to the registers, run r07, extracted
 
-   =========  ============  ============  ============
-   Clock      ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
-   =========  ============  ============  ============
-   clk_core   3.759 ns      2.191 ns      1.509 ns
-   clk_axi    3.673 ns      2.123 ns      1.471 ns
-   clk_dsp    2.786 ns      1.603 ns      1.093 ns
-   =========  ============  ============  ============
+   =========  ===============  ===============  ===============
+   Clock      ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
+   =========  ===============  ===============  ===============
+   clk_core   3.232 (3.900) ns 1.884 (2.240) ns 1.304 (1.540) ns
+   clk_axi    3.169 (3.179) ns 1.839 (1.846) ns 1.274 (1.280) ns
+   clk_dsp    2.577 (2.659) ns 1.483 (1.535) ns 1.016 (1.051) ns
+   =========  ===============  ===============  ===============
 
 4 Port budgets
 ==============
@@ -134,13 +133,13 @@ holds the internal resets inactive. Shift runs at 25 MHz on all three
 clocks, and chains of one clock are balanced within 10%. The chain order is
 written by the flow as ``scan_chains.txt`` in its results folder.
 
-.. table:: Table 6. Scan chains, run r06
+.. table:: Table 6. Scan chains, run r07
 
    ======  =========  ==============
    Chain   Clock      Flip-flops
    ======  =========  ==============
    0       clk_axi    81
-   1, 2    clk_dsp    685 each
+   1, 2    clk_dsp    686 and 684
    3 to 9  clk_core   904 each
    ======  =========  ==============
 
@@ -148,10 +147,11 @@ written by the flow as ``scan_chains.txt`` in its results folder.
 =======
 
 The supplies are VDD (1.8 V) and VSS, joined to the SRAMs' vccd1 and
-vssd1. The power of the central outline was not yet measured. On the r04
-layout the sign-off power check gave 115.8 mW in the bench's workload run
-(78.2 mW of it SRAMs), with a static IR drop of 0.046% per rail fed at
-every met5 strap; the specification allows 3% per rail.
+vssd1. On the r07 layout the sign-off power check gave 114.7 mW in the
+bench's workload run (78.2 mW of it SRAMs, 14.5 mW clock), with a static IR
+drop of 0.807% (14.5 mV) with each rail fed at its 69 met5 pin shapes; the
+specification allows 3% per rail, and the chip's own drop to those straps
+comes on top.
 
 8 Revisions
 ===========

@@ -144,3 +144,160 @@ found 11 and inserted 87, rerouted to zero again (721 at the first pass),
 and left 4 nets over the ratio by at most 3% (a side-area ratio of 6,804
 against 6,604). Run r06's first antenna round after the route had found
 489 violations and sent the router back to 11,631.
+
+6 ECO rounds after the route
+============================
+
+The ECO stage extracts the routed wires (``flow/eco_spef.tcl``) and repairs
+slew, capacitance, setup and hold on them (``flow/eco.tcl``). Its first
+round read, before repair:
+
+.. code-block:: text
+
+   ECO round 1, before: setup -0.085 ns, hold 0.035 ns, slew 579, capacitance 27, fanout 0, antenna nets 4
+
+The slew count is of pins, many of them antenna diodes on the same nets:
+repair_design found 28 nets over the slew limit and 16 over the
+capacitance limit (worst an SRAM din0 pin of bank 2 at 4.71 ns, and a
+buffer driving 0.43 pF against 0.20 pF), resized 15 cells and inserted 12
+buffers; setup repair resized one cell. Every try of the round then
+stopped in its detailed route, on the same pin:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_parser\[7\].u_parser/first_tone\[11\]$_DFFE_PN0P_/RESET_B does not have access point
+
+The tries and what each changed are listed in Table 3.
+
+.. table:: Table 3. Tries of the first ECO round
+
+   ===  ========  ===============================================================  ===========================
+   Try  Commit    Change                                                           Result
+   ===  ========  ===============================================================  ===========================
+   1    649051f   nets of the 28 new, resized or moved cells routed again          DRT-1231 after 2 minutes
+   2    a79a598   also the nets of every cell within 3 um of them (284 cells,      DRT-1231
+                  555 nets)
+   3    2403ba2   registers held with set_dont_touch during the repair             RSZ-3006: repair_design
+                                                                                   cannot buffer ahead of a
+                                                                                   held SRAM pin
+   4    7a19807   SRAMs left free of the hold                                      RSZ-3006 at a held
+                                                                                   register's input
+   5    cb0eaf9   no hold; every placed cell padded by a site on either side       DRT-1231
+   ===  ========  ===============================================================  ===========================
+
+A separate session on the routed database (the round's repair and
+legalisation, then a report, not committed) showed that the flop is not
+among the changed cells, that no changed cell lies within 3 um of it, and
+that its reset net (net5184) is one that the repair buffered (wire7435 to
+wire7437, 140 um west on the same rows). The cause of the stop was not
+found. The rounds are therefore off by default (``ECO_ROUNDS ?= 0``,
+commit edec3c7): the stage passes the routed database on unchanged, and the
+final database is the route's. ``make eco ECO_ROUNDS=2`` runs them.
+
+7 Sign-off
+==========
+
+With the ECO rounds off, the finish stage took the routed database
+(``make finish``, commit edec3c7, eight threads, 7 minutes to GDS). The
+whole sign-off run ``signoff run signoff/gianyar_efc.toml -j 7 --record``
+took 36 minutes and ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL gianyar_efc (not signed off): 24 passed; failed: slack, clocks, electrical; open: antenna, goals; not applicable: frozen, rebuilt, levels, faults, record
+
+Its slack per mode and corner is listed in Table 4.
+
+.. table:: Table 4. Worst slack, run r07 sign-off (ns)
+
+   =====  ==============  ==============  ==============
+   Mode   Corner          Setup           Hold
+   =====  ==============  ==============  ==============
+   func   ss_100C_1v60    -0.205          +0.287
+   func   tt_025C_1v80    +1.366          +0.107
+   func   ff_n40C_1v95    +1.973          +0.043
+   shift  ss_100C_1v60    +3.649          +0.287
+   shift  tt_025C_1v80    +6.946          +0.107
+   shift  ff_n40C_1v95    +8.205          +0.043
+   =====  ==============  ==============  ==============
+
+The two setup misses at ss_100C_1v60 are a path from u_parser[7]
+buffer_head[0] to u_parser[0] reserved[2] (-0.205 ns; 2 of 17,203
+endpoints, 0.334 ns in all) and the output scan_out[3] from u_lane[0]
+read_data[8] (-0.162 ns), which the ECO rounds would have repaired (their
+own extraction read -0.085 ns). The clocks check failed on the clk_core port
+skew (0.691 ns against 0.5 ns: u_lane[0] read_data[8], the register ahead of
+scan_out[3], at 4.044 ns against a mean of 3.353 ns) and on clock-pin slew
+at tt_025C_1v80 (247 ps on 4 of 7,779 pins, pending). The electrical check
+failed on the pending row for the scan port buffers, which had nothing left
+to cover (the stitch now buffers the ports), besides the slew and
+capacitance misses that its pending rows name; the row has been removed
+since. DRC (0 violations), LVS, routing, IR drop (0.807%, 14.5 mV, fed at
+the met5 straps), power (114.7 mW in the workload run), gate simulation,
+equivalence, coverage and mutants passed. The goal on die area stays open
+at 3,843,773 um2. The figures were written to ``runs/signoff.csv``.
+
+8 Own checks on the final database
+==================================
+
+Each was run on ``6_final.odb`` of this run: the scan flush passed for all
+10 chains (clk_axi 81, clk_core 7 x 904, clk_dsp 686 and 684 flops), the
+floorplan check passed (macros, orientation, 228 pins on their edges,
+chains, settings), the ECO provision check passed for all eight lanes, and
+the four-state reset check passed (4 of 4). The own clock report, with
+extracted wires, gave the figures of Table 5 and failed on insertion delay
+at ss_100C_1v60 and skew at ss_100C_1v60 and tt_025C_1v80.
+
+.. table:: Table 5. Own clock report on the final database, extracted
+
+   ============  ==============  ==========  ==================================
+   Corner        Insertion (ns)  Skew (ns)   clk_axi mean against clk_core (ns)
+   ============  ==============  ==========  ==================================
+   ss_100C_1v60  3.900           1.239       -0.063
+   tt_025C_1v80  2.240           0.700       -0.045
+   ff_n40C_1v95  1.540           0.483       -0.030
+   ============  ==============  ==========  ==================================
+
+The hand-off views of the final database were built and read back by
+``make views-handoff`` (9 minutes at one thread a session, two sessions
+side by side): every read-back check passed, and the timing models agree
+with the block's own port timing within 0.002 ns at every corner.
+``tests/test_views_handoff.sh`` then planted one fault in each of six
+copies (a moved pin, another GDS top cell, a sourced file in an SDC, a
+truncated Liberty, the slow model in the fast one's place, a missing input)
+and each stopped make with its check's message (6 passed, 0 failed).
+
+9 make signoff from a clean clone
+=================================
+
+``make signoff NUM_CORES=6`` was started on a clean clone of commit a6c9bf4
+with an empty build folder, beside the stage-by-stage run. It reached the
+ECO stage after 230 minutes, where it stopped as the stage-by-stage run had
+(DRT-1231). Each time, the clone was fast-forwarded to the commit with the
+stage's next fix (649051f, a79a598, 7a19807, cb0eaf9 and edec3c7, which
+change only ``flow/eco.tcl``, ``flow/eco_neighbours.tcl`` and the default
+of ``ECO_ROUNDS``) and ``make signoff`` was started again; make rebuilt
+from the ECO stage on. The last start (commit edec3c7) took 45 minutes to
+the sign-off verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL gianyar_efc (not signed off): 24 passed; failed: slack, clocks, electrical, record; open: antenna, goals; not applicable: frozen, rebuilt, levels, faults
+
+Of the 96 figures in its report, 95 equal those of the stage-by-stage run
+(setup -0.20532 ns, hold +0.043229 ns, die, cell area, wire length, power
+and IR drop among them); the other is the RTL simulation's time. The
+detailed router gave the same violation count after each pass at six
+threads as at eight. Its ``record`` check failed because the clone's
+``runs/signoff.csv`` held run r04's figures. A run of ``make signoff`` from
+a clean clone without a stop has not been made.
+
+10 Open
+=======
+
+* Setup at ss_100C_1v60 and the clk_core port skew, which wait for the
+  repair rounds after routing, and those rounds themselves (DRT-1231,
+  section 6).
+* Slew, capacitance and antennas (pending rows with this run's figures).
+* clk_core insertion delay and skew (section 3), and clock-pin slew at tt.
+* The die and utilization targets (run r05).

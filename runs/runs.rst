@@ -27,13 +27,15 @@ record beside this file.
                                                                                                 table south, 610 um band
    r06  58799b8  detailed route      +0.006    0.00      n/a     46           n/a  n/a          row 1 raised; 0 router
                                                                                                 violations, no verdict yet
+   r07  edec3c7  GDS, sign-off run   -0.205    -0.334    +0.043  0            0    480,404 um2  gcell rule for dout1 edges;
+                                                                                                SIGNOFF FAIL, ECO rounds off
    ===  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
 
 The global route overflow of r02, r03 and r05 is that of a trial global
 route of the global placement; r03's row is its last trial and r05's its
 best at 3.725 mm2. r06's slack is the flow's own figure at ss_100C_1v60
 after repair at global routing, with parasitics from the global route. The figures of r04
-are the sign-off run's: setup slack at ss_100C_1v60, hold slack at
+and r07 are the sign-off run's: setup slack at ss_100C_1v60, hold slack at
 ff_n40C_1v95, both modes, with extracted parasitics; its overflow is that
 of the route stage's global route.
 
@@ -41,4 +43,5 @@ The picture ``img/placed.png`` is that of r02's detailed placement, written
 by ``make picture`` and reduced to 640 pixels wide with ImageMagick. The
 picture ``img/routed.png`` is ORFS's final routing view of r04
 (``final_routing.webp.png`` of the final report), reduced to 800 pixels
-wide.
+wide. The picture ``img/r07_routed.png`` is the same view of r07, reduced
+with ImageMagick to 800 pixels wide.

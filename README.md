@@ -10,90 +10,93 @@ clears the results over AXI4-Lite. The block is one flat level,
 `gianyar_efc`, in sky130hd at 75 MHz. Its sign-off timing is therefore the
 flat timing: there is no partition and no timing view between levels.
 
-![Routed design, run r04](runs/img/routed.png)
+![Routed design, run r07](runs/img/r07_routed.png)
 
 ## Status
 
-The outline has changed since the last whole sign-off run. The layout now
-follows the central arrangement of the floorplan document (below), chosen by
-the trial routes of run r05, and the full design on it (run r06, commits
-2923316 and 58799b8) has been placed, given its clock tree and routed
-globally and in detail (zero router violations after ten passes, from
-24,318 after the first). Its antenna rounds had not ended when this state
-was landed, so the central outline has no sign-off verdict yet, and nothing
-is signed off.
-
-The last whole sign-off run is run r04, on the earlier west-band outline
-(4.359 mm2), built from commit 8f897bf (`runs/r04_first_full_pass.rst`).
-It ended SIGNOFF FAIL: 26 checks passed, and antenna, clocks (clock-pin
-slew) and electrical (slew, capacitance, scan port buffers) failed; with
-those rows in `signoff/pending` a second run read SIGNOFF OPEN. The table
-below gives r04's figures except where a row names r05 or r06. The rows of
-r04 describe a layout that the flow no longer builds.
+Nothing is signed off. The last whole sign-off run is that of run r07
+(`runs/r07_gcell_rule.rst`), on the central outline of the floorplan
+document, built stage by stage from an empty build folder on commits
+6e1ec1a to edec3c7 (the flow files of the final database are those of
+commit edec3c7) and judged by `signoff run signoff/gianyar_efc.toml -j 7
+--record`. It ended **SIGNOFF FAIL** (24 checks passed; slack, clocks and electrical failed; antenna and goals open; electrical also failed on the scan port buffers' pending row, which had nothing left to cover and has since been removed). Timing misses setup at
+ss_100C_1v60 by 0.205 ns on two endpoints (a path from u_parser[7] to
+u_parser[0], and the output scan_out[3]), the clk_core port registers
+spread by 0.691 ns against 0.5 ns, and 703 pins exceed the slew limit and
+27 the capacitance limit at ss_100C_1v60, because the repair rounds after
+detailed routing are off: each try of the first round stopped in its
+detailed route on a flop's reset pin without an access point (DRT-1231),
+and its cause was not found. The table gives r07's figures except where a
+row names another run.
 
 | Target (customer's requirements)                    | Measured                                                   | Source                 |
 |-----------------------------------------------------|------------------------------------------------------------|------------------------|
-| Core clock 75 MHz at ss_100C_1v60 with 5% OCV       | setup slack +0.327 ns (func), +3.705 ns (shift)            | r04 sign-off `slack`   |
-| Hold met at every corner                            | hold slack +0.016 ns at ff_n40C_1v95, +0.298 ns at ss      | r04 sign-off `slack`   |
-| Uncertainty 0.4 ns setup, 50 ps hold                | in both SDCs; `sdc` passes                                 | r04 sign-off           |
-| DSP clock 52.992 MHz, asynchronous                  | crossings bounded at 10 ns; `crossings`, `constrained` pass | r04 sign-off           |
-| AXI4-Lite clock = core / 2, synchronous             | clk_axi mean arrival within 0.14 to 0.49 ns of clk_core's  | r04 own clock report   |
-| Report streams 10.4 ns, AXI4-Lite 10.7 ns, strobe 4.7 ns | port budgets in the SDC; `sdc` and `slack` pass; port skew 0.174 ns | r04 sign-off |
-| Modes: functional, scan shift at 25 MHz             | both modes timed; 10 chains flushed on the final netlist   | r04                    |
-| Insertion delay at most 3.5 ns at ss                | 4.080 ns at ss (2.365 at tt, 1.636 at ff), placement estimate: **open** | r06 own clock report   |
-| Skew at most 0.6 ns at ss                           | 0.876 ns at ss (0.491 at tt, 0.336 at ff), placement estimate: **open** | r06 own clock report   |
-| Clock-pin slew at most 150 ps at tt                 | 416 ps on 131 of 7,779 pins: **open**                      | r04 sign-off `clocks`  |
+| Core clock 75 MHz at ss_100C_1v60 with 5% OCV       | setup slack -0.205 ns (func, 2 of 17,203 endpoints) and -0.162 ns at scan_out[3]: **fails** | r07 sign-off `slack` |
+| Hold met at every corner                            | hold slack +0.043 ns at ff_n40C_1v95, +0.107 ns at tt, +0.287 ns at ss, both modes | r07 sign-off `slack`   |
+| Uncertainty 0.4 ns setup, 50 ps hold                | in both SDCs; `sdc` passes                                 | r07 sign-off           |
+| DSP clock 52.992 MHz, asynchronous                  | `crossings`, `constrained` and `exceptions` pass           | r07 sign-off           |
+| AXI4-Lite clock = core / 2, synchronous             | clk_axi mean within -0.063 ns of clk_core's at ss (-0.045 tt, -0.030 ff) | r07 own clock report |
+| Report streams 10.4 ns, AXI4-Lite 10.7 ns, strobe 4.7 ns | port budgets in the SDC; `sdc` passes; clk_core port skew 0.691 ns against 0.5 ns: **fails** | r07 sign-off `clocks` |
+| Modes: functional, scan shift at 25 MHz             | both modes timed; 10 chains flushed on the final netlist   | r07 sign-off, own scan flush |
+| Insertion delay at most 3.5 ns at ss                | 3.900 ns at ss (2.240 at tt, 1.540 at ff), extracted: **open** | r07 own clock report |
+| Skew at most 0.6 ns at ss                           | 1.239 ns at ss, 0.700 at tt (0.483 at ff), extracted: **open** | r07 own clock report |
+| Clock-pin slew at most 150 ps at tt                 | 247 ps on 4 of 7,779 pins: **open**                        | r07 sign-off `clocks`  |
 | Utilization 44% at the start, aspect 1.0 to 1.25    | 35.6% at the floorplan, aspect 1.084; die 3.844 mm2 against 3.62: **open** | r05, r06 floorplan check |
-| Pins: streams west, AXI4-Lite north, clocks SW      | all 228 ports on their planned edges (central outline)     | floorplan check in CI, commit 899b2d2 |
-| Signals on met1 to met4, grid on met4 and met5      | router violations 0; `routing` passes                      | r04 sign-off           |
-| DRC and LVS                                         | DRC 0 (kit deck); LVS passes, SRAMs as the kit's black boxes | r04 sign-off         |
-| Antennas                                            | 21 nets over the ratio on met3: **open**                   | r04 sign-off `antenna` |
-| Slew, capacitance, port buffers                     | 67 slew, 16 capacitance pins, 13 scan inputs: **open**     | r04 sign-off `electrical` |
-| Static IR drop at most 3% per rail                  | 0.046% (0.82 mV) at 115.8 mW                               | r04 sign-off `ir`      |
+| Pins: streams west, AXI4-Lite north, clocks SW      | all 228 ports on their planned edges                       | r07 floorplan check    |
+| Signals on met1 to met4, grid on met4 and met5      | router violations 0; `routing` passes                      | r07 sign-off           |
+| DRC and LVS                                         | DRC 0 (kit deck); LVS passes, SRAMs as the kit's black boxes | r07 sign-off           |
+| Antennas                                            | 4 nets over the ratio: **open**                            | r07 sign-off `antenna` |
+| Slew, capacitance, port buffers                     | 703 slew and 27 capacitance pins at ss: **open**; port buffers pass | r07 sign-off `electrical` |
+| Static IR drop at most 3% per rail                  | 0.807% (14.5 mV) at 114.7 mW, fed at every met5 strap | r07 sign-off `ir`      |
 | Sustained rate, 8000 pair updates per kcycle        | 8000 (round change gap 3 cycles)                           | bench, workload run    |
-| About 34,000 cells (ceiling 68,000)                 | 49,228 synthesized; `size` passes                          | r04 sign-off           |
-| Functional ECO                                      | provision checked (free area, clock leaves, chain record) | r04 own ECO check      |
+| About 34,000 cells (ceiling 68,000)                 | 49,228 synthesized; `size` passes                          | r07 sign-off           |
+| Functional ECO                                      | provision checked (free area, clock leaves, chain record) on the final database; the ECO itself not yet run on it | r07 own ECO check |
 
-Closed: the RTL (frozen, below), the bench (11 runs; coverage 98.8% of
-lines and 99.1% of branches; mutants 27 of 30 and 19 of 20 in control
-logic), gate simulation of both netlists, equivalence, RTL match,
-crossings, structure, DRC, LVS, routing, timing in both modes at all three
-corners, IR drop and power, on the r04 layout. `make ci` runs the function
-checks with coverage, the flow to global placement with the early sign-off
-run, the floorplan check and its planted faults, the tests of the reset and
-scan checks, and the lane pipeline bench of both revisions with its
-planted fault. On a clean clone of commit 899b2d2 with an empty HOME it
-gave 8 passed, 0 failed in 42 minutes.
+Closed: the RTL (frozen, below), the bench (coverage, mutants and the
+function checks pass in the r07 run), gate simulation, equivalence,
+crossings, structure, routing, macros, placement, the power grid and the
+sign-off's corners on the r07 layout; global routing without overflow and
+with the stock stop (run r07); scan port buffers. The own checks on the
+final database: scan flush of all 10 chains passes, the floorplan check
+passes, the ECO provision check passes for all eight lanes, and the four-state reset check passes (4 of 4); the own clock report fails on insertion delay and skew (above). The hand-off views of the base build and read back
+(`make views-handoff`, models within 2 ps of the block's own port timing
+at each corner), and each of their checks was seen to fail on a planted
+fault (`tests/test_views_handoff.sh`, 6 passed). `make ci` on a clean
+clone of commit a6c9bf4 with an empty HOME gave 8 passed, 0 failed in 41
+minutes.
 
 Open, in `signoff/pending` or below:
 
+* Setup at ss_100C_1v60 (-0.205 ns, 2 endpoints) and the clk_core port
+  skew (0.691 ns against 0.5 ns): not in the pending list, so the verdict
+  is a fail. Both wait for the repair rounds after routing.
+* The repair rounds after detailed routing (`ECO_ROUNDS`, off by default):
+  each try stopped on DRT-1231 (run r07, section 6). Slew (703 pins),
+  capacitance (27 pins) and antennas (4 nets) stay open until they run.
 * Die 3.844 mm2 against the specification's 3.62 mm2, and utilization
   35.6% against 44%. Three arrangements and six changes at 3.62 mm2 left
-  4,706 to 25,068 tracks of trial overflow (run r05), all over the probe
-  table and its gaps in the best arrangement.
-* Global routing keeps 46 tracks of overflow, at most one a gcell, along
-  the line where row 1 and the probe table end (run r06), so it runs in
-  `flow/grt.tcl` with the overflow allowed and antenna repair after
-  detailed routing only. The stock stop on overflow does not apply yet.
-* clk_core insertion delay and skew at ss, 4.080 and 0.876 ns against 3.5
-  and 0.6 ns on the central outline (placement estimate, run r06). Clock-pin
-  slew at tt was not yet measured on it.
-* The antenna rounds, ECO rounds, sign-off run and own checks of the
-  central outline, and one `make signoff` from a clean clone: a clone run
-  was stopped at global routing when the stage-by-stage run stopped there.
-* Antennas, slew, capacitance and scan port buffers stand in the pending
-  list with r04's figures; the fixes (port buffers in the stitch, repair
-  rounds after routing) have not yet been judged by a sign-off run.
+  4,706 to 25,068 tracks of trial overflow (run r05).
+* clk_core insertion delay 3.900 ns and skew 1.239 ns at ss (skew 0.700 ns
+  at tt), against 3.5 and 0.6 ns, after four attempts (runs r04, r06,
+  r07): the latest branch is seven stages from the pin.
+* Clock-pin slew at tt: 247 ps on 4 pins.
+* `make signoff` from a clean clone without a stop. One was started on a
+  clean clone of commit a6c9bf4 with build/ empty (`NUM_CORES=6`, 230
+  minutes to its stop). It stopped in the ECO stage as the stage-by-stage
+  run did; the clone was fast-forwarded to each fix of that stage (commits
+  649051f to edec3c7, which change only the ECO stage and its default) and
+  `make signoff` was started again, resuming from the ECO stage, three
+  times more. The last one ran the finish and the sign-off run: SIGNOFF
+  FAIL, with 95 of its 96 figures equal to the stage-by-stage run's (the
+  other is the RTL simulation's time), plus a `record` failure against the
+  figures of run r04 that its commit held (runs/r07_gcell_rule.rst,
+  section 9). Its own checks had not all ended when this state was landed.
+* The second revision's layout and sign-off, and release 1.0: the ECO stage
+  (`make eco-layout`) has not run on the final database.
 * Four mutants of the top-level bench survive (test plan, section 7); the
   W2 priority survivor is killed by the lane pipeline bench, and one mutant
   of that bench (`w1_valid` in the lane enable) survives.
 * The cell count is 49,228 against the 34,000 estimate (parsers 43%).
-* The second revision: its specification, RTL and bench patches in `eco/`,
-  the lane pipeline bench (both revisions, in `make ci`) and the patched
-  top-level bench (`make eco-bench`, 14 passed, 0 failed) are in place,
-  and the ECO stage (`make eco-layout`) added 40 cells and moved none on
-  the base's placed and globally routed databases. It has not run on a
-  routed base, so the ECO's layout and sign-off are open.
 
 ## RTL freeze and outline
 
