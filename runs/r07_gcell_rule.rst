@@ -16,7 +16,9 @@ antenna round after detailed routing sent the router back to 11,631
 violations. This run finds the cause of that overflow by trial routes,
 applies the fix to the outline, and takes the full design through global
 route with the stock stop on overflow and antenna repair, detailed route,
-the ECO rounds on extracted parasitics, GDS and a whole sign-off run.
+the ECO rounds on extracted parasitics (which stopped, section 6), GDS and
+a whole sign-off run. The stages ran as ``make route``, ``make eco`` and
+``make finish`` in the variant ``base`` at eight threads.
 
 2 Trial routes of the macro edge
 ================================
