@@ -27,10 +27,11 @@ a test that runs it on the good input and on inputs broken on purpose.
    Clock trees         final database                  ``make clock-report``        ``make clock-report-test``
    Floorplan and scan  placed or final database        ``check_floorplan.py``       ``tests/test_check_floorplan.sh``
    ECO provision       final database, chain record    ``make eco-provision``       ``make eco-provision-test``
+   Hand-off views      final database and its views    ``make views-handoff``       ``tests/test_views_handoff.sh``
    ==================  ==============================  ===========================  =================================
 
-``make signoff`` runs all five on the final database after the sign-off
-command.
+``make signoff`` runs the first five on the final database after the
+sign-off command; the hand-off views have a target of their own.
 
 2 Scan shift
 ============
@@ -187,6 +188,10 @@ in Table 3.
                          file, or no placed macro in the database
    Lane pipeline bench   W2 placed over W1 in the forwarding select         the bench fails at distance 1
    ECO patch             broken context line, offset hunk, wrong path       eco-src fails
+   Hand-off views        a pin moved 10 um in the order file, the GDS top   each stops make with its check's message
+                         cell renamed, a sourced file in the shift SDC, a   (layout, layout, SDC read-back, Liberty
+                         truncated tt Liberty, the ss model as the ff one,  read-back, comparison, missing input;
+                         a missing pin order file (run r07's views)         6 passed, 0 failed)
    ====================  =================================================  ==========================================
 
 The clock and scan tests were first run on development databases (a clock
