@@ -16,8 +16,8 @@ flat timing: there is no partition and no timing view between levels.
 
 Nothing is signed off. The last whole sign-off run is that of run r07
 (`runs/r07_gcell_rule.rst`), on the central outline of the floorplan
-document, built stage by stage from an empty build folder on commits
-6e1ec1a to edec3c7 (the flow files of the final database are those of
+document, built stage by stage with every stage rebuilt from synthesis
+on, on commits 6e1ec1a to edec3c7 (the flow files of the final database are those of
 commit edec3c7) and judged by `signoff run signoff/gianyar_efc.toml -j 7
 --record`. It ended **SIGNOFF FAIL** (24 checks passed; slack, clocks and electrical failed; antenna and goals open; electrical also failed on the scan port buffers' pending row, which had nothing left to cover and has since been removed). Timing misses setup at
 ss_100C_1v60 by 0.205 ns on two endpoints (a path from u_parser[7] to
