@@ -79,6 +79,7 @@ CTS_INPUTS       = $(FLOW_CONFIG) $(ROOT)/flow/config_cts.mk $(ROOT)/flow/paddin
 ROUTE_INPUTS     = $(FLOW_CONFIG) $(ROOT)/flow/config_route.mk $(ROOT)/flow/global_route.tcl \
 	$(ROOT)/flow/grt.tcl $(ROOT)/flow/padding.tcl
 ECO_INPUTS       = $(FLOW_CONFIG) $(ROOT)/flow/config_route.mk $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_spef.tcl $(ROOT)/flow/global_route.tcl \
+	$(ROOT)/flow/eco_clock.tcl $(ROOT)/flow/eco_drt.tcl \
 	$(ROOT)/flow/eco_neighbours.tcl
 FINISH_INPUTS    = $(FLOW_CONFIG) $(ROOT)/flow/config_finish.mk
 
@@ -160,13 +161,14 @@ $(RESULTS)/5_3_routed.odb: $(STAMPS)/route.sum | $(RESULTS)/4_cts.odb
 	cp $(RESULTS)/5_route.odb $@
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_3_routed.sdc
 
-# Each round extracts the routed wires, repairs slew, capacitance, setup
-# and hold on them, and routes what changed. Rounds repeat until one finds
-# nothing to repair, at most ECO_ROUNDS times. The rounds are off by
-# default: in run r07 every try of the first round stopped in its detailed
-# route on a pin without an access point (DRT-1231), and the stage then
-# passes the routed database on unchanged. ECO_ROUNDS=2 runs them.
-ECO_ROUNDS ?= 0
+# Each round extracts the routed wires, gives clock pins over the slew
+# limit a buffer and early port registers a delay (flow/eco_clock.tcl),
+# repairs slew, capacitance, setup and hold, and routes what changed
+# (flow/eco_drt.tcl). Rounds repeat until one finds nothing to repair, at
+# most ECO_ROUNDS times. In run r07 the rounds stopped in the detailed
+# route on a reset pin left without an access point (DRT-1231); the route
+# now clears the wires around such a pin and routes again (run r08).
+ECO_ROUNDS ?= 1
 
 $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.sum | $(RESULTS)/5_3_routed.odb
 	@rm -f $(RESULTS)/5_4_eco_*.odb $(LOGS)/eco_round_*.log

@@ -50,9 +50,9 @@ detailed_placement
 check_placement -verbose
 eco_time "legalise"
 
-# Wires of nets whose pins changed or moved, and of the cells that abut a
-# new or moved cell (flow/eco_neighbours.tcl)
-source [file join [file dirname [info script]] .. flow eco_neighbours.tcl]
+# Wires of nets whose pins changed or moved, of every cell on those nets
+# and of the cells beside them (flow/eco_drt.tcl)
+source [file join [file dirname [info script]] .. flow eco_drt.tcl]
 set changed_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -60,7 +60,8 @@ foreach inst [$block getInsts] {
     lappend changed_insts $inst
   }
 }
-set nets [efc_nets_of [dict values [efc_neighbours $block $changed_insts 3.0]]]
+set seeds [efc_route_seeds $changed_insts]
+set nets [efc_nets_of [dict values [efc_neighbours $block $seeds 3.0]]]
 foreach name $eco_nets {
   dict set nets $name [$block findNet $name]
 }
@@ -83,16 +84,12 @@ eco_time "global route"
 # Detailed route and antennas
 # =============================================================================
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
-if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$route_args
+efc_detailed_route $block $::env(REPORTS_DIR)/eco_drc.rpt 4
 eco_time "detailed route"
 
 # Rerouted long nets can break the antenna rule again
 repair_antennas -iterations 5 -ratio_margin 30
-detailed_route {*}$route_args
+efc_detailed_route $block $::env(REPORTS_DIR)/eco_antenna_drc.rpt 4
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 eco_time "antennas"
 

@@ -77,14 +77,46 @@ set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental
 
-# A resized or new cell can leave a neighbour's pin without an access
-# point once it abuts it (DRT-1231 in run r07's first ECO round, on a flop's
-# reset pin). Holding the registers with set_dont_touch stops repair_design
-# where it buffers ahead of a register's input (RSZ-3006), so legalisation
-# below keeps a site free beside every cell that it places instead.
-repair_design -verbose
-repair_timing -setup -setup_margin 0.02 -verbose
-repair_timing -hold -hold_margin 0.02 -verbose
+# Clock pins, on the routed wires' delays: a buffer of its own for each
+# register clock pin whose slew breaks the limit, and delay on the clock
+# pins of port registers that arrive early, where a clock's port registers
+# spread by more than 80% of the sign-off limit on port skew (3% of the
+# period or 0.5 ns, whichever is larger). In run r07 the lanes' read
+# registers that end the clk_core chains arrived 0.69 ns after the mean.
+source [file join [file dirname [info script]] eco_clock.tcl]
+efc_clock_slew_repair 0.200 sky130_fd_sc_hd__clkbuf_2
+set delay_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1
+  sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
+foreach clock [all_clocks] {
+  set name [get_full_name $clock]
+  set limit [expr { max(0.5, 0.03 * [get_property $clock period]) }]
+  set registers [efc_port_registers $name]
+  if { [dict size $registers] == 0 } {
+    continue
+  }
+  lassign [efc_port_spread $registers] mean worst
+  puts [format "ECO port skew %s: %.3f ns against %.3f ns" $name $worst $limit]
+  if { $worst > 0.8 * $limit } {
+    efc_port_skew_repair $name 0.30 $delay_cells
+  }
+}
+
+# Slew and capacitance on the placement estimate of every net, since the
+# resizer does not read the extracted wires (EST-0027): in run r07, with
+# the SPEF alone, it found 28 nets over the slew limit where the extracted
+# timing counted 579 pins on about 60 nets. The margins cover the
+# detailed route's longer wires and the diodes that antenna repair adds.
+estimate_parasitics -placement
+efc_violations "placement estimate"
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+
+# Setup and hold on the extracted wires again, with the new nets on the
+# placement estimate. The margin on setup covers the gap between this
+# extraction and sign-off's slow-corner one (-0.085 here against -0.205 ns
+# at sign-off in run r07).
+efc_read_parasitics
+repair_timing -setup -setup_margin 0.15 -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
 
 # Only new and resized cells move in legalisation, each with a site of
 # space on either side so that it leaves its neighbours' pins reachable
@@ -119,26 +151,21 @@ foreach inst [$block getInsts] {
 }
 set changed [llength $changed_insts]
 
-# The nets of the cells that abut a changed cell are routed again too
-source [file join [file dirname [info script]] eco_neighbours.tcl]
-set touched [efc_neighbours $block $changed_insts 3.0]
-set nets [efc_nets_of [dict values $touched]]
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO round $round: $changed cells new, resized or moved, [expr { [dict size $touched] - $changed }] neighbours, [dict size $nets] nets to route again"
+# The nets of the changed cells, of every cell on those nets and of the
+# cells beside them are routed again
+source [file join [file dirname [info script]] eco_drt.tcl]
+set seeds [efc_route_seeds $changed_insts]
+set nets [efc_unroute_around $block $seeds 3.0]
+puts "ECO round $round: $changed cells new, resized or moved, [llength $seeds] cells on their nets, $nets nets to route again"
 
 # The stock stop on overflow applies here too (GRT-0232).
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_${round}_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${round}_drc.rpt -verbose 1
+efc_detailed_route $block $::env(REPORTS_DIR)/5_4_eco_${round}_drc.rpt 4
 
 # Rerouted long nets can break the antenna rule again
 repair_antennas -iterations 5 -ratio_margin 30
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${round}_antenna_drc.rpt -verbose 1
+efc_detailed_route $block $::env(REPORTS_DIR)/5_4_eco_${round}_antenna_drc.rpt 4
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${round}_antennas.log
 
 filler_placement $::env(FILL_CELLS)
