@@ -170,18 +170,27 @@ $(RESULTS)/5_3_routed.odb: $(STAMPS)/route.sum | $(RESULTS)/4_cts.odb
 # now clears the wires around such a pin and routes again (run r08).
 ECO_ROUNDS ?= 1
 
+# A session whose detailed route stops on a pin without an access point
+# (DRT-1231) lists the pin in EFC_NO_ACCESS and is run again, at most four
+# times a round; each later session routes again the nets around the
+# pins listed (flow/eco_drt.tcl).
 $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.sum | $(RESULTS)/5_3_routed.odb
-	@rm -f $(RESULTS)/5_4_eco_*.odb $(LOGS)/eco_round_*.log
+	@rm -f $(RESULTS)/5_4_eco_*.odb $(RESULTS)/5_4_eco_no_access.txt $(LOGS)/eco_round_*.log
 	@input=5_3_routed; \
+	export EFC_NO_ACCESS=$(RESULTS)/5_4_eco_no_access.txt; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  export EFC_ECO_ROUND=$$round EFC_ECO_IN=$$input EFC_ECO_OUT=5_4_eco_$$round; \
 	  $(call ORFS_RUN,eco_spef) || exit 1; \
-	  $(call ORFS_RUN,eco) || exit 1; \
+	  for session in 1 2 3 4; do \
+	    if $(call ORFS_RUN,eco); then break; fi; \
+	    grep -q 'DRT-1231' $(LOGS)/eco.log && [ $$session -lt 4 ] || exit 1; \
+	    cp $(LOGS)/eco.log $(LOGS)/eco_round_$${round}_stopped_$$session.log; \
+	  done; \
 	  cp $(LOGS)/eco.log $(LOGS)/eco_round_$$round.log; \
 	  input=5_4_eco_$$round; \
 	  if grep -q '^ECO: clean' $(LOGS)/eco.log; then break; fi; \
 	done; \
-	grep -h '^ECO round' $(LOGS)/eco_round_*.log; \
+	grep -h '^ECO round' $(LOGS)/eco_round_?.log; \
 	cp $(RESULTS)/$$input.odb $@
 
 $(RESULTS)/6_final.gds: $(STAMPS)/finish.sum | $(RESULTS)/5_4_eco.odb

@@ -75,15 +75,22 @@ eco-patch:
 # =============================================================================
 
 # The edits are made again on a copy of the base database, inside an
-# incremental global route. ORFS then reports and streams the result from
+# incremental global route. A session that stops on a pin without an
+# access point (DRT-1231) is run again, as in the base's ECO stage. ORFS then reports and streams the result from
 # 6_1_fill.odb as in any other variant.
 eco-route:
 	@test -f $(ECO_PATCH_DIR)/eco_edits.tcl || { echo "eco-route: no edits, run make eco-patch"; exit 1; }
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	cp $(ECO_BASE_ODB) $(ECO_RESULTS)/6_0_base.odb
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_0_base.sdc
-	EFC_ECO_BASE=6_0_base EFC_ECO_EDITS=$(ECO_PATCH_DIR)/eco_edits.tcl \
-		$(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/eco/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
+	@rm -f $(ECO_RESULTS)/eco_no_access.txt
+	@export EFC_ECO_BASE=6_0_base EFC_ECO_EDITS=$(ECO_PATCH_DIR)/eco_edits.tcl \
+		EFC_NO_ACCESS=$(ECO_RESULTS)/eco_no_access.txt; \
+	for session in 1 2 3 4; do \
+	  if $(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/eco/eco_route.tcl RUN_LOG_NAME_STEM=eco_route; then break; fi; \
+	  grep -q 'DRT-1231' $(ECO_LOGS)/eco_route.log && [ $$session -lt 4 ] || exit 1; \
+	  cp $(ECO_LOGS)/eco_route.log $(ECO_LOGS)/eco_route_stopped_$$session.log; \
+	done
 	cp $(ECO_RESULTS)/6_0_base.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_PATCH_DIR)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
 

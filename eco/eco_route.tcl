@@ -73,6 +73,7 @@ foreach net [dict values $nets] {
   }
 }
 puts "ECO: [dict size $nets] nets to route again, $destroyed wires removed"
+efc_clear_no_access $block
 
 # The base's global route ends without overflow, and the stock stop on
 # overflow applies here too (GRT-0232).
@@ -84,12 +85,12 @@ eco_time "global route"
 # Detailed route and antennas
 # =============================================================================
 
-efc_detailed_route $block $::env(REPORTS_DIR)/eco_drc.rpt 4
+efc_detailed_route $block $::env(REPORTS_DIR)/eco_drc.rpt
 eco_time "detailed route"
 
 # Rerouted long nets can break the antenna rule again
 repair_antennas -iterations 5 -ratio_margin 30
-efc_detailed_route $block $::env(REPORTS_DIR)/eco_antenna_drc.rpt 4
+efc_detailed_route $block $::env(REPORTS_DIR)/eco_antenna_drc.rpt
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 eco_time "antennas"
 

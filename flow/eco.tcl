@@ -157,15 +157,16 @@ source [file join [file dirname [info script]] eco_drt.tcl]
 set seeds [efc_route_seeds $changed_insts]
 set nets [efc_unroute_around $block $seeds 3.0]
 puts "ECO round $round: $changed cells new, resized or moved, [llength $seeds] cells on their nets, $nets nets to route again"
+efc_clear_no_access $block
 
 # The stock stop on overflow applies here too (GRT-0232).
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_${round}_congestion.rpt
-efc_detailed_route $block $::env(REPORTS_DIR)/5_4_eco_${round}_drc.rpt 4
+efc_detailed_route $block $::env(REPORTS_DIR)/5_4_eco_${round}_drc.rpt
 
 # Rerouted long nets can break the antenna rule again
 repair_antennas -iterations 5 -ratio_margin 30
-efc_detailed_route $block $::env(REPORTS_DIR)/5_4_eco_${round}_antenna_drc.rpt 4
+efc_detailed_route $block $::env(REPORTS_DIR)/5_4_eco_${round}_antenna_drc.rpt
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${round}_antennas.log
 
 filler_placement $::env(FILL_CELLS)
