@@ -75,7 +75,6 @@ source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] global_route.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
-global_route -start_incremental
 
 # Clock pins, on the routed wires' delays: a buffer of its own for each
 # register clock pin whose slew breaks the limit, and delay on the clock
@@ -101,22 +100,27 @@ foreach clock [all_clocks] {
   }
 }
 
-# Slew and capacitance on the placement estimate of every net, since the
-# resizer does not read the extracted wires (EST-0027): in run r07, with
-# the SPEF alone, it found 28 nets over the slew limit where the extracted
-# timing counted 579 pins on about 60 nets. The margins cover the
-# detailed route's longer wires and the diodes that antenna repair adds.
-estimate_parasitics -placement
-efc_violations "placement estimate"
+# Slew, capacitance, setup and hold on the global-route estimate of every
+# net. The resizer does not read the extracted wires (EST-0027), and re-
+# estimates each net that it touches, so repair on the extraction judges a
+# changed path by a mix of the two. In run r08's first round, with the
+# SPEF and the placement estimate, setup repair resized one cell on the
+# worst path and read +0.265 ns, where sign-off then read -0.294 ns; and
+# the placement estimate of a bank's din0[12] net was under 0.8 mm, where
+# the route took 2.7 mm round the macro (474 fF on a buf_2). A global route
+# of every net sees the detours round the macros. At the global route of
+# run r07 the estimate read -0.028 ns on the worst path, against -0.205 ns
+# at sign-off, so the setup margin is 0.3 ns. The slew and capacitance
+# margins cover the diodes that antenna repair adds.
+global_route -congestion_iterations 30 \
+  -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_${round}_congestion_full.rpt
+estimate_parasitics -global_routing
+efc_violations "global-route estimate"
 repair_design -slew_margin 20 -cap_margin 20 -verbose
-
-# Setup and hold on the extracted wires again, with the new nets on the
-# placement estimate. The margin on setup covers the gap between this
-# extraction and sign-off's slow-corner one (-0.085 here against -0.205 ns
-# at sign-off in run r07).
-efc_read_parasitics
-repair_timing -setup -setup_margin 0.15 -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
+repair_timing -setup -setup_margin 0.3 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+efc_violations "global-route estimate, repaired"
+global_route -start_incremental
 
 # Only new and resized cells move in legalisation, each with a site of
 # space on either side so that it leaves its neighbours' pins reachable
@@ -164,9 +168,16 @@ global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_${round}_congestion.rpt
 efc_detailed_route $block $::env(REPORTS_DIR)/5_4_eco_${round}_drc.rpt
 
-# Rerouted long nets can break the antenna rule again
-repair_antennas -iterations 5 -ratio_margin 30
-efc_detailed_route $block $::env(REPORTS_DIR)/5_4_eco_${round}_antenna_drc.rpt
+# Rerouted long nets can break the antenna rule again. A repair and route
+# left 2 nets over the ratio in run r08's first round, so they repeat, at
+# most three times, while any net is over.
+for { set pass 1 } { $pass <= 3 } { incr pass } {
+  if { [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${round}_antennas_${pass}.log] == 0 } {
+    break
+  }
+  repair_antennas -iterations 5 -ratio_margin 30
+  efc_detailed_route $block $::env(REPORTS_DIR)/5_4_eco_${round}_antenna_drc_${pass}.rpt
+}
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${round}_antennas.log
 
 filler_placement $::env(FILL_CELLS)
