@@ -79,7 +79,7 @@ CTS_INPUTS       = $(FLOW_CONFIG) $(ROOT)/flow/config_cts.mk $(ROOT)/flow/paddin
 ROUTE_INPUTS     = $(FLOW_CONFIG) $(ROOT)/flow/config_route.mk $(ROOT)/flow/global_route.tcl \
 	$(ROOT)/flow/grt.tcl $(ROOT)/flow/padding.tcl
 ECO_INPUTS       = $(FLOW_CONFIG) $(ROOT)/flow/config_route.mk $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_spef.tcl $(ROOT)/flow/global_route.tcl \
-	$(ROOT)/flow/eco_clock.tcl $(ROOT)/flow/eco_drt.tcl \
+	$(ROOT)/flow/eco_clock.tcl $(ROOT)/flow/eco_drt.tcl $(ROOT)/flow/eco_chains.tcl $(ROOT)/flow/eco_size.tcl \
 	$(ROOT)/flow/eco_neighbours.tcl
 FINISH_INPUTS    = $(FLOW_CONFIG) $(ROOT)/flow/config_finish.mk
 

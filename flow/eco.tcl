@@ -75,52 +75,56 @@ source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] global_route.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
+global_route -start_incremental
 
 # Clock pins, on the routed wires' delays: a buffer of its own for each
-# register clock pin whose slew breaks the limit, and delay on the clock
-# pins of port registers that arrive early, where a clock's port registers
-# spread by more than 80% of the sign-off limit on port skew (3% of the
-# period or 0.5 ns, whichever is larger). In run r07 the lanes' read
-# registers that end the clk_core chains arrived 0.69 ns after the mean.
+# register clock pin whose slew breaks the limit (flow/eco_clock.tcl).
 source [file join [file dirname [info script]] eco_clock.tcl]
 efc_clock_slew_repair 0.200 sky130_fd_sc_hd__clkbuf_2
+
+# Port registers within the port-skew limit of their clock's mean arrival
+# at all registers (3% of the period or 0.5 ns, whichever is larger), with
+# 0.15 ns to spare: a chain end outside gives way to a chain member inside
+# (flow/eco_chains.tcl), and an early port register that is no chain end
+# gets delay on its clock pin. In run r07 the lane read registers at the
+# ends of five clk_core chains arrived up to 0.69 ns after the mean.
+source [file join [file dirname [info script]] eco_chains.tcl]
+set chain_file $::env(RESULTS_DIR)/scan_chains.txt
+set chain_clocks {}
+set stream [open $chain_file]
+foreach line [split [read $stream] "\n"] {
+  if { [regexp {^chain ([0-9]+) clock (\S+)} $line match index clock] } {
+    lappend chain_clocks $clock
+  }
+}
+close $stream
+set rewired [efc_chain_end_repair $block $chain_clocks 0.35]
+efc_chain_write $block $chain_clocks $chain_file
 set delay_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1
   sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
 foreach clock [all_clocks] {
   set name [get_full_name $clock]
   set limit [expr { max(0.5, 0.03 * [get_property $clock period]) }]
-  set registers [efc_port_registers $name]
-  if { [dict size $registers] == 0 } {
-    continue
-  }
-  lassign [efc_port_spread $registers] mean worst
-  puts [format "ECO port skew %s: %.3f ns against %.3f ns" $name $worst $limit]
-  if { $worst > 0.8 * $limit } {
-    efc_port_skew_repair $name 0.30 $delay_cells
-  }
+  efc_port_skew_repair $name [efc_register_mean $name] [expr { $limit - 0.15 }] $delay_cells
 }
 
-# Slew, capacitance, setup and hold on the global-route estimate of every
-# net. The resizer does not read the extracted wires (EST-0027), and re-
-# estimates each net that it touches, so repair on the extraction judges a
-# changed path by a mix of the two. In run r08's first round, with the
-# SPEF and the placement estimate, setup repair resized one cell on the
-# worst path and read +0.265 ns, where sign-off then read -0.294 ns; and
-# the placement estimate of a bank's din0[12] net was under 0.8 mm, where
-# the route took 2.7 mm round the macro (474 fF on a buf_2). A global route
-# of every net sees the detours round the macros. At the global route of
-# run r07 the estimate read -0.028 ns on the worst path, against -0.205 ns
-# at sign-off, so the setup margin is 0.3 ns. The slew and capacitance
-# margins cover the diodes that antenna repair adds.
-global_route -congestion_iterations 30 \
-  -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_${round}_congestion_full.rpt
-estimate_parasitics -global_routing
-efc_violations "global-route estimate"
+# Slew and capacitance on the placement estimate of every net, where the
+# resizer can buffer (in run r08's first round this alone took the slew
+# misses from 703 pins to 174 at sign-off), then sizing on the extraction
+# (flow/eco_size.tcl) for what that estimate misses, with the slew limit
+# tightened to 1.3 ns and the setup target at 0.2 ns for the gap to
+# sign-off's slow-corner extraction (-0.085 ns here against -0.205 ns at
+# sign-off in run r07), and hold repair last.
+estimate_parasitics -placement
+efc_violations "placement estimate"
 repair_design -slew_margin 20 -cap_margin 20 -verbose
-repair_timing -setup -setup_margin 0.3 -verbose
+efc_read_parasitics
+efc_violations "extracted wires, new nets on the placement estimate"
+source [file join [file dirname [info script]] eco_size.tcl]
+efc_electrical_size 1.30 6
+efc_setup_size 0.20 4
 repair_timing -hold -hold_margin 0.05 -verbose
-efc_violations "global-route estimate, repaired"
-global_route -start_incremental
+efc_violations "repaired"
 
 # Only new and resized cells move in legalisation, each with a site of
 # space on either side so that it leaves its neighbours' pins reachable
@@ -150,6 +154,11 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [$inst getLocation] [[$inst getMaster] getName]]
   if { ![dict exists $before $name] || [dict get $before $name] ne $now } {
+    lappend changed_insts $inst
+  }
+}
+foreach inst $rewired {
+  if { [lsearch -exact $changed_insts $inst] < 0 } {
     lappend changed_insts $inst
   }
 }

@@ -153,26 +153,30 @@ proc efc_clock_slew_repair { limit_ns cell } {
   return $repaired
 }
 
-# Port registers of a clock that arrive more than `early_ns` before the
-# latest of them get a delay buffer on their clock pin, the candidate cell
-# whose arrival comes closest to `early_ns` before the latest register,
-# from the shortest delay up. The registers on the late side are the
-# lanes' clock-gated branches (run r07), which cannot be made earlier
-# without a new tree.
-proc efc_port_skew_repair { clock_name early_ns cells } {
+# Port registers of a clock that arrive more than `window_ns` before the
+# mean arrival at all its registers get a delay buffer on their clock pin:
+# the candidate cell whose arrival comes closest to the mean, from the
+# shortest delay up. Late port registers are reported; the chain ends
+# among them are moved by efc_chain_end_repair before this runs.
+proc efc_port_skew_repair { clock_name mean window_ns cells } {
   set registers [efc_port_registers $clock_name]
   if { [dict size $registers] == 0 } {
-    puts "ECO port skew $clock_name: no port registers"
     return 0
   }
-  lassign [efc_port_spread $registers] mean worst low high
-  puts [format "ECO port skew %s before: %d registers, mean %.3f ns, worst %.3f ns, arrivals %.3f to %.3f ns" \
-    $clock_name [dict size $registers] $mean $worst $low $high]
-  set target [expr { $high - $early_ns }]
+  set worst 0.0
+  dict for {name pin} $registers {
+    set worst [expr { max($worst, abs([efc_arrival $pin] - $mean)) }]
+  }
+  puts [format "ECO port skew %s before: %d registers, mean of all registers %.3f ns, farthest %.3f ns from it" \
+    $clock_name [dict size $registers] $mean $worst]
   set repaired 0
   dict for {name pin} $registers {
     set arrival [efc_arrival $pin]
-    if { $arrival >= $target - 0.05 } {
+    if { $arrival > $mean + $window_ns } {
+      puts [format "ECO port skew %s: %s at %.3f ns is late, left" $clock_name $name $arrival]
+      continue
+    }
+    if { $arrival >= $mean - $window_ns } {
       continue
     }
     set inst ""
@@ -184,10 +188,10 @@ proc efc_port_skew_repair { clock_name early_ns cells } {
         $inst swapMaster [[ord::get_db] findMaster $cell]
       }
       set now [efc_arrival $pin]
-      if { $best eq "" || abs($now - $target) < abs([lindex $best 1] - $target) } {
+      if { $best eq "" || abs($now - $mean) < abs([lindex $best 1] - $mean) } {
         set best [list $cell $now]
       }
-      if { $now >= $target } {
+      if { $now >= $mean } {
         break
       }
     }
@@ -196,8 +200,10 @@ proc efc_port_skew_repair { clock_name early_ns cells } {
       $arrival [efc_arrival $pin] [lindex $best 0]]
     incr repaired
   }
-  lassign [efc_port_spread $registers] mean worst low high
-  puts [format "ECO port skew %s after: mean %.3f ns, worst %.3f ns, arrivals %.3f to %.3f ns" \
-    $clock_name $mean $worst $low $high]
+  set worst 0.0
+  dict for {name pin} $registers {
+    set worst [expr { max($worst, abs([efc_arrival $pin] - $mean)) }]
+  }
+  puts [format "ECO port skew %s after: farthest %.3f ns from the mean" $clock_name $worst]
   return $repaired
 }

@@ -1,0 +1,192 @@
+# =============================================================================
+# eco_size.tcl : sizing on the routed wires' parasitics
+# =============================================================================
+
+# The resizer re-estimates every net that it touches and does not read the
+# extracted wires (EST-0027), so after detailed routing it misjudges both
+# slew and setup: in run r08's first round its setup repair resized one
+# cell on the worst path and read +0.265 ns where sign-off read -0.294 ns,
+# and its slew repair on the placement estimate left a bank's din0[12] net,
+# routed 2.7 mm round its macro, at 474 fF on a buf_2. A master swap keeps
+# each net's extracted parasitics in OpenSTA (swapping u_arbiter/_1446_
+# from nand2_2 to nand2_4 on r08's final database moved the worst path from
+# -0.294 to +0.068 ns, with the same count of unannotated drivers), so the
+# procedures here only swap a cell for a larger one of its family, and judge
+# each swap by the timer on the extraction.
+
+# Larger masters of a cell's family (sky130_fd_sc_hd__nand2_1 -> _2, _4),
+# in order of size, without the flow's dont-use cells
+proc efc_larger_sizes { master_name } {
+  if { ![regexp {^(.*)_([0-9]+)$} $master_name match base size] } {
+    return {}
+  }
+  set sizes {}
+  foreach cell [get_lib_cells -quiet "*/${base}_*"] {
+    set name [get_name $cell]
+    if { ![regexp "^[string map {. \\.} $base]_(\[0-9\]+)\$" $name match n] || $n <= $size } {
+      continue
+    }
+    set banned 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if { [string match $pattern $name] } {
+        set banned 1
+      }
+    }
+    if { !$banned && [[ord::get_db] findMaster $name] ne "NULL" } {
+      lappend sizes [list $n $name]
+    }
+  }
+  set names {}
+  foreach entry [lsort -unique -integer -index 0 $sizes] {
+    lappend names [lindex $entry 1]
+  }
+  return $names
+}
+
+proc efc_swap { inst master_name } {
+  $inst swapMaster [[ord::get_db] findMaster $master_name]
+}
+
+# Pins that break the slew or capacitance limit, from the timer's report
+proc efc_electrical_pins { } {
+  set text ""
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [string match "*(VIOLATED)*" $line] } {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# The cell that drives a pin's net; empty for a port
+proc efc_driver_inst { pin_name } {
+  set pin [get_pins -quiet $pin_name]
+  if { $pin eq "" } {
+    return ""
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if { $net eq "" } {
+    return ""
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    return [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  }
+  return ""
+}
+
+# Drivers of nets over the slew limit (tightened to `slew_ns`, for the gap
+# to sign-off's slow-corner extraction) or the capacitance limit are swapped
+# for the next larger size, pass by pass. Returns the instances swapped.
+proc efc_electrical_size { slew_ns passes } {
+  set_max_transition $slew_ns [current_design]
+  set swapped [dict create]
+  set stuck [dict create]
+  for { set pass 1 } { $pass <= $passes } { incr pass } {
+    set pins [efc_electrical_pins]
+    set drivers [dict create]
+    foreach pin $pins {
+      set inst [efc_driver_inst $pin]
+      if { $inst ne "" } {
+        dict set drivers [$inst getName] $inst
+      }
+    }
+    set count 0
+    dict for {name inst} $drivers {
+      set larger [efc_larger_sizes [[$inst getMaster] getName]]
+      if { [[$inst getMaster] isBlock] || [llength $larger] == 0 } {
+        dict set stuck $name [[$inst getMaster] getName]
+        continue
+      }
+      efc_swap $inst [lindex $larger 0]
+      dict set swapped $name $inst
+      incr count
+    }
+    puts "ECO sizing, electrical pass $pass: [llength $pins] pins over, $count drivers made larger"
+    if { $count == 0 } {
+      break
+    }
+  }
+  dict for {name master} $stuck {
+    puts "ECO sizing: $name ($master) has no larger size"
+  }
+  set_max_transition 1.50 [current_design]
+  return [dict values $swapped]
+}
+
+# Cells on the paths to endpoints under `target_ns` of setup slack are tried
+# one size larger, from the launching register on; a swap stays if the endpoint gains 5 ps
+# and the worst slack of the design does not fall. Returns the instances
+# swapped.
+proc efc_setup_size { target_ns passes } {
+  set swapped [dict create]
+  for { set pass 1 } { $pass <= $passes } { incr pass } {
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100 \
+                        -endpoint_path_count 1 -slack_max $target_ns] {
+      set names {}
+      foreach pin [[$path_end path] pins] {
+        lappend names [get_full_name $pin]
+      }
+      lappend paths [list [get_full_name [$path_end pin]] $names]
+    }
+    if { [llength $paths] == 0 } {
+      break
+    }
+    set count 0
+    foreach path $paths {
+      lassign $path endpoint names
+      set slack [get_property [get_pins $endpoint] slack_max]
+      # The data path starts after the launching register's clock pin; the
+      # clock tree before it is left alone.
+      set cells {}
+      set data 0
+      foreach name [lreverse $names] {
+        set pin [get_pins -quiet $name]
+        if { $pin eq "" } {
+          set data 1
+          continue
+        }
+        if { !$data } {
+          set data [get_property $pin is_register_clock]
+          continue
+        }
+        if { [get_property $pin direction] ne "output" } {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if { [[$inst getMaster] isBlock] || [lsearch -exact $cells $inst] >= 0 } {
+          continue
+        }
+        lappend cells $inst
+      }
+      foreach inst $cells {
+        if { $slack >= $target_ns } {
+          break
+        }
+        set larger [efc_larger_sizes [[$inst getMaster] getName]]
+        if { [llength $larger] == 0 } {
+          continue
+        }
+        set old [[$inst getMaster] getName]
+        set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        efc_swap $inst [lindex $larger 0]
+        set now [get_property [get_pins $endpoint] slack_max]
+        if { $now > $slack + 0.005 && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= min($worst, $now) - 0.001 } {
+          set slack $now
+          dict set swapped [$inst getName] $inst
+          incr count
+        } else {
+          efc_swap $inst $old
+        }
+      }
+    }
+    puts [format "ECO sizing, setup pass %d: %d endpoints under %.2f ns, %d cells made larger, worst slack %.3f ns" \
+      $pass [llength $paths] $target_ns $count [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    if { $count == 0 } {
+      break
+    }
+  }
+  return [dict values $swapped]
+}
