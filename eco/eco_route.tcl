@@ -61,18 +61,15 @@ foreach inst [$block getInsts] {
   }
 }
 set seeds [efc_route_seeds $changed_insts]
-set nets [efc_nets_of [dict values [efc_neighbours $block $seeds 3.0]]]
+set destroyed [efc_unroute_around $block $seeds 3.0]
 foreach name $eco_nets {
-  dict set nets $name [$block findNet $name]
-}
-set destroyed 0
-foreach net [dict values $nets] {
+  set net [$block findNet $name]
   if { $net ne "NULL" && [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
 }
-puts "ECO: [dict size $nets] nets to route again, $destroyed wires removed"
+puts "ECO: [llength $seeds] cells on the changed nets, $destroyed nets to route again"
 efc_clear_no_access $block
 
 # The base's global route ends without overflow, and the stock stop on

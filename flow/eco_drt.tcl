@@ -21,13 +21,18 @@
 
 source [file join [file dirname [info script]] eco_neighbours.tcl]
 
-# The changed cells and every standard cell on their signal nets
+# The changed cells and every standard cell on their signal nets, clock
+# nets aside: a new sink on a clock leaf needs no new connection at the
+# leaf's other sinks.
 proc efc_route_seeds { insts } {
   set seeds [dict create]
   foreach inst $insts {
     dict set seeds [$inst getName] $inst
   }
   dict for {name net} [efc_nets_of $insts] {
+    if { [$net getSigType] eq "CLOCK" } {
+      continue
+    }
     foreach iterm [$net getITerms] {
       set other [$iterm getInst]
       if { ![[$other getMaster] isBlock] } {
@@ -39,10 +44,20 @@ proc efc_route_seeds { insts } {
 }
 
 # Destroys the wires of the signal nets of the given cells and of the cells
-# within margin_um of them. Returns the number of nets.
+# within margin_um of them, clock nets aside: a clock net is routed again
+# only where one of the given cells is on it. In run r08c, with the clock
+# root among the neighbours' nets, the incremental global route disabled
+# its non-default rule (GRT-0273) and had not ended after 24 minutes.
+# Returns the number of nets.
 proc efc_unroute_around { block insts margin_um } {
   set touched [efc_neighbours $block $insts $margin_um]
   set nets [efc_nets_of [dict values $touched]]
+  set own [efc_nets_of $insts]
+  dict for {name net} $nets {
+    if { [$net getSigType] eq "CLOCK" && ![dict exists $own $name] } {
+      dict unset nets $name
+    }
+  }
   foreach net [dict values $nets] {
     set wire [$net getWire]
     if { $wire ne "NULL" } {
