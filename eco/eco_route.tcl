@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
   }
 }
 set seeds [efc_route_seeds $changed_insts]
-set destroyed [efc_unroute_around $block $seeds 3.0]
+set destroyed [efc_unroute_around $block $seeds 3.0 $changed_insts]
 foreach name $eco_nets {
   set net [$block findNet $name]
   if { $net ne "NULL" && [$net getWire] ne "NULL" } {

@@ -168,7 +168,7 @@ set changed [llength $changed_insts]
 # cells beside them are routed again
 source [file join [file dirname [info script]] eco_drt.tcl]
 set seeds [efc_route_seeds $changed_insts]
-set nets [efc_unroute_around $block $seeds 3.0]
+set nets [efc_unroute_around $block $seeds 3.0 $changed_insts]
 puts "ECO round $round: $changed cells new, resized or moved, [llength $seeds] cells on their nets, $nets nets to route again"
 efc_clear_no_access $block
 

@@ -44,26 +44,32 @@ proc efc_route_seeds { insts } {
 }
 
 # Destroys the wires of the signal nets of the given cells and of the cells
-# within margin_um of them, clock nets aside: a clock net is routed again
-# only where one of the given cells is on it. In run r08c, with the clock
-# root among the neighbours' nets, the incremental global route disabled
-# its non-default rule (GRT-0273) and had not ended after 24 minutes.
-# Returns the number of nets.
-proc efc_unroute_around { block insts margin_um } {
+# within margin_um of them. Clock nets are routed again only where one of
+# `changed` (the cells that changed) is on them: in runs r08c and r08d a
+# clock net reached through a clock gate among the seeds was routed again,
+# and the incremental global route disabled the clock root's non-default
+# rule (GRT-0273) and had not ended after 24 minutes. Returns the number
+# of nets.
+proc efc_unroute_around { block insts margin_um { changed {} } } {
   set touched [efc_neighbours $block $insts $margin_um]
   set nets [efc_nets_of [dict values $touched]]
-  set own [efc_nets_of $insts]
+  set own [efc_nets_of $changed]
   dict for {name net} $nets {
     if { [$net getSigType] eq "CLOCK" && ![dict exists $own $name] } {
       dict unset nets $name
     }
   }
+  set clocks {}
   foreach net [dict values $nets] {
+    if { [$net getSigType] eq "CLOCK" } {
+      lappend clocks [$net getName]
+    }
     set wire [$net getWire]
     if { $wire ne "NULL" } {
       odb::dbWire_destroy $wire
     }
   }
+  puts "ECO: clock nets routed again: [expr { [llength $clocks] ? [join $clocks] : "none" }]"
   return [dict size $nets]
 }
 
