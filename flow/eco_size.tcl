@@ -43,6 +43,19 @@ proc efc_larger_sizes { master_name } {
   return $names
 }
 
+# A cell whose output drives a clock net belongs to the clock tree, which
+# the sizing leaves alone: in runs r08c to r08e, with it free, the
+# incremental global route after the ECO stopped on the clock root
+# (GRT-0273) and had not ended after 24 minutes.
+proc efc_is_clock_cell { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc efc_swap { inst master_name } {
   $inst swapMaster [[ord::get_db] findMaster $master_name]
 }
@@ -95,10 +108,15 @@ proc efc_electrical_size { slew_ns passes } {
     set count 0
     dict for {name inst} $drivers {
       set larger [efc_larger_sizes [[$inst getMaster] getName]]
+      if { [efc_is_clock_cell $inst] } {
+        dict set stuck $name "[[$inst getMaster] getName], clock tree"
+        continue
+      }
       if { [[$inst getMaster] isBlock] || [llength $larger] == 0 } {
         dict set stuck $name [[$inst getMaster] getName]
         continue
       }
+      puts "ECO sizing: $name [[$inst getMaster] getName] -> [lindex $larger 0]"
       efc_swap $inst [lindex $larger 0]
       dict set swapped $name $inst
       incr count
@@ -109,7 +127,7 @@ proc efc_electrical_size { slew_ns passes } {
     }
   }
   dict for {name master} $stuck {
-    puts "ECO sizing: $name ($master) has no larger size"
+    puts "ECO sizing: $name ($master) left as it is"
   }
   set_max_transition 1.50 [current_design]
   return [dict values $swapped]
@@ -156,7 +174,7 @@ proc efc_setup_size { target_ns passes } {
           continue
         }
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if { [[$inst getMaster] isBlock] || [lsearch -exact $cells $inst] >= 0 } {
+        if { [[$inst getMaster] isBlock] || [efc_is_clock_cell $inst] || [lsearch -exact $cells $inst] >= 0 } {
           continue
         }
         lappend cells $inst
@@ -175,6 +193,7 @@ proc efc_setup_size { target_ns passes } {
         set now [get_property [get_pins $endpoint] slack_max]
         if { $now > $slack + 0.005 && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= min($worst, $now) - 0.001 } {
           set slack $now
+          puts "ECO sizing: [$inst getName] $old -> [lindex $larger 0]"
           dict set swapped [$inst getName] $inst
           incr count
         } else {
