@@ -75,6 +75,21 @@ source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] global_route.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
+
+# The clock tree's non-default rules are taken off before the incremental
+# global route. With them, the incremental route of runs r08c to r08f
+# disabled the clock root's rule (GRT-0273) and had not ended after 24
+# minutes; the sign-off tool's notes report a like stop on a clock net
+# (GRT-0183) that went away so. The routed wires of those nets stay as
+# they are.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "ECO: non-default rule taken off $ndr_nets nets"
 global_route -start_incremental
 
 # Clock pins, on the routed wires' delays: a buffer of its own for each
