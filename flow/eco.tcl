@@ -187,8 +187,12 @@ set nets [efc_unroute_around $block $seeds 3.0 $changed_insts]
 puts "ECO round $round: $changed cells new, resized or moved, [llength $seeds] cells on their nets, $nets nets to route again"
 efc_clear_no_access $block
 
-# The stock stop on overflow applies here too (GRT-0232).
-global_route -end_incremental \
+# The incremental route allows congestion: with the stock stop it did not
+# end in runs r08c to r08g (the last one without the non-default rules),
+# and with congestion allowed it ended at once (GRT-0115) in run r08. The
+# detailed route clears what overflow is left, and its violation count
+# is the measure.
+global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_${round}_congestion.rpt
 efc_detailed_route $block $::env(REPORTS_DIR)/5_4_eco_${round}_drc.rpt
 
