@@ -203,7 +203,10 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
   if { [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${round}_antennas_${pass}.log] == 0 } {
     break
   }
-  repair_antennas -iterations 5 -ratio_margin 30
+  # Congestion allowed as in the incremental route above: without it, the
+  # repair's own incremental route left guides that the detailed route
+  # refused (DRT-0352, run r08's final round).
+  repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
   efc_detailed_route $block $::env(REPORTS_DIR)/5_4_eco_${round}_antenna_drc_${pass}.rpt
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${round}_antennas.log
