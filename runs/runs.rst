@@ -13,23 +13,29 @@ record beside this file.
 
 .. table:: Table 1. Runs
 
-   ===  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
-   Run  Commit   Stage reached       WNS (ns)  TNS (ns)  Hold    GR overflow  DRC  Cell area    Decided
-   ===  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
-   r01  2930e16  synthesis           n/a       n/a       n/a     n/a          n/a  388,974 um2  LANES = 8, outline from A
-   r02  449ac4e  detailed placement  +0.71     0.00      n/a     30,697       n/a  526,138 um2  timing at placement met,
-                                                                                                channels and band congested
-   r03  c73b074  trial global route  +0.63     0.00      n/a     993          n/a  n/a          orientation, corridors and
-                                                                                                widths of the outline
-   r04  8f897bf  GDS, sign-off run   +0.327    0.00      +0.016  27           0    475,316 um2  first full pass: 26 checks
-                                                                                                pass, 3 fail (pending)
-   r05  bba4af0  trial global route  n/a       n/a       n/a     1,221        n/a  n/a          central arrangement, probe
-                                                                                                table south, 610 um band
-   r06  58799b8  detailed route      +0.006    0.00      n/a     46           n/a  n/a          row 1 raised; 0 router
-                                                                                                violations, no verdict yet
-   r07  edec3c7  GDS, sign-off run   -0.205    -0.334    +0.043  0            0    480,404 um2  gcell rule for dout1 edges;
-                                                                                                SIGNOFF FAIL, ECO rounds off
-   ===  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
+   ====  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
+   Run   Commit   Stage reached       WNS (ns)  TNS (ns)  Hold    GR overflow  DRC  Cell area    Decided
+   ====  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
+   r01   2930e16  synthesis           n/a       n/a       n/a     n/a          n/a  388,974 um2  LANES = 8, outline from A
+   r02   449ac4e  detailed placement  +0.71     0.00      n/a     30,697       n/a  526,138 um2  timing at placement met,
+                                                                                                 channels and band congested
+   r03   c73b074  trial global route  +0.63     0.00      n/a     993          n/a  n/a          orientation, corridors and
+                                                                                                 widths of the outline
+   r04   8f897bf  GDS, sign-off run   +0.327    0.00      +0.016  27           0    475,316 um2  first full pass: 26 checks
+                                                                                                 pass, 3 fail (pending)
+   r05   bba4af0  trial global route  n/a       n/a       n/a     1,221        n/a  n/a          central arrangement, probe
+                                                                                                 table south, 610 um band
+   r06   58799b8  detailed route      +0.006    0.00      n/a     46           n/a  n/a          row 1 raised; 0 router
+                                                                                                 violations, no verdict yet
+   r07   edec3c7  GDS, sign-off run   -0.205    -0.334    +0.043  0            0    480,404 um2  gcell rule for dout1 edges;
+                                                                                                 SIGNOFF FAIL, ECO rounds off
+   r08a  fd130a9  GDS, sign-off run   -0.294    -0.509    +0.001  0            0    482,350 um2  first ECO round: slew 703 to
+                                                                                                 174 pins; port skew is to
+                                                                                                 all registers' mean
+   r08   1757ccd  ECO detailed route  n/a       n/a       n/a     allowed      0    n/a          chain ends moved, sizing on
+                                                                                                 the extraction; stopped at
+                                                                                                 DRT-0352 after antennas
+   ====  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
 
 The global route overflow of r02, r03 and r05 is that of a trial global
 route of the global placement; r03's row is its last trial and r05's its
@@ -44,4 +50,11 @@ by ``make picture`` and reduced to 640 pixels wide with ImageMagick. The
 picture ``img/routed.png`` is ORFS's final routing view of r04
 (``final_routing.webp.png`` of the final report), reduced to 800 pixels
 wide. The picture ``img/r07_routed.png`` is the same view of r07, reduced
-with ImageMagick to 800 pixels wide.
+with ImageMagick to 800 pixels wide, and ``img/r08_routed.png`` that of
+r08a.
+
+r08a and r08 are ECO rounds on r07's routed database (record
+``r08_eco_rounds.rst``): their global route is r07's, and r08's ECO round
+routes incrementally with congestion allowed, so its overflow column says
+so; its DRC column is the detailed router's count before the antenna
+repair, and it reached no sign-off.

@@ -10,89 +10,96 @@ clears the results over AXI4-Lite. The block is one flat level,
 `gianyar_efc`, in sky130hd at 75 MHz. Its sign-off timing is therefore the
 flat timing: there is no partition and no timing view between levels.
 
-![Routed design, run r07](runs/img/r07_routed.png)
+![Routed design, run r08a](runs/img/r08_routed.png)
 
 ## Status
 
-Nothing is signed off. The last whole sign-off run is that of run r07
-(`runs/r07_gcell_rule.rst`), on the central outline of the floorplan
-document, built stage by stage with every stage rebuilt from synthesis
-on, on commits 6e1ec1a to edec3c7 (the flow files of the final database are those of
-commit edec3c7) and judged by `signoff run signoff/gianyar_efc.toml -j 7
---record`. It ended **SIGNOFF FAIL** (24 checks passed; slack, clocks and electrical failed; antenna and goals open; electrical also failed on the scan port buffers' pending row, which had nothing left to cover and has since been removed). Timing misses setup at
-ss_100C_1v60 by 0.205 ns on two endpoints (a path from u_parser[7] to
-u_parser[0], and the output scan_out[3]), the clk_core port registers
-spread by 0.691 ns against 0.5 ns, and 703 pins exceed the slew limit and
-27 the capacitance limit at ss_100C_1v60, because the repair rounds after
-detailed routing are off: each try of the first round stopped in its
-detailed route on a flop's reset pin without an access point (DRT-1231),
-and its cause was not found. The table gives r07's figures except where a
-row names another run.
+Nothing is signed off. The last whole sign-off run is that of run r08a
+(`runs/r08_eco_rounds.rst`): run r07's routed database (stages built on
+commits 6e1ec1a to edec3c7) taken through one ECO round with the scripts
+of commit fd130a9 and the finish stage, judged by `signoff run
+signoff/gianyar_efc.toml -j 7 --record`. It ended **SIGNOFF FAIL** (24
+checks passed; slack and clocks failed; antenna, electrical and goals
+open). Setup misses at ss_100C_1v60 by 0.294 ns on one path (u_parser[7]
+to u_parser[0] through the arbiter), the clk_core port registers lie up
+to 0.706 ns from the clock's mean arrival against 0.5 ns, and 174 pins
+exceed the slew limit and 11 the capacitance limit at ss_100C_1v60. The
+ECO stage as committed now (chain ends moved to registers near the
+clock's mean, sizing on the extracted wires) routed with 0 violations in
+run r08 but stopped after its antenna repair (DRT-0352) before writing its
+database; the fix for that stop (commit ae9a3aa) has not run. The
+table gives r08a's figures except where a row names another run.
 
 | Target (customer's requirements)                    | Measured                                                   | Source                 |
 |-----------------------------------------------------|------------------------------------------------------------|------------------------|
-| Core clock 75 MHz at ss_100C_1v60 with 5% OCV       | setup slack -0.205 ns (func, 2 of 17,203 endpoints) and -0.162 ns at scan_out[3]: **fails** | r07 sign-off `slack` |
-| Hold met at every corner                            | hold slack +0.043 ns at ff_n40C_1v95, +0.107 ns at tt, +0.287 ns at ss, both modes | r07 sign-off `slack`   |
-| Uncertainty 0.4 ns setup, 50 ps hold                | in both SDCs; `sdc` passes                                 | r07 sign-off           |
-| DSP clock 52.992 MHz, asynchronous                  | `crossings`, `constrained` and `exceptions` pass           | r07 sign-off           |
-| AXI4-Lite clock = core / 2, synchronous             | clk_axi mean within -0.063 ns of clk_core's at ss (-0.045 tt, -0.030 ff) | r07 own clock report |
-| Report streams 10.4 ns, AXI4-Lite 10.7 ns, strobe 4.7 ns | port budgets in the SDC; `sdc` passes; clk_core port skew 0.691 ns against 0.5 ns: **fails** | r07 sign-off `clocks` |
-| Modes: functional, scan shift at 25 MHz             | both modes timed; 10 chains flushed on the final netlist   | r07 sign-off, own scan flush |
-| Insertion delay at most 3.5 ns at ss                | 3.900 ns at ss (2.240 at tt, 1.540 at ff), extracted: **open** | r07 own clock report |
-| Skew at most 0.6 ns at ss                           | 1.239 ns at ss, 0.700 at tt (0.483 at ff), extracted: **open** | r07 own clock report |
-| Clock-pin slew at most 150 ps at tt                 | 247 ps on 4 of 7,779 pins: **open**                        | r07 sign-off `clocks`  |
+| Core clock 75 MHz at ss_100C_1v60 with 5% OCV       | setup slack -0.294 ns (func, 2 of 17,203 endpoints): **fails** | r08a sign-off `slack` |
+| Hold met at every corner                            | hold slack +0.001 ns at ff_n40C_1v95 (both modes), every hold item passes | r08a sign-off `slack` |
+| Uncertainty 0.4 ns setup, 50 ps hold                | in both SDCs; `sdc` passes                                 | r08a sign-off          |
+| DSP clock 52.992 MHz, asynchronous                  | `crossings`, `constrained` and `exceptions` pass           | r08a sign-off          |
+| AXI4-Lite clock = core / 2, synchronous             | clk_axi mean within -0.041 ns of clk_core's at ss (-0.033 tt, -0.021 ff) | r08a own clock report |
+| Report streams 10.4 ns, AXI4-Lite 10.7 ns, strobe 4.7 ns | port budgets in the SDC; `sdc` passes; clk_core port skew 0.706 ns against 0.5 ns: **fails** | r08a sign-off `clocks` |
+| Modes: functional, scan shift at 25 MHz             | both modes timed; 10 chains flushed on the final netlist   | r08a sign-off, own scan flush |
+| Insertion delay at most 3.5 ns at ss                | 3.913 ns at ss (2.248 at tt, 1.546 at ff), extracted: **open** | r08a own clock report |
+| Skew at most 0.6 ns at ss                           | 1.199 ns at ss, 0.706 at tt (0.488 at ff), extracted: **open** | r08a own clock report |
+| Clock-pin slew at most 150 ps at tt                 | passes (247 ps on 4 pins in r07; a buffer at each such pin) | r08a sign-off `clocks` |
 | Utilization 44% at the start, aspect 1.0 to 1.25    | 35.6% at the floorplan, aspect 1.084; die 3.844 mm2 against 3.62: **open** | r05, r06 floorplan check |
-| Pins: streams west, AXI4-Lite north, clocks SW      | all 228 ports on their planned edges                       | r07 floorplan check    |
-| Signals on met1 to met4, grid on met4 and met5      | router violations 0; `routing` passes                      | r07 sign-off           |
-| DRC and LVS                                         | DRC 0 (kit deck); LVS passes, SRAMs as the kit's black boxes | r07 sign-off           |
-| Antennas                                            | 4 nets over the ratio: **open**                            | r07 sign-off `antenna` |
-| Slew, capacitance, port buffers                     | 703 slew and 27 capacitance pins at ss: **open**; port buffers pass | r07 sign-off `electrical` |
-| Static IR drop at most 3% per rail                  | 0.807% (14.5 mV) at 114.7 mW, fed at every met5 strap | r07 sign-off `ir`      |
+| Pins: streams west, AXI4-Lite north, clocks SW      | all 228 ports on their planned edges                       | r08a floorplan check   |
+| Signals on met1 to met4, grid on met4 and met5      | router violations 0; `routing` passes                      | r08a sign-off          |
+| DRC and LVS                                         | DRC 0 (kit deck); LVS passes, SRAMs as the kit's black boxes | r08a sign-off         |
+| Antennas                                            | 2 nets over the ratio: **open**                            | r08a sign-off `antenna` |
+| Slew, capacitance, port buffers                     | 174 slew and 11 capacitance pins at ss: **open**; port buffers pass | r08a sign-off `electrical` |
+| Static IR drop at most 3% per rail                  | 0.817% (14.7 mV, VSS) at 114.75 mW, fed at every met5 strap | r08a sign-off `ir`     |
 | Sustained rate, 8000 pair updates per kcycle        | 8000 (round change gap 3 cycles)                           | bench, workload run    |
-| About 34,000 cells (ceiling 68,000)                 | 49,228 synthesized; `size` passes                          | r07 sign-off           |
-| Functional ECO                                      | provision checked (free area, clock leaves, chain record) on the final database; the ECO itself not yet run on it | r07 own ECO check |
+| About 34,000 cells (ceiling 68,000)                 | 49,228 synthesized; `size` passes                          | r08a sign-off          |
+| Functional ECO                                      | provision checked (free area, clock leaves, chain record) on the final database; the ECO itself not yet run on a final base | r08a own ECO check |
 
 Closed: the RTL (frozen, below), the bench (coverage, mutants and the
-function checks pass in the r07 run), gate simulation, equivalence,
-crossings, structure, routing, macros, placement, the power grid and the
-sign-off's corners on the r07 layout; global routing without overflow and
-with the stock stop (run r07); scan port buffers. The own checks on the
-final database: scan flush of all 10 chains passes, the floorplan check
-passes, the ECO provision check passes for all eight lanes, and the four-state reset check passes (4 of 4); the own clock report fails on insertion delay and skew (above). The hand-off views of the base build and read back
-(`make views-handoff`, models within 2 ps of the block's own port timing
-at each corner), and each of their checks was seen to fail on a planted
-fault (`tests/test_views_handoff.sh`, 6 passed). `make ci` on a clean
-clone of commit a6c9bf4 with an empty HOME gave 8 passed, 0 failed in 41
-minutes.
+function checks pass in the r08a run), gate simulation, equivalence,
+crossings, structure, routing, macros, placement, the power grid, power
+(114.75 mW) and the sign-off's corners on the r08a layout; global routing
+without overflow and with the stock stop (run r07); scan port buffers;
+clock-pin slew (a buffer of its own at each register clock pin over 200
+ps at ss_100C_1v60). The own checks on r08a's final database: scan flush
+of all 10 chains, the floorplan check, the ECO provision check (8 lanes)
+and the four-state reset check (4 of 4) pass; the own clock report fails
+on insertion delay and skew (above). The hand-off views of the base
+(r07's database) build and read back (`make views-handoff`, models within
+2 ps of the block's own port timing at each corner), and each of their
+checks was seen to fail on a planted fault (`tests/test_views_handoff.sh`,
+6 passed). `make ci` on a clean clone passed on the last landing (commit
+44eaf59, 1,943 s).
 
 Open, in `signoff/pending` or below:
 
-* Setup at ss_100C_1v60 (-0.205 ns, 2 endpoints) and the clk_core port
-  skew (0.691 ns against 0.5 ns): not in the pending list, so the verdict
-  is a fail. Both wait for the repair rounds after routing.
-* The repair rounds after detailed routing (`ECO_ROUNDS`, off by default):
-  each try stopped on DRT-1231 (run r07, section 6). Slew (703 pins),
-  capacitance (27 pins) and antennas (4 nets) stay open until they run.
+* Setup at ss_100C_1v60 (-0.294 ns on one path) and the clk_core port
+  skew (0.706 ns against 0.5 ns): not in the pending list, so the verdict
+  is a fail. The committed ECO stage answers both: in a session on r08a's
+  database with sign-off's extraction its sizing took setup to +0.235 ns,
+  and in run r08's final round the chain ends moved left the clk_core
+  port registers within 0.311 ns of the mean; neither has reached a
+  sign-off run.
+* The ECO stage as committed has not completed a run: run r08's final
+  round stopped on DRT-0352 after its antenna repair, and its incremental
+  global route needs `-allow_congestion` (with the stock stop it did not
+  end in five versions of the round; run r08, section 5).
+* Slew (174 pins) and capacitance (11 pins) at ss_100C_1v60, and 2 nets
+  over the antenna ratio (r08a). Bank 2's din0[12] net routes 2.7 mm round
+  its bank and stays over the slew limit on a buf_16.
 * Die 3.844 mm2 against the specification's 3.62 mm2, and utilization
   35.6% against 44%. Three arrangements and six changes at 3.62 mm2 left
   4,706 to 25,068 tracks of trial overflow (run r05).
-* clk_core insertion delay 3.900 ns and skew 1.239 ns at ss (skew 0.700 ns
+* clk_core insertion delay 3.913 ns and skew 1.199 ns at ss (skew 0.706 ns
   at tt), against 3.5 and 0.6 ns, after four attempts (runs r04, r06,
   r07): the latest branch is seven stages from the pin.
-* Clock-pin slew at tt: 247 ps on 4 pins.
-* `make signoff` from a clean clone without a stop. One was started on a
-  clean clone of commit a6c9bf4 with build/ empty (`NUM_CORES=6`, 230
-  minutes to its stop). It stopped in the ECO stage as the stage-by-stage
-  run did; the clone was fast-forwarded to each fix of that stage (commits
-  649051f to edec3c7, which change only the ECO stage and its default) and
-  `make signoff` was started again, resuming from the ECO stage, three
-  times more. The last one ran the finish and the sign-off run: SIGNOFF
-  FAIL, with 95 of its 96 figures equal to the stage-by-stage run's (the
-  other is the RTL simulation's time), plus a `record` failure against the
-  figures of run r04 that its commit held (runs/r07_gcell_rule.rst,
-  section 9). Its own checks had not all ended when this state was landed.
-* The second revision's layout and sign-off, and release 1.0: the ECO stage
-  (`make eco-layout`) has not run on the final database.
+* `make signoff` from a clean clone without a stop. One ran on a clean
+  clone of commit a6c9bf4 with build/ empty (`NUM_CORES=6`, 230 minutes to
+  its stop); it stopped in the ECO stage as the stage-by-stage run did, was
+  fast-forwarded to each fix of that stage and restarted three times, and
+  its sign-off verdict and 95 of its 96 figures equalled r07's (run r07's
+  record, section 9). None has run since the ECO stage changed.
+* The second revision's layout and sign-off, and release 1.0: the
+  functional ECO (`make eco-layout`) waits for a final base. A trial on
+  r08a's database is described in run r08's record only where it ran.
 * Four mutants of the top-level bench survive (test plan, section 7); the
   W2 priority survivor is killed by the lane pipeline bench, and one mutant
   of that bench (`w1_valid` in the lane enable) survives.
