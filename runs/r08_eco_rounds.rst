@@ -289,6 +289,19 @@ run ended:
 
    SIGNOFF FAIL gianyar_efc (not signed off): 24 passed; failed: slack, clocks; open: antenna, electrical, goals; not applicable: frozen, rebuilt, levels, faults, record
 
+.. table:: Table 4. Worst slack, run r08a sign-off (ns)
+
+   =====  ==============  ==============  ==============
+   Mode   Corner          Setup           Hold
+   =====  ==============  ==============  ==============
+   func   ss_100C_1v60    -0.294          +0.089
+   func   tt_025C_1v80    +1.815          +0.012
+   func   ff_n40C_1v95    +2.218          +0.001
+   shift  ss_100C_1v60    +3.709          +0.089
+   shift  tt_025C_1v80    +6.973          +0.012
+   shift  ff_n40C_1v95    +8.219          +0.001
+   =====  ==============  ==============  ==============
+
 Setup fails at func ss_100C_1v60 only, by 0.294 ns (2 of 17,203
 endpoints, 0.509 ns in all); every other setup item and every hold item
 passed. The worst hold slack is +0.001 ns at ff_n40C_1v95 in both modes,
@@ -308,7 +321,24 @@ The own checks on r08a's final database: scan flush 10 of 10 chains,
 four-state reset 4 of 4, the floorplan check and the ECO provision check
 (8 lanes) pass.
 
-7 Next
+7 Functional ECO trial on r08a's database
+=========================================
+
+``make eco-patch eco-route eco-finish eco-check eco-report
+ECO_VARIANT=rev2trial ECO_THREADS=5`` ran on r08a's final database as a
+trial of the ECO stage's route steps (r08a is not a final base, so this is
+no result of the second revision). The patch added 40 cells (8 flops),
+removed none, reconnected 16 pins and touched 76 nets, and the patched
+database equalled the new netlist at 12,325 endpoints. The route took
+three sessions: the first stopped on DRT-1231 at u_parser[7]
+first_tone[11] RESET_B, the second on u_fifo[2] storage[9] RESET_B, and
+the third, with the nets within 5 um of both pins routed again (67 nets),
+routed 4,348 nets with 0 violations in 1,930 s. Its antenna repair
+inserted 252 diodes, and the route after it was still running when this
+record was written, so the finish, the equivalence check and the counts
+of the trial were not reached.
+
+8 Next
 ======
 
 Run the ECO stage as committed (``make eco`` on r07's routed database,

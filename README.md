@@ -33,7 +33,7 @@ table gives r08a's figures except where a row names another run.
 | Target (customer's requirements)                    | Measured                                                   | Source                 |
 |-----------------------------------------------------|------------------------------------------------------------|------------------------|
 | Core clock 75 MHz at ss_100C_1v60 with 5% OCV       | setup slack -0.294 ns (func, 2 of 17,203 endpoints): **fails** | r08a sign-off `slack` |
-| Hold met at every corner                            | hold slack +0.001 ns at ff_n40C_1v95 (both modes), every hold item passes | r08a sign-off `slack` |
+| Hold met at every corner                            | hold slack +0.001 ns at ff_n40C_1v95, +0.012 ns at tt, +0.089 ns at ss, both modes | r08a sign-off `slack` |
 | Uncertainty 0.4 ns setup, 50 ps hold                | in both SDCs; `sdc` passes                                 | r08a sign-off          |
 | DSP clock 52.992 MHz, asynchronous                  | `crossings`, `constrained` and `exceptions` pass           | r08a sign-off          |
 | AXI4-Lite clock = core / 2, synchronous             | clk_axi mean within -0.041 ns of clk_core's at ss (-0.033 tt, -0.021 ff) | r08a own clock report |
@@ -66,8 +66,8 @@ on insertion delay and skew (above). The hand-off views of the base
 (r07's database) build and read back (`make views-handoff`, models within
 2 ps of the block's own port timing at each corner), and each of their
 checks was seen to fail on a planted fault (`tests/test_views_handoff.sh`,
-6 passed). `make ci` on a clean clone passed on the last landing (commit
-44eaf59, 1,943 s).
+6 passed). `make ci` on a clean clone of commit ab8b719 with an empty HOME gave 8
+passed, 0 failed in 30 minutes.
 
 Open, in `signoff/pending` or below:
 
@@ -98,8 +98,10 @@ Open, in `signoff/pending` or below:
   its sign-off verdict and 95 of its 96 figures equalled r07's (run r07's
   record, section 9). None has run since the ECO stage changed.
 * The second revision's layout and sign-off, and release 1.0: the
-  functional ECO (`make eco-layout`) waits for a final base. A trial on
-  r08a's database is described in run r08's record only where it ran.
+  functional ECO (`make eco-layout`) waits for a final base. A trial of
+  its route on r08a's database routed with 0 violations in its third
+  session (two pins without access, DRT-1231) and had not ended its
+  antenna repair when this state was landed (run r08's record, section 7).
 * Four mutants of the top-level bench survive (test plan, section 7); the
   W2 priority survivor is killed by the lane pipeline bench, and one mutant
   of that bench (`w1_valid` in the lane enable) survives.
