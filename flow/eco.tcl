@@ -13,11 +13,11 @@ set block [ord::get_db_block]
 set round $::env(EFC_ECO_ROUND)
 set dbu [$block getDbUnitsPerMicron]
 
-# Every corner's delays from the routed wires, extracted by eco_spef.tcl
-# under the instance names that the router left
+# Each corner's delays from the routed wires, extracted by eco_spef.tcl
+# with that corner's rules under the instance names that the router left
 proc efc_read_parasitics { } {
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(EFC_ECO_IN).spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(EFC_ECO_IN).$corner.spef
   }
 }
 
