@@ -117,8 +117,11 @@ would take the else branch, so the check is stricter than on the RTL.
 ``scripts/clock_report.tcl`` measures the clock trees on the routed database
 in one OpenROAD session for each of the corners ss_100C_1v60, tt_025C_1v80
 and ff_n40C_1v95, with the SRAMs' typical view at each. Parasitics are
-extracted with the platform's ``rcx_patterns.rules`` (one nominal RC corner
-at all three), or read from a given SPEF, and the functional SDC is read
+extracted with the kit's OpenRCX rules for the corner's process (maximum at
+ss_100C_1v60, nominal at tt_025C_1v80, minimum at ff_n40C_1v95) and the
+kit's resistance per contact and via cut, which the technology LEF leaves
+out; until run r09 one extraction with the platform's typical rules served
+all three. Parasitics may instead be read from a given SPEF. The functional SDC is read
 with the clock tree marked as built. For every clock the register,
 clock-gate and SRAM clock pins are counted, and the minimum, mean and
 maximum propagated latency from the clock port is given, taken midway

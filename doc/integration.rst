@@ -179,8 +179,8 @@ content of its inputs changes.
    gianyar_efc.lef                     abstract: pins, obstructions on met1 to met5, and the
                                        met4 and met5 grid straps as supply pins
    gianyar_efc.v                       final netlist, without fill, tap and decap cells
-   gianyar_efc_CORNER.spef             parasitics, one extraction with the kit's rules, written
-                                       under each corner's name
+   gianyar_efc_CORNER.spef             parasitics of each corner, extracted with the kit's rules
+                                       for its process corner and resistance per via cut
    gianyar_efc_CORNER.lib              timing model at ss_100C_1v60, tt_025C_1v80 and
                                        ff_n40C_1v95, each written in a session with that corner
                                        alone

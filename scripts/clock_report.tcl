@@ -28,7 +28,13 @@ set match_max     [setting CLOCK_MATCH_MAX     0.6]
 
 set platform  $::env(FLOW_HOME)/platforms/sky130hd
 set cell_lib  $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-set rules     $platform/rcx_patterns.rules
+# The kit's extraction rules for the corner's process (maximum at the slow
+# corner, minimum at the fast one), as the ECO stage extracts
+set rules_for [dict create ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min]
+if {![dict exists $rules_for $corner]} {
+  error "no extraction rules for corner $corner"
+}
+set rules     $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $rules_for $corner].calibre
 set sram_libs [lsort [glob -nocomplain $views/*.lib]]
 
 # =============================================================================
@@ -106,12 +112,17 @@ if {$spef ne ""} {
   if {[llength $unrouted]} {
     error "[llength $unrouted] clock nets have no wires (first [lindex $unrouted 0]): the database is not routed, use the estimate"
   }
+  # The technology LEF gives contacts and vias no resistance: the kit's
+  # figure per cut is set before extraction.
+  dict for {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rules
   set extracted $out/$corner.spef
   write_spef $extracted
   read_spef $extracted
-  set source "extracted (extract_parasitics with rcx_patterns.rules), kept as [file tail $extracted]"
+  set source "extracted (extract_parasitics with [file tail $rules]), kept as [file tail $extracted]"
 }
 
 # Dummy clock loads drive nothing and stay unannotated, so only nets that

@@ -26,7 +26,10 @@ HANDOFF_SDC_shift  ?= $(ROOT)/constraints/gianyar_efc_shift.sdc
 HANDOFF_MODEL_MODE ?= func
 HANDOFF_MACROS     ?= sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 HANDOFF_MACRO_LIBS ?= $(foreach macro,$(HANDOFF_MACROS),$(VIEWS)/$(macro)_TT_1p8V_25C.lib)
-HANDOFF_RCX        ?= $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+# The kit's extraction rules, one file per process corner: maximum at
+# ss_100C_1v60, nominal at tt_025C_1v80, minimum at ff_n40C_1v95
+HANDOFF_RCX_DIR    ?= $(PDK_ROOT)/sky130A/libs.tech/openlane
+HANDOFF_RCX        = $(foreach rule,max nom min,$(HANDOFF_RCX_DIR)/rules.openrcx.sky130A.$(rule).calibre)
 HANDOFF_THREADS    ?= 2
 
 # Ports whose model timing is compared with the block, a few of each
@@ -76,7 +79,7 @@ HANDOFF_VIEWS = $(HANDOFF_STEM).gds $(HANDOFF_STEM).lef $(HANDOFF_STEM).v $(HAND
 HANDOFF_ENV = FLOW_HOME=$(FLOW_HOME) HANDOFF_DESIGN=$(HANDOFF_DESIGN) HANDOFF_OUT=$(HANDOFF_OUT) \
 	HANDOFF_ODB=$(HANDOFF_RESULTS)/6_final.odb HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
 	HANDOFF_LIB_DIR=$(HANDOFF_LIB_DIR) HANDOFF_MACRO_LIBS="$(HANDOFF_MACRO_LIBS)" \
-	HANDOFF_RCX=$(HANDOFF_RCX) HANDOFF_MODEL_MODE=$(HANDOFF_MODEL_MODE) HANDOFF_MODEL_SDC=$(HANDOFF_MODEL_SDC)
+	HANDOFF_RCX="$(HANDOFF_RCX)" HANDOFF_MODEL_MODE=$(HANDOFF_MODEL_MODE) HANDOFF_MODEL_SDC=$(HANDOFF_MODEL_SDC)
 
 OPENROAD_BATCH = openroad -no_splash -threads $(HANDOFF_THREADS) -exit
 
