@@ -85,9 +85,17 @@ eco_time "global route"
 efc_detailed_route $block $::env(REPORTS_DIR)/eco_drc.rpt
 eco_time "detailed route"
 
-# Rerouted long nets can break the antenna rule again
-repair_antennas -iterations 5 -ratio_margin 30
-efc_detailed_route $block $::env(REPORTS_DIR)/eco_antenna_drc.rpt
+# Rerouted long nets can break the antenna rule again. Repair and route
+# repeat, at most three times, while any net is over, as in the base's ECO
+# stage; congestion is allowed in the repair's own incremental route, whose
+# guides the detailed route otherwise refused there (DRT-0352, run r08).
+for { set pass 1 } { $pass <= 3 } { incr pass } {
+  if { [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$pass.log] == 0 } {
+    break
+  }
+  repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+  efc_detailed_route $block $::env(REPORTS_DIR)/eco_antenna_drc_$pass.rpt
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 eco_time "antennas"
 
