@@ -102,7 +102,7 @@ $(STAMPS)/route.sum: $(STAMPS)/cts.sum FORCE
 	$(call write_stamp,$(ROUTE_INPUTS),,$(STAMPS)/cts.sum)
 
 $(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
-	$(call write_stamp,$(ECO_INPUTS),,$(STAMPS)/route.sum)
+	$(call write_stamp,$(ECO_INPUTS),ECO_ROUNDS=$(ECO_ROUNDS),$(STAMPS)/route.sum)
 
 $(STAMPS)/finish.sum: $(STAMPS)/eco.sum FORCE
 	$(call write_stamp,$(FINISH_INPUTS),,$(STAMPS)/eco.sum)
@@ -168,7 +168,9 @@ $(RESULTS)/5_3_routed.odb: $(STAMPS)/route.sum | $(RESULTS)/4_cts.odb
 # most ECO_ROUNDS times. In run r07 the rounds stopped in the detailed
 # route on a reset pin left without an access point (DRT-1231); the route
 # now clears the wires around such a pin and routes again (run r08).
-ECO_ROUNDS ?= 1
+# Run r09's first round left setup at -0.459 ns after its route of 13,455
+# nets, so a second round sizes on the extraction of the new wires.
+ECO_ROUNDS ?= 2
 
 # A session whose detailed route stops on a pin without an access point
 # (DRT-1231) lists the pin in EFC_NO_ACCESS and is run again, at most four

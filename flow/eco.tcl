@@ -127,12 +127,20 @@ foreach clock [all_clocks] {
 # resizer can buffer (in run r08's first round this alone took the slew
 # misses from 703 pins to 174 at sign-off), then sizing on the extraction
 # (flow/eco_size.tcl) for what that estimate misses, with the slew limit
-# tightened to 1.3 ns and the setup target at 0.2 ns for the gap to
-# sign-off's slow-corner extraction (-0.085 ns here against -0.205 ns at
-# sign-off in run r07), and hold repair last.
-estimate_parasitics -placement
-efc_violations "placement estimate"
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+# tightened to 1.3 ns and the setup target at 0.2 ns for what the route
+# after the round changes (run r09: +0.074 ns on the extraction before
+# its route, -0.459 ns at sign-off after it), and hold repair last.
+#
+# The placement estimate serves the first round only. A later round starts
+# from a database already repaired on its extraction, where the estimate
+# asks for buffers that the extraction does not: in run r09 the first
+# round left 4 slew and 2 capacitance pins at sign-off, and its setup miss
+# (-0.459 ns) is one for sizing on the new wires.
+if { $round == 1 } {
+  estimate_parasitics -placement
+  efc_violations "placement estimate"
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+}
 efc_read_parasitics
 efc_violations "extracted wires, new nets on the placement estimate"
 source [file join [file dirname [info script]] eco_size.tcl]
