@@ -145,6 +145,11 @@ efc_read_parasitics
 efc_violations "extracted wires, new nets on the placement estimate"
 source [file join [file dirname [info script]] eco_size.tcl]
 efc_electrical_size 1.30 6
+# Hold delay cells are judged from the second round on, once the wires
+# of the chains moved in the first round are routed and extracted.
+if { $round > 1 } {
+  efc_delay_cell_swap 0.20 0.05
+}
 efc_setup_size 0.20 4
 repair_timing -hold -hold_margin 0.05 -verbose
 efc_violations "repaired"

@@ -209,3 +209,71 @@ proc efc_setup_size { target_ns passes } {
   }
   return [dict values $swapped]
 }
+
+# A hold delay cell on a path to an endpoint under `target_ns` of setup
+# slack is tried as a faster cell of the same pins (the faster delay cells,
+# then buf_2), fastest first. A swap stays if the endpoint gains 5 ps of
+# setup, its hold slack at every corner stays at `hold_margin_ns` or more,
+# and the worst setup and hold slack of the design do not fall. In run r09
+# the chain heads that the first round moved to registers near the clock's
+# mean kept the hold cells put in for the lane read registers before them:
+# scan_in[3] reached its new head through a dlygate4sd3_1 of 1.21 ns at
+# ss_100C_1v60 and missed setup by 0.261 ns in the functional mode.
+# Returns the instances swapped.
+proc efc_delay_cell_swap { target_ns hold_margin_ns } {
+  set faster {sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__dlygate4sd1_1
+    sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1}
+  set swapped [dict create]
+  set tried [dict create]
+  # The paths are read out as pin names first: a swap to another cell
+  # rebuilds the timing graph's edges there, and a path object kept across
+  # it crashed the session (run r10's first try).
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 \
+                      -endpoint_path_count 1 -slack_max $target_ns] {
+    set names {}
+    foreach pin [[$path_end path] pins] {
+      if { [get_property $pin direction] eq "output" } {
+        lappend names [get_full_name $pin]
+      }
+    }
+    lappend paths [list [get_full_name [$path_end pin]] $names]
+  }
+  foreach path $paths {
+    lassign $path endpoint names
+    foreach name $names {
+      set pin [get_pins -quiet $name]
+      if { $pin eq "" } {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set old [[$inst getMaster] getName]
+      set rank [lsearch -exact $faster $old]
+      if { $rank <= 0 || [dict exists $tried [$inst getName]] || [efc_is_clock_cell $inst] } {
+        continue
+      }
+      dict set tried [$inst getName] 1
+      set slack [get_property [get_pins $endpoint] slack_max]
+      set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      foreach candidate [lrange $faster 0 [expr { $rank - 1 }]] {
+        efc_swap $inst $candidate
+        set now [get_property [get_pins $endpoint] slack_max]
+        set hold [get_property [get_pins $endpoint] slack_min]
+        set design_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        set design_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        if { $now > $slack + 0.005 && $hold >= $hold_margin_ns
+             && $design_setup >= min($worst_setup, $now) - 0.001
+             && $design_hold >= min($worst_hold, $hold_margin_ns) } {
+          puts [format "ECO delay cell: %s %s -> %s, endpoint %s setup %.3f -> %.3f ns, hold %.3f ns" \
+            [$inst getName] $old $candidate $endpoint $slack $now $hold]
+          dict set swapped [$inst getName] $inst
+          break
+        }
+        efc_swap $inst $old
+      }
+    }
+  }
+  puts "ECO delay cells: [dict size $swapped] made faster"
+  return [dict values $swapped]
+}
