@@ -77,16 +77,17 @@ The block's timing includes that skew as uncertainty between the two.
 The insertion delay of each clock, for balance with the DSP cluster, is
 listed in Table 4 as the mean latency from the pin to the register clock
 pins, with the largest in brackets. These figures come from the own clock
-report on the final database of run r07 with extracted wires.
+report on the final database of run r10 (the base revision), with each
+corner's wires extracted by the kit's rules for its process corner.
 
-.. table:: Table 4. Mean (largest) insertion delay to the registers, run r07, extracted
+.. table:: Table 4. Mean (largest) insertion delay to the registers, run r10, extracted
 
    =========  ===============  ===============  ===============
    Clock      ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
    =========  ===============  ===============  ===============
-   clk_core   3.232 (3.900) ns 1.884 (2.240) ns 1.304 (1.540) ns
-   clk_axi    3.169 (3.179) ns 1.839 (1.846) ns 1.274 (1.280) ns
-   clk_dsp    2.577 (2.659) ns 1.483 (1.535) ns 1.016 (1.051) ns
+   clk_core   3.363 (4.074) ns 1.888 (2.255) ns 1.246 (1.477) ns
+   clk_axi    3.249 (3.260) ns 1.832 (1.839) ns 1.217 (1.223) ns
+   clk_dsp    2.845 (3.077) ns 1.589 (1.710) ns 1.029 (1.107) ns
    =========  ===============  ===============  ===============
 
 4 Port budgets
@@ -133,7 +134,7 @@ holds the internal resets inactive. Shift runs at 25 MHz on all three
 clocks, and chains of one clock are balanced within 10%. The chain order is
 written by the flow as ``scan_chains.txt`` in its results folder.
 
-.. table:: Table 6. Scan chains, run r07
+.. table:: Table 6. Scan chains, run r10
 
    ======  =========  ==============
    Chain   Clock      Flip-flops
@@ -147,9 +148,9 @@ written by the flow as ``scan_chains.txt`` in its results folder.
 =======
 
 The supplies are VDD (1.8 V) and VSS, joined to the SRAMs' vccd1 and
-vssd1. On the r07 layout the sign-off power check gave 114.7 mW in the
-bench's workload run (78.2 mW of it SRAMs, 14.5 mW clock), with a static IR
-drop of 0.807% (14.5 mV) with each rail fed at its 69 met5 pin shapes; the
+vssd1. On the r10 layout the sign-off power check gave 114.7 mW in the
+bench's workload run (78.2 mW of it SRAMs, 14.6 mW clock), with a static IR
+drop of 0.796% (14.3 mV) with each rail fed at its 69 met5 pin shapes; the
 specification allows 3% per rail, and the chip's own drop to those straps
 comes on top.
 

@@ -145,3 +145,17 @@ a repair buffer of lane 1 (``u_lane[1]/wire6996``, buf_4) in the band,
 with an antenna diode beside it. An SRAM output cannot be sized; a buffer
 at the pin needs one more round, which would change the base under the
 second revision.
+
+5 Own checks and open items
+===========================
+
+On r10's final database: scan flush 10 of 10 chains (chain lengths 81,
+seven of 904, 686 and 684), four-state reset 4 of 4, the floorplan check
+(pins, macros, orientation, chains, settings pass; utilization open) and
+the ECO provision check (8 lanes) pass. The own clock report, now with
+each corner extracted by the kit's rules for it, fails as before on
+clk_core insertion delay (4.074 ns at ss_100C_1v60 against 3.5 ns) and
+skew (1.273 ns at ss_100C_1v60, 0.709 ns at tt_025C_1v80, against 0.6 ns);
+clk_axi's mean lies 0.114 ns before clk_core's at ss_100C_1v60. The
+pending rows for these, for the die area and for the capacitance pin hold
+r10's figures.

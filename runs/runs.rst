@@ -35,6 +35,12 @@ record beside this file.
    r08   1757ccd  ECO detailed route  n/a       n/a       n/a     allowed      0    n/a          chain ends moved, sizing on
                                                                                                  the extraction; stopped at
                                                                                                  DRT-0352 after antennas
+   r09   6a0995c  GDS, sign-off run   -0.459    -1.307    +0.060  allowed      0    483,370 um2  ECO stage with corner
+                                                                                                 extraction; clocks pass,
+                                                                                                 scan_in behind hold cells
+   r10   4809a51  GDS, sign-off run   +0.342    0.00      +0.057  allowed      0    483,714 um2  second ECO round: timing,
+                                                                                                 clocks, antennas and slew
+                                                                                                 pass; base of revision 2
    ====  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
 
 The global route overflow of r02, r03 and r05 is that of a trial global
@@ -57,4 +63,11 @@ r08a and r08 are ECO rounds on r07's routed database (record
 ``r08_eco_rounds.rst``): their global route is r07's, and r08's ECO round
 routes incrementally with congestion allowed, so its overflow column says
 so; its DRC column is the detailed router's count before the antenna
-repair, and it reached no sign-off.
+repair, and it reached no sign-off. r09 is the ECO stage as committed,
+one round on r07's routed database (record ``r09_eco_stage.rst``), with
+the same global route and congestion allowed in its incremental route.
+r10 is the stage's second round on r09's routed database (record
+``r10_second_round.rst``); the ECO stage as committed from commit 4809a51
+runs both rounds. The pictures ``img/r09_routed.png`` and
+``img/r10_routed.png`` are the final routing views of r09 and r10, reduced
+as above.
