@@ -76,8 +76,10 @@ eco-patch:
 
 # The edits are made again on a copy of the base database, inside an
 # incremental global route. A session that stops on a pin without an
-# access point (DRT-1231) is run again, as in the base's ECO stage. ORFS then reports and streams the result from
-# 6_1_fill.odb as in any other variant.
+# access point (DRT-1231) is run again, as in the base's ECO stage. ORFS
+# then reports and streams the result from 6_1_fill.odb as in any other
+# variant. The pins are the base's (the sign-off keeps them frozen), so
+# the base's pin order file goes with the result.
 eco-route:
 	@test -f $(ECO_PATCH_DIR)/eco_edits.tcl || { echo "eco-route: no edits, run make eco-patch"; exit 1; }
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
@@ -93,6 +95,7 @@ eco-route:
 	done
 	cp $(ECO_RESULTS)/6_0_base.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_PATCH_DIR)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
+	cp $(ECO_BASE_RESULTS)/gianyar_efc_pins.txt $(ECO_RESULTS)/gianyar_efc_pins.txt
 
 eco-finish:
 	@test -f $(ECO_RESULTS)/6_1_fill.odb || { echo "eco-finish: no 6_1_fill.odb, run make eco-route"; exit 1; }

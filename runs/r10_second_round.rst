@@ -102,7 +102,16 @@ The two failures are pending rows with nothing left under them: no net
 breaks an antenna rule and no pin breaks the slew limit, so the check asks
 for the rows to be removed (``nothing fails under the pending row``).
 Both rows were removed, and the capacitance row was given this run's
-figure (section 5).
+figure (section 5). The same command on the same database, run again
+with that pending list (31 minutes), ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN gianyar_efc (not signed off): 27 passed; open: electrical, goals; not applicable: frozen, rebuilt, levels, faults, record
+
+with the same figures in ``runs/signoff.csv``. Electrical is open on the
+one capacitance pin and goals on the die area, each under its pending
+row.
 
 .. table:: Table 1. Sign-off of r09 and r10
 
