@@ -168,3 +168,18 @@ skew (1.273 ns at ss_100C_1v60, 0.709 ns at tt_025C_1v80, against 0.6 ns);
 clk_axi's mean lies 0.114 ns before clk_core's at ss_100C_1v60. The
 pending rows for these, for the die area and for the capacitance pin hold
 r10's figures.
+
+6 Release run
+=============
+
+``signoff run signoff/gianyar_efc.toml --release -j 4 --out
+build/signoff/release_base`` on the same database took 41 minutes and
+ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL gianyar_efc (not signed off): 28 passed; failed: electrical, goals; not applicable: frozen, rebuilt, levels, faults
+
+The release bars take no pending row, so the capacitance pin and the die
+area fail there; the record check compared the run's figures with
+``runs/signoff.csv`` and passed (17 of 17).

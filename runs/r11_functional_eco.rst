@@ -137,3 +137,18 @@ check passing (models within 3 ps of the block's own port timing). The
 ECO's results folder had no pin order file, since the patch keeps the
 base's pins; the recipe now copies the base's file there (commit of this
 record), and for this run it was copied by hand.
+
+4 Release run
+=============
+
+``signoff run signoff/gianyar_efc_eco.toml --release -j 6 --out
+build/signoff/release_rev2`` on the same database, with the pending rows
+for this configuration listed (the release bars take none), took 29
+minutes and ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL gianyar_efc_eco (not signed off): 29 passed; failed: electrical, goals; not applicable: rebuilt, levels, faults
+
+The record check compared the run's figures with ``runs/signoff.csv`` and
+passed (17 of 17).

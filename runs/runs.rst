@@ -41,6 +41,9 @@ record beside this file.
    r10   4809a51  GDS, sign-off run   +0.342    0.00      +0.057  allowed      0    483,714 um2  second ECO round: timing,
                                                                                                  clocks, antennas and slew
                                                                                                  pass; base of revision 2
+   r11   e2e2a13  GDS, sign-off run   +0.296    0.00      +0.056  0            0    484,635 um2  revision 2 by ECO: equal,
+                                                                                                 40 cells; electrical fails
+                                                                                                 on the probe read nets
    ====  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
 
 The global route overflow of r02, r03 and r05 is that of a trial global
@@ -70,4 +73,6 @@ r10 is the stage's second round on r09's routed database (record
 ``r10_second_round.rst``); the ECO stage as committed from commit 4809a51
 runs both rounds. The pictures ``img/r09_routed.png`` and
 ``img/r10_routed.png`` are the final routing views of r09 and r10, reduced
-as above.
+as above. r11 is the functional ECO of the second revision on r10's final
+database (record ``r11_functional_eco.rst``); its global route column is
+that of its incremental route, which kept the stock stop.

@@ -67,7 +67,12 @@ views-handoff VARIANT=base` on r10 and `VARIANT=rev2` on r11; setup and
 hold of the models equal the block's own port timing, clock to output
 within 3 ps, at each corner), and each of their checks was seen to fail on
 a planted fault (`tests/test_views_handoff.sh` on r10's views after the
-extraction change, 6 passed). @@CI@@
+extraction change, 6 passed).
+
+`make ci` on a clean clone of commit e2e2a13 with an empty HOME
+(`NUM_CORES=4`) gave 8 passed, 0 failed in 34 minutes; the later commits
+change records, documents, the pending list and the functional ECO's
+route recipe, none of which `make ci` runs.
 
 The ECO stage extracts each corner with the kit's rules for it and the
 kit's resistance per via cut, as sign-off does (commit 6a0995c): its first
@@ -115,8 +120,8 @@ text, with the figures of runs r10 (base) and r11 (second revision).
 
 | Revision | Database                                  | Whole sign-off run (stage by stage)     | `--release` run |
 |----------|-------------------------------------------|-----------------------------------------|-----------------|
-| base     | run r10, `build/flow/base/.../6_final.odb` | SIGNOFF OPEN: 27 passed; electrical (1 capacitance pin) and goals (die area) open | @@BASEREL@@ |
-| rev2     | run r11, `build/flow/rev2/.../6_final.odb` | SIGNOFF FAIL: 28 passed; electrical (26 slew, 15 capacitance pins) and goals (die area) failed | @@REV2REL@@ |
+| base     | run r10, `build/flow/base/.../6_final.odb` | SIGNOFF OPEN: 27 passed; electrical (1 capacitance pin) and goals (die area) open | SIGNOFF FAIL: 28 passed; electrical and goals failed (the release bars take no pending row), 41 minutes at `-j 4` |
+| rev2     | run r11, `build/flow/rev2/.../6_final.odb` | SIGNOFF FAIL: 28 passed; electrical (26 slew, 15 capacitance pins) and goals (die area) failed | SIGNOFF FAIL: 29 passed; electrical and goals failed, 29 minutes at `-j 6` |
 
 Neither verdict comes from `make signoff` on a clean checkout: both runs
 judged databases built stage by stage (the ECO rounds started by hand
