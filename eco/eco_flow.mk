@@ -85,7 +85,7 @@ eco-route:
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	cp $(ECO_BASE_ODB) $(ECO_RESULTS)/6_0_base.odb
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_0_base.sdc
-	@rm -f $(ECO_RESULTS)/eco_no_access.txt
+	@rm -f $(ECO_RESULTS)/eco_no_access.txt $(ECO_LOGS)/eco_route_stopped_*.log
 	@export EFC_ECO_BASE=6_0_base EFC_ECO_EDITS=$(ECO_PATCH_DIR)/eco_edits.tcl \
 		EFC_NO_ACCESS=$(ECO_RESULTS)/eco_no_access.txt; \
 	for session in 1 2 3 4; do \

@@ -50,8 +50,38 @@ detailed_placement
 check_placement -verbose
 eco_time "legalise"
 
-# Wires of nets whose pins changed or moved, of every cell on those nets
-# and of the cells beside them (flow/eco_drt.tcl)
+# Slew and capacitance of the patch's nets on the placement estimate
+# (eco/eco_drive.tcl), with a margin of 30% for the routed wires; the
+# repair's buffers and resized cells are legalised with the base still
+# locked.
+source [file join [file dirname [info script]] eco_drive.tcl]
+set patch_cells [dict create]
+foreach inst [$block getInsts] {
+  if { ![dict exists $before [$inst getName]] } {
+    dict set patch_cells [$inst getName] 1
+  }
+}
+set drive_cells [efc_patch_drive $block $eco_nets $patch_cells 30 30]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+set drive_nets $eco_nets
+foreach inst $drive_cells {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL" } {
+      lappend drive_nets [[$iterm getNet] getName]
+    }
+  }
+}
+efc_patch_violations $block [lsort -unique $drive_nets] "after repair"
+eco_time "drive"
+
+# Wires of the nets whose pins changed, and of the nets of the cells
+# within 3 um of a new, moved or rewired cell (flow/eco_drt.tcl). Run r11
+# widened this to every cell on a changed net, as the base's ECO stage
+# does for its rebuffered nets, and routed 4,342 nets again, whose antenna
+# repair then put in 236 diodes; a pin left without access by the
+# narrower clearing is routed round by the next session (DRT-1231).
 source [file join [file dirname [info script]] .. flow eco_drt.tcl]
 set changed_insts {}
 foreach inst [$block getInsts] {
@@ -60,16 +90,22 @@ foreach inst [$block getInsts] {
     lappend changed_insts $inst
   }
 }
-set seeds [efc_route_seeds $changed_insts]
+set seeds $changed_insts
+foreach name $eco_cells {
+  set inst [$block findInst $name]
+  if { $inst ne "NULL" && [lsearch -exact $seeds $inst] < 0 } {
+    lappend seeds $inst
+  }
+}
 set destroyed [efc_unroute_around $block $seeds 3.0 $changed_insts]
-foreach name $eco_nets {
+foreach name [lsort -unique $drive_nets] {
   set net [$block findNet $name]
   if { $net ne "NULL" && [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
 }
-puts "ECO: [llength $seeds] cells on the changed nets, $destroyed nets to route again"
+puts "ECO: [llength $seeds] cells new, moved or rewired, $destroyed nets to route again"
 efc_clear_no_access $block
 
 # The base's global route ends without overflow, and the stock stop on
@@ -86,14 +122,16 @@ efc_detailed_route $block $::env(REPORTS_DIR)/eco_drc.rpt
 eco_time "detailed route"
 
 # Rerouted long nets can break the antenna rule again. Repair and route
-# repeat, at most three times, while any net is over, as in the base's ECO
-# stage; congestion is allowed in the repair's own incremental route, whose
-# guides the detailed route otherwise refused there (DRT-0352, run r08).
-for { set pass 1 } { $pass <= 3 } { incr pass } {
+# repeat, at most four times, while any net is over; congestion is allowed
+# in the repair's own incremental route, whose guides the detailed route
+# otherwise refused there (DRT-0352, run r08). Each repair runs one
+# iteration, as the repair asks after a detailed route (GRT-0121): in run
+# r11 five iterations in one pass put in 236 diodes for 16 nets.
+for { set pass 1 } { $pass <= 4 } { incr pass } {
   if { [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$pass.log] == 0 } {
     break
   }
-  repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+  repair_antennas -iterations 1 -ratio_margin 30 -allow_congestion
   efc_detailed_route $block $::env(REPORTS_DIR)/eco_antenna_drc_$pass.rpt
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
