@@ -169,8 +169,10 @@ $(RESULTS)/5_3_routed.odb: $(STAMPS)/route.sum | $(RESULTS)/4_cts.odb
 # route on a reset pin left without an access point (DRT-1231); the route
 # now clears the wires around such a pin and routes again (run r08).
 # Run r09's first round left setup at -0.459 ns after its route of 13,455
-# nets, so a second round sizes on the extraction of the new wires.
-ECO_ROUNDS ?= 2
+# nets, so a second round sizes on the extraction of the new wires. Run
+# r10's second round left one SRAM output pin over its capacitance limit,
+# so a third round puts a buffer at such a pin.
+ECO_ROUNDS ?= 3
 
 # A session whose detailed route stops on a pin without an access point
 # (DRT-1231) lists the pin in EFC_NO_ACCESS and is run again, at most four

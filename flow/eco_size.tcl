@@ -277,3 +277,33 @@ proc efc_delay_cell_swap { target_ns hold_margin_ns } {
   puts "ECO delay cells: [dict size $swapped] made faster"
   return [dict values $swapped]
 }
+
+# A macro output pin over its capacitance limit after sizing, where no
+# driver can be made larger, gets a buffer at the pin for all its loads.
+# Run r10's second round left bank 1's SRAM dout1[4] at 29.37 fF against
+# 27.56 fF at ss_100C_1v60: its net runs to a lane repair buffer in the
+# band with an antenna diode beside it. Returns the buffers inserted.
+proc efc_macro_pin_buffers { buffer_cell } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inserted {}
+  foreach pin_name [efc_electrical_pins] {
+    set pin [get_pins -quiet $pin_name]
+    if { $pin eq "" || [get_property $pin direction] ne "output" } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { ![[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+    set name eco_pin_buffer_[llength $inserted]
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $pin] -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net
+    puts "ECO sizing: $buffer_cell $name at ($x, $y) after $pin_name"
+    lappend inserted $name
+  }
+  return $inserted
+}
