@@ -160,9 +160,14 @@ def main():
                 if label:
                     steps.append((label, float(seconds)))
 
+    # The limit applies to the cells that the patch and its repair add.
+    # Antenna diodes, which the route's antenna repair puts in, are counted
+    # apart, as sign-off's cells_added figure leaves them out; the total
+    # with them is reported beside it.
+    logic = [name for name in added if name not in diodes]
     failures = []
-    if len(added) > args.max_added:
-        failures.append(f"{len(added)} cells added, limit {args.max_added}")
+    if len(logic) > args.max_added:
+        failures.append(f"{len(logic)} cells added besides antenna diodes, limit {args.max_added}")
     if len(moved) > args.max_moved:
         failures.append(f"{len(moved)} cells moved, limit {args.max_moved}")
     if macros_moved:
@@ -173,7 +178,8 @@ def main():
         failures.append(f"clock tree changed: {len(tree_changes)} cells, {len(sinks_other)} sinks beside the new flops")
 
     summary = [
-        ("Cells added", len(added), f"limit {args.max_added}, {len(diodes)} antenna diodes"),
+        ("Cells added, diodes apart", len(logic), f"limit {args.max_added}"),
+        ("Antenna diodes added", len(diodes), f"{len(added)} cells in all"),
         ("Cells removed", len(removed), ""),
         ("Cells resized", len(resized), ""),
         ("Cells moved", len(moved), f"limit {args.max_moved}"),
