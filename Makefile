@@ -171,8 +171,10 @@ $(RESULTS)/5_3_routed.odb: $(STAMPS)/route.sum | $(RESULTS)/4_cts.odb
 # Run r09's first round left setup at -0.459 ns after its route of 13,455
 # nets, so a second round sizes on the extraction of the new wires. Run
 # r10's second round left one SRAM output pin over its capacitance limit,
-# so a third round puts a buffer at such a pin.
-ECO_ROUNDS ?= 3
+# so a third round puts a buffer at such a pin; its route moved another
+# pin of that SRAM over (run r13), so a fourth buffers every SRAM output
+# within 10% of the limit.
+ECO_ROUNDS ?= 4
 
 # A session whose detailed route stops on a pin without an access point
 # (DRT-1231) lists the pin in EFC_NO_ACCESS and is run again, at most four

@@ -146,11 +146,16 @@ efc_violations "extracted wires, new nets on the placement estimate"
 source [file join [file dirname [info script]] eco_size.tcl]
 efc_electrical_size 1.30 6
 # From the third round on, a macro output pin that sizing left over its
-# limit gets a buffer at the pin (flow/eco_size.tcl). The first two
-# rounds move and resize the loads of such pins, and are kept as runs r09
-# and r10 ran them.
-if { $round >= 3 } {
+# limit gets a buffer at the pin (flow/eco_size.tcl); from the fourth, so
+# does one within 10% of the SRAM outputs' limit of 27.56 fF, since the
+# route of the nets around a new buffer moved another pin of the same
+# macro over (run r13). The first two rounds move and resize the loads of
+# such pins, and are kept as runs r09 and r10 ran them, the third as run
+# r13 ran it.
+if { $round == 3 } {
   efc_macro_pin_buffers sky130_fd_sc_hd__buf_4
+} elseif { $round > 3 } {
+  efc_macro_pin_buffers sky130_fd_sc_hd__buf_4 0.0248
 }
 # Hold delay cells are judged from the second round on, once the wires
 # of the chains moved in the first round are routed and extracted.

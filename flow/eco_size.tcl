@@ -282,12 +282,24 @@ proc efc_delay_cell_swap { target_ns hold_margin_ns } {
 # driver can be made larger, gets a buffer at the pin for all its loads.
 # Run r10's second round left bank 1's SRAM dout1[4] at 29.37 fF against
 # 27.56 fF at ss_100C_1v60: its net runs to a lane repair buffer in the
-# band with an antenna diode beside it. Returns the buffers inserted.
-proc efc_macro_pin_buffers { buffer_cell } {
+# band with an antenna diode beside it. Given `limit_pf`, the pins are
+# those over that capacitance instead, held for the check as a limit on
+# the whole design: run r13's third round buffered dout1[4], and the route
+# of the nets around the new buffer took dout1[12] of the same macro to
+# 28.40 fF. Returns the buffers inserted.
+proc efc_macro_pin_buffers { buffer_cell { limit_pf {} } } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set inserted {}
-  foreach pin_name [efc_electrical_pins] {
+  if { $limit_pf ne "" } {
+    set_max_capacitance $limit_pf [current_design]
+  }
+  set pins [efc_electrical_pins]
+  if { $limit_pf ne "" } {
+    # Above every cell's own limit, so that those apply again
+    set_max_capacitance 1.0 [current_design]
+  }
+  foreach pin_name $pins {
     set pin [get_pins -quiet $pin_name]
     if { $pin eq "" || [get_property $pin direction] ne "output" } {
       continue
