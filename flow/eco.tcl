@@ -54,7 +54,11 @@ foreach inst [$block getInsts] {
 puts "ECO: $renamed instances renamed apart from their nets"
 
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${round}_antennas_before.log]
-if { [efc_violations "before" $antenna_nets] == 0 } {
+# From the fourth round on, an SRAM output within 10% of its limit is
+# work for the round too (below).
+source [file join [file dirname [info script]] eco_size.tcl]
+set near_pins [expr { $round > 3 ? [llength [efc_macro_pins_over 0.0248]] : 0 }]
+if { [efc_violations "before" $antenna_nets] + $near_pins == 0 } {
   puts "ECO: clean"
   orfs_write_db $::env(RESULTS_DIR)/$::env(EFC_ECO_OUT).odb
   exit

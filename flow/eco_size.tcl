@@ -283,21 +283,18 @@ proc efc_delay_cell_swap { target_ns hold_margin_ns } {
 # Run r10's second round left bank 1's SRAM dout1[4] at 29.37 fF against
 # 27.56 fF at ss_100C_1v60: its net runs to a lane repair buffer in the
 # band with an antenna diode beside it. Given `limit_pf`, the pins are
-# those over that capacitance instead, held for the check as a limit on
-# the whole design: run r13's third round buffered dout1[4], and the route
-# of the nets around the new buffer took dout1[12] of the same macro to
-# 28.40 fF. Returns the buffers inserted.
+# those whose load is over that capacitance instead (efc_macro_pins_over):
+# run r13's third round buffered dout1[4], and the route of the nets
+# around the new buffer took dout1[12] of the same macro to 28.40 fF.
+# Returns the buffers inserted.
 proc efc_macro_pin_buffers { buffer_cell { limit_pf {} } } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set inserted {}
   if { $limit_pf ne "" } {
-    set_max_capacitance $limit_pf [current_design]
-  }
-  set pins [efc_electrical_pins]
-  if { $limit_pf ne "" } {
-    # Above every cell's own limit, so that those apply again
-    set_max_capacitance 1.0 [current_design]
+    set pins [efc_macro_pins_over $limit_pf]
+  } else {
+    set pins [efc_electrical_pins]
   }
   foreach pin_name $pins {
     set pin [get_pins -quiet $pin_name]
@@ -318,4 +315,35 @@ proc efc_macro_pin_buffers { buffer_cell { limit_pf {} } } {
     lappend inserted $name
   }
   return $inserted
+}
+
+# Macro output pins whose net's total capacitance (wire and pins) at any
+# corner is over `limit_pf`, from the timer. Its limit report missed bank
+# 1's dout1[12] at 28.40 fF on run r13's database in the ECO session (its
+# worst capacitance slack, -0.84 fF, was negative all the same), so the
+# net's capacitance is read here directly.
+proc efc_macro_pins_over { limit_pf } {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      set net [get_nets [string map {\\ {}} [[$iterm getNet] getName]]]
+      set worst 0.0
+      foreach corner $::env(CORNERS) {
+        set worst [expr { max($worst, 1e12 * [$net capacitance [sta::find_scene $corner] max]) }]
+      }
+      if { $worst > $limit_pf } {
+        set pin_name [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+        puts [format "ECO sizing: %s drives %.2f fF, over %.2f fF" $pin_name [expr { $worst * 1000 }] [expr { $limit_pf * 1000 }]]
+        lappend pins $pin_name
+      }
+    }
+  }
+  return $pins
 }
