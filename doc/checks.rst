@@ -191,6 +191,8 @@ in Table 3.
                          file, or no placed macro in the database
    Lane pipeline bench   W2 placed over W1 in the forwarding select         the bench fails at distance 1
    ECO patch             broken context line, offset hunk, wrong path       eco-src fails
+   ECO report            limit of 40 cells on run r12's databases (46       fails, 46 cells added besides antenna
+                         cells besides diodes)                              diodes, exit status 1 (run r12's record)
    Hand-off views        a pin moved 10 um in the order file, the GDS top   each stops make with its check's message
                          cell renamed, a sourced file in the shift SDC, a   (layout, layout, SDC read-back, Liberty
                          truncated tt Liberty, the ss model as the ff one,  read-back, comparison, missing input;

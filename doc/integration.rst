@@ -77,17 +77,17 @@ The block's timing includes that skew as uncertainty between the two.
 The insertion delay of each clock, for balance with the DSP cluster, is
 listed in Table 4 as the mean latency from the pin to the register clock
 pins, with the largest in brackets. These figures come from the own clock
-report on the final database of run r10 (the base revision), with each
+report on the final database of run r15 (the base revision), with each
 corner's wires extracted by the kit's rules for its process corner.
 
-.. table:: Table 4. Mean (largest) insertion delay to the registers, run r10, extracted
+.. table:: Table 4. Mean (largest) insertion delay to the registers, run r15, extracted
 
    =========  ===============  ===============  ===============
    Clock      ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
    =========  ===============  ===============  ===============
-   clk_core   3.363 (4.074) ns 1.888 (2.255) ns 1.246 (1.477) ns
-   clk_axi    3.249 (3.260) ns 1.832 (1.839) ns 1.217 (1.223) ns
-   clk_dsp    2.845 (3.077) ns 1.589 (1.710) ns 1.029 (1.107) ns
+   clk_core   3.367 (4.076) ns 1.892 (2.257) ns 1.248 (1.478) ns
+   clk_axi    3.250 (3.261) ns 1.832 (1.840) ns 1.217 (1.223) ns
+   clk_dsp    2.852 (3.090) ns 1.592 (1.716) ns 1.032 (1.111) ns
    =========  ===============  ===============  ===============
 
 4 Port budgets
@@ -134,7 +134,7 @@ holds the internal resets inactive. Shift runs at 25 MHz on all three
 clocks, and chains of one clock are balanced within 10%. The chain order is
 written by the flow as ``scan_chains.txt`` in its results folder.
 
-.. table:: Table 6. Scan chains, run r10
+.. table:: Table 6. Scan chains, run r15
 
    ======  =========  ==============
    Chain   Clock      Flip-flops
@@ -148,9 +148,10 @@ written by the flow as ``scan_chains.txt`` in its results folder.
 =======
 
 The supplies are VDD (1.8 V) and VSS, joined to the SRAMs' vccd1 and
-vssd1. On the r10 layout the sign-off power check gave 114.7 mW in the
+vssd1. On the r15 layout the sign-off power check gave 114.8 mW in the
 bench's workload run (78.2 mW of it SRAMs, 14.6 mW clock), with a static IR
-drop of 0.796% (14.3 mV) with each rail fed at its 69 met5 pin shapes; the
+drop of 0.790% on VDD and 0.804% on VSS (14.5 mV) with each rail fed at
+its 69 met5 pin shapes; the
 specification allows 3% per rail, and the chip's own drop to those straps
 comes on top.
 

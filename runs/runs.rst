@@ -44,6 +44,18 @@ record beside this file.
    r11   e2e2a13  GDS, sign-off run   +0.296    0.00      +0.056  0            0    484,635 um2  revision 2 by ECO: equal,
                                                                                                  40 cells; electrical fails
                                                                                                  on the probe read nets
+   r12   009333d  GDS, partial run    +0.346    0.00      +0.057  0            0    n/a          revision 2 again, patch nets
+                                                                                                 driven: slew passes, 46
+                                                                                                 cells and 156 diodes
+   r13   36b03b4  GDS, partial run    n/a       n/a       n/a     allowed      0    n/a          ECO round 3: dout1[4]
+                                                                                                 buffered, dout1[12] over
+   r14   009333d  ECO antenna repair  n/a       n/a       n/a     0            n/a  n/a          revision 2 on r13; stopped
+                                                                                                 when r15 replaced r13
+   r15   11d339f  GDS, sign-off run   +0.338    0.00      +0.057  allowed      0    483,843 um2  ECO round 4: 9 SRAM outputs
+                                                                                                 buffered; SIGNOFF OPEN on
+                                                                                                 the die area alone
+   r16   009333d  GDS, sign-off run   +0.344    0.00      +0.057  0            0    484,699 um2  revision 2 on r15: SIGNOFF
+                                                                                                 OPEN on the die area alone
    ====  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
 
 The global route overflow of r02, r03 and r05 is that of a trial global
@@ -75,4 +87,14 @@ runs both rounds. The pictures ``img/r09_routed.png`` and
 ``img/r10_routed.png`` are the final routing views of r09 and r10, reduced
 as above. r11 is the functional ECO of the second revision on r10's final
 database (record ``r11_functional_eco.rst``); its global route column is
-that of its incremental route, which kept the stock stop.
+that of its incremental route, which kept the stock stop. r12 is the same
+ECO with its nets driven (record ``r12_patch_drive.rst``); its figures are
+from a partial sign-off run (electrical, slack and antenna). r13 and r15
+are the ECO stage's rounds 3 and 4 on r10's and r13's routed databases,
+and r14 a try of the second revision on r13 (record
+``r13_pin_buffers.rst``); r13's row is from a partial run (electrical).
+The ECO stage as committed from commit 11d339f runs four rounds. r16 is
+the second revision on r15's final database (record
+``r16_functional_eco.rst``). The
+picture ``img/r15_routed.png`` is r15's final routing view, reduced as
+above.
