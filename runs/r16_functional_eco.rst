@@ -127,3 +127,11 @@ bench, coverage and mutants on the patched sources pass.
 passing (10 minutes each; models within 3 ps of the block's own port
 timing at each corner, ``compare.txt``), and ``tests/test_views_handoff.sh``
 on r15's views gave 6 passed, 0 failed.
+
+5 Release run
+=============
+
+``signoff run signoff/gianyar_efc_eco.toml --release -j 8 --out
+build/signoff/release_rev2`` on the same database took 24 minutes and
+ended ``SIGNOFF FAIL gianyar_efc_eco (not signed off): 30 passed; failed:
+goals``: the die area is the only item that fails.
