@@ -20,6 +20,7 @@ export FLOW_HOME PDK_ROOT PYTHON_EXE
 -include $(ROOT)/scripts/signoff.mk
 -include $(ROOT)/eco/eco.mk
 -include $(ROOT)/eco/eco_flow.mk
+-include $(ROOT)/formal/formal.mk
 
 # =============================================================================
 # Run settings

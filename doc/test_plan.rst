@@ -361,8 +361,14 @@ lanes and a model of each bank directly, so it reaches every distance from
 mutant, the W2 select without its W or W1 term, W2 swapped above W1 or W,
 and W2 loaded from W. One mutant of that bench survives: ``w1_valid``
 removed from the lane enable. An op that reads W2 was in L1 one cycle
-earlier and enables the lane already, so the term is taken to be redundant;
-no proof of that was run.
+earlier and enables the lane already. ``make proofs`` shows this by
+k-induction of depth 12 (6 cycles of ``clk``, clock gates modelled as
+latches) on the lane control and its two lanes against a copy with the term
+removed. The bank read data is left free and common to both copies, so the
+proof covers every bank. Bank writes and ``chain_out`` are compared, and
+the arbiter is assumed to write only lanes that an op uses and to raise
+``read_select`` only for a lane used at L2. The same setup fails on a copy
+without ``l2_use`` in the enable.
 
 7.2 Write pointer reset of the stream FIFO
 ------------------------------------------
@@ -375,14 +381,23 @@ sweep, and in both states it moves the read pointer onto the write pointer.
 The FIFO is therefore empty and consistent before ``rpt_tready`` can rise,
 and the reset has no effect at the ports.
 
+No proof of this has been written. A two-clock miter needs an invariant
+that relates the storage of the two copies through the offset of their
+write pointers, a bound on the ratio of the clocks and the length of the
+init sweep.
+
 7.3 Split stage valid of the parser
 -----------------------------------
 
 ``split_valid`` is loaded in every cycle from ``unpack_valid``, which the core
 reset clears. The synchronized core reset stays low across at least two
 ``clk_core`` edges, so ``split_valid`` is zero after the first of them with or
-without its own reset. Before that edge it reaches only flops that the
-reset holds.
+without its own reset. Before that edge it can also write the sample
+buffer entry at ``buffer_tail``, which has no reset. That entry is only
+offered once a later push has written it again, so the argument still
+holds for ``smp_valid`` and for sample fields taken with it. The fields
+``smp_re``, ``smp_im`` and ``smp_tone`` can differ while ``smp_valid`` is
+low. No proof of this has been written.
 
 7.4 Verdict of a header that a DSP reset ends
 ---------------------------------------------

@@ -14,6 +14,7 @@ CI_FAULTS    = bash $(ROOT)/tests/test_check_floorplan.sh
 CI_RESET_X   = $(MAKE) --no-print-directory test-reset-x
 CI_SCAN      = test -f $(CI_ODB) && $(MAKE) --no-print-directory test-scan-flush ODB=$(CI_ODB)
 CI_LANE      = $(MAKE) --no-print-directory lane-bench lane-bench-rev2 lane-bench-fault
+CI_PROOFS    = $(MAKE) --no-print-directory proofs
 
 # Each step logs to build/ci and is counted. The last line gives the
 # totals, and any failed step fails the target.
@@ -44,5 +45,7 @@ ci:
 	@grep -h '^\(PASS\|FAIL\)' $(CI_OUT)/scan_flush.log || true
 	$(call ci_step,lane_bench,CI_LANE)
 	@grep -h 'LANE BENCH' $(CI_OUT)/lane_bench.log || true
+	$(call ci_step,proofs,CI_PROOFS)
+	@grep -h '^\(PASS\|FAIL\)' $(CI_OUT)/proofs.log || true
 	@pass=$$(grep -c '^PASS' $(CI_OUT)/summary); fail=$$(grep -c '^FAIL' $(CI_OUT)/summary); \
 	  echo "$$pass passed, $$fail failed"; test $$fail -eq 0
