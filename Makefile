@@ -29,6 +29,11 @@ export FLOW_HOME PDK_ROOT PYTHON_EXE
 LANES   ?= 8
 VARIANT ?= $(if $(filter 8,$(LANES)),base,lanes$(LANES))
 
+# Clock gates cloned as leaf drivers (flow/clock_gates.tcl), off in the
+# base run of record
+EFC_GATE_CLONES ?= 0
+export EFC_GATE_CLONES
+
 RTL_FILES ?= $(sort $(wildcard $(ROOT)/rtl/*.sv))
 FUNC_SDC  ?= $(ROOT)/constraints/gianyar_efc_func.sdc
 
@@ -76,7 +81,8 @@ FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,pins.tcl floorplan.t
 GPLACE_INPUTS    = $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,place.tcl) \
 	$(wildcard $(ROOT)/flow/scan_stitch.tcl)
 PLACE_INPUTS     = $(FLOW_CONFIG) $(ROOT)/flow/padding.tcl
-CTS_INPUTS       = $(FLOW_CONFIG) $(ROOT)/flow/config_cts.mk $(ROOT)/flow/padding.tcl $(ROOT)/flow/clock_trunk.tcl $(ROOT)/flow/cts.tcl
+CTS_INPUTS       = $(FLOW_CONFIG) $(ROOT)/flow/config_cts.mk $(ROOT)/flow/padding.tcl $(ROOT)/flow/clock_trunk.tcl \
+	$(ROOT)/flow/clock_gates.tcl $(ROOT)/flow/cts.tcl
 ROUTE_INPUTS     = $(FLOW_CONFIG) $(ROOT)/flow/config_route.mk $(ROOT)/flow/global_route.tcl \
 	$(ROOT)/flow/grt.tcl $(ROOT)/flow/padding.tcl
 ECO_INPUTS       = $(FLOW_CONFIG) $(ROOT)/flow/config_route.mk $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_spef.tcl $(ROOT)/flow/global_route.tcl \
@@ -97,7 +103,7 @@ $(STAMPS)/place.sum: $(STAMPS)/gplace.sum FORCE
 	$(call write_stamp,$(PLACE_INPUTS),,$(STAMPS)/gplace.sum)
 
 $(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
-	$(call write_stamp,$(CTS_INPUTS),,$(STAMPS)/place.sum)
+	$(call write_stamp,$(CTS_INPUTS),EFC_GATE_CLONES=$(EFC_GATE_CLONES),$(STAMPS)/place.sum)
 
 $(STAMPS)/route.sum: $(STAMPS)/cts.sum FORCE
 	$(call write_stamp,$(ROUTE_INPUTS),,$(STAMPS)/cts.sum)

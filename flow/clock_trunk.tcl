@@ -129,6 +129,12 @@ foreach inst [$block getInsts] {
 }
 puts "Clock gates sized up and moved to their registers: $gates"
 
+# Clones of each gate as leaf drivers, where the run asks for them
+set ::efc_gate_clones [expr { [info exists ::env(EFC_GATE_CLONES)] && $::env(EFC_GATE_CLONES) }]
+if { $::efc_gate_clones } {
+  source [file join [file dirname [info script]] clock_gates.tcl]
+}
+
 # =============================================================================
 # clk_core: along the south strip, then up to the tap
 # =============================================================================
@@ -172,7 +178,7 @@ detailed_placement
 # 400 um keeps the far leaves within four levels of the tap.
 set clock_nets [list clk_core_tap clk_axi_tap [[[$block findBTerm clk_dsp] getNet] getName]]
 foreach inst [$block getInsts] {
-  if { [string match "sky130_fd_sc_hd__sdlclkp_*" [[$inst getMaster] getName]] } {
+  if { !$::efc_gate_clones && [string match "sky130_fd_sc_hd__sdlclkp_*" [[$inst getMaster] getName]] } {
     lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }

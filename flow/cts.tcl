@@ -241,6 +241,62 @@ set spread [lmap {gate mean} [efc_branch_latency $block] { format %.3f $mean }]
 puts "Gated branches: $moved moves to new taps, $feeds feed buffers, branch means [lsort -real $spread] ns"
 
 # =============================================================================
+# Registers on inner tree nets
+# =============================================================================
+
+# The tree builder hangs a few registers on nets that feed the next level
+# (in a trial with cloned gates, three clk_core registers 0.4 ns before the
+# rest). With cloned gates, each is moved to the nearest leaf net.
+set ::efc_gate_clones [expr { [info exists ::env(EFC_GATE_CLONES)] && $::env(EFC_GATE_CLONES) }]
+if { $::efc_gate_clones } {
+  set leaves {}
+  set strays {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if { [$net getSigType] ne "CLOCK" || $driver eq "NULL"
+         || ![regexp {__clkbuf_} [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] || [string match "clk_gate_feed_*" [$inst getName]] } {
+        continue
+      }
+      if { [regexp {__clkbuf_} [[$inst getMaster] getName]] } {
+        incr buffers
+      } elseif { [[$iterm getMTerm] getName] eq "CLK" && ![regexp {__sdlclkp_} [[$inst getMaster] getName]] } {
+        lappend registers $iterm
+      }
+    }
+    if { $buffers == 0 && [llength $registers] > 0 } {
+      lassign [$driver getAvgXY] found x y
+      lappend leaves [list $net $x $y]
+    } elseif { $buffers > 1 } {
+      lappend strays {*}$registers
+    }
+  }
+  foreach iterm $strays {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 1e12
+    foreach leaf $leaves {
+      lassign $leaf net leaf_x leaf_y
+      set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+      if { $distance < $best_distance } {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+  }
+  puts "Registers moved from inner tree nets to leaves: [llength $strays]"
+  estimate_parasitics -placement
+}
+
+# =============================================================================
 # clk_axi delay match
 # =============================================================================
 
