@@ -190,6 +190,9 @@ in Table 3.
    Channel demand        west-column write channel removed from the sizes   fails, a din0 pin faces no space
                          file, or no placed macro in the database
    Lane pipeline bench   W2 placed over W1 in the forwarding select         the bench fails at distance 1
+   Mutant proofs         ``l2_use`` removed from the lane enable in place   counterexample at step 11 (bank write
+                         of ``w1_valid`` (``make proofs``)                  data differs); the proof of ``w1_valid``
+                                                                            passes base case and induction
    ECO patch             broken context line, offset hunk, wrong path       eco-src fails
    ECO report            limit of 40 cells on run r12's databases (46       fails, 46 cells added besides antenna
                          cells besides diodes)                              diodes, exit status 1 (run r12's record)

@@ -315,7 +315,10 @@ the free registers. No delay buffers are added for balance.
 
 A leaf drives at most 24 sinks within 80 um: 24 flip-flop clock pins
 (about 43 fF) and 35 fF of wire give a clkbuf_16 a 105 ps edge at the
-typical corner, against the 150 ps limit. clk_axi is matched to clk_core
+typical corner, against the 150 ps limit. With ``EFC_GATE_CLONES=1`` each clock
+gate is instead cloned until every copy drives at most 20 registers of one
+cluster, and the copies take the place of leaf buffers (run r18, a trial at
+the clock tree stage that is not in the run of record). clk_axi is matched to clk_core
 within half the 0.6 ns limit by buffers between its trunk and its tree.
 
 6 Pins
