@@ -34,6 +34,11 @@ VARIANT ?= $(if $(filter 8,$(LANES)),base,lanes$(LANES))
 EFC_GATE_CLONES ?= 0
 export EFC_GATE_CLONES
 
+# Cluster size and diameter (um) of the tree builder's macro tree, with
+# cloned gates only
+EFC_MACRO_CLUSTER ?=
+export EFC_MACRO_CLUSTER
+
 RTL_FILES ?= $(sort $(wildcard $(ROOT)/rtl/*.sv))
 FUNC_SDC  ?= $(ROOT)/constraints/gianyar_efc_func.sdc
 
@@ -103,7 +108,7 @@ $(STAMPS)/place.sum: $(STAMPS)/gplace.sum FORCE
 	$(call write_stamp,$(PLACE_INPUTS),,$(STAMPS)/gplace.sum)
 
 $(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
-	$(call write_stamp,$(CTS_INPUTS),EFC_GATE_CLONES=$(EFC_GATE_CLONES),$(STAMPS)/place.sum)
+	$(call write_stamp,$(CTS_INPUTS),EFC_GATE_CLONES=$(EFC_GATE_CLONES) EFC_MACRO_CLUSTER=$(EFC_MACRO_CLUSTER),$(STAMPS)/place.sum)
 
 $(STAMPS)/route.sum: $(STAMPS)/cts.sum FORCE
 	$(call write_stamp,$(ROUTE_INPUTS),,$(STAMPS)/cts.sum)

@@ -187,4 +187,12 @@ set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -distance_between_buffers 400 \
   -buf_list sky130_fd_sc_hd__clkbuf_16 -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -clk_nets [join $clock_nets " "]]
+
+# The gate copies and SRAM clock pins form the builder's macro tree, four
+# levels deep below the tap with its default clusters of 4 sinks. Larger
+# clusters make it shallower.
+if { $::efc_gate_clones && [info exists ::env(EFC_MACRO_CLUSTER)] && $::env(EFC_MACRO_CLUSTER) ne "" } {
+  lassign $::env(EFC_MACRO_CLUSTER) size diameter
+  lappend ::env(CTS_ARGS) -macro_clustering_size $size -macro_clustering_max_diameter $diameter
+}
 puts "Tree builder nets: [llength $clock_nets]"

@@ -241,6 +241,43 @@ set spread [lmap {gate mean} [efc_branch_latency $block] { format %.3f $mean }]
 puts "Gated branches: $moved moves to new taps, $feeds feed buffers, branch means [lsort -real $spread] ns"
 
 # =============================================================================
+# Tree buffers left without loads
+# =============================================================================
+
+# Moving every gate copy off a leaf of the builder's macro tree leaves that
+# leaf driving nothing. Such buffers are removed, up the tree.
+if { [info exists ::env(EFC_GATE_CLONES)] && $::env(EFC_GATE_CLONES) } {
+  set removed 0
+  set found 1
+  while { $found } {
+    set idle {}
+    foreach inst [$block getInsts] {
+      if { ![regexp {__clkbuf_} [[$inst getMaster] getName]] } {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      if { $input eq "NULL" || [$input getSigType] ne "CLOCK" } {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if { $output eq "NULL" || [llength [$output getITerms]] == 1 } {
+        lappend idle $inst
+      }
+    }
+    foreach inst $idle {
+      set output [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      if { $output ne "NULL" } {
+        odb::dbNet_destroy $output
+      }
+    }
+    incr removed [llength $idle]
+    set found [llength $idle]
+  }
+  puts "Clock buffers without loads removed: $removed"
+}
+
+# =============================================================================
 # Registers on inner tree nets
 # =============================================================================
 

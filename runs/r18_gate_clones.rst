@@ -2,9 +2,9 @@
 .. r18_gate_clones.rst : clock tree trial with cloned clock gates
 .. ===========================================================================
 
-================================================================
-Run r18: clock tree trial with cloned clock gates (commit 18103b6)
-================================================================
+=================================================================
+Run r18: clock tree trial with cloned clock gates (from 18103b6)
+=================================================================
 
 1 Purpose
 =========
@@ -32,7 +32,11 @@ record, so the base stages are unchanged:
   longer given to the tree builder. The 40 gates became 104 copies.
 * ``flow/cts.tcl`` moves registers that the tree builder hung on nets
   feeding the next level of the tree to the nearest leaf net (3 clk_core
-  registers, about 0.4 ns before the rest, and 1 of clk_dsp).
+  registers, about 0.4 ns before the rest, and 1 of clk_dsp), and removes
+  tree buffers that the balancing of gated branches leaves without loads.
+* ``EFC_MACRO_CLUSTER`` (size and diameter) sets the tree builder's
+  clusters for the tree of gate copies and SRAM clock pins, whose default
+  of 4 sinks makes it four levels deep below the tap.
 
 The balancing of gated branches by their tap, the clk_axi match and the
 timing repair after the tree are as in the run of record.
@@ -49,20 +53,23 @@ from the same placement.
 
 .. table:: Table 1. clk_core at the clock tree stage, placement estimate
 
-   ==============================  ==========  ==========  ==========
-   Figure                          r17 (base)  r18a        r18b
-   ==============================  ==========  ==========  ==========
-   insertion, every sink, ss       4.064       3.741       3.741
-   insertion, registers, ss        4.064       3.617       3.617
-   skew, ss_100C_1v60              1.277       0.662       0.425
-   skew, tt_025C_1v80              0.697       0.348       0.250
-   skew, ff_n40C_1v95              0.463       0.227       0.169
-   clk_dsp skew, ss_100C_1v60      0.452       0.452       0.137
-   hold buffers after the tree     131         53          53
-   ==============================  ==========  ==========  ==========
+   ==============================  ==========  ==========  ==========  ==========
+   Figure                          r17 (base)  r18a        r18b        r18c
+   ==============================  ==========  ==========  ==========  ==========
+   insertion, every sink, ss       4.064       3.741       3.741       3.907
+   insertion, SRAM clock pins, ss  n/a         3.741       3.741       3.318
+   insertion, registers, ss        4.064       3.617       3.617       3.907
+   skew, ss_100C_1v60              1.277       0.662       0.425       0.786
+   skew, tt_025C_1v80              0.697       0.348       0.250       0.416
+   skew, ff_n40C_1v95              0.463       0.227       0.169       0.246
+   clk_dsp skew, ss_100C_1v60      0.452       0.452       0.137       0.151
+   hold buffers after the tree     131         53          53          64
+   ==============================  ==========  ==========  ==========  ==========
 
 Run r18a had the clones alone, and run r18b adds the move of registers
-on inner tree nets. r18b meets the 0.6 ns skew limit at every corner. The
+on inner tree nets. r18b meets the 0.6 ns skew limit at every corner.
+Run r18c adds macro clusters of 12 sinks within 400 um
+(``EFC_MACRO_CLUSTER="12 400"``, variant ``trial_b``, three threads). The
 insertion delay still misses 3.5 ns at ss_100C_1v60, by 0.24 ns at the
 SRAM clock pins and by 0.12 ns at the registers:
 
@@ -81,12 +88,25 @@ builder's tree for the gates and macros, four levels below the tap, whose
 third level drives 412 fF (0.71 ns). The tap nets now carry 104 feed
 buffers, which is the next cause to remove.
 
+In run r18c the larger clusters brought the SRAM clock pins to 3.318 ns,
+within the limit, and the balancing left 28 of the macro tree's buffers
+without loads (removed). But the gate copies' clock pins then spread from
+2.612 to 3.326 ns, and the latest gated registers arrive at 3.907 ns, so
+both figures are worse than r18b's. The balancing moved copies 313 times
+and still found no tap early enough within its 600 um reach for the
+latest ones. Its stage log lost its closing lines when a duplicate start
+of the stage was stopped, so its database was judged from
+``4_1_cts.odb``.
+
 A first try without the balancing of gated branches (feed buffers off) and
 with a wider move of registers (469 registers, including those of leaf
 nets that also fed a feed buffer) left the gated branches at 3.88 to
 4.27 ns. It was dropped. Run r18a was repeated with its scripts and gave
 the same database (sha1 2fd0363f10465a840db5 in the stage log), and run
-r18b's database has sha1 e6ebe305a6c9d2b8dc5f.
+r18b's database has sha1 e6ebe305a6c9d2b8dc5f. Run r18b repeated with the
+scripts that also remove idle tree buffers (the commit after 18103b6)
+removed 24 such buffers and gave the same clock figures at every corner
+(sha1 d42d90c915f4b59f300f).
 The base stage, run again with the switch off and the new scripts at three
 threads, gave run r17's database (sha1 0d352994739fb3c3d568).
 
@@ -97,5 +117,6 @@ The trial was not routed, so its figures are from placement estimates
 only. The equivalence of the cloned gates (sign-off proves clock gates
 as enables), the scan flush with the copies, the ECO provision check of
 the lane clock leaves and the functional ECO's clock step were not run on
-it. The SRAM clock pins and the feed buffers on the tap nets are still to
-be brought within the 3.5 ns insertion limit.
+it. No tree of the trial meets the 3.5 ns insertion limit. r18b's SRAM
+clock pins and r18c's gated registers are the latest sinks, and the feed
+buffers on the register tree's nets are the cause still to remove.
