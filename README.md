@@ -69,9 +69,19 @@ hold of the models equal the block's own port timing, clock to output
 within 3 ps, at each corner), and each of their checks was seen to fail on
 a planted fault (`tests/test_views_handoff.sh` on r15's views, 6 passed).
 
-`make ci` on a clean clone of commit 11d339f with an empty HOME
-(`NUM_CORES=4`) gave 8 passed, 0 failed in 28 minutes; the later commits
-change records, documents and the pending list only.
+`make ci` on a clean clone of commit 18103b6 with an empty HOME
+(`NUM_CORES=4`) gave 9 passed, 0 failed in 31 minutes. Since commit c5ae894 it includes `make proofs`
+(about 14 s): a k-induction proof by SymbiYosys that `w1_valid` in the lane
+enable is redundant, and the same setup seen to find a counterexample when
+`l2_use` is removed instead (test plan, section 7.1).
+
+`make signoff` from a clean clone of commit 40c673d with an empty build
+folder (run r17) rebuilt every stage to the routed database with the same
+figures as the stage-by-stage runs (the router's violation counts of every
+pass, the global route's usage and diodes, the clock tree, and the ECO
+round 1's first counts all equal), in 2.8 hours at eight threads. It was
+stopped in the first ECO round so that the work could land, so it gives
+no verdict.
 
 The ECO stage extracts each corner with the kit's rules for it and the
 kit's resistance per via cut, as sign-off does (commit 6a0995c), so the
@@ -88,11 +98,18 @@ Open, in `signoff/pending` or below:
   4,706 to 25,068 tracks of trial overflow (run r05).
 * clk_core insertion delay 4.076 ns and skew 1.270 ns at ss (0.707 ns at
   tt), against 3.5 and 0.6 ns, after four attempts (runs r04, r06, r07):
-  the latest branch is seven stages from the pin.
-* `make signoff` from a clean clone without a stop has not run on the
-  four-round ECO stage. One ran on a clean clone of commit a6c9bf4 (run
-  r07's record, section 9); the ECO stage has changed since, and runs r09,
-  r10, r13 and r15 ran its rounds by hand with the recipe's commands.
+  the latest branch is seven stages from the pin. A fifth attempt, the
+  clock gates cloned as leaf drivers (`EFC_GATE_CLONES=1`, off in the run
+  of record), gave 3.741 ns and 0.425 ns at ss at the clock tree stage with
+  placement estimates (run r18b); it meets the skew limit there but still
+  misses the insertion limit at the SRAM clock pins, and it has not been
+  routed. Larger clusters for the gate copies and SRAM pins brought those
+  pins to 3.318 ns but left gated registers at 3.907 ns (run r18c).
+* `make signoff` from a clean clone has not run to its end on the
+  four-round ECO stage. Run r17 reproduced every stage to the routed
+  database and the first ECO round's counts, and was stopped there; the
+  whole target needs about seven hours at eight threads. Runs r09, r10,
+  r13 and r15 ran the ECO rounds by hand with the recipe's commands.
 * The second revision adds 46 cells besides 161 antenna diodes (run
   r16): within the limit of 80 by sign-off's count, which leaves diodes
   out, and over it with the diodes counted as cells. The diodes answer the
@@ -101,8 +118,12 @@ Open, in `signoff/pending` or below:
   flops of lanes 4 to 7 (about 700 um, mostly on met4); a repeater beside
   each flop has not been tried.
 * Four mutants of the top-level bench survive (test plan, section 7); the
-  W2 priority survivor is killed by the lane pipeline bench, and one mutant
-  of that bench (`w1_valid` in the lane enable) survives.
+  W2 priority survivor is killed by the lane pipeline bench. The one
+  survivor of that bench (`w1_valid` in the lane enable) is proved
+  redundant by `make proofs`. The stream FIFO and parser reset survivors
+  have no proof (test plan, sections 7.2 and 7.3), and the parser argument
+  holds only for samples offered with `smp_valid`: the sample fields can
+  differ while it is low.
 * The cell count is 49,228 against the 34,000 estimate (parsers 43%).
 
 ## Release 1.0
@@ -120,8 +141,9 @@ figures of runs r15 (base) and r16 (second revision).
 
 Neither verdict comes from `make signoff` on a clean checkout: both runs
 judged databases built stage by stage (the ECO rounds started by hand
-with the recipes' commands), and `make signoff` from a clean clone has
-not run since the ECO stage gained its second round.
+with the recipes' commands). `make signoff` from a clean clone reproduced
+the stages to the routed database and was stopped in the first ECO round
+(run r17).
 
 The hand-off views of each revision are built by `make views-handoff
 VARIANT=base` and `VARIANT=rev2` into `build/handoff/VARIANT` (GDS,
@@ -168,7 +190,7 @@ unchanged.
 The project needs the machine's tools where they lie: the `signoff`
 command (the sign-off, not part of this repository), OpenROAD-flow-scripts
 in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator, Icarus
-Verilog, KLayout and the sky130A kit in `$PDK_ROOT` with its SRAM macros.
+Verilog, SymbiYosys with Yices, KLayout and the sky130A kit in `$PDK_ROOT` with its SRAM macros.
 `make model` also needs Debian's `rumur`. Only a run of `signoff` that
 ends in SIGNOFF PASS is signed off.
 
@@ -184,6 +206,7 @@ ends in SIGNOFF PASS is signed off.
 | `make channels`      | routing demand and supply of each space (floorplan document, Table 5) |
 | `make scan-flush`, `reset-x`, `clock-report`, `eco-provision` | the own checks (Gianyar-EFC own checks) |
 | `make lane-bench`, `lane-bench-rev2`, `lane-bench-fault` | the lane pipeline bench on both revisions, and its planted fault |
+| `make proofs`        | equivalence proofs of surviving mutants with SymbiYosys, each with a planted fault |
 | `make eco-src`, `eco-bench`, `eco-lint`, `eco-synth-check` | the second revision's patched sources, bench, lint and first cost |
 | `make eco-layout`    | the functional ECO on the base's final database: patched synthesis, netlist carry-over, incremental route, GDS and counts |
 | `make trial-gcell`   | trial global route of the clock tree's database with row 1 and the probe table moved by `EFC_TRIAL_DY` um |
