@@ -18,8 +18,9 @@ committed scripts alone give the same databases.
 2 Result
 ========
 
-The run was stopped in the ECO stage's first round, in its detailed route,
-so that the work could land. It gives no verdict and no time for the whole
+The run was stopped at 19:14, 5 hours 14 minutes after its start, in the
+ECO stage's second round, in the detailed route that follows its antenna
+repair, so that the work could land. It gives no verdict and no time for the whole
 target. Each stage it finished is compared with the stage-by-stage run
 that made the same database in Table 1.
 
@@ -38,26 +39,33 @@ that made the same database in Table 1.
    detailed route      6,688     violations per pass 35,540, 20,994, 20,267,       r07, equal
                                  5,278, 1,166, 348, 251, 197, 120, 106, 32, 4, 4
                                  and 0; antenna rounds 2,465 to 0 and 721 to 0
-   ECO round 1         stopped   first count equal to r09's (line below); 185      r09, equal
-                                 cells changed and 13,455 nets to route again
+   ECO round 1         5,580     counts equal to r09's (lines below); 185 cells    r09, equal
+                                 changed and 13,455 nets routed again
+   ECO round 2         stopped   setup -0.459 to +0.495 ns, 33 cells changed,      r10, equal
+                                 2,747 nets routed again; two sessions stopped
+                                 on pins without access (DRT-1231), the third
+                                 routed and inserted 10 diodes
    ==================  ========  ================================================  ==========
 
 The clock tree figures are those of the own clock report with parasitics
 estimated from placement (``make clock-report CLOCK_ARGS=--estimate``) on
 the stage's database. The global and detailed route figures are from the
 router's logs, and equal those that run r07's record gives for its
-stages. The ECO round's first lines equal run r09's:
+stages. The first ECO round's lines equal run r09's, and the second
+round's those of run r10:
 
 .. code-block:: text
 
    ECO round 1, before: setup -0.205 ns, hold 0.039 ns, slew 703, capacitance 27, fanout 0, antenna nets 4
    ECO round 1, repaired: setup 0.074 ns, hold 0.056 ns, slew 23, capacitance 5, fanout 0, antenna nets not counted
    ECO round 1: 185 cells new, resized or moved, 3358 cells on their nets, 13455 nets to route again
+   ECO round 2, repaired: setup 0.495 ns, hold 0.056 ns, slew 0, capacitance 1, fanout 0, antenna nets not counted
+   ECO round 2: 33 cells new, resized or moved, 598 cells on their nets, 2747 nets to route again
 
 3 Not done
 ==========
 
-The ECO rounds 2 to 4, the finish stage, the sign-off run and the own
+The end of ECO round 2, rounds 3 and 4, the finish stage, the sign-off run and the own
 checks of the target were not reached, so the target's whole time and
 verdict are still not on record. From the stages above and the times of
 runs r09 to r15, the whole target needs about seven hours at eight

@@ -56,9 +56,9 @@ record beside this file.
                                                                                                  the die area alone
    r16   009333d  GDS, sign-off run   +0.344    0.00      +0.057  0            0    484,699 um2  revision 2 on r15: SIGNOFF
                                                                                                  OPEN on the die area alone
-   r17   40c673d  ECO round 1         n/a       n/a       n/a     0            0    n/a          make signoff from a clean
-                                                                                                 clone: stages equal to r07
-                                                                                                 and r09; stopped
+   r17   40c673d  ECO round 2         n/a       n/a       n/a     0            0    n/a          make signoff from a clean
+                                                                                                 clone: stages equal to r07,
+                                                                                                 r09 and r10; stopped
    r18   18103b6  clock tree trial    n/a       n/a       n/a     n/a          n/a  n/a          gates cloned: skew 0.425 ns,
                                                                                                  insertion 3.741 ns at ss
    ====  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================

@@ -69,8 +69,9 @@ hold of the models equal the block's own port timing, clock to output
 within 3 ps, at each corner), and each of their checks was seen to fail on
 a planted fault (`tests/test_views_handoff.sh` on r15's views, 6 passed).
 
-`make ci` on a clean clone of commit 18103b6 with an empty HOME
-(`NUM_CORES=4`) gave 9 passed, 0 failed in 31 minutes. Since commit c5ae894 it includes `make proofs`
+`make ci` on a clean clone of commit 79d16ff with an empty HOME
+(`NUM_CORES=4`) gave 9 passed, 0 failed in 31 minutes; the later commits
+change records and this file only. Since commit c5ae894 it includes `make proofs`
 (about 14 s): a k-induction proof by SymbiYosys that `w1_valid` in the lane
 enable is redundant, and the same setup seen to find a counterexample when
 `l2_use` is removed instead (test plan, section 7.1).
@@ -78,10 +79,10 @@ enable is redundant, and the same setup seen to find a counterexample when
 `make signoff` from a clean clone of commit 40c673d with an empty build
 folder (run r17) rebuilt every stage to the routed database with the same
 figures as the stage-by-stage runs (the router's violation counts of every
-pass, the global route's usage and diodes, the clock tree, and the ECO
-round 1's first counts all equal), in 2.8 hours at eight threads. It was
-stopped in the first ECO round so that the work could land, so it gives
-no verdict.
+pass, the global route's usage and diodes, the clock tree, and the counts
+of ECO rounds 1 and 2 all equal). It reached the routed database in 2.8
+hours at eight threads and was stopped in the second ECO round, 5.2 hours
+after its start, so it gives no verdict.
 
 The ECO stage extracts each corner with the kit's rules for it and the
 kit's resistance per via cut, as sign-off does (commit 6a0995c), so the
@@ -107,8 +108,8 @@ Open, in `signoff/pending` or below:
   pins to 3.318 ns but left gated registers at 3.907 ns (run r18c).
 * `make signoff` from a clean clone has not run to its end on the
   four-round ECO stage. Run r17 reproduced every stage to the routed
-  database and the first ECO round's counts, and was stopped there; the
-  whole target needs about seven hours at eight threads. Runs r09, r10,
+  database and the counts of the first two ECO rounds, and was stopped in
+  the second; the whole target needs about seven hours at eight threads. Runs r09, r10,
   r13 and r15 ran the ECO rounds by hand with the recipe's commands.
 * The second revision adds 46 cells besides 161 antenna diodes (run
   r16): within the limit of 80 by sign-off's count, which leaves diodes
@@ -142,8 +143,8 @@ figures of runs r15 (base) and r16 (second revision).
 Neither verdict comes from `make signoff` on a clean checkout: both runs
 judged databases built stage by stage (the ECO rounds started by hand
 with the recipes' commands). `make signoff` from a clean clone reproduced
-the stages to the routed database and was stopped in the first ECO round
-(run r17).
+the stages to the routed database and was stopped in the second ECO
+round (run r17).
 
 The hand-off views of each revision are built by `make views-handoff
 VARIANT=base` and `VARIANT=rev2` into `build/handoff/VARIANT` (GDS,
