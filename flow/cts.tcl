@@ -9,6 +9,7 @@ set ::efc_scan_free 1
 read_sdc $::env(EFC_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set ::efc_gate_clones [expr { [info exists ::env(EFC_GATE_CLONES)] && $::env(EFC_GATE_CLONES) }]
 
 # Mean rising arrival at the register clock pins of a clock, slow corner
 proc efc_mean_latency { clock } {
@@ -50,6 +51,27 @@ if { $regs_net ne "NULL" } {
     $load connect $input_net
     puts "Register tree root buffer removed"
   }
+}
+
+# =============================================================================
+# Trunk tap buffer
+# =============================================================================
+
+# The buffer at the end of clk_core's trunk drives only the roots of the
+# tree builder's two trees, so it adds a stage (0.62 ns at ss_100C_1v60 with
+# the trunk's 0.64 ns edge) and no drive that the roots need. With cloned
+# gates it is removed and the trunk's wire ends at the roots.
+if { $::efc_gate_clones } {
+  set tap_net [$block findNet clk_core_tap]
+  set tap_buffer [[$tap_net getFirstOutput] getInst]
+  set trunk_net [[$tap_buffer findITerm A] getNet]
+  set trunk_driver [$trunk_net getFirstOutput]
+  odb::dbInst_destroy $tap_buffer
+  $trunk_driver disconnect
+  odb::dbNet_destroy $trunk_net
+  $trunk_driver connect $tap_net
+  puts "Trunk tap buffer removed: [[$trunk_driver getInst] getName] drives [$tap_net getName]"
+  estimate_parasitics -placement
 }
 
 # =============================================================================
@@ -241,12 +263,69 @@ set spread [lmap {gate mean} [efc_branch_latency $block] { format %.3f $mean }]
 puts "Gated branches: $moved moves to new taps, $feeds feed buffers, branch means [lsort -real $spread] ns"
 
 # =============================================================================
+# SRAM clock pins
+# =============================================================================
+
+# With cloned gates the builder's macro tree is built for the 104 copies
+# and the SRAM clock pins. Once the copies have moved to the register tree,
+# it is a sparse tree four levels deep whose leaves reach SRAM pins up to
+# 800 um away, and the pins arrive up to 0.3 ns after the latest register
+# (run r19). Each pin later than the free registers' mean by more than
+# 0.15 ns is fed, as the gates are, by a clkbuf_8 of its own from the tree
+# net within reach whose arrival plus 0.45 ns (the feed buffer and its wire)
+# comes nearest that mean.
+if { $::efc_gate_clones } {
+  set free [dict get [efc_branch_latency $block] free]
+  set taps [efc_tree_taps $block]
+  set sram_feeds 0
+  foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
+    if { ![get_property [$pin instance] is_memory] } {
+      continue
+    }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if { $path eq "NULL" || [$path arrival] * 1e9 <= $free + 0.15 } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    set best_error 1e9
+    foreach tap $taps {
+      lassign $tap net arrival x y
+      if { abs($x - $pin_x) + abs($y - $pin_y) > $reach } {
+        continue
+      }
+      set error [expr { abs($arrival + 0.45 - $free) }]
+      if { $error < $best_error } {
+        set best $net
+        set best_error $error
+      }
+    }
+    if { $best eq "" } {
+      continue
+    }
+    set feed_inst [odb::dbInst_create $block $iso_master "clk_sram_feed_$sram_feeds"]
+    set feed_net [odb::dbNet_create $block "clk_sram_feed_net_$sram_feeds"]
+    $feed_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $feed_net
+    [$feed_inst findITerm X] connect $feed_net
+    [$feed_inst findITerm A] connect $best
+    $feed_inst setLocation {*}[[[$best getFirstOutput] getInst] getLocation]
+    $feed_inst setPlacementStatus PLACED
+    incr sram_feeds
+  }
+  estimate_parasitics -placement
+  puts "SRAM clock pins fed from the register tree: $sram_feeds"
+}
+
+# =============================================================================
 # Tree buffers left without loads
 # =============================================================================
 
 # Moving every gate copy off a leaf of the builder's macro tree leaves that
 # leaf driving nothing. Such buffers are removed, up the tree.
-if { [info exists ::env(EFC_GATE_CLONES)] && $::env(EFC_GATE_CLONES) } {
+if { $::efc_gate_clones } {
   set removed 0
   set found 1
   while { $found } {
@@ -284,7 +363,6 @@ if { [info exists ::env(EFC_GATE_CLONES)] && $::env(EFC_GATE_CLONES) } {
 # The tree builder hangs a few registers on nets that feed the next level
 # (in a trial with cloned gates, three clk_core registers 0.4 ns before the
 # rest). With cloned gates, each is moved to the nearest leaf net.
-set ::efc_gate_clones [expr { [info exists ::env(EFC_GATE_CLONES)] && $::env(EFC_GATE_CLONES) }]
 if { $::efc_gate_clones } {
   set leaves {}
   set strays {}
