@@ -334,8 +334,9 @@ with the run that now fails on each or the reason that no run can.
    in the W2 select                                                 misses that earlier sample
    efc_lane_ctrl, priority terms of the W2 select       none        none (section 7.1)
    stuck at 1
-   efc_stream_fifo, ``write_bin`` not reset             none        none (section 7.2)
-   efc_parser, ``split_valid`` not reset                none        none (section 7.3)
+   efc_stream_fifo, ``write_bin`` not reset             none        none, proved (section 7.2)
+   efc_parser, ``split_valid`` not reset                none        sample fields only while ``smp_valid`` is low,
+                                                                    proved (section 7.3)
    efc_parser, ``hdr_valid`` stuck at 1 in ``verdict``  none        allowed by the specification (section 7.4)
    ===================================================  ==========  ====================================================
 
@@ -381,10 +382,52 @@ sweep, and in both states it moves the read pointer onto the write pointer.
 The FIFO is therefore empty and consistent before ``rpt_tready`` can rise,
 and the reset has no effect at the ports.
 
-No proof of this has been written. A two-clock miter needs an invariant
-that relates the storage of the two copies through the offset of their
-write pointers, a bound on the ratio of the clocks and the length of the
-init sweep.
+``make proofs`` proves this by k-induction of depth 4 (steps of the global
+clock) on efc_stream_fifo against a copy in which ``write_bin`` takes
+``write_next`` at every ``clk_dsp`` edge. The draw placed this mutant in the
+FIFO of line 5, and the eight FIFOs are identical. The two copies share
+their inputs, clocks and resets. Once the power-up reset has settled,
+``s_tready``, ``dsp_down`` and ``rd_valid`` are compared in every step, and
+``rd_data`` and ``rd_last`` while ``rd_valid`` is high. The proof rests on
+the assumptions in Table 7.
+
+.. table:: Table 7. Assumptions of the stream FIFO proof
+
+   ==================  ================================================  ===============================
+   Item                In the proof                                      In the design
+   ==================  ================================================  ===============================
+   Clocks              each may toggle in any step, with at most two     13.333 ns and 18.870 ns
+                       rising edges of ``clk_core`` in one period of
+                       ``clk_dsp``
+   Resets              free, each through its own efc_reset_sync with    as in gianyar_efc
+                       ``scan_mode`` at 0
+   Power-up            both resets asserted until each clock has risen   32 core cycles in the testbench
+                       three times
+   ``core_ready``      low in core reset, rises at any edge from the     rises at edge 513 after the
+                       tenth after it and stays high until the next      core reset (init sweep of 512)
+   Stream, ``rd_pop``  free and common to both copies                    sender and parser
+   ==================  ================================================  ===============================
+
+The induction holds every pointer of the mutant at the offset of its
+``write_bin`` from the design's once the flush has carried that offset
+across, and the storage of the mutant rotated by the same offset. Counters
+of the edges since the core reset bound how far the offset has travelled
+when ``core_ready`` can rise.
+
+The init sweep is what makes the reset redundant. With ``core_ready``
+allowed from the ninth edge, a bounded check of 30 steps finds ``rd_valid``
+high in the mutant alone at step 27. In that trace the core leaves reset
+first and the DSP reset ends as the core's running state reaches
+``clk_dsp``. The mutant's Gray pointer then reaches ``clk_core`` in the edge
+that ends the flush, so its read pointer stays behind. A copy in which
+``dsp_running`` is not reset, the planted fault, fails at step 5, where its
+``dsp_down`` falls during the power-up reset. Both checks compare the
+outputs alone. Their results are in Table 8.
+
+The proof models the synchronizers as ideal flip-flops, so metastability is
+outside it. It does not cover ``scan_mode`` high, a ``clk_dsp`` period of
+two ``clk_core`` periods or more, or a ``core_ready`` that falls without a
+core reset.
 
 7.3 Split stage valid of the parser
 -----------------------------------
@@ -397,7 +440,52 @@ buffer entry at ``buffer_tail``, which has no reset. That entry is only
 offered once a later push has written it again, so the argument still
 holds for ``smp_valid`` and for sample fields taken with it. The fields
 ``smp_re``, ``smp_im`` and ``smp_tone`` can differ while ``smp_valid`` is
-low. No proof of this has been written.
+low.
+
+``make proofs`` proves this by k-induction of depth 12 (6 cycles of
+``clk_core``) on efc_parser with ``LINE`` = 7, the instance of the draw,
+against a copy in which ``split_valid`` takes ``unpack_valid`` at every edge.
+Every input is free and common to both copies, and the registers without
+reset start from any value in each copy. ``rd_pop``, ``hdr_valid``,
+``hdr_line``, ``hdr_symbol``, ``busy``, ``done``, ``trunc`` and
+``smp_valid`` are compared in every step. ``smp_tone``, ``smp_symbol``,
+``smp_half``, ``smp_re`` and ``smp_im`` are compared while ``smp_valid`` is
+high. ``smp_symbol`` and ``smp_half`` are selected by the slot of the head
+entry, which has no reset either, so they follow the same rule.
+
+The argument assumes that the reset stays asserted across two rising edges
+of ``clk_core``. The miter takes this from the RTL rather than stating it.
+Both copies are reset through efc_reset_sync with ``scan_mode`` at 0, as in
+gianyar_efc, and its input is asserted at power-up and free after that. The
+synchronizer clears both its flip-flops when the input falls and raises its
+output only from the second, so the output is low at the first two rising
+edges after any assertion, however short.
+
+The induction holds the registers with reset equal in both copies,
+``split_valid`` equal while the reset is released, and the queue bytes in
+use, the unpack and split stages while valid and the buffer entries in use
+equal as well. A copy in which ``buffer_tail`` is not reset, the planted
+fault, is compared at the outputs alone. It fails at step 23, where the
+design offers its first sample and the copy has written that sample to
+another place. The proof covers ``LINE`` = 7 only, and ``scan_mode`` high
+is not covered.
+
+The checks that ``make proofs`` adds for sections 7.2 and 7.3 gave the
+results in Table 8 in each of two runs, with the times of both. All seven
+checks of ``make proofs`` passed, in 114 s and in 87 s.
+
+.. table:: Table 8. Checks of the stream FIFO and parser survivors
+
+   ====================  =========================================  ================================  ==========
+   Check                 Copy                                       Result                            Time
+   ====================  =========================================  ================================  ==========
+   fifo_pointer          ``write_bin`` not reset                    proved, k-induction of depth 4    82 s, 64 s
+   fifo_pointer_short    ``write_bin`` not reset, ``core_ready``    FAIL at step 27 on ``rd_valid``,  3 s, 2 s
+                         from the ninth edge                        bounded check of 30 steps
+   fifo_pointer_fault    ``dsp_running`` not reset                  FAIL at step 5 on ``dsp_down``    < 1 s
+   parser_split          ``split_valid`` not reset                  proved, k-induction of depth 12   13 s, 8 s
+   parser_split_fault    ``buffer_tail`` not reset                  FAIL at step 23 on ``smp_valid``  5 s, 4 s
+   ====================  =========================================  ================================  ==========
 
 7.4 Verdict of a header that a DSP reset ends
 ---------------------------------------------

@@ -12,7 +12,12 @@ FORMAL_TIME ?= 1200
 # check name : sby file, task, mutant, expected status
 FORMAL_CHECKS := \
 	lane_enable:lane_enable:proof:lane_w1_valid:PASS \
-	lane_enable_fault:lane_enable:fault:lane_l2_use:FAIL
+	lane_enable_fault:lane_enable:fault:lane_l2_use:FAIL \
+	parser_split:parser_split:proof:parser_split_valid:PASS \
+	parser_split_fault:parser_split:fault:parser_buffer_tail:FAIL \
+	fifo_pointer:fifo_pointer:proof:fifo_write_bin:PASS \
+	fifo_pointer_short:fifo_pointer:short:fifo_write_bin:FAIL \
+	fifo_pointer_fault:fifo_pointer:fault:fifo_dsp_running:FAIL
 
 # A proof passes only on sby's PASS. A planted fault passes only on a FAIL
 # with a failed assertion, never on an error, a time-out or UNKNOWN.

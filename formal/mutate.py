@@ -18,6 +18,30 @@ MUTANTS = {
         "efc_lane_ctrl.sv", "efc_lane_ctrl",
         r"(assign lane_enable = op_use \| l1_use) \| l2_use( \| w_valid \| w1_valid;)",
         r"\1\2"),
+    # A lost reset moves the register to a block of its own without reset,
+    # because the sign-off's mutant still loads it at every edge in reset.
+    "parser_split_valid": (
+        "efc_parser.sv", "efc_parser",
+        r"(?s)(      unpack_valid <= 1'b0;\n)      split_valid  <= 1'b0;\n(.*?unpack_valid <= extract;\n)"
+        r"      split_valid  <= unpack_valid;\n(    end\n  end\n)",
+        r"\1\2\3\n  always_ff @(posedge clk) begin\n    split_valid <= unpack_valid;\n  end\n"),
+    "parser_buffer_tail": (
+        "efc_parser.sv", "efc_parser",
+        r"(?s)(      buffer_head <= '0;\n)      buffer_tail <= '0;\n(.*?)"
+        r"        buffer_tail              <= buffer_tail \+ 2'd1;\n(.*?\n  end\n)",
+        r"\1\2\3\n  always_ff @(posedge clk) begin\n    if (push) begin\n"
+        r"      buffer_tail <= buffer_tail + 2'd1;\n    end\n  end\n"),
+    "fifo_write_bin": (
+        "efc_stream_fifo.sv", "efc_stream_fifo",
+        r"(?s)(    if \(!both_down_dsp_n\) begin\n)      write_bin  <= '0;\n(.*?)"
+        r"      write_bin  <= write_next;\n(.*?\n  end\n)",
+        r"\1\2\3\n  always_ff @(posedge clk_dsp) begin\n    write_bin <= write_next;\n  end\n"),
+    "fifo_dsp_running": (
+        "efc_stream_fifo.sv", "efc_stream_fifo",
+        r"(always_ff @\(posedge clk_dsp) or negedge rst_dsp_n(\) begin\n)"
+        r"    if \(!rst_dsp_n\) begin\n      dsp_running <= 1'b0;\n    end else begin\n"
+        r"      (dsp_running <= 1'b1;)\n    end\n",
+        r"\1\2    \3\n"),
 }
 
 
