@@ -34,6 +34,10 @@ VARIANT ?= $(if $(filter 8,$(LANES)),base,lanes$(LANES))
 EFC_GATE_CLONES ?= 0
 export EFC_GATE_CLONES
 
+# Registers per gate copy, with cloned gates only
+EFC_GATE_FANOUT ?= 20
+export EFC_GATE_FANOUT
+
 # Cluster size and diameter (um) of the tree builder's macro tree, with
 # cloned gates only
 EFC_MACRO_CLUSTER ?=
@@ -108,7 +112,7 @@ $(STAMPS)/place.sum: $(STAMPS)/gplace.sum FORCE
 	$(call write_stamp,$(PLACE_INPUTS),,$(STAMPS)/gplace.sum)
 
 $(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
-	$(call write_stamp,$(CTS_INPUTS),EFC_GATE_CLONES=$(EFC_GATE_CLONES) EFC_MACRO_CLUSTER=$(EFC_MACRO_CLUSTER),$(STAMPS)/place.sum)
+	$(call write_stamp,$(CTS_INPUTS),EFC_GATE_CLONES=$(EFC_GATE_CLONES) EFC_GATE_FANOUT=$(EFC_GATE_FANOUT) EFC_MACRO_CLUSTER=$(EFC_MACRO_CLUSTER),$(STAMPS)/place.sum)
 
 $(STAMPS)/route.sum: $(STAMPS)/cts.sum FORCE
 	$(call write_stamp,$(ROUTE_INPUTS),,$(STAMPS)/cts.sum)

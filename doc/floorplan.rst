@@ -315,11 +315,34 @@ the free registers. No delay buffers are added for balance.
 
 A leaf drives at most 24 sinks within 80 um: 24 flip-flop clock pins
 (about 43 fF) and 35 fF of wire give a clkbuf_16 a 105 ps edge at the
-typical corner, against the 150 ps limit. With ``EFC_GATE_CLONES=1`` each clock
-gate is instead cloned until every copy drives at most 20 registers of one
-cluster, and the copies take the place of leaf buffers (run r18, a trial at
-the clock tree stage that is not in the run of record). clk_axi is matched to clk_core
+typical corner, against the 150 ps limit. clk_axi is matched to clk_core
 within half the 0.6 ns limit by buffers between its trunk and its tree.
+
+5.4 Cloned gates
+----------------
+
+With ``EFC_GATE_CLONES=1`` each clock gate is cloned until every copy drives
+at most 20 registers of one cluster, and the copies take the place of leaf
+buffers, balanced by their taps as above. Two stages of the budget in
+Table 7 are then removed. The trunk's buffer at the tap drives only the
+roots of the builder's two trees, so it is removed once the tree is built
+and the trunk's wire ends at those roots. The builder's macro tree, built
+for the gate copies and the SRAM clock pins, is left sparse once the copies
+move, so each SRAM clock pin that arrives more than 0.15 ns after the free
+registers' mean is fed by a clkbuf_8 of its own from the register tree. At
+the clock tree stage this tree gives an insertion delay of 3.366 ns and a
+skew of 0.416 ns at ss_100C_1v60 with placement estimates (run r19a).
+
+The option is not in the run of record, because a copy cannot drive a leaf
+within the clock-pin slew limit. An sdlclkp_4 meets 150 ps at
+tt_025C_1v80 only up to about 48 fF, which is 8 registers with their wire,
+against 24 for a clkbuf_16 leaf. Routed (run r20), the tree with 20
+registers a copy met the skew limit (0.595 ns) and the insertion limit at
+every register (3.274 ns) at ss_100C_1v60, but 3,872 register clock pins
+were over the ECO stage's 0.2 ns slew limit at ss_100C_1v60, and two SRAM clock pins on long macro-tree wires arrived at
+3.975 ns. Copies of 8 registers, or copies that drive a clkbuf_16 leaf,
+meet the slew limit but not the skew limit at the clock tree stage
+(runs r19f and r19g).
 
 6 Pins
 ======

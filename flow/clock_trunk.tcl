@@ -191,9 +191,6 @@ set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
 # The gate copies and SRAM clock pins form the builder's macro tree, four
 # levels deep below the tap with its default clusters of 4 sinks. Larger
 # clusters make it shallower.
-if { [info exists ::env(EFC_CTS_EXTRA)] } {
-  lappend ::env(CTS_ARGS) {*}$::env(EFC_CTS_EXTRA)
-}
 if { $::efc_gate_clones && [info exists ::env(EFC_MACRO_CLUSTER)] && $::env(EFC_MACRO_CLUSTER) ne "" } {
   lassign $::env(EFC_MACRO_CLUSTER) size diameter
   lappend ::env(CTS_ARGS) -macro_clustering_size $size -macro_clustering_max_diameter $diameter

@@ -120,3 +120,7 @@ the lane clock leaves and the functional ECO's clock step were not run on
 it. No tree of the trial meets the 3.5 ns insertion limit. r18b's SRAM
 clock pins and r18c's gated registers are the latest sinks, and the feed
 buffers on the register tree's nets are the cause still to remove.
+
+Clock-pin slew was not read in these trials. Routed in run r20, gate
+copies of 20 registers were over the 150 ps clock-pin slew limit at
+tt_025C_1v80, so the figures above do not make a usable tree.

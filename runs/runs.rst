@@ -61,6 +61,11 @@ record beside this file.
                                                                                                  r09 and r10; stopped
    r18   18103b6  clock tree trial    n/a       n/a       n/a     n/a          n/a  n/a          gates cloned: skew 0.425 ns,
                                                                                                  insertion 3.741 ns at ss
+   r19   22c8234  clock tree trial    n/a       n/a       n/a     n/a          n/a  n/a          tap buffer removed: 3.366 ns,
+                                                                                                 0.416 ns at ss, estimate
+   r20   22c8234  ECO round 1         n/a       n/a       n/a     0            0    n/a          cloned gates routed: 3.274 ns
+                                                                                                 and 0.595 ns at registers;
+                                                                                                 clock-pin slew fails
    ====  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
 
 The global route overflow of r02, r03 and r05 is that of a trial global
@@ -102,4 +107,9 @@ The ECO stage as committed from commit 11d339f runs four rounds. r16 is
 the second revision on r15's final database (record
 ``r16_functional_eco.rst``). The
 picture ``img/r15_routed.png`` is r15's final routing view, reduced as
-above.
+above. r19 is a set of clock tree trials from one placement (record
+``r19_clock_tree.rst``), and r20 routes r19a's tree with ``make signoff
+EFC_GATE_CLONES=1`` on a clean clone and was stopped in its first ECO
+round (record ``r20_cloned_gates_routed.rst``). r20's figures are those of
+the own clock report on its routed database, and its DRC column is the
+detailed router's count.
