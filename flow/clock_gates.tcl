@@ -5,9 +5,9 @@
 # A gate that drives a whole lane (177 registers) needs a feed buffer, the
 # gate and two levels of its own tree below its tap, so its registers are
 # the latest of clk_core. Here each gate is cloned until every copy drives
-# at most EFC_GATE_FANOUT registers within one cluster, and the copies take
-# the place of leaf buffers. The clones share the gate's CLK, GATE and SCE
-# nets, so the logic is unchanged (sign-off proves clock gates as enables).
+# at most EFC_GATE_FANOUT registers within one cluster, each through a leaf
+# buffer of its own. The clones share the gate's CLK, GATE and SCE nets, so
+# the logic is unchanged (sign-off proves clock gates as enables).
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -83,3 +83,28 @@ foreach gate $gates {
   }
 }
 puts "Clock gates cloned: [llength $gates] gates, $clones clones, at most $fanout registers each"
+
+# Each copy drives one clkbuf_16 placed with it, and the leaf buffer drives
+# the registers. An sdlclkp_4 meets the 150 ps clock-pin slew limit at
+# tt_025C_1v80 only up to about 48 fF, or 8 registers with their wire (run
+# r20).
+set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set leaves 0
+foreach inst [$block getInsts] {
+  if { ![string match "sky130_fd_sc_hd__sdlclkp_*" [[$inst getMaster] getName]] } {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  set leaf [odb::dbInst_create $block $leaf_master "clk_gate_leaf_$leaves"]
+  set gate_net [odb::dbNet_create $block "clk_gate_leaf_net_$leaves"]
+  $gate_net setSigType CLOCK
+  $output disconnect
+  $output connect $gate_net
+  [$leaf findITerm A] connect $gate_net
+  [$leaf findITerm X] connect $net
+  $leaf setLocation {*}[$inst getLocation]
+  $leaf setPlacementStatus PLACED
+  incr leaves
+}
+puts "Leaf buffers behind gate copies: $leaves"

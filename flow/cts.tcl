@@ -217,8 +217,23 @@ for { set round 0 } { $round < 4 } { incr round } {
       set own [efc_pin_arrival $inst CLK]
       set extra $iso_delay
     }
-    set below [expr { $mean - $own }]
     lassign [$clock_pin getAvgXY] found gate_x gate_y
+
+    # A gate copy drives only its leaf buffer, so it needs no feed buffer:
+    # the copy itself moves to the tap net's driver, and its reach counts
+    # from its leaf.
+    if { $::efc_gate_clones } {
+      set join_pin $clock_pin
+      set own [efc_pin_arrival $inst CLK]
+      set extra 0.0
+      foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if { [$iterm getInst] ne $inst } {
+          lassign [[$iterm getInst] getLocation] gate_x gate_y
+          break
+        }
+      }
+    }
+    set below [expr { $mean - $own }]
     set best [$join_pin getNet]
     set best_error [expr { abs($free - $mean) }]
     foreach tap $taps {
@@ -236,6 +251,14 @@ for { set round 0 } { $round < 4 } { incr round } {
       continue
     }
     set driver_location [[[$best getFirstOutput] getInst] getLocation]
+    if { $::efc_gate_clones } {
+      $clock_pin disconnect
+      $clock_pin connect $best
+      $inst setLocation {*}$driver_location
+      incr moved
+      incr changed
+      continue
+    }
     if { $feed_inst eq "" } {
       set feed_inst [odb::dbInst_create $block $iso_master "clk_gate_feed_$feeds"]
       set feed_net [odb::dbNet_create $block "clk_gate_feed_net_$feeds"]
