@@ -322,27 +322,24 @@ within half the 0.6 ns limit by buffers between its trunk and its tree.
 ----------------
 
 With ``EFC_GATE_CLONES=1`` each clock gate is cloned until every copy drives
-at most 20 registers of one cluster, and the copies take the place of leaf
-buffers, balanced by their taps as above. Two stages of the budget in
-Table 7 are then removed. The trunk's buffer at the tap drives only the
-roots of the builder's two trees, so it is removed once the tree is built
-and the trunk's wire ends at those roots. The builder's macro tree, built
-for the gate copies and the SRAM clock pins, is left sparse once the copies
-move, so each SRAM clock pin that arrives more than 0.15 ns after the free
-registers' mean is fed by a clkbuf_8 of its own from the register tree. At
-the clock tree stage this tree gives an insertion delay of 3.366 ns and a
-skew of 0.416 ns at ss_100C_1v60 with placement estimates (run r19a).
+at most 20 registers of one cluster, through a clkbuf_16 leaf placed with
+it. An sdlclkp_4 meets the 150 ps clock-pin slew limit at tt_025C_1v80 only
+up to about 48 fF, which is 8 registers with their wire, against 24 for a
+clkbuf_16 leaf, so the copy drives its leaf and not the registers. A copy
+then loads its tap net with one small input, so the balancing moves the
+copy itself to the driver of the tap net it chooses, with no feed buffer.
+The trunk's buffer at the tap drives only the roots of the builder's two
+trees, so it is removed once the tree is built and the trunk's wire ends
+at those roots. Each SRAM clock pin that arrives more than 0.15 ns after
+the free registers' mean is fed by a clkbuf_8 of its own from the register
+tree.
 
-The option is not in the run of record, because a copy cannot drive a leaf
-within the clock-pin slew limit. An sdlclkp_4 meets 150 ps at
-tt_025C_1v80 only up to about 48 fF, which is 8 registers with their wire,
-against 24 for a clkbuf_16 leaf. Routed (run r20), the tree with 20
-registers a copy met the skew limit (0.595 ns) and the insertion limit at
-every register (3.274 ns) at ss_100C_1v60, but 3,872 register clock pins
-were over the ECO stage's 0.2 ns slew limit at ss_100C_1v60, and two SRAM clock pins on long macro-tree wires arrived at
-3.975 ns. Copies of 8 registers, or copies that drive a clkbuf_16 leaf,
-meet the slew limit but not the skew limit at the clock tree stage
-(runs r19f and r19g).
+At the clock tree stage with placement estimates this tree gives a skew of
+0.532 ns and an insertion delay of 3.519 ns at the registers and 3.628 ns
+at the SRAM clock pins at ss_100C_1v60, with a worst clock-pin slew of
+0.133 ns at tt_025C_1v80 (run r19h). It is not in the run of record.
+Copies that drove their 20 registers directly met the skew and register
+insertion limits once routed (run r20), but were over the slew limit.
 
 6 Pins
 ======

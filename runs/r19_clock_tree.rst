@@ -2,9 +2,9 @@
 .. r19_clock_tree.rst : clock tree trials on cloned gates
 .. ===========================================================================
 
-=========================================================
-Run r19: clock tree trials on cloned gates (from 22c8234)
-=========================================================
+=========================================
+Run r19: clock tree trials on cloned gates
+=========================================
 
 1 Purpose
 =========
@@ -17,7 +17,9 @@ built on a clean clone of commit 9c7ace9 at eight threads (sha1 of
 ``3_place.odb`` 5742ee1c97237671cb4f), ran the clock tree stage at four
 threads with ``EFC_GATE_CLONES=1``, and was judged by the own clock report
 with parasitics estimated from placement (``make clock-report
-CLOCK_ARGS=--estimate``).
+CLOCK_ARGS=--estimate``). r19a to r19e ran the scripts of commit 22c8234
+(r19c with a trunk option since removed), r19f those of commit d443f0f,
+r19g and r19i trial edits of them, and r19h those of commit c15bc2b.
 
 2 Causes
 ========
@@ -107,20 +109,34 @@ from the same placement answer the slew, and Table 2 gives their figures:
   registers' mean, which only the two trees' first levels give. The
   gated registers are the latest (3.510 ns), and the level-1 net of the
   macro tree carries 40 loads with a 0.54 ns edge.
+* r19h, taken into run r21 (commit c15bc2b): r19g without feed buffers. A
+  copy now drives only its leaf buffer's input, so the balancing moves the
+  copy itself to the driver of the tap net it chooses, counting its reach
+  from its leaf, and the copy drives the wire to its leaf. The SRAM feeds
+  are r19a's. Its database has sha1 5e67740925dcfb2f0233, and a second run
+  of the stage gave the same figures.
+* r19i: r19h with every SRAM clock pin that is late or more than 300 um
+  from its leaf fed by two clkbuf_16 of its own, one at a tree net's driver
+  within 1,200 um and one at the pin (a trial edit, not kept). The 18 feed
+  pairs loaded the tree nets they joined, so the registers became later.
 
 .. table:: Table 2. Trials for the clock-pin slew, placement estimate (ns)
 
-   ==================================  =======  =======
-   Figure                              r19f     r19g
-   ==================================  =======  =======
-   insertion, SRAM clock pins, ss      3.338    3.644
-   insertion, registers, ss            3.867    3.510
-   skew, ss_100C_1v60                  1.132    0.639
-   skew, tt_025C_1v80                  0.679    0.331
-   clock-pin slew, worst, tt           0.133    0.133
-   ==================================  =======  =======
+   ==================================  =======  =======  =======  =======
+   Figure                              r19f     r19g     r19h     r19i
+   ==================================  =======  =======  =======  =======
+   insertion, SRAM clock pins, ss      3.338    3.644    3.628    3.679
+   insertion, registers, ss            3.867    3.510    3.519    3.586
+   skew, ss_100C_1v60                  1.132    0.639    0.532    0.595
+   skew, tt_025C_1v80                  0.679    0.331    0.299    0.313
+   skew, ff_n40C_1v95                  0.471    0.215    0.204    0.212
+   clock-pin slew, worst, tt           0.133    0.133    0.133    n/a
+   hold buffers after the tree         167      58       44       69
+   ==================================  =======  =======  =======  =======
 
-Neither meets all three limits at the estimate, so neither was routed.
+r19h meets the skew and slew limits and misses the insertion limit by
+0.019 ns at the registers and 0.128 ns at the SRAM clock pins, at the
+estimate. It is routed in run r21 to see the figures with extraction.
 
 4 Not done
 ==========
@@ -129,4 +145,5 @@ The figures are placement estimates. r19a was routed in run r20. The
 trees were judged by the own clock report and, from r19a on, by a reading
 of clock-pin slew with placement estimates that is not part of the
 repository's checks. No trial meets the insertion, skew and clock-pin slew
-limits together, so the run of record keeps the base tree.
+limits together at the estimate, so the run of record keeps the base
+tree.

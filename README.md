@@ -69,12 +69,14 @@ hold of the models equal the block's own port timing, clock to output
 within 3 ps, at each corner), and each of their checks was seen to fail on
 a planted fault (`tests/test_views_handoff.sh` on r15's views, 6 passed).
 
-`make ci` on a clean clone of commit 79d16ff with an empty HOME
-(`NUM_CORES=4`) gave 9 passed, 0 failed in 31 minutes; the later commits
-change records and this file only. Since commit c5ae894 it includes `make proofs`
-(about 14 s): a k-induction proof by SymbiYosys that `w1_valid` in the lane
-enable is redundant, and the same setup seen to find a counterexample when
-`l2_use` is removed instead (test plan, section 7.1).
+`make ci` on a clean clone of commit 5d9125a with an empty HOME
+(`NUM_CORES=3`) gave 9 passed, 0 failed in 21 minutes. It includes `make
+proofs` (7 checks, about 90 s): k-induction proofs by SymbiYosys that three
+surviving mutants do not change the block's behaviour at the ports
+(`w1_valid` in the lane enable, the stream FIFO's `write_bin` reset and the
+parser's `split_valid` reset), each beside a planted fault that the same
+setup is seen to find, and a shortened init sweep with which the FIFO
+mutant does show (test plan, sections 7.1 to 7.3).
 
 `make signoff` from a clean clone of commit 40c673d with an empty build
 folder (run r17) rebuilt every stage to the routed database with the same
@@ -118,13 +120,16 @@ Open, in `signoff/pending` or below:
   buf_8 outputs from the probe table's second read port to the code_high
   flops of lanes 4 to 7 (about 700 um, mostly on met4); a repeater beside
   each flop has not been tried.
-* Four mutants of the top-level bench survive (test plan, section 7); the
-  W2 priority survivor is killed by the lane pipeline bench. The one
-  survivor of that bench (`w1_valid` in the lane enable) is proved
-  redundant by `make proofs`. The stream FIFO and parser reset survivors
-  have no proof (test plan, sections 7.2 and 7.3), and the parser argument
-  holds only for samples offered with `smp_valid`: the sample fields can
-  differ while it is low.
+* Four mutants of the top-level bench survive in sign-off's draw (test
+  plan, section 7). The W2 priority survivor is killed by the lane
+  pipeline bench, and the one survivor of that bench (`w1_valid` in the
+  lane enable) is proved redundant by `make proofs`. The stream FIFO and
+  parser reset survivors are proved to make no difference at the ports
+  under the assumptions stated in the test plan (sections 7.2 and 7.3),
+  for the parser only for samples offered with `smp_valid`. The header
+  verdict survivor is allowed by the specification (section 7.4). The
+  proofs are the project's own; in sign-off's draw all four remain
+  survivors, and its mutant check passed with them in run r15.
 * The cell count is 49,228 against the 34,000 estimate (parsers 43%).
 
 ## Release 1.0
