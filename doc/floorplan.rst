@@ -337,7 +337,9 @@ tree.
 At the clock tree stage with placement estimates this tree gives a skew of
 0.532 ns and an insertion delay of 3.519 ns at the registers and 3.628 ns
 at the SRAM clock pins at ss_100C_1v60, with a worst clock-pin slew of
-0.133 ns at tt_025C_1v80 (run r19h). It is not in the run of record.
+0.133 ns at tt_025C_1v80 (run r19h). Its global route stopped on overflow
+in the antenna repair, at a macro tree buffer beside which 15 copies stood
+(run r21), so it is not in the run of record.
 Copies that drove their 20 registers directly met the skew and register
 insertion limits once routed (run r20), but were over the slew limit.
 

@@ -19,7 +19,8 @@ threads with ``EFC_GATE_CLONES=1``, and was judged by the own clock report
 with parasitics estimated from placement (``make clock-report
 CLOCK_ARGS=--estimate``). r19a to r19e ran the scripts of commit 22c8234
 (r19c with a trunk option since removed), r19f those of commit d443f0f,
-r19g and r19i trial edits of them, and r19h those of commit c15bc2b.
+r19g and r19i trial edits of them, r19h those of commit c15bc2b, and r19j
+a trial edit of those.
 
 2 Causes
 ========
@@ -136,7 +137,11 @@ from the same placement answer the slew, and Table 2 gives their figures:
 
 r19h meets the skew and slew limits and misses the insertion limit by
 0.019 ns at the registers and 0.128 ns at the SRAM clock pins, at the
-estimate. It is routed in run r21 to see the figures with extraction.
+estimate. Its global route stopped on overflow in the antenna repair (run
+r21). A trial edit that allowed at most six copies on a tap net, each
+placed 40 um from the driver towards its leaf (r19j), gave a skew of
+1.469 ns and an insertion delay of 3.962 ns at ss_100C_1v60, since the
+copies left over kept their places on the macro tree.
 
 4 Not done
 ==========

@@ -66,6 +66,8 @@ record beside this file.
    r20   22c8234  ECO round 1         n/a       n/a       n/a     0            0    n/a          cloned gates routed: 3.274 ns
                                                                                                  and 0.595 ns at registers;
                                                                                                  clock-pin slew fails
+   r21   c15bc2b  global route        n/a       n/a       n/a     stopped      n/a  n/a          copies behind leaf buffers:
+                                                                                                 overflow in antenna repair
    ====  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
 
 The global route overflow of r02, r03 and r05 is that of a trial global
@@ -112,4 +114,5 @@ above. r19 is a set of clock tree trials from one placement (record
 EFC_GATE_CLONES=1`` on a clean clone and was stopped in its first ECO
 round (record ``r20_cloned_gates_routed.rst``). r20's figures are those of
 the own clock report on its routed database, and its DRC column is the
-detailed router's count.
+detailed router's count. r21 routes r19h's tree on the same clone and
+stopped in the global route stage (record ``r21_leaf_copies_route.rst``).

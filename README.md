@@ -100,19 +100,25 @@ Open, in `signoff/pending` or below:
   35.6% against 44%. Three arrangements and six changes at 3.62 mm2 left
   4,706 to 25,068 tracks of trial overflow (run r05).
 * clk_core insertion delay 4.076 ns and skew 1.270 ns at ss (0.707 ns at
-  tt), against 3.5 and 0.6 ns, after four attempts (runs r04, r06, r07):
-  the latest branch is seven stages from the pin. A fifth attempt, the
-  clock gates cloned as leaf drivers (`EFC_GATE_CLONES=1`, off in the run
-  of record), gave 3.741 ns and 0.425 ns at ss at the clock tree stage with
-  placement estimates (run r18b); it meets the skew limit there but still
-  misses the insertion limit at the SRAM clock pins, and it has not been
-  routed. Larger clusters for the gate copies and SRAM pins brought those
-  pins to 3.318 ns but left gated registers at 3.907 ns (run r18c).
+  tt) in the run of record, against 3.5 and 0.6 ns, after four attempts
+  on the base tree (runs r04, r06, r07): the latest branch is seven stages
+  from the pin. With the clock gates cloned at their register clusters and
+  the trunk's tap buffer removed (`EFC_GATE_CLONES=1`, off in the run of
+  record), the routed tree met the skew limit (0.595 ns) and the insertion
+  limit at every register (3.274 ns), but copies driving 20 registers broke
+  the clock-pin slew limit and two SRAM clock pins on long macro-tree wires
+  arrived at 3.975 ns (run r20). Copies behind a leaf buffer each meet the
+  slew and skew limits at the clock tree stage but give 3.519 ns at the
+  registers and 3.628 ns at the SRAM pins (run r19h), and their global
+  route stopped on overflow in the antenna repair (run r21). Runs r18 and
+  r19 list the other trials.
 * `make signoff` from a clean clone has not run to its end on the
   four-round ECO stage. Run r17 reproduced every stage to the routed
   database and the counts of the first two ECO rounds, and was stopped in
   the second; the whole target needs about seven hours at eight threads. Runs r09, r10,
-  r13 and r15 ran the ECO rounds by hand with the recipe's commands.
+  r13 and r15 ran the ECO rounds by hand with the recipe's commands. At
+  twelve threads the detailed route of run r20 took 54 minutes, against
+  111 for the base tree at eight threads in run r17.
 * The second revision adds 46 cells besides 161 antenna diodes (run
   r16): within the limit of 80 by sign-off's count, which leaves diodes
   out, and over it with the diodes counted as cells. The diodes answer the
