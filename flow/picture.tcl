@@ -19,14 +19,14 @@ if { [info exists ::env(EFC_PICTURE_STAGE)] } {
 }
 read_db $::env(RESULTS_DIR)/$stage.odb
 set ::efc_picture $::env(REPORTS_DIR)/gianyar_efc_$stage.png
-set ::efc_routed [expr { $stage eq "6_final" }]
+set ::efc_routed [string match {[56]_*} $stage]
 
 # The views are drawn off screen in a GUI session of their own.
 gui::show {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Nets/*" visible $::efc_routed
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Shape Types/Routing/*" visible $::efc_routed
   gui::set_display_controls "Instances/Physical/*" visible false

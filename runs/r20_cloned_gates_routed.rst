@@ -95,6 +95,11 @@ uses 248 feed buffers and the tree misses both limits at the estimate:
 insertion 3.867 ns and skew 1.132 ns at ss_100C_1v60 (0.679 ns at tt).
 The run of record stays run r15.
 
+The picture ``img/r20_routed.png`` is the routed database
+(``5_3_routed.odb``) drawn by ``make picture-as-is
+EFC_PICTURE_STAGE=5_3_routed`` and reduced to 800 pixels wide with
+ImageMagick.
+
 6 Not done
 ==========
 
