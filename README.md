@@ -69,8 +69,9 @@ hold of the models equal the block's own port timing, clock to output
 within 3 ps, at each corner), and each of their checks was seen to fail on
 a planted fault (`tests/test_views_handoff.sh` on r15's views, 6 passed).
 
-`make ci` on a clean clone of commit 5d9125a with an empty HOME
-(`NUM_CORES=3`) gave 9 passed, 0 failed in 21 minutes. It includes `make
+`make ci` on a clean clone of commit 45d04dd with an empty HOME
+(`NUM_CORES=4`) gave 9 passed, 0 failed in 19 minutes; the later commit
+changes this file only. It includes `make
 proofs` (7 checks, about 90 s): k-induction proofs by SymbiYosys that three
 surviving mutants do not change the block's behaviour at the ports
 (`w1_valid` in the lane enable, the stream FIFO's `write_bin` reset and the
