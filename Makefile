@@ -29,9 +29,10 @@ export FLOW_HOME PDK_ROOT PYTHON_EXE
 LANES   ?= 8
 VARIANT ?= $(if $(filter 8,$(LANES)),base,lanes$(LANES))
 
-# Clock gates cloned as leaf drivers (flow/clock_gates.tcl), off in the
-# base run of record
-EFC_GATE_CLONES ?= 0
+# Clock gates cloned at their register clusters (flow/clock_gates.tcl and
+# flow/cts.tcl). 0 rebuilds the tree of runs r07 to r17, whose gated
+# branches miss the insertion delay and skew limits.
+EFC_GATE_CLONES ?= 1
 export EFC_GATE_CLONES
 
 # Registers per gate copy, with cloned gates only

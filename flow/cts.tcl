@@ -157,7 +157,9 @@ proc efc_tree_taps { block } {
       set inst [$iterm getInst]
       # A gate's feed buffer is a branch of its own, not a tap for others
       if { [regexp {__clkbuf_} [[$inst getMaster] getName]]
-           && ![string match "clk_gate_feed_*" [$inst getName]] } {
+           && ![string match "clk_gate_feed_*" [$inst getName]]
+           && ![string match "clk_sram_feed_*" [$inst getName]]
+           && ![string match "clk_gate_rep_*" [$inst getName]] } {
         set output [[$inst findITerm X] getNet]
         if { $output ne "NULL" } {
           lappend todo $output
@@ -187,6 +189,97 @@ proc efc_pin_arrival { inst pin_name } {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr { 600.0 * $dbu }]
+
+# A point on the line from (x0, y0) towards (x1, y1), at most limit from
+# (x1, y1)
+proc efc_toward { x0 y0 x1 y1 limit } {
+  set dx [expr { $x0 - $x1 }]
+  set dy [expr { $y0 - $y1 }]
+  set d [expr { abs($dx) + abs($dy) }]
+  if { $d <= $limit } {
+    return [list $x0 $y0]
+  }
+  set f [expr { double($limit) / $d }]
+  return [list [expr { int($x1 + $f * $dx) }] [expr { int($y1 + $f * $dy) }]]
+}
+
+# A gate copy and its leaf buffer. The leaf's first place is the centre of
+# its registers, kept as the cluster's centre.
+array set ::efc_cluster {}
+proc efc_copy_leaf { inst } {
+  set output [$inst findITerm GCLK]
+  if { $output eq "NULL" } {
+    set output [$inst findITerm X]
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if { [$iterm getInst] ne $inst } {
+      set leaf [$iterm getInst]
+      if { [string match "clk_gate_rep_*" [$leaf getName]] } {
+        return [efc_copy_leaf $leaf]
+      }
+      if { ![info exists ::efc_cluster([$leaf getName])] } {
+        set ::efc_cluster([$leaf getName]) [$leaf getLocation]
+      }
+      return $leaf
+    }
+  }
+  return ""
+}
+
+# A copy moves to the driver of its tap net. Where its leaf lies more than
+# 250 um away, a clkbuf_16 beside the copy drives the wire to the leaf: an
+# sdlclkp_4 driving that wire itself took 0.97 ns from its clock pin to
+# the registers at 193 um and 1.49 ns at 590 um (run r21's tree), and the
+# later copies set the insertion delay. Moving the leaf towards the copy
+# instead (run r22a) or the copy and leaf together towards the tap (run
+# r22b) hung the wire on the tap net, which slowed every branch below it.
+proc efc_place_copy { inst driver_location } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set leaf [efc_copy_leaf $inst]
+  lassign $::efc_cluster([$leaf getName]) cx cy
+  lassign $driver_location dx dy
+  $inst setLocation $dx $dy
+  efc_copy_repeater $inst [expr { abs($cx - $dx) + abs($cy - $dy) > 250 * $dbu }]
+}
+
+# A clkbuf_16 beside a copy that drives the wire to a far leaf
+set ::efc_reps 0
+proc efc_copy_repeater { inst wanted } {
+  set block [ord::get_db_block]
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  set rep ""
+  foreach iterm [$net getITerms] {
+    if { [string match "clk_gate_rep_*" [[$iterm getInst] getName]] } {
+      set rep [$iterm getInst]
+    }
+  }
+  if { $wanted && $rep eq "" } {
+    set rep [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] "clk_gate_rep_$::efc_reps"]
+    set rep_net [odb::dbNet_create $block "clk_gate_rep_net_$::efc_reps"]
+    $rep_net setSigType CLOCK
+    incr ::efc_reps
+    $output disconnect
+    $output connect $rep_net
+    [$rep findITerm A] connect $rep_net
+    [$rep findITerm X] connect $net
+    $rep setPlacementStatus PLACED
+  } elseif { !$wanted && $rep ne "" } {
+    set leaf_net [[$rep findITerm X] getNet]
+    odb::dbInst_destroy $rep
+    $output disconnect
+    odb::dbNet_destroy $net
+    $output connect $leaf_net
+    set rep ""
+  }
+  if { $rep ne "" } {
+    # 20 um from the copy towards the leaf, so that the copy's wire is
+    # never of zero length
+    lassign [$inst getLocation] x y
+    lassign $::efc_cluster([[efc_copy_leaf $inst] getName]) cx cy
+    $rep setLocation {*}[efc_toward $cx $cy $x $y [expr { 20 * [$block getDbUnitsPerMicron] }]]
+  }
+}
 set iso_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 # First estimate of the feed buffer's delay at ss_100C_1v60, for a gate
 # that has none yet; later rounds measure it
@@ -226,12 +319,8 @@ for { set round 0 } { $round < 4 } { incr round } {
       set join_pin $clock_pin
       set own [efc_pin_arrival $inst CLK]
       set extra 0.0
-      foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if { [$iterm getInst] ne $inst } {
-          lassign [[$iterm getInst] getLocation] gate_x gate_y
-          break
-        }
-      }
+      set leaf [efc_copy_leaf $inst]
+      lassign $::efc_cluster([$leaf getName]) gate_x gate_y
     }
     set below [expr { $mean - $own }]
     set best [$join_pin getNet]
@@ -254,7 +343,7 @@ for { set round 0 } { $round < 4 } { incr round } {
     if { $::efc_gate_clones } {
       $clock_pin disconnect
       $clock_pin connect $best
-      $inst setLocation {*}$driver_location
+      efc_place_copy $inst $driver_location
       incr moved
       incr changed
       continue
@@ -284,6 +373,7 @@ for { set round 0 } { $round < 4 } { incr round } {
 }
 set spread [lmap {gate mean} [efc_branch_latency $block] { format %.3f $mean }]
 puts "Gated branches: $moved moves to new taps, $feeds feed buffers, branch means [lsort -real $spread] ns"
+puts "Gate copy repeaters made: $::efc_reps"
 
 # =============================================================================
 # SRAM clock pins
@@ -293,52 +383,109 @@ puts "Gated branches: $moved moves to new taps, $feeds feed buffers, branch mean
 # and the SRAM clock pins. Once the copies have moved to the register tree,
 # it is a sparse tree four levels deep whose leaves reach SRAM pins up to
 # 800 um away, and the pins arrive up to 0.3 ns after the latest register
-# (run r19). Each pin later than the free registers' mean by more than
-# 0.15 ns is fed, as the gates are, by a clkbuf_8 of its own from the tree
-# net within reach whose arrival plus 0.45 ns (the feed buffer and its wire)
-# comes nearest that mean.
+# (run r19); routed, two pins that kept such leaves arrived at 3.975 ns
+# (run r20). So every SRAM clock pin gets a clkbuf_16 of its own, at most
+# 250 um from the pin, fed from the inner tree net within 1,000 um whose
+# arrival plus the feed's delay comes nearest the free registers' mean. The
+# delay is first taken as 0.45 ns and then measured, and a pin is fed again
+# from another net while it arrives more than 0.10 ns after that mean or
+# 0.15 ns before it, for at most four rounds.
+
+# A tree net that reaches register or SRAM clock pins itself: a leaf, which
+# an SRAM feed would slow and whose edge it would spoil
+proc efc_drives_sinks { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    if { ![regexp {__clkbuf_|__sdlclkp_} [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 if { $::efc_gate_clones } {
-  set free [dict get [efc_branch_latency $block] free]
-  set taps [efc_tree_taps $block]
+  # The port-1 clock pins lie at the banks' outer edges, up to 800 um from
+  # the nearest inner tree net
+  set sram_reach [expr { 1000.0 * $dbu }]
+  set sram_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
   set sram_feeds 0
-  foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
-    if { ![get_property [$pin instance] is_memory] } {
-      continue
-    }
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if { $path eq "NULL" || [$path arrival] * 1e9 <= $free + 0.15 } {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set best ""
-    set best_error 1e9
-    foreach tap $taps {
-      lassign $tap net arrival x y
-      if { abs($x - $pin_x) + abs($y - $pin_y) > $reach } {
+  # Feed delay (buffer and wire) by pin, first estimated, then measured
+  array set feed_delay {}
+  for { set round 0 } { $round < 4 } { incr round } {
+    set free [dict get [efc_branch_latency $block] free]
+    set taps [efc_tree_taps $block]
+    set changed 0
+    foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
+      if { ![get_property [$pin instance] is_memory] } {
         continue
       }
-      set error [expr { abs($arrival + 0.45 - $free) }]
-      if { $error < $best_error } {
-        set best $net
-        set best_error $error
+      set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+      if { $path eq "NULL" } {
+        continue
       }
+      set arrival [expr { [$path arrival] * 1e9 }]
+      set iterm [sta::sta_to_db_pin $pin]
+      set name [sta::get_full_name $pin]
+      set feed_driver [[$iterm getNet] getFirstOutput]
+      set feed_inst ""
+      if { $feed_driver ne "NULL" && [string match "clk_sram_feed_*" [[$feed_driver getInst] getName]] } {
+        set feed_inst [$feed_driver getInst]
+        set feed_delay($name) [expr { $arrival - [efc_pin_arrival $feed_inst A] }]
+        if { $arrival <= $free + 0.10 && $arrival >= $free - 0.15 } {
+          continue
+        }
+      } else {
+        # Every SRAM pin is fed: the macro tree's leaves that the pins
+        # would otherwise keep run up to 1,200 um, and in run r20 two such
+        # pins arrived 0.7 ns after the estimate once routed
+        set feed_delay($name) 0.45
+      }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set best ""
+      set best_error 1e9
+      foreach tap $taps {
+        lassign $tap net tap_arrival x y
+        if { abs($x - $pin_x) + abs($y - $pin_y) > $sram_reach || [efc_drives_sinks $net] } {
+          continue
+        }
+        if { $feed_inst ne "" && [[$net getFirstOutput] getInst] eq $feed_inst } {
+          continue
+        }
+        set error [expr { abs($tap_arrival + $feed_delay($name) - $free) }]
+        if { $error < $best_error } {
+          set best $net
+          set best_error $error
+        }
+      }
+      if { $best eq "" } {
+        continue
+      }
+      if { $feed_inst eq "" } {
+        set feed_inst [odb::dbInst_create $block $sram_master "clk_sram_feed_$sram_feeds"]
+        set feed_net [odb::dbNet_create $block "clk_sram_feed_net_$sram_feeds"]
+        $feed_net setSigType CLOCK
+        $iterm disconnect
+        $iterm connect $feed_net
+        [$feed_inst findITerm X] connect $feed_net
+        incr sram_feeds
+      } elseif { [[$feed_inst findITerm A] getNet] eq $best } {
+        continue
+      } else {
+        [$feed_inst findITerm A] disconnect
+      }
+      [$feed_inst findITerm A] connect $best
+      lassign [[[$best getFirstOutput] getInst] getLocation] bx by
+      $feed_inst setLocation {*}[efc_toward $bx $by $pin_x $pin_y [expr { 250 * $dbu }]]
+      $feed_inst setPlacementStatus PLACED
+      incr changed
     }
-    if { $best eq "" } {
-      continue
+    estimate_parasitics -placement
+    if { $changed == 0 } {
+      break
     }
-    set feed_inst [odb::dbInst_create $block $iso_master "clk_sram_feed_$sram_feeds"]
-    set feed_net [odb::dbNet_create $block "clk_sram_feed_net_$sram_feeds"]
-    $feed_net setSigType CLOCK
-    $iterm disconnect
-    $iterm connect $feed_net
-    [$feed_inst findITerm X] connect $feed_net
-    [$feed_inst findITerm A] connect $best
-    $feed_inst setLocation {*}[[[$best getFirstOutput] getInst] getLocation]
-    $feed_inst setPlacementStatus PLACED
-    incr sram_feeds
   }
-  estimate_parasitics -placement
   puts "SRAM clock pins fed from the register tree: $sram_feeds"
 }
 

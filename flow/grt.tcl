@@ -20,6 +20,23 @@ pin_access
 global_route -congestion_iterations 30 -congestion_report_file $report_dir/congestion.rpt \
   -verbose
 
+# With cloned gates the first route disables the non-default rule of the
+# macro tree's root net to relieve congestion (GRT-0273), and the antenna
+# repair's incremental route then counted 200 tracks of that net against 9
+# in one gcell and stopped (GRT-0232, runs r21 and r22e). The rule is taken
+# off every clock net once the first route is done, so that the later
+# routes treat these nets as the first route left them.
+if { [info exists ::env(EFC_GATE_CLONES)] && $::env(EFC_GATE_CLONES) } {
+  set ndr_nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL" } {
+      $net setNonDefaultRule NULL
+      incr ndr_nets
+    }
+  }
+  puts "Non-default rules taken off $ndr_nets clock nets after the first route"
+}
+
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
