@@ -188,6 +188,18 @@ if { [llength $placed] > 0 } {
   set_placement_padding -instances [get_cells $placed] -left 1 -right 1
 }
 detailed_placement
+# Where legalisation could not give a cell its site of space on each side,
+# the padding check fails (u_probe/u_sram_169 in run r23b). The new and
+# resized cells then keep no padding, and legalisation runs once more with
+# the same cells locked; the detailed route's own retries answer a pin
+# left without access (see eco_drt.tcl).
+if { [catch { check_placement -verbose } message] } {
+  puts "ECO placement: $message; padding taken off the new and resized cells"
+  if { [llength $placed] > 0 } {
+    set_placement_padding -instances [get_cells $placed] -left 0 -right 0
+  }
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
