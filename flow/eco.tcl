@@ -171,12 +171,17 @@ repair_timing -hold -hold_margin 0.05 -verbose
 efc_violations "repaired"
 
 # Only new and resized cells move in legalisation, each with a site of
-# space on either side so that it leaves its neighbours' pins reachable
+# space on either side so that it leaves its neighbours' pins reachable.
+# Tie cells (conb_1) are not locked either: the detailed route's antenna
+# diodes may abut one, against its padding (padding.tcl), and the padding
+# check then stops the stage (u_probe/u_sram_169 beside ANTENNA_4258 in
+# run r23b), so legalisation may move such a cell by a site.
 set locked {}
 set placed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+       && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"
        && [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -188,18 +193,6 @@ if { [llength $placed] > 0 } {
   set_placement_padding -instances [get_cells $placed] -left 1 -right 1
 }
 detailed_placement
-# Where legalisation could not give a cell its site of space on each side,
-# the padding check fails (u_probe/u_sram_169 in run r23b). The new and
-# resized cells then keep no padding, and legalisation runs once more with
-# the same cells locked; the detailed route's own retries answer a pin
-# left without access (see eco_drt.tcl).
-if { [catch { check_placement -verbose } message] } {
-  puts "ECO placement: $message; padding taken off the new and resized cells"
-  if { [llength $placed] > 0 } {
-    set_placement_padding -instances [get_cells $placed] -left 0 -right 0
-  }
-  detailed_placement
-}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
