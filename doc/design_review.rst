@@ -152,7 +152,9 @@ the RTL, the floorplan or the flow.
 The central arrangement replaced the west band for the 3.62 mm2 outline, so
 it was reviewed in the same way, from the requirements and the new floorplan
 section only. The cases that held are listed in Table 4. Rows L3, L7 and L8
-of Table 3 belong to the west band and are replaced by C1 to C8.
+of Table 3 belong to the west band and are replaced by C1 to C8. Rows
+C12 to C16 record faults that runs found after the review, with their
+fixes.
 
 .. table:: Table 4. Review of the central floorplan
 
@@ -203,4 +205,19 @@ of Table 3 belong to the west band and are replaced by C1 to C8.
         them has no vertical capacity, and every dout1 net              the global route of run r06, not by the
         must leave through it (46 tracks of overflow in                 review.
         run r06).
+   C13  A lane's gated registers are seven stages from the    high      Each gate is cloned into copies of at most 20  own clock report (runs r20,
+        pin (trunk, two register-tree levels, feed buffer,              registers, each driving a clkbuf_16 leaf, and  r22 and r23b)
+        gate and two gate levels), 4.076 ns at ss_100C_1v60             a copy moves to the early tree net it taps;
+        against 3.5, and 1.270 ns of skew (run r15).                    the trunk's tap buffer is removed (floorplan,
+                                                                        section 5.4).
+   C14  A copy at its tap net's driver drives up to 600 um    high      A clkbuf_16 beside each copy drives the wire   own clock report (runs r22 and
+        of wire to its leaf itself (0.97 ns from its clock              to a leaf more than 250 um away.               r23b)
+        pin to its registers at 193 um, 1.49 ns at 590 um).
+   C15  SRAM clock pins left on the macro tree's leaves       medium    Every SRAM clock pin gets a clkbuf_16 within   own clock report (runs r22 and
+        ride wires of 775 and 1,228 um, and arrived at                  250 um of the pin, fed from an inner tree net  r23b)
+        3.975 ns once routed (run r20).                                 at the arrival that the free registers need.
+   C16  The antenna repair's incremental route stops on      high      The non-default rules are taken off the clock  global route (runs r22 and
+        overflow on the macro tree's root net, whose rule               nets once the first route is done.             r23b)
+        the first route disabled (GRT-0273, then GRT-0232
+        in runs r21 and r22).
    ===  ====================================================  ========  =============================================  ============================

@@ -321,27 +321,47 @@ within half the 0.6 ns limit by buffers between its trunk and its tree.
 5.4 Cloned gates
 ----------------
 
-With ``EFC_GATE_CLONES=1`` each clock gate is cloned until every copy drives
-at most 20 registers of one cluster, through a clkbuf_16 leaf placed with
-it. An sdlclkp_4 meets the 150 ps clock-pin slew limit at tt_025C_1v80 only
-up to about 48 fF, which is 8 registers with their wire, against 24 for a
-clkbuf_16 leaf, so the copy drives its leaf and not the registers. A copy
-then loads its tap net with one small input, so the balancing moves the
-copy itself to the driver of the tap net it chooses, with no feed buffer.
+The tree of sections 5.2 and 5.3 leaves the gated branches up to seven
+stages from the pin, which misses the insertion delay and skew limits
+(runs r07 to r15). The flow therefore clones the gates, as below, unless
+``EFC_GATE_CLONES=0`` asks for that older tree.
+
+Each clock gate is cloned until every copy drives at most 20 registers of
+one cluster, through a clkbuf_16 leaf placed at the cluster's centre. An
+sdlclkp_4 meets the 150 ps clock-pin slew limit at tt_025C_1v80 only up to
+about 48 fF, which is 8 registers with their wire, against 24 for a
+clkbuf_16 leaf, so the copy drives its leaf and not the registers (run
+r20). A copy loads its tap net with one small input, so the balancing of
+section 5.3 moves the copy itself to the driver of the tap net it chooses.
+Only eight tree nets arrive early enough for a copy (2.08 to 2.20 ns at
+ss_100C_1v60), so a copy may stand up to 600 um from its leaf; where it
+stands more than 250 um away, a clkbuf_16 beside the copy drives the wire
+to the leaf, since the copy's own edge on that wire cost up to 0.5 ns
+(run r22).
+
 The trunk's buffer at the tap drives only the roots of the builder's two
 trees, so it is removed once the tree is built and the trunk's wire ends
-at those roots. Each SRAM clock pin that arrives more than 0.15 ns after
-the free registers' mean is fed by a clkbuf_8 of its own from the register
-tree.
+at those roots. Every SRAM clock pin gets a clkbuf_16 of its own within
+250 um of the pin, fed from the inner tree net within 1,000 um whose
+arrival, plus the feed's measured delay, comes nearest the free
+registers' mean; leaf nets are not used, since a feed's wire on a leaf
+spoils its registers' edge.
 
 At the clock tree stage with placement estimates this tree gives a skew of
-0.532 ns and an insertion delay of 3.519 ns at the registers and 3.628 ns
+0.514 ns and an insertion delay of 3.445 ns at the registers and 3.463 ns
 at the SRAM clock pins at ss_100C_1v60, with a worst clock-pin slew of
-0.133 ns at tt_025C_1v80 (run r19h). Its global route stopped on overflow
-in the antenna repair, at a macro tree buffer beside which 15 copies stood
-(run r21), so it is not in the run of record.
-Copies that drove their 20 registers directly met the skew and register
-insertion limits once routed (run r20), but were over the slew limit.
+0.133 ns at tt_025C_1v80 (run r22e). The global route disables the
+non-default rule of the macro tree's root net in its first pass; the flow
+then takes the rules off every clock net, since the antenna repair's
+incremental route otherwise stops on overflow on that net (runs r21 and
+r22).
+
+Routed by ``make signoff`` from a clean clone and extracted, before the ECO
+stage, the tree gives an insertion delay of 3.469 ns over every sink and a
+skew of 0.633 ns at ss_100C_1v60 (run r23b). The skew misses its limit by
+33 ps: two gate copies of lane 2 arrive 0.34 ns before the free registers'
+mean, where the estimate had them within the balancing's 0.10 ns, and the
+registers below one buffer near the tap arrive last.
 
 6 Pins
 ======

@@ -122,4 +122,4 @@ tracks of overflow (GRT-0116), so the rules stay for the first route.
 ==========
 
 The trials stop at the global route. The tree is routed, extracted and
-judged by ``make signoff`` from a clean clone in run r23.
+judged by ``make signoff`` from a clean clone in run r23b.

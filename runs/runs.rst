@@ -68,6 +68,14 @@ record beside this file.
                                                                                                  clock-pin slew fails
    r21   c15bc2b  global route        n/a       n/a       n/a     stopped      n/a  n/a          copies behind leaf buffers:
                                                                                                  overflow in antenna repair
+   r22   942bf09  trial global route  n/a       n/a       n/a     0            n/a  n/a          copy repeaters, SRAM pins
+                                                                                                 fed: 3.463 ns, 0.514 ns at
+                                                                                                 ss, estimate; rules off
+   r23a  4e42e41  ECO round 1         n/a       n/a       n/a     0            0    n/a          make signoff, old tree:
+                                                                                                 stages equal to r17; stopped
+   r23b  e448446  ECO round 1         n/a       n/a       n/a     0            0    n/a          make signoff, cloned tree:
+                                                                                                 3.469 ns, 0.633 ns at ss,
+                                                                                                 routed; in the ECO stage
    ====  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
 
 The global route overflow of r02, r03 and r05 is that of a trial global
@@ -116,3 +124,12 @@ round (record ``r20_cloned_gates_routed.rst``). r20's figures are those of
 the own clock report on its routed database, and its DRC column is the
 detailed router's count. r21 routes r19h's tree on the same clone and
 stopped in the global route stage (record ``r21_leaf_copies_route.rst``).
+r22 is a set of clock tree trials from the same placement and a trial of
+the global route stage on the best of them (record
+``r22_copy_repeaters.rst``); its insertion and skew are those of the own
+clock report with placement estimates. r23a and r23b run ``make signoff``
+from clean clones (record ``r23_clean_signoff.rst``); r23b's commit is the
+one its ECO stage ran on (942bf09 to the routed database), its clock
+figures are those of the own clock report on its routed database, and its
+DRC column is the detailed router's count. The picture
+``img/r23b_routed.png`` is r23b's routed database.

@@ -85,7 +85,23 @@ figures as the stage-by-stage runs (the router's violation counts of every
 pass, the global route's usage and diodes, the clock tree, and the counts
 of ECO rounds 1 and 2 all equal). It reached the routed database in 2.8
 hours at eight threads and was stopped in the second ECO round, 5.2 hours
-after its start, so it gives no verdict.
+after its start, so it gives no verdict. Run r23a repeated it on commit
+4e42e41 at 13 threads with the same figures to ECO round 1 (routed in 52
+minutes), and was stopped there for run r23b.
+
+From commit 942bf09 the flow clones the clock gates by default
+(`EFC_GATE_CLONES=1`; `EFC_GATE_CLONES=0` builds the tree of runs r07 to
+r17). `make signoff NUM_CORES=14` from a clean clone of that commit with
+an empty build folder (run r23b) routed the design in 61 minutes with no
+global-route overflow and no router violations. The own clock report on
+its routed database, extracted, gave a clk_core insertion delay of 3.469 ns
+at ss_100C_1v60 over every sink, SRAM clock pins included (within the
+3.5 ns limit for the first time), and a skew of 0.633 ns (over the 0.6 ns
+limit by 33 ps; 0.379 ns at tt, 0.249 ns at ff). Its ECO stage stopped twice
+on a tie cell that a detailed-route antenna diode abutted; after the fix
+(commit e448446) the same clone was taken on from the ECO stage.
+At the time of this writing the ECO stage was in its first round; no
+sign-off verdict comes from run r23b yet.
 
 The ECO stage extracts each corner with the kit's rules for it and the
 kit's resistance per via cut, as sign-off does (commit 6a0995c), so the
@@ -103,23 +119,16 @@ Open, in `signoff/pending` or below:
 * clk_core insertion delay 4.076 ns and skew 1.270 ns at ss (0.707 ns at
   tt) in the run of record, against 3.5 and 0.6 ns, after four attempts
   on the base tree (runs r04, r06, r07): the latest branch is seven stages
-  from the pin. With the clock gates cloned at their register clusters and
-  the trunk's tap buffer removed (`EFC_GATE_CLONES=1`, off in the run of
-  record), the routed tree met the skew limit (0.595 ns) and the insertion
-  limit at every register (3.274 ns), but copies driving 20 registers broke
-  the clock-pin slew limit and two SRAM clock pins on long macro-tree wires
-  arrived at 3.975 ns (run r20). Copies behind a leaf buffer each meet the
-  slew and skew limits at the clock tree stage but give 3.519 ns at the
-  registers and 3.628 ns at the SRAM pins (run r19h), and their global
-  route stopped on overflow in the antenna repair (run r21). Runs r18 and
-  r19 list the other trials.
-* `make signoff` from a clean clone has not run to its end on the
-  four-round ECO stage. Run r17 reproduced every stage to the routed
-  database and the counts of the first two ECO rounds, and was stopped in
-  the second; the whole target needs about seven hours at eight threads. Runs r09, r10,
-  r13 and r15 ran the ECO rounds by hand with the recipe's commands. At
-  twelve threads the detailed route of run r20 took 54 minutes, against
-  111 for the base tree at eight threads in run r17.
+  from the pin. The cloned-gate tree that the flow now builds (runs r20 to
+  r23) met the insertion limit once routed (3.469 ns, run r23b, before the
+  ECO stage) and misses the skew limit by 33 ps (0.633 ns): two gate copies
+  of lane 2 arrive 0.34 ns before the free registers' mean, and want a
+  later tap net, for example by an ECO step on the routed database. That
+  run has no final database or sign-off verdict yet.
+* `make signoff` from a clean clone has not run to its end. Runs r17 and
+  r23a reproduced every stage of the old tree to the routed database and
+  the counts of the first ECO rounds; run r23b (the cloned tree) was
+  resumed from its ECO stage after the tie-cell fix. It has no verdict yet.
 * The second revision adds 46 cells besides 161 antenna diodes (run
   r16): within the limit of 80 by sign-off's count, which leaves diodes
   out, and over it with the diodes counted as cells. The diodes answer the
