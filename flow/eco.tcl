@@ -97,9 +97,15 @@ puts "ECO: non-default rule taken off $ndr_nets nets"
 global_route -start_incremental
 
 # Clock pins, on the routed wires' delays: a buffer of its own for each
-# register clock pin whose slew breaks the limit (flow/eco_clock.tcl).
+# register clock pin whose slew breaks the limit (flow/eco_clock.tcl). At
+# 0.200 ns the first round of run r23b buffered register clock pins of
+# 0.200 to 0.209 ns at ss_100C_1v60 whose slew at tt_025C_1v80 was 0.129 to
+# 0.131 ns (ratio 1.58; no pin of that routed tree was over 0.133 ns at tt),
+# and the buffers made those registers the latest of the tree (3.576 ns,
+# against 3.469 ns before). 0.225 ns is 0.142 ns at tt by that ratio, 8 ps
+# under the limit of 150 ps.
 source [file join [file dirname [info script]] eco_clock.tcl]
-efc_clock_slew_repair 0.200 sky130_fd_sc_hd__clkbuf_2
+efc_clock_slew_repair 0.225 sky130_fd_sc_hd__clkbuf_2
 
 # Port registers within the port-skew limit of their clock's mean arrival
 # at all registers (3% of the period or 0.5 ns, whichever is larger), with

@@ -132,8 +132,9 @@ proc efc_clock_pin_buffer { pin cell } {
 # Register clock pins (the SRAMs' aside) whose slew at the slow corner is over the limit get a buffer
 # of their own. At the slow corner the clock-pin slew runs about 1.6 times
 # that at the typical corner (run r07: 388 ps against 247 ps on the worst
-# pin), so a limit of 150 ps at typical is about 235 ps here; 200 ps leaves
-# room for the detailed route of the new net.
+# pin; 1.58 in run r23b), so a limit of 150 ps at typical is about 235 ps
+# here; the caller's limit leaves room for the detailed route of the new
+# net (flow/eco.tcl).
 proc efc_clock_slew_repair { limit_ns cell } {
   set repaired 0
   foreach clock [all_clocks] {
