@@ -361,7 +361,8 @@ stage, the tree gives an insertion delay of 3.469 ns over every sink and a
 skew of 0.633 ns at ss_100C_1v60 (run r23b). The skew misses its limit by
 33 ps: two gate copies of lane 2 arrive 0.34 ns before the free registers'
 mean, where the estimate had them within the balancing's 0.10 ns, and the
-registers below one buffer near the tap arrive last.
+registers below one buffer near the tap arrive last. After the ECO stage's
+first round the figures are 3.456 ns and 0.627 ns.
 
 6 Pins
 ======

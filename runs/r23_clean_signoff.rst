@@ -126,6 +126,55 @@ legalisation may move them; ``make signoff`` was started again on the
 same clone at 03:44 after ``git pull``, and rebuilt only the ECO and
 finish stages, since the stamps of the stages before were unchanged.
 
-The stage's first round routed 13,309 nets again after its repairs (185
-cells new, resized or moved; setup +0.248 ns and hold +0.051 ns on the
-placement estimate of the new wires).
+The third try's first round routed 13,309 nets again after its repairs
+(185 cells new, resized or moved; setup +0.248 ns and hold +0.051 ns on the
+placement estimate of the new wires), among them ten clkbuf_2 on register
+clock pins whose slew at ss_100C_1v60 was 0.200 to 0.209 ns, the stage's
+limit being 0.200 ns. The own clock report on that round's database
+(``5_4_eco_1.odb``, extracted):
+
+.. code-block:: text
+
+   clk_core  ss_100C_1v60  registers       6328   2.837   3.168   3.576   0.739
+   clk_core  ss_100C_1v60  SRAM clk0/clk1    18   3.274   3.354   3.440
+   FAIL clk_core insertion ss_100C_1v60: max 3.576 ns over every sink, limit 3.500 ns
+   FAIL clk_core skew ss_100C_1v60: 0.739 ns max minus min over registers, limit 0.600 ns
+   clk_core  latest register     3.576 ns  u_arbiter/resp_data[10]$_SDFF_PN0_/CLK
+
+The latest register is one that the round buffered for slew. Read at
+tt_025C_1v80 on the routed database with its extraction (a scratch
+script), the pins so buffered had 0.129 to 0.131 ns, and no register clock
+pin was over 0.133 ns, against the limit of 150 ps: the stage's 0.200 ns at
+ss_100C_1v60 stands for 0.126 ns at tt here (ratio 1.58). Commit 3dcefae
+raises it to 0.225 ns (0.142 ns at tt), and the ECO stage was started again
+at 04:48 on the same clone (fourth try). Its first round buffered no
+clock pin for slew (174 cells new, resized or moved; 13,144 nets routed
+again).
+
+The fourth try's first round ended at 05:30 (42 minutes). The own clock
+report on its database (``5_4_eco_1.odb``, extracted):
+
+.. code-block:: text
+
+   clk_core  ss_100C_1v60  registers       6328   2.828   3.160   3.456   0.627
+   clk_core  ss_100C_1v60  SRAM clk0/clk1    18   3.270   3.357   3.445
+   PASS clk_core insertion ss_100C_1v60: max 3.456 ns over every sink, limit 3.500 ns
+   FAIL clk_core skew ss_100C_1v60: 0.627 ns max minus min over registers, limit 0.600 ns
+   PASS clk_core insertion tt_025C_1v80: max 1.932 ns; skew 0.375 ns
+   PASS clk_core insertion ff_n40C_1v95: max 1.263 ns; skew 0.246 ns
+   PASS clk_axi match ss_100C_1v60: mean 2.810 ns against clk_core 3.160 ns, -0.350 ns
+   clk_core  earliest register   2.828 ns  u_lane[2].u_lane/write_data[22]$_SDFF_PN0_/CLK
+
+The insertion delay stays within its limit through the ECO round, and the
+skew misses by 27 ps, set by the same lane-2 copies.
+
+4 Not done
+==========
+
+When the work landed, run r23b was in its ECO stage's second round, so
+it gives no final database, sign-off verdict or whole time. It is not a
+run from an empty build folder either, since its ECO stage was started
+four times on the same clone after fixes (its earlier stages ran once).
+The skew miss wants the two early copies of lane 2 on a later tap net,
+for example by a step of the ECO stage on the routed database; that step
+is not written. The run of record stays run r15.

@@ -73,9 +73,10 @@ record beside this file.
                                                                                                  ss, estimate; rules off
    r23a  4e42e41  ECO round 1         n/a       n/a       n/a     0            0    n/a          make signoff, old tree:
                                                                                                  stages equal to r17; stopped
-   r23b  e448446  ECO round 1         n/a       n/a       n/a     0            0    n/a          make signoff, cloned tree:
-                                                                                                 3.469 ns, 0.633 ns at ss,
-                                                                                                 routed; in the ECO stage
+   r23b  3dcefae  ECO round 2         n/a       n/a       n/a     0            0    n/a          make signoff, cloned tree:
+                                                                                                 3.456 ns, 0.627 ns at ss
+                                                                                                 after ECO round 1; no
+                                                                                                 verdict
    ====  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
 
 The global route overflow of r02, r03 and r05 is that of a trial global
@@ -130,6 +131,7 @@ the global route stage on the best of them (record
 clock report with placement estimates. r23a and r23b run ``make signoff``
 from clean clones (record ``r23_clean_signoff.rst``); r23b's commit is the
 one its ECO stage ran on (942bf09 to the routed database), its clock
-figures are those of the own clock report on its routed database, and its
+figures are those of the own clock report on its first ECO round's
+database, and its
 DRC column is the detailed router's count. The picture
 ``img/r23b_routed.png`` is r23b's routed database.

@@ -39,8 +39,8 @@ another run.
 | AXI4-Lite clock = core / 2, synchronous             | clk_axi mean within -0.118 ns (-0.060 tt, -0.031 ff) of clk_core's at ss             | r15 own clock report   |
 | Report streams 10.4 ns, AXI4-Lite 10.7 ns, strobe 4.7 ns | port budgets in the SDC; `sdc` passes; clk_core port skew 0.260 ns against 0.5 ns: passes | r15 sign-off `clocks` |
 | Modes: functional, scan shift at 25 MHz             | both modes timed; 10 chains flushed on the final netlist   | r15 sign-off, own scan flush |
-| Insertion delay at most 3.5 ns at ss                | 4.076 ns at ss (2.257 at tt, 1.478 at ff), extracted with the kit's maximum rules: **open** | r15 own clock report |
-| Skew at most 0.6 ns at ss                           | 1.270 ns at ss, 0.707 at tt (0.457 at ff), extracted: **open** | r15 own clock report |
+| Insertion delay at most 3.5 ns at ss                | 4.076 ns at ss (2.257 at tt, 1.478 at ff), extracted with the kit's maximum rules: **open**; cloned tree 3.456 ns after ECO round 1 (run r23b, no verdict) | r15, r23b own clock report |
+| Skew at most 0.6 ns at ss                           | 1.270 ns at ss, 0.707 at tt (0.457 at ff), extracted: **open**; cloned tree 0.627 ns after ECO round 1 (run r23b) | r15, r23b own clock report |
 | Clock-pin slew at most 150 ps at tt                 | 134.8 ps: passes                                           | r15 sign-off `clocks`  |
 | Utilization 44% at the start, aspect 1.0 to 1.25    | 35.6% at the floorplan, aspect 1.084; die 3.844 mm2 against 3.62: **open** | r05, r06 floorplan check |
 | Pins: streams west, AXI4-Lite north, clocks SW      | all 228 ports on their planned edges                       | r15 floorplan check    |
@@ -69,9 +69,9 @@ hold of the models equal the block's own port timing, clock to output
 within 3 ps, at each corner), and each of their checks was seen to fail on
 a planted fault (`tests/test_views_handoff.sh` on r15's views, 6 passed).
 
-`make ci` on a clean clone of commit 45d04dd with an empty HOME
-(`NUM_CORES=4`) gave 9 passed, 0 failed in 19 minutes; the later commit
-changes this file only. It includes `make
+`make ci` on a clean clone of commit 942bf09 with an empty HOME
+(`NUM_CORES=1`) gave 9 passed, 0 failed in 35 minutes; the later commits
+change the ECO stage, which `make ci` does not run, and documents. It includes `make
 proofs` (7 checks, about 90 s): k-induction proofs by SymbiYosys that three
 surviving mutants do not change the block's behaviour at the ports
 (`w1_valid` in the lane enable, the stream FIFO's `write_bin` reset and the
@@ -98,10 +98,15 @@ its routed database, extracted, gave a clk_core insertion delay of 3.469 ns
 at ss_100C_1v60 over every sink, SRAM clock pins included (within the
 3.5 ns limit for the first time), and a skew of 0.633 ns (over the 0.6 ns
 limit by 33 ps; 0.379 ns at tt, 0.249 ns at ff). Its ECO stage stopped twice
-on a tie cell that a detailed-route antenna diode abutted; after the fix
-(commit e448446) the same clone was taken on from the ECO stage.
-At the time of this writing the ECO stage was in its first round; no
-sign-off verdict comes from run r23b yet.
+on a tie cell that a detailed-route antenna diode abutted (fixed in commit
+e448446), and its first round then buffered ten register clock pins for a
+slew rule stricter than the specification's (0.200 ns at ss for pins at
+0.129 to 0.131 ns at tt), which made them the latest sinks (3.576 ns).
+With the rule at 0.225 ns (commit 3dcefae), the first ECO round kept the
+insertion delay within the limit (3.456 ns) and the skew at 0.627 ns.
+When this landed, the run was in the ECO stage's second round; it gives
+no sign-off verdict, and it is no run from an empty build folder, since
+its ECO stage was started four times on the same clone.
 
 The ECO stage extracts each corner with the kit's rules for it and the
 kit's resistance per via cut, as sign-off does (commit 6a0995c), so the
@@ -120,15 +125,22 @@ Open, in `signoff/pending` or below:
   tt) in the run of record, against 3.5 and 0.6 ns, after four attempts
   on the base tree (runs r04, r06, r07): the latest branch is seven stages
   from the pin. The cloned-gate tree that the flow now builds (runs r20 to
-  r23) met the insertion limit once routed (3.469 ns, run r23b, before the
-  ECO stage) and misses the skew limit by 33 ps (0.633 ns): two gate copies
+  r23) met the insertion limit once routed (3.469 ns, run r23b, and
+  3.456 ns after its first ECO round) and misses the skew limit by 27 to
+  33 ps (0.627 ns after that round): two gate copies
   of lane 2 arrive 0.34 ns before the free registers' mean, and want a
   later tap net, for example by an ECO step on the routed database. That
   run has no final database or sign-off verdict yet.
 * `make signoff` from a clean clone has not run to its end. Runs r17 and
   r23a reproduced every stage of the old tree to the routed database and
   the counts of the first ECO rounds; run r23b (the cloned tree) was
-  resumed from its ECO stage after the tie-cell fix. It has no verdict yet.
+  resumed from its ECO stage after the tie-cell and slew-rule fixes, and
+  was in its second ECO round when this landed: no verdict.
+* The ECO stage's changes of this work (tie cells unlocked in
+  legalisation, clock-pin slew rule 0.225 ns at ss) also apply with
+  `EFC_GATE_CLONES=0`, so `make` no longer repeats the ECO rounds of run
+  r15 exactly; that tree's stages up to the routed database are unchanged
+  (run r23a).
 * The second revision adds 46 cells besides 161 antenna diodes (run
   r16): within the limit of 80 by sign-off's count, which leaves diodes
   out, and over it with the diodes counted as cells. The diodes answer the
