@@ -171,7 +171,7 @@ skew misses by 27 ps, set by the same lane-2 copies.
 4 Not done
 ==========
 
-When the work landed, run r23b was in its ECO stage's second round, so
+When this record was written, run r23b was in its ECO stage's second round, so
 it gives no final database, sign-off verdict or whole time. It is not a
 run from an empty build folder either, since its ECO stage was started
 four times on the same clone after fixes (its earlier stages ran once).

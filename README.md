@@ -104,7 +104,7 @@ slew rule stricter than the specification's (0.200 ns at ss for pins at
 0.129 to 0.131 ns at tt), which made them the latest sinks (3.576 ns).
 With the rule at 0.225 ns (commit 3dcefae), the first ECO round kept the
 insertion delay within the limit (3.456 ns) and the skew at 0.627 ns.
-When this landed, the run was in the ECO stage's second round; it gives
+When this was written, the run was in the ECO stage's second round; it gives
 no sign-off verdict, and it is no run from an empty build folder, since
 its ECO stage was started four times on the same clone.
 
@@ -135,8 +135,8 @@ Open, in `signoff/pending` or below:
   r23a reproduced every stage of the old tree to the routed database and
   the counts of the first ECO rounds; run r23b (the cloned tree) was
   resumed from its ECO stage after the tie-cell and slew-rule fixes, and
-  was in its second ECO round when this landed: no verdict.
-* The ECO stage's changes of this work (tie cells unlocked in
+  was in its second ECO round when this was written: no verdict.
+* The ECO stage's changes from commit e448446 on (tie cells unlocked in
   legalisation, clock-pin slew rule 0.225 ns at ss) also apply with
   `EFC_GATE_CLONES=0`, so `make` no longer repeats the ECO rounds of run
   r15 exactly; that tree's stages up to the routed database are unchanged
