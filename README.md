@@ -69,9 +69,10 @@ hold of the models equal the block's own port timing, clock to output
 within 3 ps, at each corner), and each of their checks was seen to fail on
 a planted fault (`tests/test_views_handoff.sh` on r15's views, 6 passed).
 
-`make ci` on a clean clone of commit 942bf09 with an empty HOME
-(`NUM_CORES=1`) gave 9 passed, 0 failed in 35 minutes; the later commits
-change the ECO stage, which `make ci` does not run, and documents. It includes `make
+`make ci` on a clean clone of commit b0ea239 with an empty HOME
+(`NUM_CORES=2`) gave 9 passed, 0 failed in 29 minutes (35 minutes at
+`NUM_CORES=1` on commit 942bf09); the later commit changes this file
+only. It includes `make
 proofs` (7 checks, about 90 s): k-induction proofs by SymbiYosys that three
 surviving mutants do not change the block's behaviour at the ports
 (`w1_valid` in the lane enable, the stream FIFO's `write_bin` reset and the
