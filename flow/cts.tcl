@@ -371,6 +371,74 @@ for { set round 0 } { $round < 4 } { incr round } {
   }
   estimate_parasitics -placement
 }
+
+# Early branches with cloned gates. The tree's taps come in levels about
+# 0.55 ns apart at ss_100C_1v60 (near lane 2, 2.12 ns and then 2.66 to
+# 2.78 ns), so a copy can be left 0.2 to 0.25 ns before the free registers'
+# mean with no tap nearer: in run r23b the lane-2 copies on the 2.12 ns net
+# (2.94 ns at their leaves, estimated) set the early end of the skew once
+# routed (2.836 ns against 3.469 ns, extracted). Such a copy, more than
+# 0.10 ns early after the rounds above, keeps its tap net and is fed
+# through one clkbuf_8 at the net's driver where that brings its branch
+# nearer the mean; the feed's delay is then measured and a feed that left
+# the branch further from the mean is taken out again.
+if { $::efc_gate_clones } {
+  # A clkbuf_8 feed beside the tap net's driver, driving one copy's clock
+  # pin, added 0.224 ns to its branch at ss_100C_1v60 in the trial that
+  # measured it (placement estimate)
+  set early_feed_delay 0.22
+  set means [efc_branch_latency $block]
+  set free [dict get $means free]
+  set early_feeds {}
+  dict for {gate mean} $means {
+    if { $gate eq "free" || $free - $mean <= 0.10 } {
+      continue
+    }
+    set inst [$block findInst $gate]
+    set clock_pin [$inst findITerm CLK]
+    set tap_net [$clock_pin getNet]
+    set tap_driver [$tap_net getFirstOutput]
+    if { $tap_driver eq "NULL" || [string match "clk_gate_feed_*" [[$tap_driver getInst] getName]]
+         || abs($mean + $early_feed_delay - $free) >= $free - $mean - 0.02 } {
+      continue
+    }
+    set feed_inst [odb::dbInst_create $block $iso_master "clk_gate_feed_$feeds"]
+    set feed_net [odb::dbNet_create $block "clk_gate_feed_net_$feeds"]
+    $feed_net setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $feed_net
+    [$feed_inst findITerm X] connect $feed_net
+    [$feed_inst findITerm A] connect $tap_net
+    $feed_inst setLocation {*}[[$tap_driver getInst] getLocation]
+    $feed_inst setPlacementStatus PLACED
+    incr feeds
+    lappend early_feeds [list $gate $mean $feed_inst $tap_net]
+  }
+  estimate_parasitics -placement
+  set means [efc_branch_latency $block]
+  set free [dict get $means free]
+  set kept 0
+  foreach entry $early_feeds {
+    lassign $entry gate before feed_inst tap_net
+    set after [dict get $means $gate]
+    if { abs($after - $free) < abs($before - $free) } {
+      incr kept
+      puts [format "Early branch %s fed: %.3f ns before, %.3f ns after, free registers %.3f ns" $gate $before $after $free]
+      continue
+    }
+    set clock_pin [[$block findInst $gate] findITerm CLK]
+    set feed_net [$clock_pin getNet]
+    odb::dbInst_destroy $feed_inst
+    $clock_pin disconnect
+    odb::dbNet_destroy $feed_net
+    $clock_pin connect $tap_net
+    incr feeds -1
+    puts [format "Early branch %s not fed: %.3f ns fed against %.3f ns, free registers %.3f ns" $gate $after $before $free]
+  }
+  if { $kept < [llength $early_feeds] } {
+    estimate_parasitics -placement
+  }
+}
 set spread [lmap {gate mean} [efc_branch_latency $block] { format %.3f $mean }]
 puts "Gated branches: $moved moves to new taps, $feeds feed buffers, branch means [lsort -real $spread] ns"
 puts "Gate copy repeaters made: $::efc_reps"
