@@ -153,71 +153,84 @@ The central arrangement replaced the west band for the 3.62 mm2 outline, so
 it was reviewed in the same way, from the requirements and the new floorplan
 section only. The cases that held are listed in Table 4. Rows L3, L7 and L8
 of Table 3 belong to the west band and are replaced by C1 to C8. Rows
-C12 to C16 record faults that runs found after the review, with their
+C12 to C19 record faults that runs found after the review, with their
 fixes.
 
 .. table:: Table 4. Review of the central floorplan
 
-   ===  ====================================================  ========  =============================================  ============================
-   ID   Failing case                                          Severity  Fix                                            Covered by
-   ===  ====================================================  ========  =============================================  ============================
-   C1   The probe table is 29.9 um taller than a bank, so     high      Row 1 is raised until its top clears the       trial global routes (run r05),
-        with row 1 on the south strip it closes read                    probe table's (south strip 54.48 um), and the  global route of the full run
+   ===  ====================================================  ========  ==============================================  ================================
+   ID   Failing case                                          Severity  Fix                                             Covered by
+   ===  ====================================================  ========  ==============================================  ================================
+   C1   The probe table is 29.9 um taller than a bank, so     high      Row 1 is raised until its top clears the        trial global routes (run r05),
+        with row 1 on the south strip it closes read                    probe table's (south strip 54.48 um), and the   global route of the full run
         channel A to a 35 um doorway beside it, which both              band is 610 um, so the gaps are 77 um. Without
         channel A and the probe gap must pass (193 nets                 the raise the full run's global route kept 89
         against about 89 tracks on the west side).                      tracks along the probe table's top edge.
-   C2   Banks 0 and 1 stand beside the probe table, so        medium    Lanes 0 and 1 and lane control 0 lie at the    ECO provision check, routing
-        their port-0 ends face the probe gaps and not the               band's south corners above the gaps, and the   demand table
+   C2   Banks 0 and 1 stand beside the probe table, so        medium    Lanes 0 and 1 and lane control 0 lie at the     ECO provision check, routing
+        their port-0 ends face the probe gaps and not the               band's south corners above the gaps, and the    demand table
         band, and their lanes cannot lie at those ends.                 port-0 nets of banks 0 and 1 are counted in
                                                                         the gaps.
-   C3   The demand table has spaces over their supply and     high      The pass rule is the global route: no          trial global routes (run r05),
-        no pass rule, and the trial routes were missing.                overflow at the trial route after global       global route of the full run
+   C3   The demand table has spaces over their supply and     high      The pass rule is the global route: no           trial global routes (run r05),
+        no pass rule, and the trial routes were missing.                overflow at the trial route after global        global route of the full run
                                                                         placement. The trial routes are recorded.
-   C4   Rows beside the probe table and in the south strip    high      The probe gaps and the strip below the probe   power grid and IR-drop sign-off,
-        meet no met4 strap, so their rails float.                       table are part of the band and keep its        supply-pin check in CI
+   C4   Rows beside the probe table and in the south strip    high      The probe gaps and the strip below the probe    power grid and IR-drop sign-off,
+        meet no met4 strap, so their rails float.                       table are part of the band and keep its         supply-pin check in CI
                                                                         straps. Rows under a bank column are fed
                                                                         through their rails from the band, which
                                                                         every such row reaches.
-   C5   Utilization is 42.7% against the plan's 44%, and      medium    No arrangement routed at the 3.62 mm2 die.     floorplan check, open items
+   C5   Utilization is 42.7% against the plan's 44%, and      medium    No arrangement routed at the 3.62 mm2 die.      floorplan check, open items
         the C1 fix costs band width.                                    The die is 3.844 mm2 with the 610 um band and
                                                                         row 1 raised, 35.6% by the plan's definition.
                                                                         Both misses are listed as open items with
                                                                         their figures.
-   C6   The trunk drawn up the band's middle runs through     medium    The trunk runs along the south strip and up    clock report
+   C6   The trunk drawn up the band's middle runs through     medium    The trunk runs along the south strip and up     clock report
         the probe table, and the tap at the array centre                the west probe gap, and the tap is at the
         lies 680 to 850 um from the north lanes.                        centre of the band's logic above the probe
                                                                         table (1019.59, 1178.94 um).
-   C7   Each bank's clk1 pin lies 654 um along its channel,   medium    The tree builder gives the SRAM clock pins     clock report, timing sign-off
+   C7   Each bank's clk1 pin lies 654 um along its channel,   medium    The tree builder gives the SRAM clock pins      clock report, timing sign-off
         1,360 um from the tap, beyond three levels of                   and the clock gates a tree of their own below
         400 um.                                                         the tap. The own clock report judges
                                                                         insertion over every sink, SRAM pins
                                                                         included.
-   C8   A clock gate far from the tap finds no balancing net  medium    Gates may tap any tree net within 600 um.      clock report
+   C8   A clock gate far from the tap finds no balancing net  medium    Gates may tap any tree net within 600 um.       clock report
         within 250 um.
-   C9   The OCV allowance counts one branch only.             low       The skew budget takes 5% of both uncommon      clock report
+   C9   The OCV allowance counts one branch only.             low       The skew budget takes 5% of both uncommon       clock report
                                                                         branches.
-   C10  A leaf at the 24-sink limit has no room for the ECO   low       The ECO provision check requires a leaf below  ECO provision check
+   C10  A leaf at the 24-sink limit has no room for the ECO   low       The ECO provision check requires a leaf below   ECO provision check
         flop.                                                           24 sinks beside each lane's write stage.
-   C11  The probe table's port-1 address and clock pins lie   low       The floorplan document states the probe        routing demand table
+   C11  The probe table's port-1 address and clock pins lie   low       The floorplan document states the probe         routing demand table
         on its east edge, not as the bank's.                            table's own pin edges.
-   C12  The dout1 edges of row 1 and the probe table end      high      Those edges and row 3's end 1.1 um below a     trial global routes (run r07),
+   C12  The dout1 edges of row 1 and the probe table end      high      Those edges and row 3's end 1.1 um below a      trial global routes (run r07),
         0.8 um above a gcell line, so the gcell row above               gcell line (floorplan, section 2.2). Found by   global route of the full run
         them has no vertical capacity, and every dout1 net              the global route of run r06, not by the
         must leave through it (46 tracks of overflow in                 review.
         run r06).
-   C13  A lane's gated registers are seven stages from the    high      Each gate is cloned into copies of at most 20  own clock report (runs r20,
-        pin (trunk, two register-tree levels, feed buffer,              registers, each driving a clkbuf_16 leaf, and  r22 and r23b)
+   C13  A lane's gated registers are seven stages from the    high      Each gate is cloned into copies of at most 20   own clock report (runs r20,
+        pin (trunk, two register-tree levels, feed buffer,              registers, each driving a clkbuf_16 leaf, and   r22 and r23b)
         gate and two gate levels), 4.076 ns at ss_100C_1v60             a copy moves to the early tree net it taps;
         against 3.5, and 1.270 ns of skew (run r15).                    the trunk's tap buffer is removed (floorplan,
                                                                         section 5.4).
-   C14  A copy at its tap net's driver drives up to 600 um    high      A clkbuf_16 beside each copy drives the wire   own clock report (runs r22 and
-        of wire to its leaf itself (0.97 ns from its clock              to a leaf more than 250 um away.               r23b)
+   C14  A copy at its tap net's driver drives up to 600 um    high      A clkbuf_16 beside each copy drives the wire    own clock report (runs r22 and
+        of wire to its leaf itself (0.97 ns from its clock              to a leaf more than 250 um away.                r23b)
         pin to its registers at 193 um, 1.49 ns at 590 um).
-   C15  SRAM clock pins left on the macro tree's leaves       medium    Every SRAM clock pin gets a clkbuf_16 within   own clock report (runs r22 and
-        ride wires of 775 and 1,228 um, and arrived at                  250 um of the pin, fed from an inner tree net  r23b)
+   C15  SRAM clock pins left on the macro tree's leaves       medium    Every SRAM clock pin gets a clkbuf_16 within    own clock report (runs r22 and
+        ride wires of 775 and 1,228 um, and arrived at                  250 um of the pin, fed from an inner tree net   r23b)
         3.975 ns once routed (run r20).                                 at the arrival that the free registers need.
-   C16  The antenna repair's incremental route stops on      high      The non-default rules are taken off the clock  global route (runs r22 and
-        overflow on the macro tree's root net, whose rule               nets once the first route is done.             r23b)
+   C16  The antenna repair's incremental route stops on       high      The non-default rules are taken off the clock   global route (runs r22 and
+        overflow on the macro tree's root net, whose rule               nets once the first route is done.              r23b)
         the first route disabled (GRT-0273, then GRT-0232
         in runs r21 and r22).
-   ===  ====================================================  ========  =============================================  ============================
+   C17  The C15 feeds reach tree nets within 1,000 um only,   high      Feeds reach 1,150 um and stand up to 300 um     own clock report, pin slews
+        and the builder's dummy loads made nets read as                 from the pin; dummy loads are no sinks; a pin   at tt (run r24)
+        leaves, so the east port-1 pins of banks 1 and 3                left without a feed is warned.
+        kept a macro-tree leaf 784 um away: 0.258 ns at
+        tt_025C_1v80, extracted, against 150 ps (run r23b).
+   C18  The tree's taps come in levels about 0.55 ns apart,   medium    A copy more than 0.10 ns early after the        own clock report (run r24)
+        so lane 2's copies on the 2.12 ns net stayed 0.25 ns            balancing keeps its tap net and is fed through
+        early with no nearer tap, and set the early end of              one clkbuf_8 at the net's driver, where that
+        the skew once routed (2.836 ns, run r23b).                      brings it nearer the mean.
+   C19  A feed's wire on a level-4 net slows every leaf       medium    The feed stands 300 um from its pin, not        own clock report (run r24)
+        below it: four feeds 297 to 608 um from one net                 250 um, so that less wire hangs on the tap
+        made its 168 registers the latest (3.45 to 3.47 ns              net.
+        at ss_100C_1v60, run r23b).
+   ===  ====================================================  ========  ==============================================  ================================

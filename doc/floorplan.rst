@@ -103,7 +103,7 @@ the band between its two banks. The slots are listed in Table 2.
    2          bank 2, R180    bank 3, MX       522.66       south
    3          bank 4, MY      bank 5, R0       976.16       north
    4          bank 6, R180    bank 7, MX       1433.46      south
-   probe      u_probe, R0 at x = 792.12 um     35.44        north
+   probe      u_probe, R0     at x = 792.12    35.44        north
    =========  ==============  ===============  ===========  ============
 
 The columns start at x = 31.28 um (west) and 1324.80 um (east). The probe
@@ -342,10 +342,26 @@ to the leaf, since the copy's own edge on that wire cost up to 0.5 ns
 The trunk's buffer at the tap drives only the roots of the builder's two
 trees, so it is removed once the tree is built and the trunk's wire ends
 at those roots. Every SRAM clock pin gets a clkbuf_16 of its own within
-250 um of the pin, fed from the inner tree net within 1,000 um whose
+300 um of the pin, fed from the inner tree net within 1,150 um whose
 arrival, plus the feed's measured delay, comes nearest the free
 registers' mean; leaf nets are not used, since a feed's wire on a leaf
-spoils its registers' edge.
+spoils its registers' edge, and the tree builder's dummy loads do not
+make a net a leaf. The feed's distance sets the pin's edge (at
+tt_025C_1v80, estimated, 0.10 ns at 250 um, 0.12 ns at 340 um and
+0.17 ns at 530 um), and the wire between the tap net and the feed slows
+every leaf below that net; 300 um keeps the edge about 25 ps under the
+limit with the routed wire (run r24). With the former 250 um and 1,000 um
+the east port-1 pins of banks 1 and 3 found no tap and kept a leaf of the
+macro tree 784 um away, at 0.258 ns at tt_025C_1v80 once routed (run
+r23b).
+
+The tree's taps come in levels about 0.55 ns apart at ss_100C_1v60, so
+the balancing can leave a copy 0.2 to 0.25 ns before the free registers'
+mean with no nearer tap. After the balancing, a copy more than 0.10 ns
+early keeps its tap net and is fed through one clkbuf_8 beside the net's
+driver (0.22 ns), where that brings its branch nearer the mean; a feed
+that does not is taken out again. From run r24 on this feeds 13 branches,
+lane 2's four copies among them.
 
 At the clock tree stage with placement estimates this tree gives a skew of
 0.514 ns and an insertion delay of 3.445 ns at the registers and 3.463 ns

@@ -82,13 +82,13 @@ corner's wires extracted by the kit's rules for its process corner.
 
 .. table:: Table 4. Mean (largest) insertion delay to the registers, run r15, extracted
 
-   =========  ===============  ===============  ===============
-   Clock      ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
-   =========  ===============  ===============  ===============
-   clk_core   3.367 (4.076) ns 1.892 (2.257) ns 1.248 (1.478) ns
-   clk_axi    3.250 (3.261) ns 1.832 (1.840) ns 1.217 (1.223) ns
-   clk_dsp    2.852 (3.090) ns 1.592 (1.716) ns 1.032 (1.111) ns
-   =========  ===============  ===============  ===============
+   =========  ================  ================  ================
+   Clock      ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
+   =========  ================  ================  ================
+   clk_core   3.367 (4.076) ns  1.892 (2.257) ns  1.248 (1.478) ns
+   clk_axi    3.250 (3.261) ns  1.832 (1.840) ns  1.217 (1.223) ns
+   clk_dsp    2.852 (3.090) ns  1.592 (1.716) ns  1.032 (1.111) ns
+   =========  ================  ================  ================
 
 4 Port budgets
 ==============

@@ -62,20 +62,20 @@ violations and no net over the ratio.
 
 .. table:: Table 2. Time of each step (seconds)
 
-   ===========================  ========
-   Step                         Time
-   ===========================  ========
-   Patch: read, compare, patch  28.1
-   Patch: place, stitch,        11.9
+   ============================  ========
+   Step                          Time
+   ============================  ========
+   Patch: read, compare, patch   28.1
+   Patch: place, stitch,         11.9
    verify, write
-   Route: load to global route  14.6
-   Detailed route (2nd session) 1,257.9
-   Antenna repair and route     888.2
-   Fill, write                  8.8
-   Report and GDS               271.0
-   Whole make eco-layout        3,114 (51 min 54 s, with the
-                                stopped first session)
-   ===========================  ========
+   Route: load to global route   14.6
+   Detailed route (2nd session)  1,257.9
+   Antenna repair and route      888.2
+   Fill, write                   8.8
+   Report and GDS                271.0
+   Whole make eco-layout         3,114 (51 min 54 s, with the
+                                 stopped first session)
+   ============================  ========
 
 The own report counts the antenna diodes among the cells added and so
 fails its limit of 80 (276), which stops ``make eco-layout`` at its last

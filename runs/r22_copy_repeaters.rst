@@ -49,22 +49,22 @@ copies 480 to 600 um from their leaves.
 
 .. table:: Table 1. Clock tree trials, ss_100C_1v60, placement estimates
 
-   =====  ==============================================  ===========  ===========  =======  =========
-   Trial  Change against r19h                             Registers    SRAM pins    Skew     Slew, tt
-                                                          max (ns)     max (ns)     (ns)     (ns)
-   =====  ==============================================  ===========  ===========  =======  =========
-   a      leaf moved to within 250 um of its registers    branch mean  n/a          n/a      n/a
+   =====  ==============================================  ================  ===========  =======  =========
+   Trial  Change against r19h                             Registers         SRAM pins    Skew     Slew, tt
+                                                          max (ns)          max (ns)     (ns)     (ns)
+   =====  ==============================================  ================  ===========  =======  =========
+   a      leaf moved to within 250 um of its registers    branch mean       n/a          n/a      n/a
           towards the copy                                up to 3.643
-   b      copy and leaf together within 250 um of the     branch mean  n/a          n/a      n/a
+   b      copy and leaf together within 250 um of the     branch mean       n/a          n/a      n/a
           registers, tap wire runs to them                up to 3.728
-   c      six balancing rounds, SRAM feeds measured        branch means n/a          n/a      n/a
+   c      six balancing rounds, SRAM feeds measured       branch means n/a               n/a      n/a
                                                           2.607 to 3.636
-   d      a clkbuf_16 beside each copy whose leaf lies    3.393        3.530        0.463    0.167
+   d      a clkbuf_16 beside each copy whose leaf lies    3.393             3.530        0.463    0.167
           over 250 um away; late SRAM pins fed by a
           clkbuf_16 within 250 um of the pin
-   e      d, and every SRAM pin fed, from inner tree      3.445        3.463        0.514    0.133
+   e      d, and every SRAM pin fed, from inner tree      3.445             3.463        0.514    0.133
           nets only, within 1,000 um
-   =====  ==============================================  ===========  ===========  =======  =========
+   =====  ==============================================  ================  ===========  =======  =========
 
 Trials a to c were judged by the branch means that the clock tree stage
 prints (``Gated branches``), against 3.114 to 3.601 ns for r19h; none was
