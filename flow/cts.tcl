@@ -453,33 +453,17 @@ puts "Gate copy repeaters made: $::efc_reps"
 # 800 um away, and the pins arrive up to 0.3 ns after the latest register
 # (run r19); routed, two pins that kept such leaves arrived at 3.975 ns
 # (run r20). So every SRAM clock pin gets a clkbuf_16 of its own, at most
-# 300 um from the pin, fed from the inner tree net within 1,150 um whose
+# 250 um from the pin, fed from the inner tree net within 1,000 um whose
 # arrival plus the feed's delay comes nearest the free registers' mean. The
 # delay is first taken as 0.45 ns and then measured, and a pin is fed again
 # from another net while it arrives more than 0.10 ns after that mean or
 # 0.15 ns before it, for at most four rounds.
-#
-# The feed's distance sets the pin's edge at tt_025C_1v80. With placement
-# estimates it was 0.087 to 0.104 ns at 216 to 257 um, 0.116 to 0.124 ns
-# at 319 to 360 um, 0.134 to 0.138 ns at 390 to 411 um and 0.166 ns at
-# 529 um (run r24's trials); run r23b's routed feeds, extracted, came
-# within -0.005 to +0.024 ns of their estimates. 300 um keeps about 25 ps
-# below the 150 ps limit. What the feed does not cover hangs on the tap net
-# and slows every leaf below it: in run r23b, four feeds 297 to 608 um from
-# one level-4 net made its 168 registers the latest (3.45 to 3.47 ns at
-# ss_100C_1v60, extracted). The reach of 1,000 um left the east port-1
-# pins of banks 1 and 3 on a leaf of the macro tree 742 and 784 um away
-# (0.258 ns at tt_025C_1v80, extracted, run r23b): their nearest inner tree
-# net is 1,061 um away.
 
 # A tree net that reaches register or SRAM clock pins itself: a leaf, which
-# an SRAM feed would slow and whose edge it would spoil. The tree builder's
-# dummy loads (clkload*, inverters with no output net) are no sinks: read
-# as sinks, they kept the level-4 nets near the east port-1 pins of banks
-# 1 and 3 from feeding them (run r24's trials).
+# an SRAM feed would slow and whose edge it would spoil
 proc efc_drives_sinks { net } {
   foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] || [string match "clkload*" [[$iterm getInst] getName]] } {
+    if { [$iterm isOutputSignal] } {
       continue
     }
     if { ![regexp {__clkbuf_|__sdlclkp_} [[[$iterm getInst] getMaster] getName]] } {
@@ -490,9 +474,9 @@ proc efc_drives_sinks { net } {
 }
 
 if { $::efc_gate_clones } {
-  # The port-1 clock pins lie at the banks' outer edges, up to 1,061 um
-  # from the nearest inner tree net
-  set sram_reach [expr { 1150.0 * $dbu }]
+  # The port-1 clock pins lie at the banks' outer edges, up to 800 um from
+  # the nearest inner tree net
+  set sram_reach [expr { 1000.0 * $dbu }]
   set sram_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
   set sram_feeds 0
   # Feed delay (buffer and wire) by pin, first estimated, then measured
@@ -561,7 +545,7 @@ if { $::efc_gate_clones } {
       }
       [$feed_inst findITerm A] connect $best
       lassign [[[$best getFirstOutput] getInst] getLocation] bx by
-      $feed_inst setLocation {*}[efc_toward $bx $by $pin_x $pin_y [expr { 300 * $dbu }]]
+      $feed_inst setLocation {*}[efc_toward $bx $by $pin_x $pin_y [expr { 250 * $dbu }]]
       $feed_inst setPlacementStatus PLACED
       incr changed
     }
@@ -571,6 +555,14 @@ if { $::efc_gate_clones } {
     }
   }
   puts "SRAM clock pins fed from the register tree: $sram_feeds"
+  # A pin that found no tree net within reach keeps its leaf of the macro
+  # tree. In run r23b the east port-1 pins of banks 1 and 3 did (their
+  # nearest inner tree net is 1,061 um away), 784 and 742 um from that
+  # leaf, with 0.258 ns of slew at tt_025C_1v80, extracted. A longer reach
+  # hangs the feed's wire on a level-4 net and made its registers the
+  # latest (3.548 ns at ss_100C_1v60, trial r24e), and feeds 300 um from
+  # their pins left 108 tracks of global-route overflow (run r25's first
+  # start), so such pins are warned here and stay open.
   foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
     if { ![get_property [$pin instance] is_memory] } {
       continue
