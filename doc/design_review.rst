@@ -220,17 +220,17 @@ fixes.
         overflow on the macro tree's root net, whose rule               nets once the first route is done.              r23b)
         the first route disabled (GRT-0273, then GRT-0232
         in runs r21 and r22).
-   C17  The C15 feeds reach tree nets within 1,000 um only,   high      Feeds reach 1,150 um and stand up to 300 um     own clock report, pin slews
-        and the builder's dummy loads made nets read as                 from the pin; dummy loads are no sinks; a pin   at tt (run r24)
-        leaves, so the east port-1 pins of banks 1 and 3                left without a feed is warned.
-        kept a macro-tree leaf 784 um away: 0.258 ns at
-        tt_025C_1v80, extracted, against 150 ps (run r23b).
-   C18  The tree's taps come in levels about 0.55 ns apart,   medium    A copy more than 0.10 ns early after the        own clock report (run r24)
-        so lane 2's copies on the 2.12 ns net stayed 0.25 ns            balancing keeps its tap net and is fed through
+   C17  The C15 feeds reach tree nets within 1,000 um only,   high      Open. A pin left without a feed is warned.      pin slews at tt (runs r23b and
+        so the east port-1 pins of banks 1 and 3 kept a                 Reach 1,150 um made the feeds' level-4 net the  r25), sign-off clocks (run r25)
+        macro-tree leaf 784 um away: 0.258 ns at                        latest (trial r24e); feeds 300 um from the pin
+        tt_025C_1v80, extracted, against 150 ps (run r23b).             left global-route overflow (run r25's first
+                                                                        start).
+   C18  The tree's taps come in levels about 0.55 ns apart,   medium    A copy more than 0.10 ns early after the        own clock report (runs r24a and
+        so lane 2's copies on the 2.12 ns net stayed 0.25 ns            balancing keeps its tap net and is fed through  r25)
         early with no nearer tap, and set the early end of              one clkbuf_8 at the net's driver, where that
         the skew once routed (2.836 ns, run r23b).                      brings it nearer the mean.
-   C19  A feed's wire on a level-4 net slows every leaf       medium    The feed stands 300 um from its pin, not        own clock report (run r24)
-        below it: four feeds 297 to 608 um from one net                 250 um, so that less wire hangs on the tap
-        made its 168 registers the latest (3.45 to 3.47 ns              net.
+   C19  A feed's wire on a level-4 net slows every leaf       medium    Open: the feeds stay at 250 um from the pin     own clock report (runs r23b and
+        below it: four feeds 297 to 608 um from one net                 (see C17); a relay beside the tap net's driver  r25)
+        made its 168 registers the latest (3.45 to 3.47 ns              has not been tried.
         at ss_100C_1v60, run r23b).
    ===  ====================================================  ========  ==============================================  ================================

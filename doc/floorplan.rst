@@ -341,32 +341,32 @@ to the leaf, since the copy's own edge on that wire cost up to 0.5 ns
 
 The trunk's buffer at the tap drives only the roots of the builder's two
 trees, so it is removed once the tree is built and the trunk's wire ends
-at those roots. Every SRAM clock pin gets a clkbuf_16 of its own within
-300 um of the pin, fed from the inner tree net within 1,150 um whose
+at those roots. Each SRAM clock pin gets a clkbuf_16 of its own within
+250 um of the pin, fed from the inner tree net within 1,000 um whose
 arrival, plus the feed's measured delay, comes nearest the free
 registers' mean; leaf nets are not used, since a feed's wire on a leaf
-spoils its registers' edge, and the tree builder's dummy loads do not
-make a net a leaf. The feed's distance sets the pin's edge (at
-tt_025C_1v80, estimated, 0.10 ns at 250 um, 0.12 ns at 340 um and
-0.17 ns at 530 um), and the wire between the tap net and the feed slows
-every leaf below that net; 300 um keeps the edge about 25 ps under the
-limit with the routed wire (run r24). With the former 250 um and 1,000 um
-the east port-1 pins of banks 1 and 3 found no tap and kept a leaf of the
-macro tree 784 um away, at 0.258 ns at tt_025C_1v80 once routed (run
-r23b).
+spoils its registers' edge. The east port-1 pins of banks 1 and 3 find
+no such net (the nearest is 1,061 um away) and keep a leaf of the macro
+tree 742 and 784 um away, at 0.258 ns of slew at tt_025C_1v80 once routed
+(run r23b), against the 150 ps limit: this is open. A longer reach hangs
+the feed's wire on a level-4 net and slows every leaf below it (3.548 ns
+at ss_100C_1v60, trial r24e), and feeds 300 um from their pins left
+global-route overflow (run r25's first start), so neither was kept.
 
 The tree's taps come in levels about 0.55 ns apart at ss_100C_1v60, so
 the balancing can leave a copy 0.2 to 0.25 ns before the free registers'
 mean with no nearer tap. After the balancing, a copy more than 0.10 ns
 early keeps its tap net and is fed through one clkbuf_8 beside the net's
 driver (0.22 ns), where that brings its branch nearer the mean; a feed
-that does not is taken out again. From run r24 on this feeds 13 branches,
-lane 2's four copies among them.
+that does not is taken out again. In trial r24a and run r25 this fed 13
+branches, lane 2's four copies among them.
 
-At the clock tree stage with placement estimates this tree gives a skew of
+At the clock tree stage with placement estimates this tree gave a skew of
 0.514 ns and an insertion delay of 3.445 ns at the registers and 3.463 ns
-at the SRAM clock pins at ss_100C_1v60, with a worst clock-pin slew of
-0.133 ns at tt_025C_1v80 (run r22e). The global route disables the
+at the SRAM clock pins at ss_100C_1v60, with a worst register clock-pin
+slew of 0.133 ns at tt_025C_1v80 (run r22e; the SRAM pins were not read);
+with the early-branch feeds, a skew of 0.453 ns, 3.443 ns at the
+registers and 3.456 ns at the SRAM pins (trial r24a). The global route disables the
 non-default rule of the macro tree's root net in its first pass; the flow
 then takes the rules off every clock net, since the antenna repair's
 incremental route otherwise stops on overflow on that net (runs r21 and

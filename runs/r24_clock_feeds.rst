@@ -79,6 +79,7 @@ database with placement estimates:
    r24c   as r24a, feeds 400 um from the pin, reach 1,150 um,  3.009 / 3.416  n/a        0.407 (1)  0.138 (all 18 fed)
           dummy loads no sinks                                 (1)
    r24d   as r24c with 300 um (commit d5549c9)                 3.009 / 3.438  3.399      0.428      0.114 (all 18 fed)
+   r24e   as r24c with 250 um                                  3.009 / 3.548  3.513      0.538      0.105 (all 18 fed)
    =====  ===================================================  =============  =========  =========  =====================
 
 (1) From the per-leaf listing; the other figures are the own clock
@@ -109,12 +110,38 @@ r23b's routed database, extracted.
   unfed). Pin slews 0.117 to 0.138 ns at tt estimated, 12 ps under the
   limit, and r23b's routed feeds came up to 0.024 ns over their
   estimates, so 400 um was judged too near the limit.
-* r24d (committed): 300 um gives 0.100 to 0.114 ns at tt estimated;
-  registers 3.009 to 3.438 ns, skew 0.428 ns, SRAM pins 3.215 to
-  3.399 ns, clk_axi 3.048 to 3.075 ns (3 match buffers); skew 0.272 ns at
-  tt and 0.194 ns at ff. The latest registers are the leaves below
+* r24d (commit d5549c9): 300 um gives 0.100 to 0.114 ns at tt
+  estimated; registers 3.009 to 3.438 ns, skew 0.428 ns, SRAM pins 3.215
+  to 3.399 ns, clk_axi 3.048 to 3.075 ns (3 match buffers); skew 0.272 ns
+  at tt and 0.194 ns at ff. The latest registers are the leaves below
   clkbuf_4_4__f and clkbuf_4_6__f (3.42 to 3.44 ns), which now carry the
-  feeds of the east pins. Clock tree database sha1 73638d1bb7ce.
+  feeds of the east pins. Clock tree database sha1 73638d1bb7ce. Run
+  r25's first start (``make signoff`` on a clean clone of d5549c9) built
+  the same database and stopped in the global route stage: after 30
+  congestion iterations 108 tracks of overflow were left (28 on met3, 80
+  on met4; the congestion report names one gcell at (290, 476) um, two
+  bank_rdata nets, west of banks 0 and 2 where their port-1 feeds stand).
+* r24e: as r24c with the feeds at 250 um (reach 1,150 um, dummy loads no
+  sinks). Its global route trial (``flow/grt.tcl``, seven threads) ended
+  the first route with 0 overflow (319,521 tracks, 36.96%) and the
+  antenna repair's routes without a stop. But the east feeds, 250 um from
+  their pins and 811 um from their level-4 net, slowed that net's leaves:
+  registers 3.009 to 3.548 ns (skew 0.538 ns) and SRAM pins up to
+  3.513 ns, over the insertion limit at the estimate. Rejected.
+* r24a's global route trial (seven threads): 0 overflow at the first
+  route (319,322 tracks, 36.94%), diodes 2,283, 960, 368, 158 and 69.
 
-No trial was routed; the routed figures of r24d's tree are those of run
-r25 (``make signoff`` from a clean clone of commit d5549c9).
+4 Decision
+==========
+
+Commit 062ad65 keeps r24a's tree (the early-branch feeds, SRAM feeds at
+most 250 um from the pin and reach 1,000 um as in run r23b) and warns of
+every SRAM clock pin left without a feed. Its clock tree database equals
+r24a's (sha1 aee4bba8a312, trial r24f from the same placement at twelve
+threads). So the east port-1 pins of banks 1 and 3 stay on the macro
+tree's leaf, with about 0.26 ns of slew at tt_025C_1v80 against the
+specification's 150 ps, and sign-off's clocks check is expected to fail on
+them. A feed for them that neither hangs 800 um of wire on a level-4 net
+nor stands far from the pin (for example a relay buffer beside the tap
+net's driver driving the wire to a feed near the pins) has not been
+tried. Run r25 is ``make signoff`` from a clean clone of 062ad65.
