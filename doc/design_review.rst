@@ -220,11 +220,12 @@ fixes.
         overflow on the macro tree's root net, whose rule               nets once the first route is done.              r23b)
         the first route disabled (GRT-0273, then GRT-0232
         in runs r21 and r22).
-   C17  The C15 feeds reach tree nets within 1,000 um only,   high      Open. A pin left without a feed is warned.      pin slews at tt (runs r23b and
-        so the east port-1 pins of banks 1 and 3 kept a                 Reach 1,150 um made the feeds' level-4 net the  r25), sign-off clocks (run r25)
-        macro-tree leaf 784 um away: 0.258 ns at                        latest (trial r24e); feeds 300 um from the pin
-        tt_025C_1v80, extracted, against 150 ps (run r23b).             left global-route overflow (run r25's first
-                                                                        start).
+   C17  The C15 feeds reach tree nets within 1,000 um only,   high      A pin with no tree net within reach gets a      pin slews at tt (run r23b, trial
+        so the east port-1 pins of banks 1 and 3 kept a                 relay: a clkbuf_16 beside the driver of a net   r24g); not yet a whole run
+        macro-tree leaf 784 um away: 0.258 ns at                        within 1,400 um drives the wire to its feed.
+        tt_025C_1v80, extracted, against 150 ps (run r23b).             Reach 1,150 um made the feeds' level-4 net the
+                                                                        latest (trial r24e); feeds 300 um from the pin
+                                                                        left global-route overflow.
    C18  The tree's taps come in levels about 0.55 ns apart,   medium    A copy more than 0.10 ns early after the        own clock report (runs r24a and
         so lane 2's copies on the 2.12 ns net stayed 0.25 ns            balancing keeps its tap net and is fed through  r25)
         early with no nearer tap, and set the early end of              one clkbuf_8 at the net's driver, where that

@@ -346,12 +346,17 @@ at those roots. Each SRAM clock pin gets a clkbuf_16 of its own within
 arrival, plus the feed's measured delay, comes nearest the free
 registers' mean; leaf nets are not used, since a feed's wire on a leaf
 spoils its registers' edge. The east port-1 pins of banks 1 and 3 find
-no such net (the nearest is 1,061 um away) and keep a leaf of the macro
-tree 742 and 784 um away, at 0.258 ns of slew at tt_025C_1v80 once routed
-(run r23b), against the 150 ps limit: this is open. A longer reach hangs
-the feed's wire on a level-4 net and slows every leaf below it (3.548 ns
-at ss_100C_1v60, trial r24e), and feeds 300 um from their pins left
-global-route overflow (run r25's first start), so neither was kept.
+no such net (the nearest is 1,061 um away); without more they kept a
+leaf of the macro tree 742 and 784 um away, at 0.258 ns of slew at
+tt_025C_1v80 once routed (runs r23b and r25), against the 150 ps limit.
+A longer reach hangs the feed's wire on a level-4 net and slows every
+leaf below it (3.548 ns at ss_100C_1v60, trial r24e), and feeds 300 um
+from their pins left global-route overflow (run r25's first start). So
+such a pin gets a relay: a clkbuf_16 beside the driver of a tree net
+within 1,400 um drives the long wire to the pin's feed, and the tap net
+carries only the relay's input (trial r24g: 0.087 and 0.082 ns at
+tt_025C_1v80 and 3.044 ns at ss_100C_1v60, estimated; no global-route
+overflow). The relay has not been through a whole run.
 
 The tree's taps come in levels about 0.55 ns apart at ss_100C_1v60, so
 the balancing can leave a copy 0.2 to 0.25 ns before the free registers'

@@ -159,7 +159,8 @@ proc efc_tree_taps { block } {
       if { [regexp {__clkbuf_} [[$inst getMaster] getName]]
            && ![string match "clk_gate_feed_*" [$inst getName]]
            && ![string match "clk_sram_feed_*" [$inst getName]]
-           && ![string match "clk_gate_rep_*" [$inst getName]] } {
+           && ![string match "clk_gate_rep_*" [$inst getName]]
+           && ![string match "clk_sram_relay_*" [$inst getName]] } {
         set output [[$inst findITerm X] getNet]
         if { $output ne "NULL" } {
           lappend todo $output
@@ -555,14 +556,79 @@ if { $::efc_gate_clones } {
     }
   }
   puts "SRAM clock pins fed from the register tree: $sram_feeds"
-  # A pin that found no tree net within reach keeps its leaf of the macro
-  # tree. In run r23b the east port-1 pins of banks 1 and 3 did (their
-  # nearest inner tree net is 1,061 um away), 784 and 742 um from that
-  # leaf, with 0.258 ns of slew at tt_025C_1v80, extracted. A longer reach
-  # hangs the feed's wire on a level-4 net and made its registers the
-  # latest (3.548 ns at ss_100C_1v60, trial r24e), and feeds 300 um from
-  # their pins left 108 tracks of global-route overflow (run r25's first
-  # start), so such pins are warned here and stay open.
+
+  # A pin that found no tree net within reach gets a relay: a clkbuf_16
+  # beside the driver of a tree net within 1,400 um, which drives the long
+  # wire to a feed 250 um from the pin. The tap net then carries only the
+  # relay's input, and the pin's edge is the feed's. In trial r24g the east
+  # port-1 pins of banks 1 and 3 were relayed from a level-2 net: 0.087 and
+  # 0.082 ns at tt_025C_1v80 and 3.044 ns at ss_100C_1v60, estimated, with
+  # the registers unchanged and no global-route overflow.
+  set relay_reach [expr { 1400.0 * $dbu }]
+  set relays 0
+  set taps [efc_tree_taps $block]
+  set free [dict get [efc_branch_latency $block] free]
+  foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
+    if { ![get_property [$pin instance] is_memory] } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver ne "NULL" && [string match "clk_sram_feed_*" [[$driver getInst] getName]] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    set best_error 1e9
+    foreach tap $taps {
+      lassign $tap net tap_arrival x y
+      if { abs($x - $pin_x) + abs($y - $pin_y) > $relay_reach || [efc_drives_sinks $net] } {
+        continue
+      }
+      # First estimates at ss_100C_1v60: the relay with its long wire
+      # 0.40 ns, the feed 0.45 ns
+      set error [expr { abs($tap_arrival + 0.85 - $free) }]
+      if { $error < $best_error } {
+        set best $net
+        set best_error $error
+      }
+    }
+    if { $best eq "" } {
+      continue
+    }
+    set relay [odb::dbInst_create $block $sram_master "clk_sram_relay_$relays"]
+    set relay_net [odb::dbNet_create $block "clk_sram_relay_net_$relays"]
+    $relay_net setSigType CLOCK
+    incr relays
+    set feed_inst [odb::dbInst_create $block $sram_master "clk_sram_feed_$sram_feeds"]
+    set feed_net [odb::dbNet_create $block "clk_sram_feed_net_$sram_feeds"]
+    $feed_net setSigType CLOCK
+    incr sram_feeds
+    $iterm disconnect
+    $iterm connect $feed_net
+    [$feed_inst findITerm X] connect $feed_net
+    [$feed_inst findITerm A] connect $relay_net
+    [$relay findITerm X] connect $relay_net
+    [$relay findITerm A] connect $best
+    set relay_location [[[$best getFirstOutput] getInst] getLocation]
+    $relay setLocation {*}$relay_location
+    $relay setPlacementStatus PLACED
+    lassign $relay_location bx by
+    $feed_inst setLocation {*}[efc_toward $bx $by $pin_x $pin_y [expr { 250 * $dbu }]]
+    $feed_inst setPlacementStatus PLACED
+    puts "SRAM clock pin [sta::get_full_name $pin] relayed from [$best getName]"
+  }
+  if { $relays > 0 } {
+    estimate_parasitics -placement
+  }
+  puts "SRAM clock relays: $relays"
+  # Any pin still without a feed is warned. Before the relays, the east
+  # port-1 pins of banks 1 and 3 (nearest inner tree net 1,061 um away)
+  # kept the macro tree's leaf 784 and 742 um away, with 0.258 ns of slew
+  # at tt_025C_1v80, extracted (run r23b); a reach of 1,150 um instead hung
+  # 811 um of feed wire on a level-4 net and made its registers the latest
+  # (3.548 ns at ss_100C_1v60, trial r24e), and feeds 300 um from their pins
+  # left 108 tracks of global-route overflow (run r25's first start).
   foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
     if { ![get_property [$pin instance] is_memory] } {
       continue

@@ -80,6 +80,7 @@ database with placement estimates:
           dummy loads no sinks                                 (1)
    r24d   as r24c with 300 um (commit d5549c9)                 3.009 / 3.438  3.399      0.428      0.114 (all 18 fed)
    r24e   as r24c with 250 um                                  3.009 / 3.548  3.513      0.538      0.105 (all 18 fed)
+   r24g   as r24a, relays for pins out of reach                2.989 / 3.442  3.456      0.453      0.101 (all 18 fed)
    =====  ===================================================  =============  =========  =========  =====================
 
 (1) From the per-leaf listing; the other figures are the own clock
@@ -130,6 +131,16 @@ r23b's routed database, extracted.
   3.513 ns, over the insertion limit at the estimate. Rejected.
 * r24a's global route trial (seven threads): 0 overflow at the first
   route (319,322 tracks, 36.94%), diodes 2,283, 960, 368, 158 and 69.
+* r24g (after run r25 had started): r24a's tree, and a pin that finds no
+  tree net within reach gets a relay, a clkbuf_16 beside the driver of a
+  tree net within 1,400 um that drives the long wire to the pin's feed,
+  250 um from the pin. The east port-1 pins of banks 1 and 3 were relayed
+  from clknet_2_1_0_clk_core_tap_regs (2.135 ns): 0.087 and 0.082 ns at
+  tt_025C_1v80 and 3.044 ns at ss_100C_1v60, estimated. The registers are
+  r24a's (2.989 to 3.442 ns, skew 0.453 ns), SRAM pins 3.044 to
+  3.456 ns. Its global route trial (one thread) ended the first route
+  with 0 overflow (320,578 tracks, 37.08%) and the antenna repair's
+  routes without a stop (diodes 2,165, 1,108, 364, 173 and 96).
 
 4 Decision
 ==========
