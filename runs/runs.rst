@@ -77,6 +77,13 @@ record beside this file.
                                                                                                  3.456 ns, 0.627 ns at ss
                                                                                                  after ECO round 1; no
                                                                                                  verdict
+   r24   89c2cac  trial global route  n/a       n/a       n/a     0            n/a  n/a          early-branch feeds: skew
+                                                                                                 0.453 ns at ss, estimate;
+                                                                                                 relays for far SRAM pins
+   r25   062ad65  GDS, sign-off run   +0.217    0.00      +0.057  0            0    479,230 um2  make signoff, clean clone:
+                                                                                                 SIGNOFF FAIL (electrical,
+                                                                                                 one net); clock 3.425 ns,
+                                                                                                 0.544 ns at ss
    ====  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
 
 The global route overflow of r02, r03 and r05 is that of a trial global
@@ -134,4 +141,11 @@ one its ECO stage ran on (942bf09 to the routed database), its clock
 figures are those of the own clock report on its first ECO round's
 database, and its
 DRC column is the detailed router's count. The picture
-``img/r23b_routed.png`` is r23b's routed database.
+``img/r23b_routed.png`` is r23b's routed database. r24 is a set of clock
+tree trials from the same placement, with global route trials of three
+of them (record ``r24_clock_feeds.rst``); its commit is the last of the
+trials', its skew that of the own clock report with placement estimates
+on trial r24a's tree (and r24g's). r25 is ``make signoff`` from a clean
+clone with an empty build folder, run to its end (record
+``r25_clean_signoff.rst``); its clock figures are the own clock report's
+on its final database.
