@@ -14,21 +14,36 @@ flat timing: there is no partition and no timing view between levels.
 
 ## Status
 
-Nothing is signed off. The last whole sign-off run of the base design is
-that of run r15 (`runs/r13_pin_buffers.rst`): run r07's routed database
-(stages built on commits 6e1ec1a to edec3c7) taken through the ECO
-stage's four rounds (round 1 with the scripts of commit 6a0995c, run r09;
-round 2 with those of commit 4809a51, run r10; round 3 with commit
-36b03b4, run r13; round 4 with commit 11d339f, run r15) and the finish
-stage, judged by `signoff run signoff/gianyar_efc.toml -j 7 --record`. It
-ended **SIGNOFF OPEN** (28 checks passed; goals open on the die area
-alone, its pending row; 29 minutes). Every timing item passes in both
-modes at every corner (setup +0.338 ns at ss_100C_1v60, hold +0.057 ns at
-ff_n40C_1v95), and the clocks, electrical, antenna, DRC, LVS and IR-drop
-checks pass. What stays open is the die area (3.844 mm2 against
-3.62 mm2) and the clk_core insertion delay and skew at ss_100C_1v60 in the
-own clock report. The table gives r15's figures except where a row names
-another run.
+Nothing is signed off. Two whole sign-off runs of the base design stand:
+
+* Run r15 (`runs/r13_pin_buffers.rst`), the older clock tree, built stage
+  by stage (stages on commits 6e1ec1a to edec3c7, ECO rounds 1 to 4 on
+  commits 6a0995c, 4809a51, 36b03b4 and 11d339f): **SIGNOFF OPEN**, 28
+  passed, goals open on the die area alone (its pending row). Its own
+  clock report fails the insertion delay and skew (4.076 and 1.270 ns at
+  ss_100C_1v60).
+* Run r25 (`runs/r25_clean_signoff.rst`), `make signoff NUM_CORES=14`
+  from a clean clone of commit 062ad65 with an empty build folder, every
+  stage from synthesis to the checks in 165 minutes: **SIGNOFF FAIL**, 26
+  passed; electrical fails on one net (`probe_addr0[4]`, 1.542 ns slew and
+  350.9 fF against 1.5 ns and 350.7 fF at ss_100C_1v60, its driver already
+  at its largest size, twelve antenna diodes on it), record fails because
+  its figures differ from run r15's in `signoff.csv` (it ran without
+  `--record`), goals open on the die area; the lock check was not
+  applicable, since the clone stood under `/var/cache` and sign-off found
+  no locked limits beside it. Its own checks all pass on the final
+  database, the clock report among them: clk_core insertion 3.425 ns and
+  skew 0.544 ns at ss_100C_1v60 (1.915 and 0.326 ns at tt, 1.257 and
+  0.210 ns at ff), clk_axi 0.419 ns before clk_core. Worst slack, setup
+  and hold: func ss +0.217/+0.176, tt +1.707/+0.091, ff +2.167/+0.057 ns;
+  shift ss +3.844/+0.176, tt +7.025/+0.091, ff +8.244/+0.057 ns. IR drop
+  0.760% (13.7 mV), power 114.26 mW, DRC, LVS, antenna and clocks pass.
+
+Run r25's tree is the cloned-gate tree of runs r20 to r23 with the
+early-branch feeds of trial r24a (`runs/r24_clock_feeds.rst`): a gate copy
+left more than 0.10 ns before the free registers' mean gets a clkbuf_8
+feed at its tap net's driver. The table gives r15's figures except where
+a row names run r25.
 
 | Target (customer's requirements)                    | Measured                                                   | Source                 |
 |-----------------------------------------------------|------------------------------------------------------------|------------------------|
@@ -39,8 +54,8 @@ another run.
 | AXI4-Lite clock = core / 2, synchronous             | clk_axi mean within -0.118 ns (-0.060 tt, -0.031 ff) of clk_core's at ss             | r15 own clock report   |
 | Report streams 10.4 ns, AXI4-Lite 10.7 ns, strobe 4.7 ns | port budgets in the SDC; `sdc` passes; clk_core port skew 0.260 ns against 0.5 ns: passes | r15 sign-off `clocks` |
 | Modes: functional, scan shift at 25 MHz             | both modes timed; 10 chains flushed on the final netlist   | r15 sign-off, own scan flush |
-| Insertion delay at most 3.5 ns at ss                | 4.076 ns at ss (2.257 at tt, 1.478 at ff), extracted with the kit's maximum rules: **open**; cloned tree 3.456 ns after ECO round 1 (run r23b, no verdict) | r15, r23b own clock report |
-| Skew at most 0.6 ns at ss                           | 1.270 ns at ss, 0.707 at tt (0.457 at ff), extracted: **open**; cloned tree 0.627 ns after ECO round 1 (run r23b) | r15, r23b own clock report |
+| Insertion delay at most 3.5 ns at ss                | r15: 4.076 ns at ss (2.257 at tt, 1.478 at ff), extracted: **open**; r25: 3.425 ns at ss (1.915 tt, 1.257 ff): passes | r15, r25 own clock report |
+| Skew at most 0.6 ns at ss                           | r15: 1.270 ns at ss, 0.707 at tt (0.457 at ff), extracted: **open**; r25: 0.544 ns at ss (0.326 tt, 0.210 ff): passes | r15, r25 own clock report |
 | Clock-pin slew at most 150 ps at tt                 | 134.8 ps: passes                                           | r15 sign-off `clocks`  |
 | Utilization 44% at the start, aspect 1.0 to 1.25    | 35.6% at the floorplan, aspect 1.084; die 3.844 mm2 against 3.62: **open** | r05, r06 floorplan check |
 | Pins: streams west, AXI4-Lite north, clocks SW      | all 228 ports on their planned edges                       | r15 floorplan check    |
@@ -53,112 +68,55 @@ another run.
 | About 34,000 cells (ceiling 68,000)                 | 49,228 synthesized; `size` passes                          | r15 sign-off           |
 | Functional ECO                                      | second revision by ECO on r15 (run r16): proved equal to the patched RTL's netlist; 46 cells added (goal 80) and 0 moved (goal 400), 207 with the 161 antenna diodes; SIGNOFF OPEN on the die area alone | r16 sign-off, `eco-check`, `eco-report` |
 
-Closed: the RTL (frozen, below), the bench (coverage, mutants and the
-function checks pass in the r15 run), gate simulation, equivalence,
-crossings, structure, routing, macros, placement, the power grid, power
-(114.8 mW), timing (`slack`: setup and hold in both modes at all three
-corners), the clocks check (port skew and clock-pin slew), antennas,
-electrical (slew, capacitance, fanout and port buffers) and the sign-off's
-corners on the r15 layout; global routing without overflow and with the
-stock stop (run r07). The own checks on r15's final database: scan flush
-of all 10 chains, the floorplan check, the ECO provision check (8 lanes)
-and the four-state reset check (4 of 4) pass; the own clock report fails
-on insertion delay and skew (above). The hand-off views of both revisions build and read back (`make
-views-handoff VARIANT=base` on r15 and `VARIANT=rev2` on r16; setup and
-hold of the models equal the block's own port timing, clock to output
-within 3 ps, at each corner), and each of their checks was seen to fail on
-a planted fault (`tests/test_views_handoff.sh` on r15's views, 6 passed).
 
-`make ci` on a clean clone of commit b0ea239 with an empty HOME
-(`NUM_CORES=2`) gave 9 passed, 0 failed in 29 minutes (35 minutes at
-`NUM_CORES=1` on commit 942bf09); the later commit changes this file
-only. It includes `make
-proofs` (7 checks, about 90 s): k-induction proofs by SymbiYosys that three
-surviving mutants do not change the block's behaviour at the ports
-(`w1_valid` in the lane enable, the stream FIFO's `write_bin` reset and the
-parser's `split_valid` reset), each beside a planted fault that the same
-setup is seen to find, and a shortened init sweep with which the FIFO
-mutant does show (test plan, sections 7.1 to 7.3).
+Closed: the RTL (frozen, below), the bench, gate simulation, equivalence,
+crossings, structure, routing, macros, placement, the power grid, power,
+timing in both modes at all three corners, the clocks check, antennas,
+DRC, LVS and IR drop, in both runs; the own checks on run r25's final
+database (scan flush of all 10 chains, four-state reset, floorplan, ECO
+provision and the clock report at every corner). `make signoff` from a
+clean clone has run to its end once (run r25; F6). The hand-off views of
+both revisions build and read back on runs r15 and r16 (`make
+views-handoff`; `tests/test_views_handoff.sh`, 6 passed).
 
-`make signoff` from a clean clone of commit 40c673d with an empty build
-folder (run r17) rebuilt every stage to the routed database with the same
-figures as the stage-by-stage runs (the router's violation counts of every
-pass, the global route's usage and diodes, the clock tree, and the counts
-of ECO rounds 1 and 2 all equal). It reached the routed database in 2.8
-hours at eight threads and was stopped in the second ECO round, 5.2 hours
-after its start, so it gives no verdict. Run r23a repeated it on commit
-4e42e41 at 13 threads with the same figures to ECO round 1 (routed in 52
-minutes), and was stopped there for run r23b.
+`make ci` on a clean clone of commit dc10351 with an empty HOME
+(`NUM_CORES=1`) gave 9 passed, 0 failed in 31 minutes; the later commits
+change the clock tree stage, which `make ci` does not run, and documents.
+It includes `make proofs` (7 checks): k-induction proofs by SymbiYosys
+that three surviving mutants do not change the block's behaviour at the
+ports, each beside a planted fault that the same setup is seen to find
+(test plan, sections 7.1 to 7.3).
 
-From commit 942bf09 the flow clones the clock gates by default
-(`EFC_GATE_CLONES=1`; `EFC_GATE_CLONES=0` builds the tree of runs r07 to
-r17). `make signoff NUM_CORES=14` from a clean clone of that commit with
-an empty build folder (run r23b) routed the design in 61 minutes with no
-global-route overflow and no router violations. The own clock report on
-its routed database, extracted, gave a clk_core insertion delay of 3.469 ns
-at ss_100C_1v60 over every sink, SRAM clock pins included (within the
-3.5 ns limit for the first time), and a skew of 0.633 ns (over the 0.6 ns
-limit by 33 ps; 0.379 ns at tt, 0.249 ns at ff). Its ECO stage stopped twice
-on a tie cell that a detailed-route antenna diode abutted (fixed in commit
-e448446), and its first round then buffered ten register clock pins for a
-slew rule stricter than the specification's (0.200 ns at ss for pins at
-0.129 to 0.131 ns at tt), which made them the latest sinks (3.576 ns).
-With the rule at 0.225 ns (commit 3dcefae), the first ECO round kept the
-insertion delay within the limit (3.456 ns) and the skew at 0.627 ns.
-When this was written, the run was in the ECO stage's second round; it gives
-no sign-off verdict, and it is no run from an empty build folder, since
-its ECO stage was started four times on the same clone.
-
-The ECO stage extracts each corner with the kit's rules for it and the
-kit's resistance per via cut, as sign-off does (commit 6a0995c), so the
-own clock report and the hand-off SPEF files, which extract the same way,
-give higher ss_100C_1v60 figures than those recorded before run r09. In
-the ECO session the timer's limit report missed one SRAM output over its
-capacitance limit that sign-off reports (run r13's record, section 3);
-round 4 reads each SRAM output's load from the timer directly.
+Commit 89c2cac, after run r25, adds relays for the SRAM clock pins that
+find no tree net within reach (trial r24g: the east port-1 pins of banks
+1 and 3 at 0.087 and 0.082 ns at tt, estimated, and no global-route
+overflow); it has not been through a whole run.
 
 Open, in `signoff/pending` or below:
 
 * Die 3.844 mm2 against the specification's 3.62 mm2, and utilization
   35.6% against 44%. Three arrangements and six changes at 3.62 mm2 left
   4,706 to 25,068 tracks of trial overflow (run r05).
-* clk_core insertion delay 4.076 ns and skew 1.270 ns at ss (0.707 ns at
-  tt) in the run of record, against 3.5 and 0.6 ns, after four attempts
-  on the base tree (runs r04, r06, r07): the latest branch is seven stages
-  from the pin. The cloned-gate tree that the flow now builds (runs r20 to
-  r23) met the insertion limit once routed (3.469 ns, run r23b, and
-  3.456 ns after its first ECO round) and misses the skew limit by 27 to
-  33 ps (0.627 ns after that round): two gate copies
-  of lane 2 arrive 0.34 ns before the free registers' mean, and want a
-  later tap net, for example by an ECO step on the routed database. That
-  run has no final database or sign-off verdict yet.
-* `make signoff` from a clean clone has not run to its end. Runs r17 and
-  r23a reproduced every stage of the old tree to the routed database and
-  the counts of the first ECO rounds; run r23b (the cloned tree) was
-  resumed from its ECO stage after the tie-cell and slew-rule fixes, and
-  was in its second ECO round when this was written: no verdict.
-* The ECO stage's changes from commit e448446 on (tie cells unlocked in
-  legalisation, clock-pin slew rule 0.225 ns at ss) also apply with
-  `EFC_GATE_CLONES=0`, so `make` no longer repeats the ECO rounds of run
-  r15 exactly; that tree's stages up to the routed database are unchanged
-  (run r23a).
+* Run r25's electrical miss on `probe_addr0[4]`: the ECO stage sizes
+  drivers and buffers macro outputs only, so a net whose driver is at its
+  largest size stays over; a buffer for the net's long part is not
+  written.
+* The east port-1 clock pins of banks 1 and 3 at 0.258 ns of slew at
+  tt_025C_1v80 on the macro tree's leaf in runs r23b and r25 (extracted),
+  against 150 ps. Sign-off's clocks check passed run r25 with them; the
+  relays of commit 89c2cac answer them and are untried in a whole run.
+* `make signoff` reproduces run r25 only at commit 062ad65; at commit
+  89c2cac the clock tree differs (relays). The lock comparison wants the
+  clone beside the repository.
+* The clk_core limits stay open for run r15 (its pending rows), met in
+  run r25, which has no passing verdict.
+* With `EFC_GATE_CLONES=0` the ECO stage differs from the one that built
+  r15 (tie cells unlocked, clock-pin slew rule 0.225 ns at ss).
 * The second revision adds 46 cells besides 161 antenna diodes (run
-  r16): within the limit of 80 by sign-off's count, which leaves diodes
-  out, and over it with the diodes counted as cells. The diodes answer the
-  antenna rule on the long new nets into small gates, most of all the four
-  buf_8 outputs from the probe table's second read port to the code_high
-  flops of lanes 4 to 7 (about 700 um, mostly on met4); a repeater beside
-  each flop has not been tried.
+  r16, on r15); it has not been made on run r25's base.
 * Four mutants of the top-level bench survive in sign-off's draw (test
-  plan, section 7). The W2 priority survivor is killed by the lane
-  pipeline bench, and the one survivor of that bench (`w1_valid` in the
-  lane enable) is proved redundant by `make proofs`. The stream FIFO and
-  parser reset survivors are proved to make no difference at the ports
-  under the assumptions stated in the test plan (sections 7.2 and 7.3),
-  for the parser only for samples offered with `smp_valid`. The header
-  verdict survivor is allowed by the specification (section 7.4). The
-  proofs are the project's own; in sign-off's draw all four remain
-  survivors, and its mutant check passed with them in run r15.
+  plan, section 7); three are proved redundant by `make proofs`, the
+  header verdict survivor is allowed by the specification (section 7.4).
 * The cell count is 49,228 against the 34,000 estimate (parsers 43%).
 
 ## Release 1.0
@@ -176,9 +134,10 @@ figures of runs r15 (base) and r16 (second revision).
 
 Neither verdict comes from `make signoff` on a clean checkout: both runs
 judged databases built stage by stage (the ECO rounds started by hand
-with the recipes' commands). `make signoff` from a clean clone reproduced
-the stages to the routed database and was stopped in the second ECO
-round (run r17).
+with the recipes' commands). `make signoff` from a clean clone has run to
+its end once, on the base only (run r25, commit 062ad65): SIGNOFF FAIL on
+one net's slew and capacitance (Status); the second revision has not been
+made on that base.
 
 The hand-off views of each revision are built by `make views-handoff
 VARIANT=base` and `VARIANT=rev2` into `build/handoff/VARIANT` (GDS,
@@ -188,10 +147,10 @@ of runs r15 and r16 and read back with every check passing.
 
 What stays open, with its figure and cause, is listed under Status: the
 die area (3.844 mm2 against 3.62 mm2, no arrangement routed at the
-limit), the clk_core insertion delay and skew at ss_100C_1v60 (4.076 and
-1.270 ns against 3.5 and 0.6 ns, the latest gated branch is seven stages
-from the pin), the ECO's antenna diodes if they count as cells, and
-`make signoff` from a clean checkout.
+limit), the clk_core insertion delay and skew of run r15's tree at
+ss_100C_1v60 (4.076 and 1.270 ns against 3.5 and 0.6 ns; met by run r25's
+tree, whose sign-off fails on one net), and the ECO's antenna diodes if
+they count as cells.
 
 ## RTL freeze and outline
 
