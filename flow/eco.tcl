@@ -155,6 +155,12 @@ efc_read_parasitics
 efc_violations "extracted wires, new nets on the placement estimate"
 source [file join [file dirname [info script]] eco_size.tcl]
 efc_electrical_size 1.30 6
+# From the second round on, a driver left over the limit at its largest
+# size gets a buffer (flow/eco_size.tcl); the first round's repair on the
+# placement estimate and sizing come first.
+if { $round > 1 } {
+  efc_stuck_driver_buffers sky130_fd_sc_hd__buf_8 1.30 $round
+}
 # From the third round on, a macro output pin that sizing left over its
 # limit gets a buffer at the pin (flow/eco_size.tcl); from the fourth, so
 # does one within 10% of the SRAM outputs' limit of 27.56 fF, since the

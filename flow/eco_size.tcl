@@ -347,3 +347,48 @@ proc efc_macro_pins_over { limit_pf } {
   }
   return $pins
 }
+
+# A standard-cell driver that sizing left over the slew or capacitance
+# limit at its largest size gets a buffer at its output pin for all the
+# net's loads, so that it drives only the short net to the buffer. In run
+# r25 the scan flip-flop u_arbiter/probe_addr0[4] (sedfxtp_4) drove 12
+# antenna diodes, two repair buffers beside the probe table and a scan
+# input, and every one of the four rounds left it at 1.54 ns against
+# 1.50 ns at ss_100C_1v60 (350.9 fF against its own limit of 350.7 fF at
+# sign-off). The pins are judged at the tightened limit of the sizing
+# (`slew_ns`); clock-tree cells and macros are left alone. Returns the
+# buffers inserted.
+proc efc_stuck_driver_buffers { buffer_cell slew_ns round } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set_max_transition $slew_ns [current_design]
+  set drivers [dict create]
+  foreach pin_name [efc_electrical_pins] {
+    set inst [efc_driver_inst $pin_name]
+    if { $inst eq "" || [[$inst getMaster] isBlock] || [efc_is_clock_cell $inst] } {
+      continue
+    }
+    if { [llength [efc_larger_sizes [[$inst getMaster] getName]]] == 0 } {
+      dict set drivers [$inst getName] $inst
+    }
+  }
+  set inserted {}
+  dict for {name inst} $drivers {
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+      set pin_name [string map {\\ {}} "$name/[[$iterm getMTerm] getName]"]
+      set buffer eco_drive_buffer_${round}_[llength $inserted]
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [get_pins $pin_name]] \
+        -location [list $x $y] -buffer_name $buffer -net_name ${buffer}_net
+      puts "ECO sizing: $buffer_cell $buffer at ($x, $y) after $pin_name"
+      lappend inserted $buffer
+    }
+  }
+  set_max_transition 1.50 [current_design]
+  return $inserted
+}
