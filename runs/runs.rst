@@ -84,6 +84,9 @@ record beside this file.
                                                                                                  SIGNOFF FAIL (electrical,
                                                                                                  one net); clock 3.425 ns,
                                                                                                  0.544 ns at ss
+   r26   0b7830e  GDS, sign-off run   +0.307    0.00      +0.057  allowed      0    479,330 um2  r25's round 4 with driver
+                                                                                                 buffers: electrical passes;
+                                                                                                 fails record only (trial)
    ====  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
 
 The global route overflow of r02, r03 and r05 is that of a trial global
@@ -149,3 +152,7 @@ on trial r24a's tree (and r24g's). r25 is ``make signoff`` from a clean
 clone with an empty build folder, run to its end (record
 ``r25_clean_signoff.rst``); its clock figures are the own clock report's
 on its final database.
+r26 runs r25's last ECO round again from its third round's database with
+the driver-buffer rule of commit 0b7830e, then the finish and a sign-off
+run without ``--record`` (record ``r26_driver_buffers.rst``); its stages
+before that round are r25's.
