@@ -41,7 +41,7 @@ define eco_timed
 	printf '%s\t%s\n' '$(1)' $$(( $$(date +%s) - start )) >> $(ECO_REPORTS)/eco_make_steps.txt
 endef
 
-.PHONY: eco-synth eco-patch eco-route eco-finish eco-check eco-report eco-design eco-layout
+.PHONY: eco-synth eco-patch eco-route eco-finish eco-check eco-report eco-design eco-layout eco-patch-test
 
 # =============================================================================
 # Synthesis of the patched RTL
@@ -112,6 +112,13 @@ eco-check:
 		--odb $(ECO_RESULTS)/6_final.odb --work $(ECO_PATCH_DIR)/check > $(ECO_LOGS)/eco_check.log 2>&1 \
 		|| { grep -E '^eco_patch' $(ECO_LOGS)/eco_check.log | tail -20; echo "eco-check: FAILED"; exit 1; }
 	@tail -1 $(ECO_LOGS)/eco_check.log
+
+# The compare's handling of the clock tree stage's clock gate copies, on
+# the base's final database and on a copy with one copy's enable moved
+# (tests/test_eco_patch_copies.sh)
+eco-patch-test:
+	ODB=$(ECO_BASE_ODB) NETLIST=$(ECO_BASE_RESULTS)/1_2_yosys.v PDK_ROOT=$(PDK_ROOT) \
+		bash $(ROOT)/tests/test_eco_patch_copies.sh
 
 eco-report:
 	openroad -python -no_splash -exit $(ROOT)/eco/eco_report.py \
