@@ -194,6 +194,9 @@ in Table 3.
                          of ``w1_valid`` (``make proofs``)                  data differs); the proof of ``w1_valid``
                                                                             passes base case and induction
    ECO patch             broken context line, offset hunk, wrong path       eco-src fails
+   ECO compare           a clock gate copy's enable moved to a register's   the copy's three pins are named only in
+                         data net (``make eco-patch-test``, run r26's       the database and the compare fails
+                         final database)                                    (2 passed, 0 failed)
    ECO report            limit of 40 cells on run r12's databases (46       fails, 46 cells added besides antenna
                          cells besides diodes)                              diodes, exit status 1 (run r12's record)
    Hand-off views        a pin moved 10 um in the order file, the GDS top   each stops make with its check's message
