@@ -79,8 +79,17 @@ proc efc_patch_drive { block net_names patch_cells slew_margin cap_margin } {
 # apart from the SRAM to each far lane (a trial on run r10's database):
 # the resizer holds every segment to the SRAM pin's capacitance limit,
 # 27.56 fF, which a wire reaches in about 68 um.
-proc efc_macro_buffers { block open patch_cells } {
+#
+# A base cell's output that gains new loads farther than `reach_um` from
+# it gets a buffer at its pin for those loads, as the SRAM outputs do: the
+# repair holds the base's drivers at their size, and on run r26's base the
+# second revision's inverter eco_093, placed by lane 2's write stage 320 um
+# from its driver u_lane_ctrl[2].u_lane_ctrl/l2_write[0] (sdfrtp_1), passed
+# the placement estimate but reached 130.9 fF against 115.4 fF and 1.685 ns
+# of slew at ss_100C_1v60 once routed with twelve antenna diodes.
+proc efc_macro_buffers { block open patch_cells { reach_um 250 } } {
   set count 0
+  set dbu [$block getDbUnitsPerMicron]
   dict for {name flag} $open {
     set net [$block findNet $name]
     set driver ""
@@ -92,20 +101,44 @@ proc efc_macro_buffers { block open patch_cells } {
         lappend loads $iterm
       }
     }
-    if { $driver eq "" || ![[[$driver getInst] getMaster] isBlock] || [llength $loads] == 0 } {
+    if { $driver eq "" || [llength $loads] == 0 } {
       continue
+    }
+    set inst [$driver getInst]
+    set box [$driver getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+    set macro [[$inst getMaster] isBlock]
+    set cell sky130_fd_sc_hd__buf_8
+    if { !$macro } {
+      if { [dict exists $patch_cells [$inst getName]] } {
+        continue
+      }
+      set far {}
+      set longest 0
+      foreach iterm $loads {
+        set load [[$iterm getInst] getBBox]
+        set distance [expr { abs(([$load xMin] + [$load xMax]) / 2.0 / $dbu - $x)
+                             + abs(([$load yMin] + [$load yMax]) / 2.0 / $dbu - $y) }]
+        if { $distance > $reach_um } {
+          lappend far $iterm
+          set longest [expr { max($longest, $distance) }]
+        }
+      }
+      set loads $far
+      set cell sky130_fd_sc_hd__buf_4
+      if { [llength $loads] == 0 } {
+        continue
+      }
     }
     set pins {}
     foreach iterm $loads {
       lappend pins [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
     }
-    set box [$driver getBBox]
-    set dbu [$block getDbUnitsPerMicron]
-    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
-    set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pins -location [list $x $y] \
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
       -buffer_name eco_drive_$count -net_name eco_drive_net_$count
-    puts "ECO drive: buf_8 eco_drive_$count at ($x, $y) for [llength $pins] new loads of [[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    puts [format "ECO drive: %s eco_drive_%d at (%.2f, %.2f) for %d new loads of %s/%s%s" [string range $cell 17 end] $count $x $y \
+      [llength $pins] [[$driver getInst] getName] [[$driver getMTerm] getName] [expr { $macro ? "" : [format ", the farthest %.0f um away" $longest] }]]
     incr count
   }
   return $count
