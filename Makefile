@@ -190,8 +190,10 @@ $(RESULTS)/5_3_routed.odb: $(STAMPS)/route.sum | $(RESULTS)/4_cts.odb
 # r10's second round left one SRAM output pin over its capacitance limit,
 # so a third round puts a buffer at such a pin; its route moved another
 # pin of that SRAM over (run r13), so a fourth buffers every SRAM output
-# within 10% of the limit.
-ECO_ROUNDS ?= 4
+# within 10% of the limit. Run r27's fourth round left bank 4's din0[31]
+# at the end of a chain of buffers placed off its way, so a fifth moves
+# such chains onto it.
+ECO_ROUNDS ?= 5
 
 # A session whose detailed route stops on a pin without an access point
 # (DRT-1231) lists the pin in EFC_NO_ACCESS and is run again, at most four

@@ -155,11 +155,17 @@ efc_read_parasitics
 efc_violations "extracted wires, new nets on the placement estimate"
 source [file join [file dirname [info script]] eco_size.tcl]
 efc_electrical_size 1.30 6
-# From the second round on, a driver left over the limit at its largest
-# size gets a buffer (flow/eco_size.tcl); the first round's repair on the
-# placement estimate and sizing come first.
-if { $round > 1 } {
+# From the second round to the fourth, a driver left over the limit at its
+# largest size gets a buffer (flow/eco_size.tcl); the first round's repair
+# on the placement estimate and sizing come first. From the fifth, a pin
+# still over that is driven by a chain of buffers gets the chain moved onto
+# the way from its source to the pin instead (run r27: rounds 3 and 4 had
+# buffered such a chain's last buffer in place twice).
+set ::efc_moved {}
+if { $round > 1 && $round < 5 } {
   efc_stuck_driver_buffers sky130_fd_sc_hd__buf_8 1.30 $round
+} elseif { $round >= 5 } {
+  efc_buffer_chains_on_path 1.30
 }
 # From the third round on, a macro output pin that sizing left over its
 # limit gets a buffer at the pin (flow/eco_size.tcl); from the fourth, so
@@ -193,6 +199,7 @@ set placed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+       && [lsearch -exact $::efc_moved $inst] < 0
        && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"
        && [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED

@@ -392,3 +392,120 @@ proc efc_stuck_driver_buffers { buffer_cell slew_ns round } {
   set_max_transition 1.50 [current_design]
   return $inserted
 }
+
+# From the fifth round on, a pin over the slew limit (tightened to
+# `slew_ns`) whose net is driven by a chain of buffers, each driving the
+# next alone, gets the chain put back on its way: the buffers move to even
+# steps on the line from the chain's source (the first driver that is no
+# such buffer) to the mean of the pin's non-diode loads, and the antenna
+# diodes on the chain's nets are taken out, for the antenna repair after
+# the route to put back where the new wires need them. In run r27 the
+# placement-estimate repair of round 1 put a buf_16 for bank 4's
+# din0[31] 600 um north of its source while the pin lies 300 um south
+# of it; rounds 3 and 4 then buffered that buffer in place (buf_16, buf_8),
+# and the antenna repairs hung 88 diodes on the last net: 1.843 ns at
+# ss_100C_1v60 at sign-off. The moved buffers are listed in ::efc_moved,
+# for legalisation. Returns the buffers moved.
+proc efc_buffer_chains_on_path { slew_ns } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set_max_transition $slew_ns [current_design]
+  set pins [efc_electrical_pins]
+  set_max_transition 1.50 [current_design]
+  set moved {}
+  set done [dict create]
+  foreach pin_name $pins {
+    set inst [efc_driver_inst $pin_name]
+    if { $inst eq "" || [dict exists $done [$inst getName]] } {
+      continue
+    }
+    # The chain, from the pin's driver back to its source
+    set chain {}
+    set source ""
+    set current $inst
+    while { 1 } {
+      if { ![string match "sky130_fd_sc_hd__buf_*" [[$current getMaster] getName]] || [efc_is_clock_cell $current]
+           || ([llength $chain] > 0 && [efc_signal_loads [[$current findITerm X] getNet]] != 1) } {
+        set source $current
+        break
+      }
+      set chain [linsert $chain 0 $current]
+      set net [[$current findITerm A] getNet]
+      set driver ""
+      if { $net ne "NULL" } {
+        foreach iterm [$net getITerms] {
+          if { [$iterm isOutputSignal] } {
+            set driver [$iterm getInst]
+          }
+        }
+      }
+      if { $driver eq "" } {
+        break
+      }
+      set current $driver
+    }
+    if { [llength $chain] < 2 || $source eq "" } {
+      continue
+    }
+    # The mean of the pin's non-diode loads
+    set last_net [[[lindex $chain end] findITerm X] getNet]
+    set sx 0.0
+    set sy 0.0
+    set n 0
+    foreach iterm [$last_net getITerms] {
+      if { [$iterm isOutputSignal] || [string match "*diode*" [[[$iterm getInst] getMaster] getName]] } {
+        continue
+      }
+      set box [$iterm getBBox]
+      set sx [expr { $sx + ([$box xMin] + [$box xMax]) / 2.0 }]
+      set sy [expr { $sy + ([$box yMin] + [$box yMax]) / 2.0 }]
+      incr n
+    }
+    if { $n == 0 } {
+      continue
+    }
+    set tx [expr { $sx / $n }]
+    set ty [expr { $sy / $n }]
+    lassign [$source getLocation] x0 y0
+    set steps [expr { [llength $chain] + 1 }]
+    set k 1
+    foreach buffer $chain {
+      dict set done [$buffer getName] 1
+      set x [expr { round($x0 + ($tx - $x0) * $k / $steps) }]
+      set y [expr { round($y0 + ($ty - $y0) * $k / $steps) }]
+      lassign [$buffer getLocation] bx by
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      puts [format "ECO chain: %s %s from (%.1f, %.1f) to (%.1f, %.1f), step %d of %d from %s to %s" \
+        [$buffer getName] [[$buffer getMaster] getName] [expr { $bx / double($dbu) }] [expr { $by / double($dbu) }] \
+        [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] $k $steps [$source getName] $pin_name]
+      lappend moved $buffer
+      incr k
+    }
+    # Diodes on the chain's nets
+    set diodes 0
+    foreach buffer $chain {
+      foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        set load [$iterm getInst]
+        if { [string match "*diode*" [[$load getMaster] getName]] } {
+          odb::dbInst_destroy $load
+          incr diodes
+        }
+      }
+    }
+    puts "ECO chain: $diodes antenna diodes taken off the chain's nets"
+  }
+  set ::efc_moved $moved
+  return $moved
+}
+
+# Loads of a net other than antenna diodes
+proc efc_signal_loads { net } {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] && ![string match "*diode*" [[[$iterm getInst] getMaster] getName]] } {
+      incr count
+    }
+  }
+  return $count
+}
