@@ -87,6 +87,9 @@ record beside this file.
    r26   0b7830e  GDS, sign-off run   +0.307    0.00      +0.057  allowed      0    479,330 um2  r25's round 4 with driver
                                                                                                  buffers: electrical passes;
                                                                                                  fails record only (trial)
+   r27   0b7830e  GDS, sign-off run   +0.206    0.00      +0.051  0            0    479,750 um2  make signoff, relays: FAIL
+                                                                                                 on din0[31] of bank 4;
+                                                                                                 clock 3.500 ns (over)
    ====  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
 
 The global route overflow of r02, r03 and r05 is that of a trial global
@@ -156,3 +159,7 @@ r26 runs r25's last ECO round again from its third round's database with
 the driver-buffer rule of commit 0b7830e, then the finish and a sign-off
 run without ``--record`` (record ``r26_driver_buffers.rst``); its stages
 before that round are r25's.
+r27 is ``make signoff`` from a clean clone beside the repository, with
+the SRAM clock relays and the driver buffers (record
+``r27_clean_signoff.rst``); its clock figure is the own clock report's on
+its final database.
