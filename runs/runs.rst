@@ -90,6 +90,9 @@ record beside this file.
    r27   0b7830e  GDS, sign-off run   +0.206    0.00      +0.051  0            0    479,750 um2  make signoff, relays: FAIL
                                                                                                  on din0[31] of bank 4;
                                                                                                  clock 3.500 ns (over)
+   r28   c97fa1f  GDS, sign-off run   +0.206    0.00      +0.051  allowed      0    479,546 um2  r27 and ECO round 5: SIGNOFF
+                                                                                                 OPEN (die area); clock
+                                                                                                 3.500 ns (over)
    ====  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
 
 The global route overflow of r02, r03 and r05 is that of a trial global
@@ -163,3 +166,6 @@ r27 is ``make signoff`` from a clean clone beside the repository, with
 the SRAM clock relays and the driver buffers (record
 ``r27_clean_signoff.rst``); its clock figure is the own clock report's on
 its final database.
+r28 is r27 with the ECO stage's fifth round run on its fourth round's
+database at the same thread count, then the finish and a sign-off run
+with ``--record`` (record ``r28_fifth_round.rst``).
