@@ -77,17 +77,19 @@ The block's timing includes that skew as uncertainty between the two.
 The insertion delay of each clock, for balance with the DSP cluster, is
 listed in Table 4 as the mean latency from the pin to the register clock
 pins, with the largest in brackets. These figures come from the own clock
-report on the final database of run r15 (the base revision), with each
-corner's wires extracted by the kit's rules for its process corner.
+report on the final database of run r28 (the base revision), with each
+corner's wires extracted by the kit's rules for its process corner. The
+SRAM clock pins of clk_core arrive from 3.014 to 3.452 ns at
+ss_100C_1v60 (mean 3.340 ns).
 
-.. table:: Table 4. Mean (largest) insertion delay to the registers, run r15, extracted
+.. table:: Table 4. Mean (largest) insertion delay to the registers, run r28, extracted
 
    =========  ================  ================  ================
    Clock      ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
    =========  ================  ================  ================
-   clk_core   3.367 (4.076) ns  1.892 (2.257) ns  1.248 (1.478) ns
-   clk_axi    3.250 (3.261) ns  1.832 (1.840) ns  1.217 (1.223) ns
-   clk_dsp    2.852 (3.090) ns  1.592 (1.716) ns  1.032 (1.111) ns
+   clk_core   3.184 (3.500) ns  1.782 (1.955) ns  1.170 (1.276) ns
+   clk_axi    2.820 (2.832) ns  1.591 (1.599) ns  1.051 (1.057) ns
+   clk_dsp    2.757 (2.838) ns  1.535 (1.584) ns  0.993 (1.024) ns
    =========  ================  ================  ================
 
 4 Port budgets
@@ -134,7 +136,7 @@ holds the internal resets inactive. Shift runs at 25 MHz on all three
 clocks, and chains of one clock are balanced within 10%. The chain order is
 written by the flow as ``scan_chains.txt`` in its results folder.
 
-.. table:: Table 6. Scan chains, run r15
+.. table:: Table 6. Scan chains, run r28 (the same in run r15)
 
    ======  =========  ==============
    Chain   Clock      Flip-flops
@@ -148,10 +150,11 @@ written by the flow as ``scan_chains.txt`` in its results folder.
 =======
 
 The supplies are VDD (1.8 V) and VSS, joined to the SRAMs' vccd1 and
-vssd1. On the r15 layout the sign-off power check gave 114.8 mW in the
-bench's workload run (78.2 mW of it SRAMs, 14.6 mW clock), with a static IR
-drop of 0.790% on VDD and 0.804% on VSS (14.5 mV) with each rail fed at
-its 69 met5 pin shapes; the
+vssd1. On the r28 layout the sign-off power check gave 114.4 mW in the
+bench's workload run, with a static IR drop of 0.848% on VDD and 0.855%
+on VSS (15.4 mV) with each rail fed at its 69 met5 pin shapes (on the r15
+layout: 114.8 mW, of it 78.2 mW SRAMs and 14.6 mW clock; the split was
+not read for r28); the
 specification allows 3% per rail, and the chip's own drop to those straps
 comes on top.
 
