@@ -221,7 +221,7 @@ fixes.
         the first route disabled (GRT-0273, then GRT-0232
         in runs r21 and r22).
    C17  The C15 feeds reach tree nets within 1,000 um only,   high      A pin with no tree net within reach gets a      pin slews at tt (run r23b, trial
-        so the east port-1 pins of banks 1 and 3 kept a                 relay: a clkbuf_16 beside the driver of a net   r24g); not yet a whole run
+        so the east port-1 pins of banks 1 and 3 kept a                 relay: a clkbuf_16 beside the driver of a net   r24g); runs r27, r28 whole
         macro-tree leaf 784 um away: 0.258 ns at                        within 1,400 um drives the wire to its feed.
         tt_025C_1v80, extracted, against 150 ps (run r23b).             Reach 1,150 um made the feeds' level-4 net the
                                                                         latest (trial r24e); feeds 300 um from the pin

@@ -356,7 +356,9 @@ such a pin gets a relay: a clkbuf_16 beside the driver of a tree net
 within 1,400 um drives the long wire to the pin's feed, and the tap net
 carries only the relay's input (trial r24g: 0.087 and 0.082 ns at
 tt_025C_1v80 and 3.044 ns at ss_100C_1v60, estimated; no global-route
-overflow). The relay has not been through a whole run.
+overflow). In runs r27 and r28 (whole runs) the two relays fed the pins,
+which arrived at 3.014 and 3.054 ns at ss_100C_1v60, routed and
+extracted; their slew at tt_025C_1v80 was not read.
 
 The tree's taps come in levels about 0.55 ns apart at ss_100C_1v60, so
 the balancing can leave a copy 0.2 to 0.25 ns before the free registers'

@@ -10,110 +10,128 @@ clears the results over AXI4-Lite. The block is one flat level,
 `gianyar_efc`, in sky130hd at 75 MHz. Its sign-off timing is therefore the
 flat timing: there is no partition and no timing view between levels.
 
-![Routed design, run r15](runs/img/r15_routed.png)
+![Routed design, run r28](runs/img/r28_routed.png)
 
 ## Status
 
-Nothing is signed off. Two whole sign-off runs of the base design stand:
+Nothing is signed off. The base of record is run r28
+(`runs/r28_fifth_round.rst`): the database of run r27, `make signoff
+NUM_CORES=10` from a clean clone of commit 0b7830e beside the repository
+with an empty build folder (186 minutes to its end, `runs/r27_clean_signoff.rst`),
+with the ECO stage's fifth round of commit c97fa1f run on run r27's fourth
+round at the same thread count, then the finish and `signoff run
+signoff/gianyar_efc.toml -j 10 --record`:
 
-* Run r15 (`runs/r13_pin_buffers.rst`), the older clock tree, built stage
-  by stage (stages on commits 6e1ec1a to edec3c7, ECO rounds 1 to 4 on
-  commits 6a0995c, 4809a51, 36b03b4 and 11d339f): **SIGNOFF OPEN**, 28
-  passed, goals open on the die area alone (its pending row). Its own
-  clock report fails the insertion delay and skew (4.076 and 1.270 ns at
-  ss_100C_1v60).
-* Run r25 (`runs/r25_clean_signoff.rst`), `make signoff NUM_CORES=14`
-  from a clean clone of commit 062ad65 with an empty build folder, every
-  stage from synthesis to the checks in 165 minutes: **SIGNOFF FAIL**, 26
-  passed; electrical fails on one net (`probe_addr0[4]`, 1.542 ns slew and
-  350.9 fF against 1.5 ns and 350.7 fF at ss_100C_1v60, its driver already
-  at its largest size, twelve antenna diodes on it), record fails because
-  its figures differ from run r15's in `signoff.csv` (it ran without
-  `--record`), goals open on the die area; the lock check was not
-  applicable, since the clone stood under `/var/cache` and sign-off found
-  no locked limits beside it. Its own checks all pass on the final
-  database, the clock report among them: clk_core insertion 3.425 ns and
-  skew 0.544 ns at ss_100C_1v60 (1.915 and 0.326 ns at tt, 1.257 and
-  0.210 ns at ff), clk_axi 0.419 ns before clk_core. Worst slack, setup
-  and hold: func ss +0.217/+0.176, tt +1.707/+0.091, ff +2.167/+0.057 ns;
-  shift ss +3.844/+0.176, tt +7.025/+0.091, ff +8.244/+0.057 ns. IR drop
-  0.760% (13.7 mV), power 114.26 mW, DRC, LVS, antenna and clocks pass.
+* **SIGNOFF OPEN**, 28 passed, goals open on the die area alone (its
+  pending row); lock passed; `signoff.csv` holds this run's figures.
+* `--release`: SIGNOFF FAIL, 29 passed, the die-area goal alone (40
+  minutes at `-j 3`).
+* Worst slack, setup/hold: func ss +0.206/+0.210, tt +1.704/+0.113, ff
+  +2.138/+0.051 ns; shift ss +3.867/+0.210, tt +7.014/+0.113, ff
+  +8.227/+0.051 ns. IR drop 0.855% (15.4 mV), power 114.4 mW, no pin over
+  its slew or capacitance limit (worst 1.258 ns at ss), DRC, LVS,
+  antenna and clocks pass.
+* Own checks: scan flush, four-state reset, floorplan and ECO provision
+  pass. The clock report fails one figure: clk_core insertion 3.500 ns at
+  ss_100C_1v60 against 3.5 ns, over by less than its last digit, on
+  `u_arbiter/sweep_count[3]` (pending row `clock_insertion_ss`); skew
+  0.554 ns at ss (0.331 tt, 0.209 ff) and insertion at tt (1.955 ns) and
+  ff (1.276 ns) pass; clk_axi 0.364 ns before clk_core.
+* `make signoff` from a clean clone of commit c97fa1f has not been run:
+  it would run rounds 1 to 4 as run r27 did (the commit leaves them
+  unchanged) and round 5 after them, as run r28 did by hand.
 
-Run r25's tree is the cloned-gate tree of runs r20 to r23 with the
-early-branch feeds of trial r24a (`runs/r24_clock_feeds.rst`): a gate copy
-left more than 0.10 ns before the free registers' mean gets a clkbuf_8
-feed at its tap net's driver. The table gives r15's figures except where
-a row names run r25.
+Run r15 (`runs/r13_pin_buffers.rst`, stages on commits 6e1ec1a to
+edec3c7) was the base before: SIGNOFF OPEN on the die area alone, with
+its own clock report failing (4.076 ns insertion, 1.270 ns skew at ss).
+Runs r25 to r27 are the steps between (`runs/runs.rst`). The table gives
+run r28's figures.
 
 | Target (customer's requirements)                    | Measured                                                   | Source                 |
 |-----------------------------------------------------|------------------------------------------------------------|------------------------|
-| Core clock 75 MHz at ss_100C_1v60 with 5% OCV       | setup slack +0.338 ns (func), +3.795 ns (shift): passes     | r15 sign-off `slack`   |
-| Hold met at every corner                            | hold slack +0.057 ns at ff_n40C_1v95, +0.105 ns at tt, +0.281 ns at ss, both modes | r15 sign-off `slack` |
-| Uncertainty 0.4 ns setup, 50 ps hold                | in both SDCs; `sdc` passes                                 | r15 sign-off           |
-| DSP clock 52.992 MHz, asynchronous                  | `crossings`, `constrained` and `exceptions` pass           | r15 sign-off           |
-| AXI4-Lite clock = core / 2, synchronous             | clk_axi mean within -0.118 ns (-0.060 tt, -0.031 ff) of clk_core's at ss             | r15 own clock report   |
-| Report streams 10.4 ns, AXI4-Lite 10.7 ns, strobe 4.7 ns | port budgets in the SDC; `sdc` passes; clk_core port skew 0.260 ns against 0.5 ns: passes | r15 sign-off `clocks` |
-| Modes: functional, scan shift at 25 MHz             | both modes timed; 10 chains flushed on the final netlist   | r15 sign-off, own scan flush |
-| Insertion delay at most 3.5 ns at ss                | r15: 4.076 ns at ss (2.257 at tt, 1.478 at ff), extracted: **open**; r25: 3.425 ns at ss (1.915 tt, 1.257 ff): passes | r15, r25 own clock report |
-| Skew at most 0.6 ns at ss                           | r15: 1.270 ns at ss, 0.707 at tt (0.457 at ff), extracted: **open**; r25: 0.544 ns at ss (0.326 tt, 0.210 ff): passes | r15, r25 own clock report |
-| Clock-pin slew at most 150 ps at tt                 | 134.8 ps: passes                                           | r15 sign-off `clocks`  |
+| Core clock 75 MHz at ss_100C_1v60 with 5% OCV       | setup slack +0.206 ns (func), +3.867 ns (shift): passes     | r28 sign-off `slack`   |
+| Hold met at every corner                            | hold slack +0.051 ns at ff_n40C_1v95, +0.113 ns at tt, +0.210 ns at ss, both modes | r28 sign-off `slack` |
+| Uncertainty 0.4 ns setup, 50 ps hold                | in both SDCs; `sdc` passes                                 | r28 sign-off           |
+| DSP clock 52.992 MHz, asynchronous                  | `crossings`, `constrained` and `exceptions` pass           | r28 sign-off           |
+| AXI4-Lite clock = core / 2, synchronous             | clk_axi mean 0.364 ns before clk_core's at ss (0.192 tt, 0.119 ff), limit 0.6 ns | r28 own clock report   |
+| Report streams 10.4 ns, AXI4-Lite 10.7 ns, strobe 4.7 ns | port budgets in the SDC; `sdc` passes; clk_core port skew 0.183 ns against 0.5 ns: passes | r28 sign-off `clocks` |
+| Modes: functional, scan shift at 25 MHz             | both modes timed; 10 chains flushed on the final netlist   | r28 sign-off, own scan flush |
+| Insertion delay at most 3.5 ns at ss                | 3.500 ns at ss, over by under 1 ps (1.955 at tt, 1.276 at ff), extracted: **open** | r28 own clock report |
+| Skew at most 0.6 ns at ss                           | 0.554 ns at ss (0.331 tt, 0.209 ff), extracted: passes     | r28 own clock report   |
+| Clock-pin slew at most 150 ps at tt                 | 133.62 ps over the register clock pins: passes             | r28 sign-off `clocks`  |
 | Utilization 44% at the start, aspect 1.0 to 1.25    | 35.6% at the floorplan, aspect 1.084; die 3.844 mm2 against 3.62: **open** | r05, r06 floorplan check |
-| Pins: streams west, AXI4-Lite north, clocks SW      | all 228 ports on their planned edges                       | r15 floorplan check    |
-| Signals on met1 to met4, grid on met4 and met5      | router violations 0; `routing` passes                      | r15 sign-off           |
-| DRC and LVS                                         | DRC 0 (kit deck); LVS passes, SRAMs as the kit's black boxes | r15 sign-off          |
-| Antennas                                            | no net over the ratio: passes                              | r15 sign-off `antenna` |
-| Slew, capacitance, port buffers                     | no pin over at any corner (9 SRAM outputs buffered at the pin in ECO round 4); port buffers pass | r15 sign-off `electrical` |
-| Static IR drop at most 3% per rail                  | 0.790% on VDD, 0.804% on VSS (14.5 mV) at 114.8 mW, fed at every met5 strap | r15 sign-off `ir` |
+| Pins: streams west, AXI4-Lite north, clocks SW      | all 228 ports on their planned edges; floorplan check passes | r28 floorplan check  |
+| Signals on met1 to met4, grid on met4 and met5      | router violations 0; `routing` passes                      | r28 sign-off           |
+| DRC and LVS                                         | DRC 0 (kit deck); LVS passes, SRAMs as the kit's black boxes | r28 sign-off          |
+| Antennas                                            | no net over the ratio: passes                              | r28 sign-off `antenna` |
+| Slew, capacitance, port buffers                     | no pin over at any corner (worst slew 1.258 ns at ss); port buffers pass | r28 sign-off `electrical` |
+| Static IR drop at most 3% per rail                  | 0.848% on VDD, 0.855% on VSS (15.4 mV) at 114.4 mW, fed at every met5 strap | r28 sign-off `ir` |
 | Sustained rate, 8000 pair updates per kcycle        | 8000 (round change gap 3 cycles)                           | bench, workload run    |
-| About 34,000 cells (ceiling 68,000)                 | 49,228 synthesized; `size` passes                          | r15 sign-off           |
-| Functional ECO                                      | second revision by ECO on r15 (run r16): proved equal to the patched RTL's netlist; 46 cells added (goal 80) and 0 moved (goal 400), 207 with the 161 antenna diodes; SIGNOFF OPEN on the die area alone | r16 sign-off, `eco-check`, `eco-report` |
+| About 34,000 cells (ceiling 68,000)                 | 49,228 synthesized; `size` passes                          | r28 sign-off           |
+| Functional ECO                                      | second revision by ECO on r15 (run r16): proved equal to the patched RTL's netlist; 46 cells added (goal 80) and 0 moved (goal 400), 207 with the 161 antenna diodes; SIGNOFF OPEN on the die area alone. On run r28's base the ECO route stops in the router's antenna repair (below) | r16 sign-off, `eco-check`, `eco-report` |
 
 
 Closed: the RTL (frozen, below), the bench, gate simulation, equivalence,
 crossings, structure, routing, macros, placement, the power grid, power,
-timing in both modes at all three corners, the clocks check, antennas,
-DRC, LVS and IR drop, in both runs; the own checks on run r25's final
-database (scan flush of all 10 chains, four-state reset, floorplan, ECO
-provision and the clock report at every corner). `make signoff` from a
-clean clone has run to its end once (run r25; F6). The hand-off views of
-both revisions build and read back on runs r15 and r16 (`make
-views-handoff`; `tests/test_views_handoff.sh`, 6 passed).
+timing in both modes at all three corners, the clocks check, electrical,
+antennas, DRC, LVS and IR drop (run r28); the own checks on run r28's
+final database except the clock report's insertion figure at ss (scan
+flush of all 10 chains, four-state reset, floorplan, ECO provision, clock
+skew at every corner, insertion at tt and ff). The hand-off views of the
+base build and read back on run r28 (`make views-handoff VARIANT=base`:
+every item passes, Liberty models within 3 ps of the block's timing), and
+of both revisions on runs r15 and r16 (`tests/test_views_handoff.sh`, 6
+passed).
 
-`make ci` on a clean clone of commit dc10351 with an empty HOME
-(`NUM_CORES=1`) gave 9 passed, 0 failed in 31 minutes; the later commits
-change the clock tree stage, which `make ci` does not run, and documents.
-It includes `make proofs` (7 checks): k-induction proofs by SymbiYosys
-that three surviving mutants do not change the block's behaviour at the
-ports, each beside a planted fault that the same setup is seen to find
-(test plan, sections 7.1 to 7.3).
+`make ci` on a clean clone of commit 888d3ab with an empty HOME
+(`NUM_CORES=1`) gave 9 passed, 0 failed in 30 minutes; the later commits
+change the ECO stages, which `make ci` does not run, and documents. It
+includes `make proofs` (7 checks): k-induction proofs by SymbiYosys that
+three surviving mutants do not change the block's behaviour at the ports,
+each beside a planted fault that the same setup is seen to find (test
+plan, sections 7.1 to 7.3).
 
-Commit 89c2cac, after run r25, adds relays for the SRAM clock pins that
-find no tree net within reach (trial r24g: the east port-1 pins of banks
-1 and 3 at 0.087 and 0.082 ns at tt, estimated, and no global-route
-overflow); it has not been through a whole run.
+Changes of this base against run r25's: relays for the SRAM clock pins
+out of reach (commit 89c2cac; the east port-1 pins of banks 1 and 3 at
+3.014 and 3.054 ns at ss in run r28), a buf_8 after a driver left over
+its limit at its largest size from ECO round 2 (commit 0b7830e, run r26),
+and ECO round 5, which moves a chain of buffers onto its way (commit
+c97fa1f, run r28).
 
 Open, in `signoff/pending` or below:
 
 * Die 3.844 mm2 against the specification's 3.62 mm2, and utilization
   35.6% against 44%. Three arrangements and six changes at 3.62 mm2 left
   4,706 to 25,068 tracks of trial overflow (run r05).
-* Run r25's electrical miss on `probe_addr0[4]`: the ECO stage sizes
-  drivers and buffers macro outputs only, so a net whose driver is at its
-  largest size stays over; a buffer for the net's long part is not
-  written.
-* The east port-1 clock pins of banks 1 and 3 at 0.258 ns of slew at
-  tt_025C_1v80 on the macro tree's leaf in runs r23b and r25 (extracted),
-  against 150 ps. Sign-off's clocks check passed run r25 with them; the
-  relays of commit 89c2cac answer them and are untried in a whole run.
-* `make signoff` reproduces run r25 only at commit 062ad65; at commit
-  89c2cac the clock tree differs (relays). The lock comparison wants the
-  clone beside the repository.
-* The clk_core limits stay open for run r15 (its pending rows), met in
-  run r25, which has no passing verdict.
+* clk_core insertion 3.500 ns at ss_100C_1v60 in run r28, over the 3.5 ns
+  limit by less than the report's last digit; the latest register's leaf
+  is 75 ps later than in run r25's tree, a cause not traced.
+* The slew of the relayed SRAM clock pins at tt_025C_1v80 was not read
+  on run r28's database (sign-off's clock-pin slew covers the register
+  pins, 133.62 ps); trial r24g estimated 0.087 and 0.082 ns.
+* `make signoff` at commit c97fa1f has not been run from a clean clone;
+  run r28 is run r27's database with round 5 run by hand.
+* The second revision on run r28's base: `make eco-layout` stopped twice,
+  at 8 and 10 threads, on a segmentation fault of OpenROAD in the ECO
+  route's antenna repair (`RepairAntennas::setDiodeLoc`), after a
+  detailed route of 593 and 468 s; the cause is not traced. On run r26's
+  base the revision was built (46 cells, equal to the patched netlist)
+  and failed sign-off's electrical check on one net (130.9 fF on
+  `l2_write[0]` of lane control 2); with the drive buffers of commit
+  7bd00d2 it was built again (40 patch cells, 13 drive buffers and 15
+  repair cells by its route log; the ECO report was not made), its final
+  database equals the patched netlist at 12,517 endpoints (`eco-check`),
+  and its electrical and frozen checks, run alone (`--only`), pass. The
+  revision of record stays run r16 on run r15.
+* The ECO compare (`eco/eco_patch.py`) matches the clock tree stage's
+  gate copies to the netlist gate whose inputs they share; it does not
+  check which gate clocks which register, so a copy moved to another
+  gate's enable would pass it (`make eco-patch-test` plants the detected
+  case only).
 * With `EFC_GATE_CLONES=0` the ECO stage differs from the one that built
   r15 (tie cells unlocked, clock-pin slew rule 0.225 ns at ss).
-* The second revision adds 46 cells besides 161 antenna diodes (run
-  r16, on r15); it has not been made on run r25's base.
+* The ECO stage's padding command warns (STA-0349) on some new cells'
+  escaped names, which then get no padding.
 * Four mutants of the top-level bench survive in sign-off's draw (test
   plan, section 7); three are proved redundant by `make proofs`, the
   header verdict survivor is allowed by the specification (section 7.4).
@@ -121,36 +139,37 @@ Open, in `signoff/pending` or below:
 
 ## Release 1.0
 
-Release 1.0 is not signed off: neither revision ends a sign-off run in
-SIGNOFF PASS. Both end SIGNOFF OPEN, open only on the die area, a target
-that three arrangements and six changes missed (run r05). The release
-stands as a candidate at the commit that lands this text, with the
-figures of runs r15 (base) and r16 (second revision).
+Release 1.0 is not signed off: no revision ends a sign-off run in SIGNOFF
+PASS, and the two revisions do not yet stand on one base. The base of
+record is run r28; its second revision could not be made (the ECO route's
+crash, Status). The pair that does stand on one base is the older one,
+runs r15 and r16.
 
-| Revision | Database                                  | Whole sign-off run (stage by stage)     | `--release` run |
+| Revision | Database                                  | Whole sign-off run                      | `--release` run |
 |----------|-------------------------------------------|-----------------------------------------|-----------------|
-| base     | run r15, `build/flow/base/.../6_final.odb` | SIGNOFF OPEN: 28 passed; goals (die area) open | SIGNOFF FAIL: 29 passed; goals failed on the die area (the release bars take no pending row), 35 minutes at `-j 5` |
-| rev2     | run r16, `build/flow/rev2/.../6_final.odb` | SIGNOFF OPEN: 29 passed; goals (die area) open | SIGNOFF FAIL: 30 passed; goals failed on the die area, 24 minutes at `-j 8` |
+| base     | run r28, `build/flow/base/.../6_final.odb` | SIGNOFF OPEN: 28 passed; goals (die area) open | SIGNOFF FAIL: 29 passed; goals failed on the die area (the release bars take no pending row), 40 minutes at `-j 3` |
+| base     | run r15 (earlier)                         | SIGNOFF OPEN: 28 passed; goals (die area) open | SIGNOFF FAIL: 29 passed; the die area, 35 minutes at `-j 5` |
+| rev2     | run r16, on run r15's base                | SIGNOFF OPEN: 29 passed; goals (die area) open | SIGNOFF FAIL: 30 passed; the die area, 24 minutes at `-j 8` |
+| rev2     | on run r28's base                         | not made: OpenROAD stops in the ECO route's antenna repair | not run |
 
-Neither verdict comes from `make signoff` on a clean checkout: both runs
-judged databases built stage by stage (the ECO rounds started by hand
-with the recipes' commands). `make signoff` from a clean clone has run to
-its end once, on the base only (run r25, commit 062ad65): SIGNOFF FAIL on
-one net's slew and capacitance (Status); the second revision has not been
-made on that base.
+Run r28's database comes from `make signoff` on a clean clone of commit
+0b7830e (run r27, every stage to its fourth ECO round) and the fifth ECO
+round of commit c97fa1f run on it by hand with the recipe's commands; a
+whole `make signoff` of commit c97fa1f has not been run. Runs r15 and r16
+judged databases built stage by stage.
 
-The hand-off views of each revision are built by `make views-handoff
-VARIANT=base` and `VARIANT=rev2` into `build/handoff/VARIANT` (GDS,
-abstract LEF, netlist, SPEF and Liberty per corner, an SDC per mode, pin
-order; integration notes, section 9). Both were built from the databases
-of runs r15 and r16 and read back with every check passing.
+The hand-off views are built by `make views-handoff VARIANT=base` and
+`VARIANT=rev2` into `build/handoff/VARIANT` (GDS, abstract LEF, netlist,
+SPEF and Liberty per corner, an SDC per mode, pin order; integration
+notes, section 9). The base's were built from run r28's database and read
+back with every check passing (Liberty within 3 ps of the block's
+timing); the second revision's were built from run r16's.
 
 What stays open, with its figure and cause, is listed under Status: the
 die area (3.844 mm2 against 3.62 mm2, no arrangement routed at the
-limit), the clk_core insertion delay and skew of run r15's tree at
-ss_100C_1v60 (4.076 and 1.270 ns against 3.5 and 0.6 ns; met by run r25's
-tree, whose sign-off fails on one net), and the ECO's antenna diodes if
-they count as cells.
+limit), the clk_core insertion delay of run r28's tree at ss_100C_1v60
+(3.500 ns against 3.5 ns), the second revision on run r28's base, and the
+ECO's antenna diodes if they count as cells.
 
 ## RTL freeze and outline
 
