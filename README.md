@@ -83,9 +83,9 @@ every item passes, Liberty models within 3 ps of the block's timing), and
 of both revisions on runs r15 and r16 (`tests/test_views_handoff.sh`, 6
 passed).
 
-`make ci` on a clean clone of commit 888d3ab with an empty HOME
-(`NUM_CORES=1`) gave 9 passed, 0 failed in 30 minutes; the later commits
-change the ECO stages, which `make ci` does not run, and documents. It
+`make ci` on a clean clone of commit 9243901 with an empty HOME
+(`NUM_CORES=4`) gave 9 passed, 0 failed in 20 minutes (of commit 888d3ab
+at `NUM_CORES=1`: the same in 30 minutes). It
 includes `make proofs` (7 checks): k-induction proofs by SymbiYosys that
 three surviving mutants do not change the block's behaviour at the ports,
 each beside a planted fault that the same setup is seen to find (test
