@@ -121,17 +121,23 @@ eco_time "global route"
 efc_detailed_route $block $::env(REPORTS_DIR)/eco_drc.rpt
 eco_time "detailed route"
 
-# Rerouted long nets can break the antenna rule again. Repair and route
-# repeat, at most four times, while any net is over; congestion is allowed
-# in the repair's own incremental route, whose guides the detailed route
-# otherwise refused there (DRT-0352, run r08). Each repair runs one
+# Rerouted long nets can break the antenna rule again. The repair runs
+# through efc_repair_antennas (flow/antenna_names.tcl), which holds the
+# base's diodes under other names meanwhile: a base whose ECO stage took
+# diodes out (run r28) has gaps in their numbers, and the repair stopped
+# on a name that was taken.
+source [file join [file dirname [info script]] .. flow antenna_names.tcl]
+
+# Repair and route repeat, at most four times, while any net is over;
+# congestion is allowed in the repair's own incremental route, whose guides
+# the detailed route otherwise refused there (DRT-0352, run r08). Each repair runs one
 # iteration, as the repair asks after a detailed route (GRT-0121): in run
 # r11 five iterations in one pass put in 236 diodes for 16 nets.
 for { set pass 1 } { $pass <= 4 } { incr pass } {
   if { [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$pass.log] == 0 } {
     break
   }
-  repair_antennas -iterations 1 -ratio_margin 30 -allow_congestion
+  efc_repair_antennas ANTENNA_ECO -iterations 1 -ratio_margin 30 -allow_congestion
   efc_detailed_route $block $::env(REPORTS_DIR)/eco_antenna_drc_$pass.rpt
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log

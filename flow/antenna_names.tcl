@@ -1,0 +1,57 @@
+# =============================================================================
+# antenna_names.tcl : antenna repair on a database whose diodes are not
+# numbered without gaps
+# =============================================================================
+
+# The antenna repair of this OpenROAD names each diode it inserts
+# ANTENNA_<n> and does not look whether the name is taken. The base's ECO
+# stage takes diodes out of a buffer chain's nets (its fifth round,
+# flow/eco_size.tcl), which leaves gaps in the numbers: run r28's final
+# database holds 4,981 diodes numbered up to ANTENNA_5058. A repair on
+# that database stopped with a segmentation fault in
+# RepairAntennas::setDiodeLoc (dbInst::getBBox), twice in the functional
+# ECO's route and once in a test session that ran the repair alone with a
+# ratio margin of 80%. The same test session on run r26's database, whose
+# 4,968 diodes are numbered 1 to 4,968 without a gap, and on run r28's with
+# its diodes renamed first, did not stop.
+#
+# efc_repair_antennas therefore renames every ANTENNA_<n> of the block to
+# EFC_HELD_ANTENNA_<n>, runs the repair with the arguments given, renames
+# the repair's new diodes to <prefix>_<k> (prefix given, k counting on
+# from the highest one in the block), and names the held ones back. The
+# diodes that were there keep their names, so a compare of two databases
+# by instance name sees only the new ones. Returns the number of new
+# diodes.
+
+proc efc_repair_antennas { prefix args } {
+  set block [ord::get_db_block]
+  set held {}
+  set next 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [regexp {^ANTENNA_[0-9]+$} $name] } {
+      $inst rename "EFC_HELD_$name"
+      lappend held $inst
+    } elseif { [regexp "^${prefix}_(\[0-9\]+)\$" $name -> k] && $k >= $next } {
+      set next [expr { $k + 1 }]
+    }
+  }
+  repair_antennas {*}$args
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [regexp {^ANTENNA_[0-9]+$} $name] } {
+      while { [$block findInst "${prefix}_$next"] ne "NULL" } {
+        incr next
+      }
+      $inst rename "${prefix}_$next"
+      incr next
+      incr added
+    }
+  }
+  foreach inst $held {
+    $inst rename [string range [$inst getName] [string length "EFC_HELD_"] end]
+  }
+  puts "efc_repair_antennas: [llength $held] diodes held under other names, $added new ones named ${prefix}_<n>"
+  return $added
+}
