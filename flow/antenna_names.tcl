@@ -3,17 +3,20 @@
 # numbered without gaps
 # =============================================================================
 
-# The antenna repair of this OpenROAD names each diode it inserts
-# ANTENNA_<n> and does not look whether the name is taken. The base's ECO
-# stage takes diodes out of a buffer chain's nets (its fifth round,
-# flow/eco_size.tcl), which leaves gaps in the numbers: run r28's final
-# database holds 4,981 diodes numbered up to ANTENNA_5058. A repair on
-# that database stopped with a segmentation fault in
-# RepairAntennas::setDiodeLoc (dbInst::getBBox), twice in the functional
-# ECO's route and once in a test session that ran the repair alone with a
-# ratio margin of 80%. The same test session on run r26's database, whose
-# 4,968 diodes are numbered 1 to 4,968 without a gap, and on run r28's with
-# its diodes renamed first, did not stop.
+# The antenna repair of this OpenROAD names the diodes it inserts
+# ANTENNA_<n>, as the base's flow left them. The base's ECO stage takes
+# diodes out of a buffer chain's nets (its fifth round, flow/eco_size.tcl),
+# which leaves gaps in the numbers: run r28's final database holds 4,981
+# diodes numbered up to ANTENNA_5058. A repair on that database stopped
+# with a segmentation fault in RepairAntennas::setDiodeLoc (dbInst::getBBox)
+# twice in the functional ECO's route, and once in a session that ran the
+# repair alone on the final database with a ratio margin of 80%. The same
+# session on run r26's final database, whose 4,968 diodes are numbered 1 to
+# 4,968, and on run r28's with its diodes renamed first, inserted its
+# diodes without stopping (both sessions were ended in the legalisation
+# after the insertion). The cause read from this is a new diode's name
+# that is taken already, which the source of the repair was not at hand to
+# confirm.
 #
 # efc_repair_antennas therefore renames every ANTENNA_<n> of the block to
 # EFC_HELD_ANTENNA_<n>, runs the repair with the arguments given, renames
