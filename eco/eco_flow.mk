@@ -145,3 +145,49 @@ eco-layout:
 	$(MAKE) --no-print-directory eco-check
 	$(MAKE) --no-print-directory eco-design
 	$(MAKE) --no-print-directory eco-report
+
+# =============================================================================
+# Second revision from a clean checkout
+# =============================================================================
+
+# The base to GDS (nothing is redone where its stamps match), the ECO stage
+# on its final database, then the sign-off run of the ECO's configuration
+# and the own checks on the second revision's database. The ECO provision
+# check is not run here: the ECO has used the room that it checks for.
+ECO_SIGNOFF_SUM := $(ROOT)/build/signoff/eco_summary.txt
+ECO_SIGNOFF_OUT := $(ROOT)/build/signoff/gianyar_efc_eco
+
+.PHONY: signoff-eco signoff-eco-checks
+
+signoff-eco:
+	@mkdir -p $(ROOT)/build/signoff
+	@date +%s > $(ROOT)/build/signoff/eco_time.txt
+	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory eco-layout ECO_THREADS=$(NUM_CORES)
+	$(MAKE) --no-print-directory signoff-eco-checks
+	@echo "make signoff-eco took $$(( ($$(date +%s) - $$(cat $(ROOT)/build/signoff/eco_time.txt)) / 60 )) min"
+
+signoff-eco-checks:
+	@mkdir -p $(ROOT)/build/signoff
+	@rm -f $(ECO_SIGNOFF_SUM)
+	$(call eco_signoff_step,signoff_eco,signoff run $(ROOT)/signoff/gianyar_efc_eco.toml -j $(NUM_CORES) --out $(ECO_SIGNOFF_OUT))
+	@tail -3 $(ROOT)/build/signoff/signoff_eco.log
+	$(call eco_signoff_step,scan_flush_eco,$(MAKE) --no-print-directory scan-flush ODB=$(ECO_RESULTS)/6_final.odb \
+		CHAINS=$(ECO_RESULTS)/scan_chains.txt SCAN_OUT=$(ROOT)/build/checks/scan_flush_eco)
+	$(call eco_signoff_step,reset_x_eco,$(MAKE) --no-print-directory reset-x RESET_RTL=$(ECO_SRC)/rtl \
+		RESET_OUT=$(ROOT)/build/checks/reset_x_eco)
+	$(call eco_signoff_step,clock_report_eco,$(MAKE) --no-print-directory clock-report ODB=$(ECO_RESULTS)/6_final.odb \
+		CLOCK_OUT=$(ROOT)/build/clock_eco)
+	$(call eco_signoff_step,floorplan_eco,openroad -python -no_splash $(ROOT)/scripts/check_floorplan.py \
+		--odb $(ECO_RESULTS)/6_final.odb)
+	@pass=$$(grep -c '^PASS' $(ECO_SIGNOFF_SUM)); fail=$$(grep -c '^FAIL' $(ECO_SIGNOFF_SUM)); \
+	  echo "$$pass passed, $$fail failed"; test $$fail -eq 0
+
+# As signoff_step (scripts/signoff.mk), into the ECO's summary
+define eco_signoff_step
+	@if ( $(2) ) > $(ROOT)/build/signoff/$(1).log 2>&1; then \
+	  echo "PASS $(1)" | tee -a $(ECO_SIGNOFF_SUM); \
+	else \
+	  echo "FAIL $(1), see build/signoff/$(1).log" | tee -a $(ECO_SIGNOFF_SUM); \
+	fi
+endef
