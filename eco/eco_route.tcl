@@ -83,6 +83,7 @@ eco_time "drive"
 # repair then put in 236 diodes; a pin left without access by the
 # narrower clearing is routed round by the next session (DRT-1231).
 source [file join [file dirname [info script]] .. flow eco_drt.tcl]
+source [file join [file dirname [info script]] eco_access.tcl]
 set changed_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
