@@ -358,7 +358,29 @@ carries only the relay's input (trial r24g: 0.087 and 0.082 ns at
 tt_025C_1v80 and 3.044 ns at ss_100C_1v60, estimated; no global-route
 overflow). In runs r27 and r28 (whole runs) the two relays fed the pins,
 which arrived at 3.014 and 3.054 ns at ss_100C_1v60, routed and
-extracted; their slew at tt_025C_1v80 was not read.
+extracted. In run r28 their slew at tt_025C_1v80, read on the own clock
+report's extraction of that corner, was 69 and 78 ps, and the 18 SRAM
+clock pins lay between 69 and 115 ps, against the 150 ps limit.
+
+With the tap buffer gone, the trunk's first clkbuf_16
+(``clk_core_trunk_buf_0``, beside the pin) drives the 2.1 mm net
+``clk_core_tap`` to the two roots alone, and that net's coupling sets
+much of the latency. In run r28 it carried 0.397 pF at ss_100C_1v60
+against 0.359 pF in run r25 (both from the own clock report's
+extraction), for a wire of nearly the same length (2,113 um in run r28,
+2,112 um in run r26, which ran only the last ECO round again on run
+r25's database):
+the register tree's root took its input 42 ps later (0.768 against
+0.726 ns) and gave its output 67 ps later (1.488 against 1.421 ns),
+most of the 75 ps between the latest registers of the two runs (3.500
+against 3.425 ns). The clock nets are routed without their non-default
+rule after the first global route (below), so the trunk's neighbours
+are whatever the router put beside it. The latest registers hang below
+``clkbuf_4_9__f_clk_core_tap_regs``, which drives 19 loads with a 0.765
+ns edge at ss_100C_1v60, where its 15 peers drive 9 to 17 loads with
+0.34 to 0.63 ns. A spacing rule kept on the trunk net alone, and that
+distribution buffer's loads split, are the two causes left to answer;
+neither has been tried.
 
 The tree's taps come in levels about 0.55 ns apart at ss_100C_1v60, so
 the balancing can leave a copy 0.2 to 0.25 ns before the free registers'
