@@ -6,6 +6,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(EFC_ECO_BASE).odb $::env(EFC_ECO_BASE).sdc
 set block [ord::get_db_block]
 
+# The base's diodes are held under other names until the last detailed
+# route is done, so that the antenna repair's new names are free
+# (flow/antenna_names.tcl): a base whose ECO stage took diodes out (run
+# r28) has gaps in their numbers, and the repair stopped on a name that
+# was taken.
+source [file join [file dirname [info script]] .. flow antenna_names.tcl]
+efc_hold_antenna_names
+
 set ::eco_mark [clock milliseconds]
 set ::eco_times {}
 proc eco_time { label } {
@@ -122,26 +130,22 @@ eco_time "global route"
 efc_detailed_route $block $::env(REPORTS_DIR)/eco_drc.rpt
 eco_time "detailed route"
 
-# Rerouted long nets can break the antenna rule again. The repair runs
-# through efc_repair_antennas (flow/antenna_names.tcl), which holds the
-# base's diodes under other names meanwhile: a base whose ECO stage took
-# diodes out (run r28) has gaps in their numbers, and the repair stopped
-# on a name that was taken.
-source [file join [file dirname [info script]] .. flow antenna_names.tcl]
-
-# Repair and route repeat, at most four times, while any net is over;
-# congestion is allowed in the repair's own incremental route, whose guides
-# the detailed route otherwise refused there (DRT-0352, run r08). Each repair runs one
+# Rerouted long nets can break the antenna rule again. Repair and route
+# repeat, at most four times, while any net is over; congestion is allowed
+# in the repair's own incremental route, whose guides the detailed route
+# otherwise refused there (DRT-0352, run r08). Each repair runs one
 # iteration, as the repair asks after a detailed route (GRT-0121): in run
-# r11 five iterations in one pass put in 236 diodes for 16 nets.
+# r11 five iterations in one pass put in 236 diodes for 16 nets. The held
+# diode names are given back after the last detailed route.
 for { set pass 1 } { $pass <= 4 } { incr pass } {
   if { [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$pass.log] == 0 } {
     break
   }
-  efc_repair_antennas ANTENNA_ECO -iterations 1 -ratio_margin 30 -allow_congestion
+  repair_antennas -iterations 1 -ratio_margin 30 -allow_congestion
   efc_detailed_route $block $::env(REPORTS_DIR)/eco_antenna_drc_$pass.rpt
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+efc_release_antenna_names ANTENNA_ECO
 eco_time "antennas"
 
 foreach inst $locked {

@@ -18,43 +18,62 @@
 # that is taken already, which the source of the repair was not at hand to
 # confirm.
 #
-# efc_repair_antennas therefore renames every ANTENNA_<n> of the block to
-# EFC_HELD_ANTENNA_<n>, runs the repair with the arguments given, renames
-# the repair's new diodes to <prefix>_<k> (prefix given, k counting on
-# from the highest one in the block), and names the held ones back. The
-# diodes that were there keep their names, so a compare of two databases
-# by instance name sees only the new ones. Returns the number of new
-# diodes.
+# The names are changed only where no detailed route follows in the same
+# session. Renaming the base's diodes round each repair, after a detailed
+# route had run (commit ea4ff5c), made the next detailed route find 88 of
+# the base's diodes, which had not moved, and one new diode without an
+# access point (DRT-1231, run r28's second revision, second session): the
+# router keeps its own copy of the design between routes and does not
+# follow a rename.
+#
+# efc_hold_antenna_names, called before the session's first route,
+# renames every ANTENNA_<n> of the block to EFC_HELD_ANTENNA_<n>;
+# efc_release_antenna_names, called after its last detailed route, renames
+# the diodes that the repairs put in meanwhile (ANTENNA_<n>) to
+# <prefix>_<k>, k counting on from the highest one in the block, and
+# names the held ones back. The diodes that were there keep their names,
+# so a compare of two databases by instance name sees only the new ones.
 
-proc efc_repair_antennas { prefix args } {
+proc efc_hold_antenna_names { } {
   set block [ord::get_db_block]
-  set held {}
-  set next 0
+  set held 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if { [regexp {^ANTENNA_[0-9]+$} $name] } {
       $inst rename "EFC_HELD_$name"
+      incr held
+    }
+  }
+  puts "efc_hold_antenna_names: $held diodes held under other names"
+  return $held
+}
+
+# Returns the number of new diodes
+proc efc_release_antenna_names { prefix } {
+  set block [ord::get_db_block]
+  set next 0
+  set new {}
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [regexp {^ANTENNA_[0-9]+$} $name] } {
+      lappend new $inst
+    } elseif { [string match "EFC_HELD_ANTENNA_*" $name] } {
       lappend held $inst
     } elseif { [regexp "^${prefix}_(\[0-9\]+)\$" $name -> k] && $k >= $next } {
       set next [expr { $k + 1 }]
     }
   }
-  repair_antennas {*}$args
-  set added 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [regexp {^ANTENNA_[0-9]+$} $name] } {
-      while { [$block findInst "${prefix}_$next"] ne "NULL" } {
-        incr next
-      }
-      $inst rename "${prefix}_$next"
+  foreach inst $new {
+    while { [$block findInst "${prefix}_$next"] ne "NULL" } {
       incr next
-      incr added
     }
+    $inst rename "${prefix}_$next"
+    incr next
   }
   foreach inst $held {
     $inst rename [string range [$inst getName] [string length "EFC_HELD_"] end]
   }
-  puts "efc_repair_antennas: [llength $held] diodes held under other names, $added new ones named ${prefix}_<n>"
-  return $added
+  puts "efc_release_antenna_names: [llength $held] diodes named back, [llength $new] new ones named ${prefix}_<n>"
+  return [llength $new]
 }
