@@ -133,3 +133,12 @@ zero-element runs, coverage and mutants on the patched sources pass.
 back every view in 6 minutes, every item passing; the Liberty models lie
 within 2 ps of the block's own port timing at each corner
 (``compare.txt``).
+
+6 Release run
+=============
+
+``signoff run signoff/gianyar_efc_eco.toml --release -j 3 --out
+build/signoff/release_rev2`` on the same database took 41 minutes and
+ended ``SIGNOFF FAIL gianyar_efc_eco (not signed off): 30 passed; failed:
+goals``: the die area is the only item that fails (the release bars take
+no pending row); the record check passed against this run's figures.

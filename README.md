@@ -104,25 +104,19 @@ Open, in `signoff/pending` or below:
   35.6% against 44%. Three arrangements and six changes at 3.62 mm2 left
   4,706 to 25,068 tracks of trial overflow (run r05).
 * clk_core insertion 3.500 ns at ss_100C_1v60 in run r28, over the 3.5 ns
-  limit by less than the report's last digit; the latest register's leaf
-  is 75 ps later than in run r25's tree, a cause not traced.
-* The slew of the relayed SRAM clock pins at tt_025C_1v80 was not read
-  on run r28's database (sign-off's clock-pin slew covers the register
-  pins, 133.62 ps); trial r24g estimated 0.087 and 0.082 ns.
+  limit by less than the report's last digit. Traced on run r28's
+  extraction: the 2.1 mm trunk net `clk_core_tap`, routed without a
+  non-default rule after the first global route, carries 0.397 pF
+  against 0.359 pF in run r25 at the same length, which puts the
+  register tree's root 67 ps later; and the latest registers hang below
+  `clkbuf_4_9__f_clk_core_tap_regs`, 19 loads at a 0.765 ns edge against
+  0.34 to 0.63 ns at its peers (floorplan document, section 5.4). Neither
+  cause has been answered by a run.
 * `make signoff` at commit c97fa1f has not been run from a clean clone;
   run r28 is run r27's database with round 5 run by hand.
-* The second revision on run r28's base: `make eco-layout` stopped twice,
-  at 8 and 10 threads, on a segmentation fault of OpenROAD in the ECO
-  route's antenna repair (`RepairAntennas::setDiodeLoc`), after a
-  detailed route of 593 and 468 s; the cause is not traced. On run r26's
-  base the revision was built (46 cells, equal to the patched netlist)
-  and failed sign-off's electrical check on one net (130.9 fF on
-  `l2_write[0]` of lane control 2); with the drive buffers of commit
-  7bd00d2 it was built again (40 patch cells, 13 drive buffers and 15
-  repair cells by its route log; the ECO report was not made), its final
-  database equals the patched netlist at 12,517 endpoints (`eco-check`),
-  and its electrical and frozen checks, run alone (`--only`), pass. The
-  revision of record stays run r16 on run r15.
+* The ECO's 154 antenna diodes on run r28's base (run r30) are not
+  counted as cells by the goal (55 cells besides them, limit 80); with
+  them the ECO adds 209 cells.
 * The ECO compare (`eco/eco_patch.py`) matches the clock tree stage's
   gate copies to the netlist gate whose inputs they share; it does not
   check which gate clocks which register, so a copy moved to another
@@ -221,6 +215,7 @@ ends in SIGNOFF PASS is signed off.
 | `make lane-bench`, `lane-bench-rev2`, `lane-bench-fault` | the lane pipeline bench on both revisions, and its planted fault |
 | `make proofs`        | equivalence proofs of surviving mutants with SymbiYosys, each with a planted fault |
 | `make eco-src`, `eco-bench`, `eco-lint`, `eco-synth-check` | the second revision's patched sources, bench, lint and first cost |
+| `make signoff-eco`   | the second revision from a clean checkout: the base to GDS, `eco-layout`, the sign-off run of its configuration and the own checks on its database |
 | `make eco-layout`    | the functional ECO on the base's final database: patched synthesis, netlist carry-over, incremental route, GDS and counts |
 | `make trial-gcell`   | trial global route of the clock tree's database with row 1 and the probe table moved by `EFC_TRIAL_DY` um |
 | `make views-handoff` | hand-off views of a revision's final database (GDS, abstract LEF, netlist, SPEF and Liberty per corner, SDC per mode, pin order), each read back once; `tests/test_views_handoff.sh` plants a fault in each view of a built copy |
