@@ -93,6 +93,9 @@ record beside this file.
    r28   c97fa1f  GDS, sign-off run   +0.206    0.00      +0.051  allowed      0    479,546 um2  r27 and ECO round 5: SIGNOFF
                                                                                                  OPEN (die area); clock
                                                                                                  3.500 ns (over)
+   r29   7480770  GDS, sign-off run   +0.206    0.00      +0.051  0            0    479,550 um2  make signoff, one command:
+                                                                                                 SIGNOFF OPEN (die area);
+                                                                                                 clock 3.500 ns (over)
    r30   2792092  GDS, sign-off run   +0.184    0.00      +0.050  0            0    480,452 um2  revision 2 on r28: SIGNOFF
                                                                                                  OPEN (die area); 55 cells,
                                                                                                  0 moved
@@ -172,6 +175,8 @@ its final database.
 r28 is r27 with the ECO stage's fifth round run on its fourth round's
 database at the same thread count, then the finish and a sign-off run
 with ``--record`` (record ``r28_fifth_round.rst``).
+r29 is ``make signoff`` from a clean clone beside the repository, to its
+end (record ``r29_clean_signoff.rst``); it reproduces r28's figures.
 r30 is the second revision made on r28's final database by ``make
 eco-layout`` at five threads, then a sign-off run of its configuration
 with ``--record`` (record ``r30_rev2_on_r28.rst``); its overflow column

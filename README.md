@@ -14,32 +14,38 @@ flat timing: there is no partition and no timing view between levels.
 
 ## Status
 
-Nothing is signed off. The base of record is run r28
-(`runs/r28_fifth_round.rst`): the database of run r27, `make signoff
-NUM_CORES=10` from a clean clone of commit 0b7830e beside the repository
-with an empty build folder (186 minutes to its end, `runs/r27_clean_signoff.rst`),
-with the ECO stage's fifth round of commit c97fa1f run on run r27's fourth
-round at the same thread count, then the finish and `signoff run
-signoff/gianyar_efc.toml -j 10 --record`:
+Nothing is signed off. The base of record is run r29
+(`runs/r29_clean_signoff.rst`): `make signoff NUM_CORES=10` from a clean
+clone of commit 7480770 beside the repository with an empty build folder,
+every stage to GDS, the sign-off run and the own checks in one command
+(235 minutes). The base's flow files are the same at the last commit. It
+reproduces run r28 (`runs/r28_fifth_round.rst`, run r27's database with
+the ECO stage's fifth round by hand, whose `--record` run wrote
+`runs/signoff.csv`):
 
-* **SIGNOFF OPEN**, 28 passed, goals open on the die area alone (its
-  pending row); lock passed; `signoff.csv` holds this run's figures.
-* `--release`: SIGNOFF FAIL, 29 passed, the die-area goal alone (40
-  minutes at `-j 3`).
+* **SIGNOFF OPEN**, 29 passed, goals open on the die area alone (its
+  pending row); lock and record pass.
+* `--release` (on run r28's database, the same figures): SIGNOFF FAIL,
+  29 passed, the die-area goal alone (40 minutes at `-j 3`).
 * Worst slack, setup/hold: func ss +0.206/+0.210, tt +1.704/+0.113, ff
   +2.138/+0.051 ns; shift ss +3.867/+0.210, tt +7.014/+0.113, ff
   +8.227/+0.051 ns. IR drop 0.855% (15.4 mV), power 114.4 mW, no pin over
-  its slew or capacitance limit (worst 1.258 ns at ss), DRC, LVS,
-  antenna and clocks pass.
-* Own checks: scan flush, four-state reset, floorplan and ECO provision
-  pass. The clock report fails one figure: clk_core insertion 3.500 ns at
-  ss_100C_1v60 against 3.5 ns, over by less than its last digit, on
-  `u_arbiter/sweep_count[3]` (pending row `clock_insertion_ss`); skew
-  0.554 ns at ss (0.331 tt, 0.209 ff) and insertion at tt (1.955 ns) and
-  ff (1.276 ns) pass; clk_axi 0.364 ns before clk_core.
-* `make signoff` from a clean clone of commit c97fa1f has not been run:
-  it would run rounds 1 to 4 as run r27 did (the commit leaves them
-  unchanged) and round 5 after them, as run r28 did by hand.
+  its slew or capacitance limit (worst 1.258 ns at ss, run r28), DRC,
+  LVS, antenna and clocks pass.
+* Own checks (5 passed, 1 failed): scan flush, four-state reset,
+  floorplan and ECO provision pass. The clock report fails one figure:
+  clk_core insertion 3.500 ns at ss_100C_1v60 against 3.5 ns, over by
+  less than its last digit (pending row `clock_insertion_ss`, cause
+  below); skew 0.554 ns at ss (0.331 tt, 0.209 ff) and insertion at tt
+  (1.955 ns) and ff (1.276 ns) pass; clk_axi 0.364 ns before clk_core.
+
+The second revision of record is run r30 (`runs/r30_rev2_on_r28.rst`),
+made on run r28's database by `make eco-layout` at commit 2792092: 55
+cells added besides 154 antenna diodes (limit 80), 0 moved (limit 400),
+equal to the patched netlist at 12,517 endpoints; `signoff run
+signoff/gianyar_efc_eco.toml --record`: **SIGNOFF OPEN**, 29 passed, the
+die area alone; setup +0.184 ns at ss, hold +0.050 ns at ff; `--release`
+SIGNOFF FAIL, 30 passed, the die area alone. RUN31_STATUS
 
 Run r15 (`runs/r13_pin_buffers.rst`, stages on commits 6e1ec1a to
 edec3c7) was the base before: SIGNOFF OPEN on the die area alone, with
@@ -68,24 +74,25 @@ run r28's figures.
 | Static IR drop at most 3% per rail                  | 0.848% on VDD, 0.855% on VSS (15.4 mV) at 114.4 mW, fed at every met5 strap | r28 sign-off `ir` |
 | Sustained rate, 8000 pair updates per kcycle        | 8000 (round change gap 3 cycles)                           | bench, workload run    |
 | About 34,000 cells (ceiling 68,000)                 | 49,228 synthesized; `size` passes                          | r28 sign-off           |
-| Functional ECO                                      | second revision by ECO on r15 (run r16): proved equal to the patched RTL's netlist; 46 cells added (goal 80) and 0 moved (goal 400), 207 with the 161 antenna diodes; SIGNOFF OPEN on the die area alone. On run r28's base the ECO route stops in the router's antenna repair (below) | r16 sign-off, `eco-check`, `eco-report` |
+| Functional ECO                                      | second revision by ECO on r28 (run r30): proved equal to the patched RTL's netlist; 55 cells added (goal 80) and 0 moved (goal 400), 209 with the 154 antenna diodes; SIGNOFF OPEN on the die area alone | r30 sign-off, `eco-check`, `eco-report` |
 
 
 Closed: the RTL (frozen, below), the bench, gate simulation, equivalence,
 crossings, structure, routing, macros, placement, the power grid, power,
 timing in both modes at all three corners, the clocks check, electrical,
-antennas, DRC, LVS and IR drop (run r28); the own checks on run r28's
-final database except the clock report's insertion figure at ss (scan
-flush of all 10 chains, four-state reset, floorplan, ECO provision, clock
-skew at every corner, insertion at tt and ff). The hand-off views of the
-base build and read back on run r28 (`make views-handoff VARIANT=base`:
-every item passes, Liberty models within 3 ps of the block's timing), and
-of both revisions on runs r15 and r16 (`tests/test_views_handoff.sh`, 6
-passed).
+antennas, DRC, LVS and IR drop (runs r28 and r29; the second revision,
+run r30); the own checks on run r29's final database except the clock
+report's insertion figure at ss (scan flush of all 10 chains, four-state
+reset, floorplan, ECO provision, clock skew at every corner, insertion at
+tt and ff). The 18 SRAM clock pins' slew at tt_025C_1v80, read on run
+r28's extraction, lies between 69 and 115 ps (the relayed pins 69 and
+78 ps). The hand-off views build and read back with every item passing
+on run r28 (`VARIANT=base`, Liberty within 3 ps of the block's timing)
+and run r30 (`VARIANT=rev2`, within 2 ps).
 
-`make ci` on a clean clone of commit 9243901 with an empty HOME
-(`NUM_CORES=4`) gave 9 passed, 0 failed in 20 minutes (of commit 888d3ab
-at `NUM_CORES=1`: the same in 30 minutes). It
+`make ci` on a clean clone of commit 88eec35 with an empty HOME
+(`NUM_CORES=2`) gave 9 passed, 0 failed in 27 minutes; the later commits
+change records and documents only. It
 includes `make proofs` (7 checks): k-induction proofs by SymbiYosys that
 three surviving mutants do not change the block's behaviour at the ports,
 each beside a planted fault that the same setup is seen to find (test
@@ -103,7 +110,7 @@ Open, in `signoff/pending` or below:
 * Die 3.844 mm2 against the specification's 3.62 mm2, and utilization
   35.6% against 44%. Three arrangements and six changes at 3.62 mm2 left
   4,706 to 25,068 tracks of trial overflow (run r05).
-* clk_core insertion 3.500 ns at ss_100C_1v60 in run r28, over the 3.5 ns
+* clk_core insertion 3.500 ns at ss_100C_1v60 in runs r28 and r29, over the 3.5 ns
   limit by less than the report's last digit. Traced on run r28's
   extraction: the 2.1 mm trunk net `clk_core_tap`, routed without a
   non-default rule after the first global route, carries 0.397 pF
@@ -112,8 +119,12 @@ Open, in `signoff/pending` or below:
   `clkbuf_4_9__f_clk_core_tap_regs`, 19 loads at a 0.765 ns edge against
   0.34 to 0.63 ns at its peers (floorplan document, section 5.4). Neither
   cause has been answered by a run.
-* `make signoff` at commit c97fa1f has not been run from a clean clone;
-  run r28 is run r27's database with round 5 run by hand.
+* The base's own ECO stage calls the antenna repair directly
+  (`flow/eco.tcl`); its fifth round takes diodes out, so a repair after
+  it in the same stage could meet the diode names that stopped the
+  functional ECO (`flow/antenna_names.tcl`). In runs r28 and r29 no net
+  was over after the fifth round's route, so no repair ran there; the
+  base's stage was left as built, to keep run r29's stamps.
 * The ECO's 154 antenna diodes on run r28's base (run r30) are not
   counted as cells by the goal (55 cells besides them, limit 80); with
   them the ECO adds 209 cells.
@@ -134,36 +145,35 @@ Open, in `signoff/pending` or below:
 ## Release 1.0
 
 Release 1.0 is not signed off: no revision ends a sign-off run in SIGNOFF
-PASS, and the two revisions do not yet stand on one base. The base of
-record is run r28; its second revision could not be made (the ECO route's
-crash, Status). The pair that does stand on one base is the older one,
-runs r15 and r16.
+PASS, and the `--release` runs of both fail on the die area alone. Both
+revisions now stand on one base, run r28's layout, which `make signoff`
+reproduces from a clean checkout (run r29). The release commit is the
+last commit of this README; the figures come from the runs named below.
 
 | Revision | Database                                  | Whole sign-off run                      | `--release` run |
 |----------|-------------------------------------------|-----------------------------------------|-----------------|
-| base     | run r28, `build/flow/base/.../6_final.odb` | SIGNOFF OPEN: 28 passed; goals (die area) open | SIGNOFF FAIL: 29 passed; goals failed on the die area (the release bars take no pending row), 40 minutes at `-j 3` |
-| base     | run r15 (earlier)                         | SIGNOFF OPEN: 28 passed; goals (die area) open | SIGNOFF FAIL: 29 passed; the die area, 35 minutes at `-j 5` |
-| rev2     | run r16, on run r15's base                | SIGNOFF OPEN: 29 passed; goals (die area) open | SIGNOFF FAIL: 30 passed; the die area, 24 minutes at `-j 8` |
-| rev2     | on run r28's base                         | not made: OpenROAD stops in the ECO route's antenna repair | not run |
+| base     | run r29, `make signoff` on a clean clone of 7480770 | SIGNOFF OPEN: 29 passed; goals (die area) open; own checks 5 passed, clock report failed (3.500 ns) | not run on r29 |
+| base     | run r28 (the same figures)                | SIGNOFF OPEN: 28 passed (`--record`); goals (die area) open | SIGNOFF FAIL: 29 passed; goals failed on the die area (the release bars take no pending row), 40 minutes at `-j 3` |
+| rev2     | run r30, `make eco-layout` on run r28's database | SIGNOFF OPEN: 29 passed (`--record`); goals (die area) open | SIGNOFF FAIL: 30 passed; the die area, 41 minutes at `-j 3` |
+| rev2     | RUN31_ROW |
 
-Run r28's database comes from `make signoff` on a clean clone of commit
-0b7830e (run r27, every stage to its fourth ECO round) and the fifth ECO
-round of commit c97fa1f run on it by hand with the recipe's commands; a
-whole `make signoff` of commit c97fa1f has not been run. Runs r15 and r16
-judged databases built stage by stage.
+`make signoff-eco` makes the second revision from a clean checkout: the
+base to GDS (nothing is redone where the base is built), `make
+eco-layout`, the sign-off run of `signoff/gianyar_efc_eco.toml` and the
+own checks on the second revision's database. RUN31_RELEASE
 
 The hand-off views are built by `make views-handoff VARIANT=base` and
 `VARIANT=rev2` into `build/handoff/VARIANT` (GDS, abstract LEF, netlist,
 SPEF and Liberty per corner, an SDC per mode, pin order; integration
-notes, section 9). The base's were built from run r28's database and read
-back with every check passing (Liberty within 3 ps of the block's
-timing); the second revision's were built from run r16's.
+notes, section 9). Both were built from runs r28 and r30 and read back
+with every check passing (Liberty within 3 ps and 2 ps of the block's
+timing).
 
 What stays open, with its figure and cause, is listed under Status: the
 die area (3.844 mm2 against 3.62 mm2, no arrangement routed at the
-limit), the clk_core insertion delay of run r28's tree at ss_100C_1v60
-(3.500 ns against 3.5 ns), the second revision on run r28's base, and the
-ECO's antenna diodes if they count as cells.
+limit), the clk_core insertion delay of the base's tree at ss_100C_1v60
+(3.500 ns against 3.5 ns), and the ECO's antenna diodes if they count as
+cells.
 
 ## RTL freeze and outline
 
