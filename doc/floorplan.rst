@@ -373,7 +373,9 @@ r25's database):
 the register tree's root took its input 42 ps later (0.768 against
 0.726 ns) and gave its output 67 ps later (1.488 against 1.421 ns),
 most of the 75 ps between the latest registers of the two runs (3.500
-against 3.425 ns). The clock nets are routed without their non-default
+against 3.425 ns). Of its capacitance, 0.155 pF is coupling to other nets
+in run r28 against 0.083 pF in run r25 (the extraction's coupling
+entries for the net, summed). The clock nets are routed without their non-default
 rule after the first global route (below), so the trunk's neighbours
 are whatever the router put beside it. The latest registers hang below
 ``clkbuf_4_9__f_clk_core_tap_regs``, which drives 19 loads with a 0.765
