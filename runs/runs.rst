@@ -99,6 +99,9 @@ record beside this file.
    r30   2792092  GDS, sign-off run   +0.184    0.00      +0.050  0            0    480,452 um2  revision 2 on r28: SIGNOFF
                                                                                                  OPEN (die area); 55 cells,
                                                                                                  0 moved
+   r31   02ced71  GDS, sign-off run   +0.184    0.00      +0.050  0            0    480,452 um2  make signoff-eco on r29:
+                                                                                                 SIGNOFF OPEN (die area);
+                                                                                                 clock 3.507 ns (over)
    ====  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
 
 The global route overflow of r02, r03 and r05 is that of a trial global
@@ -183,3 +186,5 @@ with ``--record`` (record ``r30_rev2_on_r28.rst``); its overflow column
 says that the ECO route's incremental global route, which keeps the stock
 stop on overflow, did not stop (the antenna repairs' own routes allow
 congestion).
+r31 is ``make signoff-eco`` on r29's clone, the second revision from a
+clean checkout (record ``r31_clean_signoff_eco.rst``).

@@ -45,7 +45,14 @@ cells added besides 154 antenna diodes (limit 80), 0 moved (limit 400),
 equal to the patched netlist at 12,517 endpoints; `signoff run
 signoff/gianyar_efc_eco.toml --record`: **SIGNOFF OPEN**, 29 passed, the
 die area alone; setup +0.184 ns at ss, hold +0.050 ns at ff; `--release`
-SIGNOFF FAIL, 30 passed, the die area alone. RUN31_STATUS
+SIGNOFF FAIL, 30 passed, the die area alone.
+`make signoff-eco NUM_CORES=5` on run r29's clone at commit 02ced71
+(run r31, `runs/r31_clean_signoff_eco.rst`, 79 minutes) made the same
+revision from the clean checkout's base (55 cells, 154 diodes, equal at
+12,517 endpoints): **SIGNOFF OPEN**, 30 passed (record within 2% of run
+r30), the die area alone; own checks 4 passed, 1 failed: the clock
+report gives clk_core 3.507 ns at ss_100C_1v60 with the eight new flops
+(skew 0.555 ns).
 
 Run r15 (`runs/r13_pin_buffers.rst`, stages on commits 6e1ec1a to
 edec3c7) was the base before: SIGNOFF OPEN on the die area alone, with
@@ -155,12 +162,12 @@ last commit of this README; the figures come from the runs named below.
 | base     | run r29, `make signoff` on a clean clone of 7480770 | SIGNOFF OPEN: 29 passed; goals (die area) open; own checks 5 passed, clock report failed (3.500 ns) | not run on r29 |
 | base     | run r28 (the same figures)                | SIGNOFF OPEN: 28 passed (`--record`); goals (die area) open | SIGNOFF FAIL: 29 passed; goals failed on the die area (the release bars take no pending row), 40 minutes at `-j 3` |
 | rev2     | run r30, `make eco-layout` on run r28's database | SIGNOFF OPEN: 29 passed (`--record`); goals (die area) open | SIGNOFF FAIL: 30 passed; the die area, 41 minutes at `-j 3` |
-| rev2     | RUN31_ROW |
+| rev2     | run r31, `make signoff-eco` on run r29's clean clone | SIGNOFF OPEN: 30 passed; goals (die area) open; own checks 4 passed, clock report failed (3.507 ns) | not run on r31 |
 
 `make signoff-eco` makes the second revision from a clean checkout: the
 base to GDS (nothing is redone where the base is built), `make
 eco-layout`, the sign-off run of `signoff/gianyar_efc_eco.toml` and the
-own checks on the second revision's database. RUN31_RELEASE
+own checks on the second revision's database. Run r31 is that command on run r29's clone.
 
 The hand-off views are built by `make views-handoff VARIANT=base` and
 `VARIANT=rev2` into `build/handoff/VARIANT` (GDS, abstract LEF, netlist,
