@@ -169,10 +169,11 @@ from the ECO's new flip-flops, which join existing chains. Made on run
 r28's layout (run r30), it adds 55 cells and 154 antenna diodes and moves
 none; its worst setup slack at ss_100C_1v60 is +0.184 ns against the
 base's +0.206 ns, its worst hold slack +0.050 ns at ff_n40C_1v95 against
-+0.051 ns, its power 114.4 mW and its IR drop 0.859%. The clock
-insertion delays of Table 4 were not measured again on it; the ECO adds
-one sink per lane to existing leaves and changes no other cell of the
-tree (sign-off's frozen check).
++0.051 ns, its power 114.4 mW and its IR drop 0.859%. Its own clock
+report (run r31, the same revision from a clean checkout) gives clk_core
+3.507 ns at ss_100C_1v60 against the base's 3.500 ns, with a skew of
+0.555 ns; the ECO adds one sink per lane to existing leaves and changes
+no other cell of the tree (sign-off's frozen check).
 
 9 Hand-off views
 ================

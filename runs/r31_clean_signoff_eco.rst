@@ -28,7 +28,7 @@ tt +1.705/+0.114, ff +2.138/+0.050 ns; shift ss +3.866/+0.211, tt
 The own checks on the second revision gave 4 passed and 1 failed: scan
 flush, four-state reset and floorplan pass; the clock report fails on
 clk_core's insertion delay at ss_100C_1v60, 3.507 ns against 3.5 ns over
-6,336 registers (skew 0.555 ns), where the base gives 3.500 ns: the
-eight new flops join existing leaves, whose edges the new load slows.
+6,336 registers (skew 0.555 ns), where the base gives 3.500 ns; the
+eight new flops join existing leaves, and the 7 ps were not traced.
 No ``--release`` run was made on this database; run r30's, on the same
 figures, failed on the die area alone.
