@@ -40,7 +40,7 @@ second revision's runs r30 beside it on five threads).
                               din0[31] moved onto its way, 88 diodes off its
                               nets, as in run r28
    finish              22:01  GDS
-   sign-off and checks 22:21  below
+   sign-off, checks    22:21  below
    ==================  =====  ==================================================
 
 3 Sign-off
