@@ -105,6 +105,17 @@ global_route -start_incremental
 # against 3.469 ns before). 0.225 ns is 0.142 ns at tt by that ratio, 8 ps
 # under the limit of 150 ps.
 source [file join [file dirname [info script]] eco_clock.tcl]
+# The distribution buffer above clk_core's latest register, where the edge
+# at its loads is over 0.60 ns at ss (its peers lay at 0.34 to 0.63 ns and
+# it at 0.765 ns in runs r28 and r29), gets a copy that takes half its
+# loads, while that makes the latest register earlier without growing the
+# skew, at most four times (flow/eco_clock.tcl). On the clock tree stage
+# of run r32 (as run r29's), placement estimate, one split took the latest
+# register from 3.614 to 3.562 ns and the register skew from 0.475 to
+# 0.402 ns (late arrivals at ss_100C_1v60). The routed parasitics are read
+# again afterwards.
+set split [efc_clock_split clk_core 0.60 4]
+efc_read_parasitics
 efc_clock_slew_repair 0.225 sky130_fd_sc_hd__clkbuf_2
 
 # Port registers within the port-skew limit of their clock's mean arrival
@@ -123,7 +134,7 @@ foreach line [split [read $stream] "\n"] {
   }
 }
 close $stream
-set rewired [efc_chain_end_repair $block $chain_clocks 0.35]
+set rewired [concat $split [efc_chain_end_repair $block $chain_clocks 0.35]]
 efc_chain_write $block $chain_clocks $chain_file
 set delay_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1
   sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}

@@ -208,3 +208,198 @@ proc efc_port_skew_repair { clock_name mean window_ns cells } {
   puts [format "ECO port skew %s after: farthest %.3f ns from the mean" $clock_name $worst]
   return $repaired
 }
+
+# The buffer above the clock's latest register that drives other tree
+# cells with an edge over the limit on the routed wires gets a copy of the same
+# cell beside it, fed from the same net, which takes half its loads: those
+# on the far side of the median along the loads' longer spread. In runs r28
+# and r29 the latest registers hung below clkbuf_4_9__f_clk_core_tap_regs,
+# whose 19 leaves saw a 0.765 ns edge at ss_100C_1v60 against 0.34 to
+# 0.63 ns at its 15 peers (floorplan document, section 5.4). A clkbuf_16
+# of this tree takes 0.8 ns at ss_100C_1v60 on such a load, so a copy
+# makes every sink below the two buffers up to 0.4 ns earlier (clock tree
+# stage's estimate), and a split can set a new earliest sink. Each split
+# is therefore judged: the routed arrivals plus the change that the
+# placement estimate gives for the split, and a split is kept only if the
+# latest sink gets earlier and the register skew does not grow; else it
+# is taken back and the splits end. At most `most` splits are made. Each
+# copy is named eco_clock_split_<n>; legalisation places it. The caller
+# reads the routed parasitics again afterwards. Returns the buffers split,
+# whose nets are routed again with the copies'.
+set ::efc_clock_splits 0
+
+proc efc_clock_sink_arrivals { clock_name } {
+  sta::worst_slack_cmd max
+  set arrivals [dict create]
+  foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+    dict set arrivals [get_full_name $pin] [list [efc_arrival $pin] \
+      [get_property [get_cells -of_objects $pin] is_memory] $pin]
+  }
+  return $arrivals
+}
+
+# {latest register, its name, latest sink, register skew} of routed
+# arrivals plus the estimate's change
+proc efc_clock_predicted { routed before after } {
+  set register ""
+  set latest ""
+  set first ""
+  dict for {name entry} $routed {
+    set time [expr { [lindex $entry 0] + [lindex [dict get $after $name] 0] - [lindex [dict get $before $name] 0] }]
+    set latest [expr { $latest eq "" ? $time : max($latest, $time) }]
+    if { ![lindex $entry 1] } {
+      set first [expr { $first eq "" ? $time : min($first, $time) }]
+      if { $register eq "" || $time > [lindex $register 0] } {
+        set register [list $time $name]
+      }
+    }
+  }
+  return [list {*}$register $latest [expr { [lindex $register 0] - $first }]]
+}
+
+# Distribution buffers: a clkbuf whose clock net drives only tree cells
+# (buffers and gate copies), four or more, with the worst edge at their
+# inputs
+proc efc_distribution_edges { block } {
+  set edges [dict create]
+  foreach inst [$block getInsts] {
+    if { ![string match "sky130_fd_sc_hd__clkbuf_*" [[$inst getMaster] getName]] } {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set loads {}
+    set inner 1
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      if { ![regexp {^sky130_fd_sc_hd__(clkbuf|sdlclkp)_} [[[$iterm getInst] getMaster] getName]] } {
+        set inner 0
+        break
+      }
+      lappend loads $iterm
+    }
+    if { !$inner || [llength $loads] < 4 } {
+      continue
+    }
+    set edge 0.0
+    foreach iterm $loads {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if { [llength $pin] != 1 } {
+        error "ECO clock split: no timing pin for [[$iterm getInst] getName]"
+      }
+      set edge [expr { max($edge, [get_property $pin slew_max]) }]
+    }
+    dict set edges [$inst getName] $edge
+  }
+  return $edges
+}
+
+# The first distribution buffer over the limit on the way from a sink to
+# the clock's source
+proc efc_split_candidate { block sink edges limit_ns } {
+  set iterm [sta::sta_to_db_pin $sink]
+  for { set depth 0 } { $depth < 16 } { incr depth } {
+    set net [$iterm getNet]
+    if { $net eq "NULL" } {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { [dict exists $edges [$inst getName]] && [dict get $edges [$inst getName]] > $limit_ns } {
+      return $inst
+    }
+    set iterm [$inst findITerm A]
+    if { $iterm eq "NULL" } {
+      set iterm [$inst findITerm CLK]
+    }
+    if { $iterm eq "NULL" } {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc efc_clock_split { clock_name limit_ns most } {
+  set block [ord::get_db_block]
+  set edges [efc_distribution_edges $block]
+  set routed [efc_clock_sink_arrivals $clock_name]
+  estimate_parasitics -placement
+  set estimate [efc_clock_sink_arrivals $clock_name]
+  set now [efc_clock_predicted $routed $estimate $estimate]
+  puts [format "ECO clock split %s: latest register %s at %.3f ns, latest sink %.3f ns, register skew %.3f ns (routed, late arrivals)" \
+    $clock_name [lindex $now 1] [lindex $now 0] [lindex $now 2] [lindex $now 3]]
+  set split {}
+  while { [llength $split] < $most } {
+    # The SRAM clock pins keep their feeds, whose taps were chosen for
+    # their arrival (floorplan document, section 5.4): once one of them is
+    # the latest sink, a split no longer lowers the insertion delay.
+    if { [lindex $now 2] > [lindex $now 0] } {
+      puts "ECO clock split $clock_name: an SRAM clock pin is the latest sink"
+      break
+    }
+    set sink [lindex [dict get $routed [lindex $now 1]] 2]
+    set inst [efc_split_candidate $block $sink $edges $limit_ns]
+    if { $inst eq "" } {
+      puts "ECO clock split $clock_name: no buffer over [format %.3f $limit_ns] ns above the latest register"
+      break
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+    set loads [lsort -integer -index $axis $loads]
+    set moved [lrange $loads [expr { [llength $loads] / 2 }] end]
+    set name "eco_clock_split_$::efc_clock_splits"
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set copy_net [odb::dbNet_create $block "${name}_net"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm X] connect $copy_net
+    set own_net [[$inst findITerm X] getNet]
+    foreach load $moved {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation {*}[$inst getLocation]
+    $copy setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set after [efc_clock_sink_arrivals $clock_name]
+    set next [efc_clock_predicted $routed $estimate $after]
+    set line [format "%s (%d loads, %.3f ns edge) split, %d loads to %s: latest register %s at %.3f ns, latest sink %.3f ns, register skew %.3f ns" \
+      [$inst getName] [llength $loads] [dict get $edges [$inst getName]] [llength $moved] $name \
+      [lindex $next 1] [lindex $next 0] [lindex $next 2] [lindex $next 3]]
+    if { [lindex $next 0] >= [lindex $now 0] || [lindex $next 2] > max([lindex $now 0], [lindex $now 2])
+         || [lindex $next 3] > [lindex $now 3] } {
+      foreach load $moved {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $own_net
+      }
+      odb::dbInst_destroy $copy
+      odb::dbNet_destroy $copy_net
+      estimate_parasitics -placement
+      puts "ECO clock split $clock_name: $line; taken back"
+      break
+    }
+    puts "ECO clock split $clock_name: $line; kept"
+    incr ::efc_clock_splits
+    lappend split $inst
+    set now $next
+  }
+  return $split
+}
