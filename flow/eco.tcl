@@ -109,11 +109,12 @@ source [file join [file dirname [info script]] eco_clock.tcl]
 # at its loads is over 0.60 ns at ss (its peers lay at 0.34 to 0.63 ns and
 # it at 0.765 ns in runs r28 and r29), gets a copy that takes half its
 # loads, while that makes the latest register earlier without growing the
-# skew, at most four times (flow/eco_clock.tcl). On the clock tree stage
-# of run r32 (as run r29's), placement estimate, one split took the latest
-# register from 3.614 to 3.562 ns and the register skew from 0.475 to
-# 0.402 ns (late arrivals at ss_100C_1v60). The routed parasitics are read
-# again afterwards.
+# skew, at most four times (flow/eco_clock.tcl). On run r32's routed
+# database (before this stage; late arrivals at ss_100C_1v60, routed
+# wires plus the placement estimate's change), one split takes the latest
+# register from 3.648 to 3.556 ns and the register skew from 0.572 to
+# 0.480 ns, after which an SRAM clock pin (3.606 ns) is the latest sink.
+# The routed parasitics are read again afterwards.
 set split [efc_clock_split clk_core 0.60 4]
 efc_read_parasitics
 efc_clock_slew_repair 0.225 sky130_fd_sc_hd__clkbuf_2

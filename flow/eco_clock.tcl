@@ -257,9 +257,14 @@ proc efc_clock_predicted { routed before after } {
   return [list {*}$register $latest [expr { [lindex $register 0] - $first }]]
 }
 
+# An antenna diode on a net is no load of the tree: it stays on its net.
+proc efc_is_diode { iterm } {
+  return [string match "sky130_fd_sc_hd__diode_*" [[[$iterm getInst] getMaster] getName]]
+}
+
 # Distribution buffers: a clkbuf whose clock net drives only tree cells
-# (buffers and gate copies), four or more, with the worst edge at their
-# inputs
+# (buffers and gate copies; antenna diodes aside), four or more, with the
+# worst edge at their inputs
 proc efc_distribution_edges { block } {
   set edges [dict create]
   foreach inst [$block getInsts] {
@@ -273,7 +278,7 @@ proc efc_distribution_edges { block } {
     set loads {}
     set inner 1
     foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
+      if { [$iterm isOutputSignal] || [efc_is_diode $iterm] } {
         continue
       }
       if { ![regexp {^sky130_fd_sc_hd__(clkbuf|sdlclkp)_} [[[$iterm getInst] getMaster] getName]] } {
@@ -352,7 +357,7 @@ proc efc_clock_split { clock_name limit_ns most } {
     }
     set loads {}
     foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-      if { ![$iterm isOutputSignal] } {
+      if { ![$iterm isOutputSignal] && ![efc_is_diode $iterm] } {
         lassign [[$iterm getInst] getLocation] x y
         lappend loads [list $iterm $x $y]
       }
