@@ -381,8 +381,34 @@ are whatever the router put beside it. The latest registers hang below
 ``clkbuf_4_9__f_clk_core_tap_regs``, which drives 19 loads with a 0.765
 ns edge at ss_100C_1v60, where its 15 peers drive 9 to 17 loads with
 0.34 to 0.63 ns. A spacing rule kept on the trunk net alone, and that
-distribution buffer's loads split, are the two causes left to answer;
-neither has been tried.
+distribution buffer's loads split, are the two causes left to answer.
+
+The second is answered in the ECO stage (``flow/eco.tcl`` and
+``flow/eco_clock.tcl``), on the routed wires' extraction, before the
+stage's other clock repairs. The buffer above clk_core's latest register
+whose edge at its loads is over 0.60 ns at ss_100C_1v60 gets a copy of
+the same cell beside it, fed from the same net, which takes the half of
+its loads beyond the median along their longer spread; its antenna
+diodes stay on its net. A clkbuf_16 of this tree takes about 0.8 ns at
+ss_100C_1v60 on such a load, so a split makes every sink below it up to
+0.4 ns earlier and can set a new earliest sink. Each split is therefore
+judged before it is kept: the routed arrivals plus the change that the
+placement estimate gives for it must make the latest register earlier,
+leave the latest sink no later and the register skew no larger; else the
+split is taken back and the splits end. On run r32's routed database
+(the same stages as run r29's up to the detailed route) one split was
+kept: clkbuf_4_9__f_clk_core_tap_regs (17 tree loads, a 0.761 ns edge)
+gave 9 leaves to ``eco_clock_split_0``, and the prediction, in late
+arrivals at ss_100C_1v60, took the latest register from 3.648 to 3.556
+ns and the register skew from 0.572 to 0.480 ns, after which an SRAM
+clock pin (3.606 ns) is the latest sink and the splits end. The own
+clock report on that run's database after ECO round 1, extracted per
+corner, gave 3.451 ns over every sink at ss_100C_1v60 (an SRAM clock pin;
+the latest register 3.388 ns against 3.500 ns in run r29's final
+database) and a register skew of 0.436 ns (0.257 ns at tt_025C_1v80,
+0.173 ns at ff_n40C_1v95). Run r32 stopped in ECO round 2, so no final
+database with the split has been measured. The spacing rule on the trunk
+net is not tried.
 
 The tree's taps come in levels about 0.55 ns apart at ss_100C_1v60, so
 the balancing can leave a copy 0.2 to 0.25 ns before the free registers'

@@ -102,6 +102,10 @@ record beside this file.
    r31   02ced71  GDS, sign-off run   +0.184    0.00      +0.050  0            0    480,452 um2  make signoff-eco on r29:
                                                                                                  SIGNOFF OPEN (die area);
                                                                                                  clock 3.507 ns (over)
+   r32   e839bf1  ECO round 1         n/a       n/a       n/a     0            0    n/a          clock split in the ECO
+                                                                                                 stage: clock 3.451 ns,
+                                                                                                 skew 0.436 ns after round 1;
+                                                                                                 not run to its end
    ====  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
 
 The global route overflow of r02, r03 and r05 is that of a trial global
@@ -188,3 +192,6 @@ stop on overflow, did not stop (the antenna repairs' own routes allow
 congestion).
 r31 is ``make signoff-eco`` on r29's clone, the second revision from a
 clean checkout (record ``r31_clean_signoff_eco.rst``).
+r32 is ``make signoff`` on a clean clone with the ECO stage's clock split
+(record ``r32_clock_split.rst``); it stopped in ECO round 2, and its
+figures are the own clock report on ECO round 1's database.

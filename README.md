@@ -18,7 +18,10 @@ Nothing is signed off. The base of record is run r29
 (`runs/r29_clean_signoff.rst`): `make signoff NUM_CORES=10` from a clean
 clone of commit 7480770 beside the repository with an empty build folder,
 every stage to GDS, the sign-off run and the own checks in one command
-(235 minutes). The base's flow files are the same at the last commit. It
+(235 minutes). The base's flow files up to the detailed route are the
+same at the last commit; its ECO stage has since gained the clock split
+below, so `make signoff` at the last commit no longer rebuilds run r29's
+ECO stage, and it has not yet run to its end. Run r29
 reproduces run r28 (`runs/r28_fifth_round.rst`, run r27's database with
 the ECO stage's fifth round by hand, whose `--record` run wrote
 `runs/signoff.csv`):
@@ -69,7 +72,7 @@ run r28's figures.
 | AXI4-Lite clock = core / 2, synchronous             | clk_axi mean 0.364 ns before clk_core's at ss (0.192 tt, 0.119 ff), limit 0.6 ns | r28 own clock report   |
 | Report streams 10.4 ns, AXI4-Lite 10.7 ns, strobe 4.7 ns | port budgets in the SDC; `sdc` passes; clk_core port skew 0.183 ns against 0.5 ns: passes | r28 sign-off `clocks` |
 | Modes: functional, scan shift at 25 MHz             | both modes timed; 10 chains flushed on the final netlist   | r28 sign-off, own scan flush |
-| Insertion delay at most 3.5 ns at ss                | 3.500 ns at ss, over by under 1 ps (1.955 at tt, 1.276 at ff), extracted: **open** | r28 own clock report |
+| Insertion delay at most 3.5 ns at ss                | 3.500 ns at ss, over by under 1 ps (1.955 at tt, 1.276 at ff), extracted: **open**; with the ECO stage's clock split 3.451 ns after ECO round 1 (run r32, not run to its end) | r28 own clock report; r32 round 1 |
 | Skew at most 0.6 ns at ss                           | 0.554 ns at ss (0.331 tt, 0.209 ff), extracted: passes     | r28 own clock report   |
 | Clock-pin slew at most 150 ps at tt                 | 133.62 ps over the register clock pins: passes             | r28 sign-off `clocks`  |
 | Utilization 44% at the start, aspect 1.0 to 1.25    | 35.6% at the floorplan, aspect 1.084; die 3.844 mm2 against 3.62: **open** | r05, r06 floorplan check |
@@ -97,9 +100,9 @@ r28's extraction, lies between 69 and 115 ps (the relayed pins 69 and
 on run r28 (`VARIANT=base`, Liberty within 3 ps of the block's timing)
 and run r30 (`VARIANT=rev2`, within 2 ps).
 
-`make ci` on a clean clone of commit 88eec35 with an empty HOME
-(`NUM_CORES=2`) gave 9 passed, 0 failed in 27 minutes; the later commits
-change records and documents only. It
+`make ci` on a clean clone of commit e839bf1 with an empty HOME
+(`NUM_CORES=2`) gave 9 passed, 0 failed in 51 minutes on this machine;
+the later commits change records and documents only. It
 includes `make proofs` (7 checks): k-induction proofs by SymbiYosys that
 three surviving mutants do not change the block's behaviour at the ports,
 each beside a planted fault that the same setup is seen to find (test
@@ -124,8 +127,20 @@ Open, in `signoff/pending` or below:
   against 0.359 pF in run r25 at the same length, which puts the
   register tree's root 67 ps later; and the latest registers hang below
   `clkbuf_4_9__f_clk_core_tap_regs`, 19 loads at a 0.765 ns edge against
-  0.34 to 0.63 ns at its peers (floorplan document, section 5.4). Neither
-  cause has been answered by a run.
+  0.34 to 0.63 ns at its peers (floorplan document, section 5.4). The
+  second cause is answered in the ECO stage (commits b2b8289 and
+  e839bf1, `flow/eco_clock.tcl`): the distribution buffer above the
+  latest register, over 0.60 ns at its loads, gets a copy that takes half
+  of them, kept only where the prediction makes the latest register
+  earlier without growing the skew. Run r32 (`runs/r32_clock_split.rst`,
+  `make signoff NUM_CORES=12` on a clean clone, stages to the detailed
+  route as run r29's) split that buffer once; the own clock report on its
+  database after ECO round 1 passes every check: 3.451 ns over every sink
+  at ss_100C_1v60 (an SRAM clock pin; the latest register 3.388 ns), skew
+  0.436 ns at ss, 0.257 ns at tt, 0.173 ns at ff, insertion 1.926 ns at
+  tt and 1.254 ns at ff. Run r32 stopped in ECO round 2: its final
+  database, its sign-off run and the second revision on it are not made,
+  so the item stays open. The trunk's spacing rule is not tried.
 * The base's own ECO stage calls the antenna repair directly
   (`flow/eco.tcl`); its fifth round takes diodes out, so a repair after
   it in the same stage could meet the diode names that stopped the
@@ -154,7 +169,7 @@ Open, in `signoff/pending` or below:
 Release 1.0 is not signed off: no revision ends a sign-off run in SIGNOFF
 PASS, and the `--release` runs of both fail on the die area alone. Both
 revisions now stand on one base, run r28's layout, which `make signoff`
-reproduces from a clean checkout (run r29). The release commit is the
+at commit 7480770 reproduces from a clean checkout (run r29). The release commit is the
 last commit of this README; the figures come from the runs named below.
 
 | Revision | Database                                  | Whole sign-off run                      | `--release` run |
@@ -179,8 +194,11 @@ timing).
 What stays open, with its figure and cause, is listed under Status: the
 die area (3.844 mm2 against 3.62 mm2, no arrangement routed at the
 limit), the clk_core insertion delay of the base's tree at ss_100C_1v60
-(3.500 ns against 3.5 ns), and the ECO's antenna diodes if they count as
-cells.
+(3.500 ns against 3.5 ns in runs r28 and r29; the ECO stage's clock split
+gave 3.451 ns after ECO round 1 of run r32, which did not run to its
+end), and the ECO's antenna diodes if they count as cells. A release on
+the split's base wants run r32 to its end, `make signoff-eco` on it and
+both `--release` runs again.
 
 ## RTL freeze and outline
 
