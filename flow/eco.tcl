@@ -114,9 +114,15 @@ source [file join [file dirname [info script]] eco_clock.tcl]
 # wires plus the placement estimate's change), one split takes the latest
 # register from 3.648 to 3.556 ns and the register skew from 0.572 to
 # 0.480 ns, after which an SRAM clock pin (3.606 ns) is the latest sink.
-# The routed parasitics are read again afterwards.
-set split [efc_clock_split clk_core 0.60 4]
-efc_read_parasitics
+# The routed parasitics are read again afterwards. The split runs in the
+# first round only, which estimates from placement anyway: in a later
+# round the estimate left the resizer's parasitics at odds with the
+# extraction, and the round stopped (EST-0104, run r32's second round).
+set split {}
+if { $round == 1 } {
+  set split [efc_clock_split clk_core 0.60 4]
+  efc_read_parasitics
+}
 efc_clock_slew_repair 0.225 sky130_fd_sc_hd__clkbuf_2
 
 # Port registers within the port-skew limit of their clock's mean arrival
