@@ -406,8 +406,9 @@ clock report on that run's database after ECO round 1, extracted per
 corner, gave 3.451 ns over every sink at ss_100C_1v60 (an SRAM clock pin;
 the latest register 3.388 ns against 3.500 ns in run r29's final
 database) and a register skew of 0.436 ns (0.257 ns at tt_025C_1v80,
-0.173 ns at ff_n40C_1v95). Run r32 stopped in ECO round 2, so no final
-database with the split has been measured. The spacing rule on the trunk
+0.173 ns at ff_n40C_1v95). Run r32's ECO round 2 stopped on the split's
+placement estimate (EST-0104), so the split now runs in the first round
+only, and no final database with the split has been measured. The spacing rule on the trunk
 net is not tried.
 
 The tree's taps come in levels about 0.55 ns apart at ss_100C_1v60, so

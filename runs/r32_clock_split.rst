@@ -46,9 +46,9 @@ minutes).
    ECO round 1         05:35  before: setup -0.508 ns, slew 475 pins, as in run
                               r29; one clock split; one session stopped on
                               DRT-1231 and was run again
-   ECO round 2         -      before: setup +0.195 ns, hold +0.050 ns, 5 slew
-                              and 1 capacitance pins, 0 antenna nets; running
-                              at the stop
+   ECO round 2         05:42  before: setup +0.195 ns, hold +0.050 ns, 5 slew
+                              and 1 capacitance pins, 0 antenna nets; stopped
+                              (EST-0104), below
    ==================  =====  ==================================================
 
 ECO round 1 began from the figures of run r29's (setup -0.508 ns, hold
@@ -102,9 +102,29 @@ again, and the final database has not been measured.
 4 State at the stop
 ===================
 
-At the stop ECO round 2 was running; rounds 2 to 5, the finish stage,
-the sign-off run and the own checks of this run did not run to their
-end, so run r32 has no verdict, no final figures and no layout picture.
+ECO round 2 stopped at 05:42, and with it ``make signoff``:
+
+.. code-block:: text
+
+   ECO clock split clk_core: latest register u_regs/g_count[29].value[2]$_DFF_PN0_/CLK at 3.557 ns, latest sink 3.623 ns, register skew 0.458 ns (routed, late arrivals)
+   ECO clock split clk_core: an SRAM clock pin is the latest sink
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: eco.tcl, 181 EST-0104
+
+The split made no copy in this round, but its placement estimate, read
+over by the extraction, left the resizer's parasitics in a state that the
+second round's driver buffering (``efc_stuck_driver_buffers``) refused;
+the first round estimates from placement in any case and repairs after
+it, the later rounds of run r29 did not. Commit 30e17f0 runs the split
+in the first round only, so the later rounds are again those of run r29.
+A session of round 2 at 30e17f0 on round 1's database (from 06:02) passed
+that point: the driver buffering made its buffers and the round's repair
+ended at setup +0.215 ns, hold +0.052 ns, 0 slew and 1 capacitance pin
+on the extraction; it was then stopped, before its route, to land.
+
+Rounds 2 to 5, the finish stage, the sign-off run and the own checks of
+this run did not run, so run r32 has no verdict, no final figures and no
+layout picture.
 The base of record stays run r29. The second revision was not made on
 this run; its patched netlist was synthesized (``make eco-synth``: 49,259
 cells, 7,802 flops), nothing more.

@@ -105,7 +105,7 @@ record beside this file.
    r32   e839bf1  ECO round 1         n/a       n/a       n/a     0            0    n/a          clock split in the ECO
                                                                                                  stage: clock 3.451 ns,
                                                                                                  skew 0.436 ns after round 1;
-                                                                                                 not run to its end
+                                                                                                 round 2 stopped (EST-0104)
    ====  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
 
 The global route overflow of r02, r03 and r05 is that of a trial global
@@ -193,5 +193,6 @@ congestion).
 r31 is ``make signoff-eco`` on r29's clone, the second revision from a
 clean checkout (record ``r31_clean_signoff_eco.rst``).
 r32 is ``make signoff`` on a clean clone with the ECO stage's clock split
-(record ``r32_clock_split.rst``); it stopped in ECO round 2, and its
-figures are the own clock report on ECO round 1's database.
+(record ``r32_clock_split.rst``); its ECO round 2 stopped on the split's
+placement estimate (EST-0104), and its figures are the own clock report
+on ECO round 1's database.

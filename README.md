@@ -21,7 +21,8 @@ every stage to GDS, the sign-off run and the own checks in one command
 (235 minutes). The base's flow files up to the detailed route are the
 same at the last commit; its ECO stage has since gained the clock split
 below, so `make signoff` at the last commit no longer rebuilds run r29's
-ECO stage, and it has not yet run to its end. Run r29
+ECO stage, and it has not run to its end (run r32 stopped in ECO round
+2 at an earlier commit). Run r29
 reproduces run r28 (`runs/r28_fifth_round.rst`, run r27's database with
 the ECO stage's fifth round by hand, whose `--record` run wrote
 `runs/signoff.csv`):
@@ -138,9 +139,10 @@ Open, in `signoff/pending` or below:
   database after ECO round 1 passes every check: 3.451 ns over every sink
   at ss_100C_1v60 (an SRAM clock pin; the latest register 3.388 ns), skew
   0.436 ns at ss, 0.257 ns at tt, 0.173 ns at ff, insertion 1.926 ns at
-  tt and 1.254 ns at ff. Run r32 stopped in ECO round 2: its final
-  database, its sign-off run and the second revision on it are not made,
-  so the item stays open. The trunk's spacing rule is not tried.
+  tt and 1.254 ns at ff. Run r32's ECO round 2 stopped on the split's
+  placement estimate (EST-0104; commit 30e17f0 runs the split in the
+  first round only): its final database, its sign-off run and the second
+  revision on it are not made, so the item stays open. The trunk's spacing rule is not tried.
 * The base's own ECO stage calls the antenna repair directly
   (`flow/eco.tcl`); its fifth round takes diodes out, so a repair after
   it in the same stage could meet the diode names that stopped the
@@ -195,8 +197,7 @@ What stays open, with its figure and cause, is listed under Status: the
 die area (3.844 mm2 against 3.62 mm2, no arrangement routed at the
 limit), the clk_core insertion delay of the base's tree at ss_100C_1v60
 (3.500 ns against 3.5 ns in runs r28 and r29; the ECO stage's clock split
-gave 3.451 ns after ECO round 1 of run r32, which did not run to its
-end), and the ECO's antenna diodes if they count as cells. A release on
+gave 3.451 ns after ECO round 1 of run r32, whose round 2 stopped), and the ECO's antenna diodes if they count as cells. A release on
 the split's base wants run r32 to its end, `make signoff-eco` on it and
 both `--release` runs again.
 
