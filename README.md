@@ -103,7 +103,8 @@ and run r30 (`VARIANT=rev2`, within 2 ps).
 
 `make ci` on a clean clone of commit e839bf1 with an empty HOME
 (`NUM_CORES=2`) gave 9 passed, 0 failed in 51 minutes on this machine;
-the later commits change records and documents only. It
+the later commits change the ECO stage (`flow/eco.tcl`, which `make ci`
+does not run), records and documents only. It
 includes `make proofs` (7 checks): k-induction proofs by SymbiYosys that
 three surviving mutants do not change the block's behaviour at the ports,
 each beside a planted fault that the same setup is seen to find (test
