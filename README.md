@@ -199,7 +199,7 @@ die area (3.844 mm2 against 3.62 mm2, no arrangement routed at the
 limit), the clk_core insertion delay of the base's tree at ss_100C_1v60
 (3.500 ns against 3.5 ns in runs r28 and r29; the ECO stage's clock split
 gave 3.451 ns after ECO round 1 of run r32, whose round 2 stopped), and the ECO's antenna diodes if they count as cells. A release on
-the split's base wants run r32 to its end, `make signoff-eco` on it and
+the split's base wants a whole `make signoff` at commit 30e17f0 or later, `make signoff-eco` on it and
 both `--release` runs again.
 
 ## RTL freeze and outline
