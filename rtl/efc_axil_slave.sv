@@ -56,17 +56,17 @@ module efc_axil_slave (
     .q     (core_up)
   );
 
+  assign link_rst_n = rst_n | core_up;
+
   efc_sync #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
   ) u_core_ready_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (link_rst_n),
     .d     (core_ready),
     .q     (core_ready_sync)
   );
-
-  assign link_rst_n = rst_n | core_up;
 
   // ===========================================================================
   // Access acceptance
@@ -95,8 +95,14 @@ module efc_axil_slave (
   assign s_axil_wready  = take_write;
   assign s_axil_arready = take_read;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The offers feed the request flops, so a reset of this side alone clears
+  // them on an edge and never between edges. Cleared asynchronously, they
+  // would drop take_write inside the request flops' setup window.
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      write_offer <= 1'b0;
+      read_offer  <= 1'b0;
+    end else if (!rst_n) begin
       write_offer <= 1'b0;
       read_offer  <= 1'b0;
     end else begin

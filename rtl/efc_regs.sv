@@ -169,9 +169,14 @@ module efc_regs (
   logic [1:0] code;
   logic       control_write;
   logic       start_refused;
+  logic       core_open;
+  logic       reply_first;
+  logic       reply_second;
+  logic       replying;
 
   assign pending       = req_seen ^ resp_toggle;
-  assign refuse        = pending & ~core_ready;
+  assign refuse        = pending & ~core_open;
+  assign replying      = reply_first | reply_second;
   assign granted       = (state == STATE_REQUEST) & reg_grant;
   assign answer        = (state == STATE_WAIT) & resp_valid;
   assign control_write = granted & req_write & in_control;
@@ -186,7 +191,7 @@ module efc_regs (
     end else begin
       case (state)
         STATE_IDLE: begin
-          if (pending & core_ready) begin
+          if (pending & core_ready & core_open & ~replying) begin
             state  <= STATE_REQUEST;
             reg_op <= decode_op;
             code   <= decode_code;
@@ -335,9 +340,40 @@ module efc_regs (
   // Response
   // ===========================================================================
 
-  // Control and counter reads are sampled in the granted cycle and RAM reads
-  // when resp_valid returns. The slave has taken the previous response before
-  // it passes a new access, so resp_rdata can be loaded ahead of the toggle.
+  // The handshake flops take only registers of their own reset domain, so
+  // that a core reset alone acts on them at an edge. A reply waits two edges
+  // in the reply registers, and core_open, sampled on the edge after the
+  // reply was taken, decides between it and SLVERR. A reply taken while the
+  // core reset fell is therefore always refused, and its data never crosses.
+  logic [1:0]  reply_code;
+  logic [31:0] reply_data;
+
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      core_open    <= 1'b0;
+      reply_first  <= 1'b0;
+      reply_second <= 1'b0;
+      reply_code   <= RESP_OKAY;
+      reply_data   <= '0;
+    end else begin
+      core_open    <= core_ready;
+      reply_first  <= answer;
+      reply_second <= reply_first;
+
+      if (answer) begin
+        reply_code <= code;
+      end
+
+      if (answer & (code != RESP_OKAY)) begin
+        reply_data <= '0;
+      end else if (answer & (reg_op != OP_NONE)) begin
+        reply_data <= resp_data;
+      end else if (granted) begin
+        reply_data <= read_data;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       req_seen    <= 1'b0;
@@ -347,22 +383,14 @@ module efc_regs (
     end else begin
       req_seen <= req_toggle;
 
-      if (refuse | answer) begin
-        resp_toggle <= ~resp_toggle;
-      end
-
       if (refuse) begin
-        resp_code <= RESP_SLVERR;
-      end else if (answer) begin
-        resp_code <= code;
-      end
-
-      if (refuse | (answer & (code != RESP_OKAY))) begin
-        resp_rdata <= '0;
-      end else if (answer & (reg_op != OP_NONE)) begin
-        resp_rdata <= resp_data;
-      end else if (granted) begin
-        resp_rdata <= read_data;
+        resp_toggle <= ~resp_toggle;
+        resp_code   <= RESP_SLVERR;
+        resp_rdata  <= '0;
+      end else if (pending & reply_second) begin
+        resp_toggle <= ~resp_toggle;
+        resp_code   <= reply_code;
+        resp_rdata  <= reply_data;
       end
     end
   end

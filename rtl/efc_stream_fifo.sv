@@ -106,6 +106,7 @@ module efc_stream_fifo (
   logic [PTR-1:0] read_gray_core;
   logic [PTR-1:0] read_gray_dsp;
   logic [8:0]     storage [DEPTH];
+  logic           ready;
   logic           in_report;
   logic           discard;
 
@@ -127,7 +128,7 @@ module efc_stream_fifo (
   logic           space_next;
   logic           in_report_next;
 
-  assign transfer   = s_tvalid & s_tready;
+  assign transfer   = s_tvalid & ready;
   assign write      = transfer & ~discard;
   assign write_next = write_bin + PTR'(write);
   assign used       = write_bin - to_binary(read_gray_dsp);
@@ -159,18 +160,27 @@ module efc_stream_fifo (
   end
 
   // A report cut by a core reset is dropped through its tlast, because the
-  // core restarts expecting a header.
-  always_ff @(posedge clk_dsp or negedge rst_dsp_n) begin
-    if (!rst_dsp_n) begin
-      s_tready  <= 1'b0;
+  // core restarts expecting a header. These flops feed the write pointer and
+  // the storage, so a DSP reset alone clears them on an edge, never inside
+  // the pointer's setup window. The port's tready still falls with the reset,
+  // and a byte taken on that edge is flushed with the rest.
+  always_ff @(posedge clk_dsp or negedge both_down_dsp_n) begin
+    if (!both_down_dsp_n) begin
+      ready     <= 1'b0;
+      in_report <= 1'b0;
+      discard   <= 1'b0;
+    end else if (!rst_dsp_n) begin
+      ready     <= 1'b0;
       in_report <= 1'b0;
       discard   <= 1'b0;
     end else begin
-      s_tready  <= dsp_running & core_ready_dsp & space_next;
+      ready     <= dsp_running & core_ready_dsp & space_next;
       in_report <= in_report_next;
       discard   <= in_report_next & (discard | ~core_ready_dsp);
     end
   end
+
+  assign s_tready = ready & dsp_running;
 
   // ===========================================================================
   // Read side (clk_core)
@@ -178,6 +188,7 @@ module efc_stream_fifo (
 
   logic [PTR-1:0] write_gray_core;
   logic [PTR-1:0] read_bin;
+  logic           core_open;
   logic           flush;
   logic           take;
   logic [8:0]     head;
@@ -192,10 +203,22 @@ module efc_stream_fifo (
     .q     (write_gray_core)
   );
 
-  // Either side in reset empties the FIFO
-  assign flush = dsp_down | ~core_ready;
+  // Either side in reset empties the FIFO. The pointers see the core reset
+  // through core_open, a register on their own clock. The parser's pop stops
+  // with core_ready at once, so a core reset alone moves the Gray pointer by
+  // at most one code at its next edge, and read_bin, which it may leave
+  // mixed, is rebased from the write pointer before the core leaves reset.
+  always_ff @(posedge clk_core or negedge both_down_core_n) begin
+    if (!both_down_core_n) begin
+      core_open <= 1'b0;
+    end else begin
+      core_open <= core_ready;
+    end
+  end
 
-  assign rd_valid = ~flush & (read_gray_core != write_gray_core);
+  assign flush = dsp_down | ~core_open;
+
+  assign rd_valid = core_ready & ~flush & (read_gray_core != write_gray_core);
   assign take     = rd_pop & rd_valid;
 
   // Read pointer

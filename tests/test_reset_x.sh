@@ -38,12 +38,17 @@ expect_run() {
   passed=$((passed + 1))
 }
 
-# Copies the RTL with the first line matching a pattern deleted from one file
+# Copies the RTL with the first line matching a pattern deleted from one
+# file, or every such line when the fourth argument is "all"
 remove_line() {
-  local name=$1 file=$2 pattern=$3
+  local name=$1 file=$2 pattern=$3 scope=${4:-first}
   mkdir -p "$out/$name/rtl"
   cp rtl/*.sv "$out/$name/rtl/"
-  sed -i "0,/$pattern/{/$pattern/d}" "$out/$name/rtl/$file"
+  if [ "$scope" = all ]; then
+    sed -i "/$pattern/d" "$out/$name/rtl/$file"
+  else
+    sed -i "0,/$pattern/{/$pattern/d}" "$out/$name/rtl/$file"
+  fi
   if cmp -s "rtl/$file" "$out/$name/rtl/$file"; then
     echo "FAIL $name: no line of rtl/$file matches '$pattern'"
     failed=$((failed + 1))
@@ -59,8 +64,9 @@ if remove_line bvalid_reset efc_axil_slave.sv "s_axil_bvalid <= 1'b0;"; then
     "^FAIL +all " "s_axil_bvalid is 0+x at .*not cleared in reset" "^reset_x: 0 passed, 4 failed"
 fi
 
-# TREADY loses its reset term and is X while rst_dsp_n is asserted
-if remove_line tready_reset efc_stream_fifo.sv "s_tready  *<= 1'b0;"; then
+# TREADY loses the reset terms of both its register and the running flag
+# that gates it, so it is X while rst_dsp_n is asserted
+if remove_line tready_reset efc_stream_fifo.sv "\(ready  *\|dsp_running \)<= 1'b0;" all; then
   expect_run tready_reset "$out/tready_reset/rtl" fail \
     "^FAIL +all " "^FAIL +dsp " "rpt_tready is x+ at .*not cleared in reset" "^PASS +core " "^PASS +axi "
 fi
