@@ -44,10 +44,10 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# The SRAM address and mask pins are characterised only up to 0.04 ns, which
-# no driver meets at the slow corner. The design limit is the cell library's
-# own 1.5 ns. The flow's SRAM views hold those pins to 0.5 ns, the limit
-# that the SRAM Liberty sets on its other inputs, so a driver stays near.
+# The design limit is the cell library's own 1.5 ns. Every SRAM data and
+# control input is held to 0.5 ns by the SRAM views of the flow and of
+# sign-off, because the timer takes this command on designs, ports and
+# clocks only, never on pins.
 set_max_transition 1.50 [current_design]
 
 # =============================================================================

@@ -130,8 +130,9 @@ the RTL, the floorplan or the flow.
        trees crossed the west banks (15,100 tracks of                  through a 70 um spine.
        overflow).
    L4  A design-wide transition limit of 0.5 ns made         medium    The design limit is the cell library's         placement logs
-       41,493 repairs at global placement and added area.              1.5 ns. The SRAM views keep their 0.5 ns on
-                                                                       the address and mask pins.
+       41,493 repairs at global placement and added area.              1.5 ns. The SRAM views of the flow and of
+                                                                       sign-off hold every SRAM data and control
+                                                                       input to 0.5 ns.
    L5  The sdlclkp_1 clock gate gave its lane's subtree      medium    The flow sizes every gate to sdlclkp_4 before  trial clock trees
        root a 1.6 ns edge and 1.3 ns of delay.                         the tree is built.
    L6  clk_axi's small tree arrives about 3 ns before        high      After the tree, buffers are added between the  clock report

@@ -25,21 +25,34 @@ def write_if_changed(path, text):
         handle.write(text)
 
 
-# Liberty: drop the 0.04 ns limit on address and mask buses
-def strip_pin_limit(text):
+# Liberty: every data and control input held to 0.5 ns, in place of the
+# 0.04 ns on the address and mask buses. The timer does not apply the
+# library's default_max_transition to input pins, so each gets its own.
+INPUT_LIMIT = "0.5"
+
+
+def set_pin_limits(text):
     out = []
-    bus = None
-    removed = 0
+    group = None
+    replaced = 0
+    added = 0
     for line in text.splitlines(keepends=True):
-        match = re.match(r"\s*bus\s*\(\s*(\w+)\s*\)", line)
+        match = re.match(r"\s*(bus|pin)\s*\(\s*(\w+)\s*\)", line)
         if match:
-            bus = match.group(1)
-        if bus and re.match(r"(addr|wmask)\d", bus) \
-                and re.match(r"\s*max_transition\s*:\s*0\.04\s*;", line):
-            removed += 1
+            group = match.group(2)
+        if group and re.match(r"\s*max_transition\s*:\s*0\.04\s*;", line):
+            indent = re.match(r"(\s*)", line).group(1)
+            out.append(f"{indent}max_transition       : {INPUT_LIMIT};\n")
+            replaced += 1
             continue
         out.append(line)
-    return "".join(out), removed
+        if group and not group.startswith("clk") \
+                and not re.match(r"(addr|wmask)\d", group) \
+                and re.match(r"\s*direction\s*:\s*input\s*;", line):
+            indent = re.match(r"(\s*)", line).group(1)
+            out.append(f"{indent}max_transition       : {INPUT_LIMIT};\n")
+            added += 1
+    return "".join(out), replaced, added
 
 
 # LEF: gate area on every input pin
@@ -76,9 +89,9 @@ def main():
 
     for macro in MACROS:
         with open(os.path.join(kit, "lib", f"{macro}_TT_1p8V_25C.lib")) as handle:
-            liberty, removed = strip_pin_limit(handle.read())
-        if removed == 0:
-            sys.exit(f"{macro}: no 0.04 ns pin limit found in the Liberty")
+            liberty, replaced, limited = set_pin_limits(handle.read())
+        if replaced == 0 or limited == 0:
+            sys.exit(f"{macro}: address, mask or other input pins not found in the Liberty")
         write_if_changed(os.path.join(args.out, f"{macro}_TT_1p8V_25C.lib"), liberty)
 
         with open(os.path.join(kit, "lef", f"{macro}.lef")) as handle:
@@ -87,7 +100,8 @@ def main():
             sys.exit(f"{macro}: no input pin found in the LEF")
         write_if_changed(os.path.join(args.out, f"{macro}.lef"), lef)
 
-        print(f"{macro}: {removed} pin limits removed, {added} input pins with gate area")
+        print(f"{macro}: {replaced + limited} input groups held to {INPUT_LIMIT} ns, "
+              f"{added} input pins with gate area")
 
 
 if __name__ == "__main__":

@@ -61,15 +61,21 @@ plusargs  = ["+test=zero_codes", "+test=zero_saturate", "+test=zero_forwarding"]
 # Macros
 # =============================================================================
 
-# The flow's run-time LEF copies carry antenna gate area on every input pin,
-# which the kit's LEFs leave out.
+# The flow's run-time copies. The LEFs carry antenna gate area on every
+# input pin, which the kit's leave out. The Liberty holds every data and
+# control input to 0.5 ns, in place of the kit's 0.04 ns on the address and
+# mask pins, which no driver meets at the slow corner. The kit's delay
+# tables end at 0.04 ns of input slew on every pin, so beyond it the timer
+# extrapolates them.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef  = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib  = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef  = "build/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+lib  = "build/views/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib"
 
 # =============================================================================
 # Modes
@@ -82,14 +88,6 @@ sdc  = ["constraints/gianyar_efc_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/gianyar_efc_shift.sdc"]
-
-# =============================================================================
-# Timing cases
-# =============================================================================
-
-[[timing.macro_pin]]
-name   = ["*/addr0*", "*/addr1*", "*/wmask0*"]
-reason = "The SRAM views limit address and mask slew to 0.04 ns, their largest characterised slew, which no driver meets at the slow corner. Sign-off holds these pins to the SDC's design limit of 1.5 ns, the cell library's own, and the flow's SRAM views hold them to 0.5 ns, the SRAM Liberty's limit on its other inputs."
 
 # =============================================================================
 # Crossings
