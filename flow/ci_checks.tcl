@@ -39,10 +39,9 @@ set stream [open $setup_file]
 set setup_text [read $stream]
 close $stream
 puts $setup_text
-foreach line [split $setup_text "\n"] {
-  if { [regexp {^Warning: (There are \d+ unconstrained endpoints.*)} $line -> message] } {
-    efc_fail "check_setup: $message"
-  }
+source [file join [file dirname [info script]] ci_setup.tcl]
+foreach message [efc_unconstrained_messages $setup_text] {
+  efc_fail "check_setup: $message"
 }
 
 # =============================================================================

@@ -11,6 +11,7 @@ CI_PLACE     = $(MAKE) --no-print-directory ci-place
 CI_EARLY     = test -f $(CI_ODB) && $(SIGNOFF) --early $(CI_ODB)
 CI_FLOORPLAN = test -f $(CI_ODB) && openroad -python -no_splash $(ROOT)/scripts/check_floorplan.py --odb $(CI_ODB)
 CI_FAULTS    = bash $(ROOT)/tests/test_check_floorplan.sh
+CI_ENDPOINTS = bash $(ROOT)/tests/test_ci_unconstrained.sh
 CI_RESET_X   = $(MAKE) --no-print-directory test-reset-x
 CI_SCAN      = test -f $(CI_ODB) && $(MAKE) --no-print-directory test-scan-flush ODB=$(CI_ODB)
 CI_LANE      = $(MAKE) --no-print-directory lane-bench lane-bench-rev2 lane-bench-fault
@@ -39,6 +40,7 @@ ci:
 	$(call ci_step,floorplan,CI_FLOORPLAN)
 	@grep -h '^\(PASS\|FAIL\|OPEN\)' $(CI_OUT)/floorplan.log || true
 	$(call ci_step,floorplan_faults,CI_FAULTS)
+	$(call ci_step,endpoint_faults,CI_ENDPOINTS)
 	$(call ci_step,reset_x,CI_RESET_X)
 	@grep -h '^\(PASS\|FAIL\)' $(CI_OUT)/reset_x.log || true
 	$(call ci_step,scan_flush,CI_SCAN)
