@@ -84,28 +84,39 @@ reset acts on an edge of the domain's own clock. While ``scan_mode`` is 1
 the internal resets are held inactive.
 
 The effect of each reset alone is given in Table 2. When all three resets
-are asserted together, everything is cleared.
+are asserted together, everything but the probe table is cleared.
 
 .. table:: Table 2. Reset of one domain alone
 
    ===========  ==========================================================================
    Reset        Effect
    ===========  ==========================================================================
-   rst_dsp_n    ``rpt_tready`` is low on every line. The core side ends the report that
-                each line was in (header, held or accepted) and counts it as truncated.
-                A symbol that was marked taken stays taken, so a resent copy is a
-                duplicate. Bytes waiting in the stream FIFOs are discarded. Samples
-                already accumulated stay. After the release, each line starts with a
-                header byte.
+   rst_dsp_n    ``rpt_tready`` is low on every line. On one line the core side can be
+                behind the port by the 16 bytes of the stream FIFO and what the parser
+                holds (at most a header, four samples and four bytes). The core side
+                ends the report that each line was in (header, held or accepted) and
+                counts it as truncated, unless it has already read the report's
+                ``tlast``. An accepted report whose ``tlast`` it has read is complete,
+                and such a held report is kept and judged when the next round opens.
+                Samples of a report ended by the reset that the arbiter has not taken
+                are discarded, so the banks keep a prefix of its samples. A symbol that
+                was marked taken stays taken, so a resent copy is a duplicate. Bytes
+                waiting in the stream FIFOs are discarded. Samples already accumulated
+                stay. After the release, each line starts with a header byte.
    rst_core_n   All core state is reset: registers, counters, round state. Both halves
                 become released and collection becomes idle. The probe table keeps its
-                contents. ``rpt_tready`` is low on every line and the register port
-                accepts nothing until the init sweep has ended. The sweep writes zero
-                to all 512 words of every bank, in 512 core cycles after the reset is
-                released. Bytes waiting in the stream FIFOs are discarded, and a line
-                whose sender was inside a report drops its bytes up to and including
-                the next ``tlast``. A register access that the register port had
-                accepted before the reset is answered with SLVERR and zero data.
+                contents. The register port stops taking transfers within three edges
+                of ``clk_axi``, and each stream port within four edges of ``clk_dsp``,
+                after ``rst_core_n`` is asserted. Neither takes any more until the init
+                sweep has ended. The sweep writes zero to all 512 words of every bank,
+                in 512 core cycles (1024 at LANES = 4) after the reset is released. A
+                register access that the core had not answered when the reset was
+                asserted is answered with SLVERR and zero data, and so is an access
+                that the register port takes after the assertion. Bytes waiting in the
+                stream FIFOs are discarded, and a line whose sender was inside a report
+                drops its bytes up to and including the next ``tlast`` without counting
+                the report. A byte taken after the assertion belongs to a report that
+                is dropped in this way.
    rst_axi_n    The AXI4-Lite protocol logic is reset and all its valid and ready
                 outputs are low. A register access already passed to the core completes
                 there, and its response is discarded. After the release, every ready
@@ -156,9 +167,9 @@ first, starting at bit 0 of byte 5. Each sample holds 2m bits: the real
 mantissa in the first m bits and the imaginary mantissa in the next m,
 each in two's complement. Sample k (from 0) belongs to tone
 ``tone + k * 2**decimation``. Bits after the last whole sample before
-``tlast`` are ignored. A report that ends with its header has no samples. A report whose ``tlast``
-comes within its five header bytes is counted as truncated on its port and
-is not judged.
+``tlast`` are ignored. A report that ends with its header has no samples. A
+report whose ``tlast`` comes before its fifth byte is counted as truncated
+on its port and is not judged.
 
 Each mantissa x is rebuilt as the 12-bit value ``x * 2**scale``, saturated
 to the range -2048 to 2047.
@@ -208,10 +219,13 @@ Table 4. The first rule that applies gives the outcome.
    6     any other symbol                                       dropped, counted as late
    ====  =====================================================  ==============================
 
-A held report stops its line after the header, apart from the few samples
-that the parser unpacks ahead, until the next round opens. It is then
-judged again by Table 4, before anything else can stop that round. A
-dropped report is discarded up to and including its ``tlast``.
+A held report stops the parser of its line after its header and at most
+m + 4 further bytes (its first four samples and four bytes), fewer while
+samples of the line's previous report wait for the arbiter, until the next
+round opens. The port goes on taking bytes of that line until its stream
+FIFO is full. The held report is then judged again by Table 4, before
+anything else can stop that round. A dropped report is discarded up to and
+including its ``tlast``.
 
 An accepted report adds every sample in the window to the half of its
 round. The half is fixed when the header is accepted. When the report's
@@ -233,7 +247,9 @@ Reports already accepted go on to their ``tlast``. TIMEOUT core cycles after
 the round stopped taking headers, every report of the round that has not
 reached its ``tlast`` is cut: its remaining samples are discarded, its
 bytes are dropped up to its ``tlast``, it is counted as truncated and its
-symbol is not marked complete.
+symbol is not marked complete. The cycles counted since the stop are
+compared with TIMEOUT as it stands, so a write to TIMEOUT after the stop
+takes effect at once.
 
 The next round r+1 opens as soon as all of these hold: round r has stopped
 taking headers, no sample of round r is left before the accumulate
@@ -259,10 +275,12 @@ through RELEASE. A half can be in one of three states:
    ==========  ===============================  ====================================
 
 A write to STOP makes collection idle once the open round has stopped
-taking headers, and no further round opens. A round opened by a later
-ROUND_START waits, like any other, until the stopped round has no report
-open and no sample left before the accumulate pipeline. A write to ROUND_START while
-collection is not idle is answered with SLVERR and has no effect.
+taking headers, and no further round opens. When no round has opened since
+ROUND_START, collection becomes idle at once and the waiting round never
+opens. A round opened by a later ROUND_START waits, like any other, until
+the stopped round has no report open and no sample left before the
+accumulate pipeline. A write to ROUND_START while collection is not idle
+is answered with SLVERR and has no effect.
 
 4.3 Accumulation
 ----------------
