@@ -165,7 +165,8 @@ sample holds 3 bytes, so eight lines offer 141 Msample/s against the
 m up to 22 bits, and the sustained rate is set by it: one sample per core
 cycle between register accesses, or 8000 pair updates per thousand cycles.
 A held parser unpacks the first samples of its next report while it waits,
-so that the next round starts without a gap.
+so that a round change under full load leaves only three cycles without a
+sample (PERF_GAP).
 
 The throughput is measured by the bench's workload run from the PERF
 registers, as the interface specification gives in section 5.4.
