@@ -122,10 +122,11 @@ Each of rst_core_n, rst_axi_n and rst_dsp_n is asserted asynchronously,
 active low, and released through two flip-flops of its own clock inside
 the block, so it needs no timing outside it. A reset of one domain alone
 acts on the other domains only through synchronizers, so the block asks
-for no order of release. The core's init sweep writes zero to every bank word in 512
-clk_core cycles after rst_core_n is released, and the report streams and
-register port take nothing until it ends. The effect of each reset alone is
-given in the interface specification, section 2.2.
+for no order of release. The core's init sweep writes zero to every bank
+word in 512 core cycles (1024 at LANES = 4) after rst_core_n is released,
+and the report streams and register port take nothing until it ends. The
+effect of each reset alone is given in the interface specification,
+section 2.2.
 
 6 Scan
 ======
@@ -168,12 +169,13 @@ pins, clocks, budgets, resets and scan chains are those of the base, apart
 from the ECO's new flip-flops, which join existing chains. Made on run
 r28's layout (run r30), it adds 55 cells and 154 antenna diodes and moves
 none; its worst setup slack at ss_100C_1v60 is +0.184 ns against the
-base's +0.206 ns, its worst hold slack +0.050 ns at ff_n40C_1v95 against
-+0.051 ns, its power 114.4 mW and its IR drop 0.859%. Its own clock
-report (run r31, the same revision from a clean checkout) gives clk_core
-3.507 ns at ss_100C_1v60 against the base's 3.500 ns, with a skew of
-0.555 ns; the ECO adds one sink per lane to existing leaves and changes
-no other cell of the tree (sign-off's frozen check).
+base's +0.206 ns and its worst hold slack +0.050 ns at ff_n40C_1v95
+against +0.051 ns, all four estimates (section 9). Its power is 114.4 mW
+and its IR drop 0.859%. Its own clock report (run r31, the same revision
+from a clean checkout) gives clk_core 3.507 ns at ss_100C_1v60 against the
+base's 3.500 ns, with a skew of 0.555 ns; the ECO adds one sink per lane
+to existing leaves and changes no other cell of the tree (sign-off's
+frozen check).
 
 9 Hand-off views
 ================
@@ -214,3 +216,12 @@ order file's ports on their LEF pins; and each SDC read back against the design,
 the same worst slacks as the source constraints. The timing models leave
 out the SDC's clock uncertainty and derates, and the clock ports' driving
 cells, which the parent sets for itself.
+
+The SRAM macros have a typical Liberty view only (tt_025C_1v80), which
+stands in at ss_100C_1v60 and ff_n40C_1v95, and the block's models at
+those corners are written with it. To cover the missing corners, the
+constraints derate the SRAM cell delays by 10% (0.90 early, 1.10 late)
+instead of the 5% of the other cells. Every setup and hold figure at
+ss_100C_1v60 and ff_n40C_1v95 of a path to or from an SRAM macro is
+therefore an estimate, and so is the block's worst slack at those
+corners.
