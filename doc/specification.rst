@@ -86,10 +86,17 @@ Each reset is synchronized into its own domain with asynchronous assertion
 and a two-flop release. A domain sees a foreign reset only through a
 synchronizer, so that it acts on an edge of the domain's own clock. The
 stream FIFO pointers and the register handshake toggles are cleared only
-when both of their resets are asserted. A reset of one side empties the FIFO
-by moving the read pointer onto the write pointer, and the register
-handshake resumes from the toggle values it finds. The effect of each reset
-alone is given in the interface specification, section 2.2.
+when both of their resets are asserted. Their flops take inputs only from
+registers of their own reset domain, which a reset of one side clears on an
+edge, so that such a reset never falls inside their setup window. A reply
+of the core therefore waits two edges in registers of the handshake, and is
+replaced by SLVERR with zero data when the core reset has been seen by then.
+The parser's pop is the exception, since it stops with the core reset at
+once. It can move the Gray read pointer by one code only, and the flush
+rebases the binary copy. A reset of one side empties the FIFO by moving the
+read pointer onto the write pointer, and the register handshake resumes
+from the toggle values it finds. The effect of each reset alone is given in
+the interface specification, section 2.2.
 
 4 Memories
 ==========
