@@ -12,6 +12,7 @@ export FLOW_HOME PDK_ROOT PYTHON_EXE
 .DEFAULT_GOAL := help
 
 -include $(ROOT)/tb/bench.mk
+-include $(ROOT)/tb/reset_crossing.mk
 -include $(ROOT)/tb/lane/lane.mk
 -include $(ROOT)/model/model.mk
 -include $(ROOT)/scripts/ci.mk

@@ -543,3 +543,58 @@ elements on words held at both limits) and ``zero_forwarding`` (code pairs
 before and after the other update of every disturber at the shortest
 distances the ports can reach). On the patched tree the bench gave 14
 passed, 0 failed; on the base RTL the three new runs fail.
+
+8.3 Reset crossing check
+------------------------
+
+``make reset-crossing`` checks the rule of the interface specification
+(section 2.2) that a domain sees the reset of another domain only through a
+two-stage synchronizer. The register handshake and the stream FIFO pointers
+are cleared only when both of their sides are in reset, so a reset of one
+side alone must not change what their flops capture on the next edge.
+
+The check builds ``tb/efc_reset_crossing_tb.sv`` with the kit, defines and
+flags of the top-level bench into ``build/reset_crossing``. Two copies of
+``gianyar_efc`` (A and B) run on the same clocks and inputs, and only one
+reset input differs between them. ``clk_core`` has a period of 13.333 ns,
+``clk_axi`` toggles on each of its rising edges and ``clk_dsp`` has a period
+of 18.871 ns with a start offset taken from ``+seed``.
+
+Each trial asserts all three resets, releases them, waits until STATUS shows
+the end of the init sweep and writes the four probe bytes that the traffic
+uses. Random register accesses and random stream bytes then run for 40 to
+400 core cycles. Every stream byte carries a wrong line field, so each header
+is dropped and no line stops on a held report. One of ``rst_axi_n``,
+``rst_core_n`` and ``rst_dsp_n`` is then asserted in copy A at a random time
+more than 10 ps from every clock edge. Just after the first rising edge of
+each clock that follows, the flops of Table 9 are compared between the
+copies. Copy B takes the same reset 1 ps after the last of those edges.
+
+.. table:: Table 9. Flops compared after a one-sided reset
+
+   ========  ===================================================  =====================
+   Clock     Flops                                                Rule
+   ========  ===================================================  =====================
+   clk_axi   u_axil: req_toggle, req_write, req_addr, req_wdata,  equal
+             resp_seen
+   clk_core  u_regs: req_seen, resp_toggle, resp_code,            equal
+             resp_rdata
+   clk_core  u_fifo[0..7]: read_gray_core                         at most one bit apart
+   clk_dsp   u_fifo[0..7]: write_bin, write_gray, storage         equal
+   ========  ===================================================  =====================
+
+A zero-delay simulation shows no metastability. A difference instead marks a
+flop whose input was changed inside the cycle by the asynchronous path of a
+reset, where silicon would let each bit settle on its own. The core side of
+a reset may still hold back one pop of the parser, so the read pointers may
+be one Gray step apart. ``read_bin`` is not compared, because the read side
+rebases it from the write pointer while the core is in reset.
+
+Every mismatch prints a ``MISMATCH`` line with the trial, the reset, both
+times, the flop and both values. The summary gives, for each reset, the
+trials, those with a register access offered or in flight and those with a
+stream byte moving at the assertion, the failed trials and the mismatches.
+The last line is ``RESET CROSSING PASS`` or ``RESET CROSSING FAIL``, and the
+target fails unless it is the first. The defaults are 300 trials and seed 1
+(``CROSSING_TRIALS`` and ``CROSSING_SEED``). The check reads flops inside the
+design, so it runs on the RTL only. It is a step of ``make ci``.

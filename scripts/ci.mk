@@ -12,6 +12,7 @@ CI_EARLY     = test -f $(CI_ODB) && $(SIGNOFF) --early $(CI_ODB)
 CI_FLOORPLAN = test -f $(CI_ODB) && openroad -python -no_splash $(ROOT)/scripts/check_floorplan.py --odb $(CI_ODB)
 CI_FAULTS    = bash $(ROOT)/tests/test_check_floorplan.sh
 CI_RESET_X   = $(MAKE) --no-print-directory test-reset-x
+CI_CROSSING  = $(MAKE) --no-print-directory reset-crossing
 CI_SCAN      = test -f $(CI_ODB) && $(MAKE) --no-print-directory test-scan-flush ODB=$(CI_ODB)
 CI_LANE      = $(MAKE) --no-print-directory lane-bench lane-bench-rev2 lane-bench-fault
 CI_PROOFS    = $(MAKE) --no-print-directory proofs
@@ -41,6 +42,8 @@ ci:
 	$(call ci_step,floorplan_faults,CI_FAULTS)
 	$(call ci_step,reset_x,CI_RESET_X)
 	@grep -h '^\(PASS\|FAIL\)' $(CI_OUT)/reset_x.log || true
+	$(call ci_step,reset_crossing,CI_CROSSING)
+	@grep -h '^RESET CROSSING' $(CI_OUT)/reset_crossing.log || true
 	$(call ci_step,scan_flush,CI_SCAN)
 	@grep -h '^\(PASS\|FAIL\)' $(CI_OUT)/scan_flush.log || true
 	$(call ci_step,lane_bench,CI_LANE)

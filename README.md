@@ -250,6 +250,7 @@ ends in SIGNOFF PASS is signed off.
 | `make channels`      | routing demand and supply of each space (floorplan document, Table 5) |
 | `make scan-flush`, `reset-x`, `clock-report`, `eco-provision` | the own checks (Gianyar-EFC own checks) |
 | `make lane-bench`, `lane-bench-rev2`, `lane-bench-fault` | the lane pipeline bench on both revisions, and its planted fault |
+| `make reset-crossing` | one-sided resets on two copies of the RTL, compared at the next edge of each clock |
 | `make proofs`        | equivalence proofs of surviving mutants with SymbiYosys, each with a planted fault |
 | `make eco-src`, `eco-bench`, `eco-lint`, `eco-synth-check` | the second revision's patched sources, bench, lint and first cost |
 | `make signoff-eco`   | the second revision from a clean checkout: the base to GDS, `eco-layout`, the sign-off run of its configuration and the own checks on its database |
