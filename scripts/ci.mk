@@ -13,6 +13,7 @@ CI_FLOORPLAN = test -f $(CI_ODB) && openroad -python -no_splash $(ROOT)/scripts/
 CI_FAULTS    = bash $(ROOT)/tests/test_check_floorplan.sh
 CI_ENDPOINTS = bash $(ROOT)/tests/test_ci_unconstrained.sh
 CI_RESET_X   = $(MAKE) --no-print-directory test-reset-x
+CI_CROSSING  = $(MAKE) --no-print-directory reset-crossing
 CI_SCAN      = test -f $(CI_ODB) && $(MAKE) --no-print-directory test-scan-flush ODB=$(CI_ODB)
 CI_LANE      = $(MAKE) --no-print-directory lane-bench lane-bench-rev2 lane-bench-fault
 CI_PROOFS    = $(MAKE) --no-print-directory proofs
@@ -43,6 +44,8 @@ ci:
 	$(call ci_step,endpoint_faults,CI_ENDPOINTS)
 	$(call ci_step,reset_x,CI_RESET_X)
 	@grep -h '^\(PASS\|FAIL\)' $(CI_OUT)/reset_x.log || true
+	$(call ci_step,reset_crossing,CI_CROSSING)
+	@grep -h '^RESET CROSSING' $(CI_OUT)/reset_crossing.log || true
 	$(call ci_step,scan_flush,CI_SCAN)
 	@grep -h '^\(PASS\|FAIL\)' $(CI_OUT)/scan_flush.log || true
 	$(call ci_step,lane_bench,CI_LANE)
