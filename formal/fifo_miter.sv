@@ -107,8 +107,10 @@ module fifo_miter #(
 
   // core_ready rises no earlier than SWEEP + 1 edges after the core reset
   // and stays high until the next one, as it does after the 512-edge sweep
-  // of the top level. With SWEEP at 8 the flush can end just before the
-  // mutant's write pointer reaches clk_core, and rd_valid then differs.
+  // of the top level. With SWEEP at 8 core_ready reaches clk_dsp one edge
+  // ahead of the read pointer that carries the mutant's write pointer, so
+  // ready differs and the ports follow, first at s_tready. From 7 down the
+  // flush also ends before that pointer reaches clk_core.
   logic [4:0] sweep;
   logic       core_ready;
 
@@ -292,9 +294,11 @@ module fifo_miter #(
       assert (`DESIGN.u_core_state_sync.sync_stage2 == `MUTANT.u_core_state_sync.sync_stage2);
       assert (`DESIGN.u_dsp_state_sync.sync_stage1  == `MUTANT.u_dsp_state_sync.sync_stage1);
       assert (`DESIGN.u_dsp_state_sync.sync_stage2  == `MUTANT.u_dsp_state_sync.sync_stage2);
+      assert (`DESIGN.ready                         == `MUTANT.ready);
       assert (`DESIGN.s_tready                      == `MUTANT.s_tready);
       assert (`DESIGN.in_report                     == `MUTANT.in_report);
       assert (`DESIGN.discard                       == `MUTANT.discard);
+      assert (`DESIGN.core_open                     == `MUTANT.core_open);
     end
   end
 
@@ -323,7 +327,9 @@ module fifo_miter #(
   end
 
   // Progress after a core reset. The core runs one edge after its reset,
-  // and at most two core edges pass for each edge of clk_dsp.
+  // and at most two core edges pass for each edge of clk_dsp. core_open is
+  // cleared only with both sides down, so it can outlast core_ready by one
+  // edge into a core reset alone.
   always_comb begin
     if (settled) begin
       assert (`DESIGN.core_running == (sweep != 5'd0));
@@ -357,6 +363,9 @@ module fifo_miter #(
       if (core_ready) begin
         assert (sweep == 5'(SWEEP));
         assert (core_ticks == 2'd3);
+      end
+      if (`DESIGN.core_open && rst_core_n) begin
+        assert (core_ready);
       end
     end
   end
