@@ -415,11 +415,11 @@ of the edges since the core reset bound how far the offset has travelled
 when ``core_ready`` can rise.
 
 The init sweep is what makes the reset redundant. With ``core_ready``
-allowed from the ninth edge, a bounded check of 30 steps finds ``rd_valid``
-high in the mutant alone at step 27. In that trace the core leaves reset
-first and the DSP reset ends as the core's running state reaches
-``clk_dsp``. The mutant's Gray pointer then reaches ``clk_core`` in the edge
-that ends the flush, so its read pointer stays behind. A copy in which
+allowed from the ninth edge, a bounded check of 36 steps finds
+``s_tready`` differing between the copies at step 32. In that trace
+``core_ready`` reaches ``clk_dsp`` one edge before the read pointer that
+carries the mutant's write pointer, so the two copies' ``ready`` differ.
+From the tenth edge the proof holds. A copy in which
 ``dsp_running`` is not reset, the planted fault, fails at step 5, where its
 ``dsp_down`` falls during the power-up reset. Both checks compare the
 outputs alone. Their results are in Table 8.
@@ -471,17 +471,18 @@ another place. The proof covers ``LINE`` = 7 only, and ``scan_mode`` high
 is not covered.
 
 The checks that ``make proofs`` adds for sections 7.2 and 7.3 gave the
-results in Table 8 in each of two runs, with the times of both. All seven
-checks of ``make proofs`` passed, in 114 s and in 87 s.
+results in Table 8, with the time of each run (two runs of the parser
+checks, one of the FIFO checks). The last run of ``make proofs`` passed all
+seven checks in 98 s.
 
 .. table:: Table 8. Checks of the stream FIFO and parser survivors
 
    ====================  =========================================  ================================  ==========
    Check                 Copy                                       Result                            Time
    ====================  =========================================  ================================  ==========
-   fifo_pointer          ``write_bin`` not reset                    proved, k-induction of depth 4    82 s, 64 s
-   fifo_pointer_short    ``write_bin`` not reset, ``core_ready``    FAIL at step 27 on ``rd_valid``,  3 s, 2 s
-                         from the ninth edge                        bounded check of 30 steps
+   fifo_pointer          ``write_bin`` not reset                    proved, k-induction of depth 4    61 s
+   fifo_pointer_short    ``write_bin`` not reset, ``core_ready``    FAIL at step 32 on ``s_tready``,  12 s
+                         from the ninth edge                        bounded check of 36 steps
    fifo_pointer_fault    ``dsp_running`` not reset                  FAIL at step 5 on ``dsp_down``    < 1 s
    parser_split          ``split_valid`` not reset                  proved, k-induction of depth 12   13 s, 8 s
    parser_split_fault    ``buffer_tail`` not reset                  FAIL at step 23 on ``smp_valid``  5 s, 4 s
