@@ -106,6 +106,10 @@ record beside this file.
                                                                                                  stage: clock 3.451 ns,
                                                                                                  skew 0.436 ns after round 1;
                                                                                                  round 2 stopped (EST-0104)
+   r33   18d4a17  ECO round 1         -0.430    n/a       +0.033  0            0    n/a          mended reset crossings, SRAM
+                                                                                                 inputs at 0.5 ns; met2 0.20;
+                                                                                                 west port-1 SRAM clock pins
+                                                                                                 at 3.97 ns routed (over)
    ====  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
 
 The global route overflow of r02, r03 and r05 is that of a trial global
@@ -196,3 +200,8 @@ r32 is ``make signoff`` on a clean clone with the ECO stage's clock split
 (record ``r32_clock_split.rst``); its ECO round 2 stopped on the split's
 placement estimate (EST-0104), and its figures are the own clock report
 on ECO round 1's database.
+r33 is ``make signoff`` on a clean clone of the mended design (record
+``r33_reset_crossings.rst``); its first start stopped in the global route
+with 120 tracks of overflow and it ran again from the global route at
+commit 18d4a17. Its WNS and hold are sign-off's on the routed database
+before the ECO stage, and the session ended in the ECO stage.

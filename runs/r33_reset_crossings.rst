@@ -1,0 +1,156 @@
+.. ===========================================================================
+.. r33_reset_crossings.rst : mended reset crossings and SRAM input slew, make signoff
+.. ===========================================================================
+
+=====================================================================
+Run r33: mended reset crossings and SRAM input slew, ``make signoff``
+=====================================================================
+
+1 Purpose
+=========
+
+Three causes are mended together and go through one new layout:
+
+* The register handshake and the stream FIFO pointers took D inputs from
+  flops that a reset of one side alone clears asynchronously (commit
+  c6b08ed). The reset crossing check (``make reset-crossing``, test plan,
+  section 8.3) fails on the RTL before the mend and passes after it.
+* The SRAM data and control inputs were held to the design limit of 1.5 ns,
+  not to 0.5 ns. The flow's and sign-off's SRAM views now hold every one of
+  them to 0.5 ns (commit 205a3b3, checked by ``tests/test_sram_views.sh``).
+* CI's unconstrained-endpoint check missed exactly one endpoint (commit
+  35181e7, ``tests/test_ci_unconstrained.sh``).
+
+The run is ``make signoff`` on a clean clone beside the repository with an
+empty build folder, on a machine that took 16 minutes from synthesis to
+the clock tree at 12 threads.
+
+2 Global route
+==============
+
+The first start (commit 35181e7, ``NUM_CORES=12``, 18:47) reached the
+clock tree at 19:03 and stopped in the first global route at 19:07:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met2            242781        104502           43.04%             0 /  1 /  1
+   met3            239276         77561           32.41%             2 /  0 / 45
+   met4            156681         52518           33.52%             0 /  3 / 74
+   Total           864172        321232           37.17%             2 /  4 / 120
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The two-dimensional congestion report names two gcells, both at the
+north-facing dout1 edges of the floorplan document's gcell rule: x = 531
+um at the top of bank 0 (capacity 1, usage 2, ``bank_rdata[2]`` and
+``[3]``) and x = 628 um at the top of bank 4 (capacity 0, usage 1). Trials
+on this start's clock-tree database and on a second clone gave Table 1.
+
+.. table:: Table 1. Trials of the first global route
+
+   =====  ======================================================  ==============  ==========
+   Trial  Change                                                  Overflow        Time
+   =====  ======================================================  ==============  ==========
+   t1     same RTL, SRAM views of commit 97b89ee, from synthesis  0               whole flow
+   p100   100 congestion iterations instead of 30                 moved to the    8 min
+                                                                  band, not gone
+   pA     met2 adjustment 0.20, met4 0.05                         0               1:08 route
+   pB     met4 adjustment 0.05 alone                              120             5 min
+   =====  ======================================================  ==============  ==========
+
+The views change the placement, not the buffer count (774 buffers on 280
+nets at the placement repair against 762 on 282 in t1): timing-driven
+global placement sized 197 din0 drivers to buf_12 (buf_2 and buf_4 in
+t1) and left 32 of the SRAM data drivers in the channels between the
+banks against 8. The extra met2 of trial pA is what removes the
+overflow. Commit 18d4a17 takes the adjustments of pA, and the run started
+again at 20:13 from the global route (``NUM_CORES=14``; make redid nothing
+before it). Its first route and both incremental routes ended with no
+overflow, and the antenna repair's last three passes inserted 358, 144
+and 92 diodes (364, 173 and 96 in run r29). After the route's repair the
+estimate gave setup +0.006 ns and hold +0.056 ns.
+
+3 Detailed route
+================
+
+.. table:: Table 2. Router violations by iteration
+
+   ==========  ==========================================================
+   Iterations  Violations at the end of each
+   ==========  ==========================================================
+   0 to 5      31,747  23,336  22,311  6,918  2,223  1,116
+   6 to 11     638  539  460  353  189  147
+   12 to 18    138  138  133  133  133  10  3
+   then        3, 3, 3, 3, 1 (several), 0
+   ==========  ==========================================================
+
+The iterations from 12 to 16 held 133 violations, all met1 and met2
+shorts and spacing in one spot of the arbiter (x = 950 to 1,100 um, y =
+1,100 to 1,200 um, the 15th iteration's report); the router's later
+iterations cleared them. The antenna check after the route found 71 nets
+over the ratio, and the flow's post-route repair inserted 359 diodes and
+routed again from 3,636 violations to 0. A second repair found 23 nets,
+inserted 175 diodes and routed again from 811 violations to 0. The
+detailed route ran from 20:19 to 22:18 at 14 threads, against 48 minutes
+in run r29 at 10, most of it in the iterations at 133 and at 1.
+
+4 Routed database
+=================
+
+The own clock report on the routed database (``5_3_routed.odb``, each
+corner extracted, before the ECO stage):
+
+.. code-block:: text
+
+   clk_core  ss_100C_1v60  registers         6374   2.841   3.110   3.432   0.591
+   clk_core  ss_100C_1v60  SRAM clk0/clk1      18   3.055   3.354   3.967       -
+   FAIL clk_core insertion ss_100C_1v60: max 3.967 ns over every sink, limit 3.500 ns
+   PASS clk_core skew ss_100C_1v60: 0.591 ns max minus min over registers, limit 0.600 ns
+   PASS clk_core insertion tt_025C_1v80: max 2.266 ns over every sink, limit 3.500 ns
+   PASS clk_core insertion ff_n40C_1v95: max 1.483 ns over every sink, limit 3.500 ns
+   Checks: 17 passed, 1 failed, 0 corner sessions stopped
+
+The registers meet the insertion limit (3.432 ns), but the port-1 clock
+pins of the four west banks arrive at 3.731 (bank 0), 3.745 (bank 2),
+3.967 (bank 4) and 3.855 ns (bank 6); the east ones lie between 3.256 and
+3.373 ns. Each has its own clkbuf_16 feed from the clock tree step. At
+ff_n40C_1v95 the feed of bank 4 (``clk_sram_feed_9``) drives 0.090 pF to
+its pin with a slew of 0.147 ns there, so the feed stands far from the
+pin. The tree step placed it and measured its arrival on placement
+estimates, and no relay was made (``SRAM clock relays: 0``). Whether the
+new placement or the wider met2 of the global route moved these wires
+was not traced.
+
+Sign-off's electrical and slack groups on the same database
+(``signoff run --only electrical,slack`` on a copy of the configuration
+that names ``5_3_routed.odb``) judge the SRAM inputs at 0.5 ns, so the
+views reach sign-off:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed
+         fail slew/func/ss_100C_1v60: 189 pins over
+   FAIL  slack        44 of 45 items passed
+         fail setup/func/ss_100C_1v60: -0.42972 ns; 15 of 17351 endpoints miss
+   figures: period_ns=13.333 setup_slack_ns=-0.42972 hold_slack_ns=0.032714
+
+The ECO stage's first count agrees: setup -0.430 ns, hold +0.033 ns, 189
+slew pins (29 of them SRAM inputs over 0.5 ns, the worst
+``u_probe/u_sram/din0[1]`` at 0.77 ns), 16 capacitance pins and 13
+antenna nets, against run r29's setup -0.508 ns and 475 slew pins. The
+clock split found an SRAM clock pin latest (4.165 ns with late arrivals)
+and split nothing. The first session of ECO round 1 stopped on DRT-1231
+at 22:26, as in runs r29 and r32, and ran again.
+
+5 What was not reached
+======================
+
+The session ended with the second session of ECO round 1 routing. Not
+reached: ECO rounds 1 to 5, the finish and GDS, the whole sign-off run of
+either configuration, the own checks on a final database (only the clock
+report ran, on the routed database), the second revision on this base
+(``make signoff-eco``), both ``--release`` runs and the hand-off views.
+``runs/signoff.csv`` still holds run r28's figures, of the design before
+the mend, so a sign-off run of the mended design needs ``--record``.
+The cause of the late west port-1 SRAM clock pins is not traced beyond
+their feeds' wire.

@@ -10,64 +10,67 @@ clears the results over AXI4-Lite. The block is one flat level,
 `gianyar_efc`, in sky130hd at 75 MHz. Its sign-off timing is therefore the
 flat timing: there is no partition and no timing view between levels.
 
-![Routed design, run r28](runs/img/r28_routed.png)
+![Routed design before the ECO stage, run r33](runs/img/r33_routed.png)
 
 ## Status
 
-Nothing is signed off. The base of record is run r29
-(`runs/r29_clean_signoff.rst`): `make signoff NUM_CORES=10` from a clean
-clone of commit 7480770 beside the repository with an empty build folder,
-every stage to GDS, the sign-off run and the own checks in one command
-(235 minutes). The base's flow files up to the detailed route are the
-same at the last commit; its ECO stage has since gained the clock split
-below, so `make signoff` at the last commit no longer rebuilds run r29's
-ECO stage, and it has not run to its end (run r32 stopped in ECO round
-2 at an earlier commit). Run r29
-reproduces run r28 (`runs/r28_fifth_round.rst`, run r27's database with
-the ECO stage's fifth round by hand, whose `--record` run wrote
-`runs/signoff.csv`):
+Nothing is signed off. The RTL and the SRAM views changed at commits
+c6b08ed and 205a3b3 (below), so the figures of every earlier run describe
+the design before them. The new layout, run r33
+(`runs/r33_reset_crossings.rst`, `make signoff` on a clean clone beside
+the repository with an empty build folder, commit 18d4a17), routed the mended design with no global-route
+overflow and 0 router violations at 22:18, after one start that stopped
+in the global route (below); the session ended in its ECO stage, so it has
+no final database, sign-off run or own checks yet. On its routed database
+before the ECO stage: setup -0.430 ns at ss_100C_1v60 (sign-off's slack
+group, 15 of 17,351 endpoints), hold +0.033 ns, 189 pins over their slew
+limit (29 of them SRAM inputs over 0.5 ns, worst 0.77 ns), all for the ECO
+stage to repair; the own clock report gives the registers 3.432 ns and a
+skew of 0.591 ns at ss, but the west banks' port-1 SRAM clock pins 3.73 to
+3.97 ns, over the 3.5 ns limit (Open, below).
 
-* **SIGNOFF OPEN**, 29 passed, goals open on the die area alone (its
-  pending row); lock and record pass.
-* `--release` (on run r28's database, the same figures): SIGNOFF FAIL,
-  29 passed, the die-area goal alone (40 minutes at `-j 3`).
-* Worst slack, setup/hold: func ss +0.206/+0.210, tt +1.704/+0.113, ff
-  +2.138/+0.051 ns; shift ss +3.867/+0.210, tt +7.014/+0.113, ff
-  +8.227/+0.051 ns. IR drop 0.855% (15.4 mV), power 114.4 mW, no pin over
-  its slew or capacitance limit (worst 1.258 ns at ss, run r28), DRC,
-  LVS, antenna and clocks pass.
-* Own checks (5 passed, 1 failed): scan flush, four-state reset,
-  floorplan and ECO provision pass. The clock report fails one figure:
-  clk_core insertion 3.500 ns at ss_100C_1v60 against 3.5 ns, over by
-  less than its last digit (pending row `clock_insertion_ss`, cause
-  below); skew 0.554 ns at ss (0.331 tt, 0.209 ff) and insertion at tt
-  (1.955 ns) and ff (1.276 ns) pass; clk_axi 0.364 ns before clk_core.
+The mended causes:
 
-The second revision of record is run r30 (`runs/r30_rev2_on_r28.rst`),
-made on run r28's database by `make eco-layout` at commit 2792092: 55
-cells added besides 154 antenna diodes (limit 80), 0 moved (limit 400),
-equal to the patched netlist at 12,517 endpoints; `signoff run
-signoff/gianyar_efc_eco.toml --record`: **SIGNOFF OPEN**, 29 passed, the
-die area alone; setup +0.184 ns at ss, hold +0.050 ns at ff; `--release`
-SIGNOFF FAIL, 30 passed, the die area alone.
-`make signoff-eco NUM_CORES=5` on run r29's clone at commit 02ced71
-(run r31, `runs/r31_clean_signoff_eco.rst`, 79 minutes) made the same
-revision from the clean checkout's base (55 cells, 154 diodes, equal at
-12,517 endpoints): **SIGNOFF OPEN**, 30 passed (record within 2% of run
-r30), the die area alone; own checks 4 passed, 1 failed: the clock
-report gives clk_core 3.507 ns at ss_100C_1v60 with the eight new flops
-(skew 0.555 ns).
+* The register handshake and the stream FIFO pointers took D inputs from
+  flops that a reset of one side alone clears asynchronously, so such a
+  reset inside their setup window could mix an access or a pointer. Their
+  flops now take inputs only from registers of their own reset domain
+  (design specification, section 3), and a reply of the core waits two
+  edges in the handshake. `make reset-crossing` runs each reset alone on
+  two copies of the RTL and compares the handshake and FIFO flops at the
+  next edge of each clock: on the RTL before commit c6b08ed it fails
+  (seed 1: 33, 68 and 1,931 mismatches for rst_axi_n, rst_core_n and
+  rst_dsp_n alone), after it 0 of 300 trials fail for seeds 1 to 3.
+* The SRAM data and control inputs were held to the design limit of
+  1.5 ns, because the views deleted the kit's 0.04 ns and OpenSTA takes
+  `set_max_transition` on designs, ports and clocks only. The views of
+  the flow and of sign-off (`[[macro]] lib`) now hold every one to 0.5 ns,
+  and `tests/test_sram_views.sh` shows the timer reporting all 89 of them
+  at 0.60 ns (0 with the views before).
+* CI's unconstrained-endpoint check missed "There is 1 unconstrained
+  endpoint."; `tests/test_ci_unconstrained.sh` fails on the old pattern
+  and passes on the new one.
 
-Run r15 (`runs/r13_pin_buffers.rst`, stages on commits 6e1ec1a to
-edec3c7) was the base before: SIGNOFF OPEN on the die area alone, with
-its own clock report failing (4.076 ns insertion, 1.270 ns skew at ss).
-Runs r25 to r27 are the steps between (`runs/runs.rst`). The table gives
-run r28's figures.
+The last complete base is run r29 (`runs/r29_clean_signoff.rst`,
+`make signoff NUM_CORES=10` on a clean clone of commit 7480770, 235
+minutes), on the RTL and views before those commits: **SIGNOFF OPEN**, 29
+passed, goals open on the die area alone; `--release` on run r28's
+database (the same figures) SIGNOFF FAIL on the die area alone. Own
+checks 5 passed, 1 failed (clk_core insertion 3.500 ns at ss_100C_1v60
+against 3.5 ns). The second revision on that base is runs r30 and r31
+(`runs/r30_rev2_on_r28.rst`, `runs/r31_clean_signoff_eco.rst`):
+SIGNOFF OPEN on the die area alone, 55 cells added besides 154 antenna
+diodes (limit 80), 0 moved (limit 400), equal to the patched netlist at
+12,517 endpoints; its own clock report gives 3.507 ns. The table gives
+run r28's figures, of that earlier design. Setup and hold figures at
+ss_100C_1v60 and ff_n40C_1v95 are estimates wherever a path starts or
+ends at an SRAM, because the SRAMs have a typical view only, which stands
+in there with a 10% derate (0.90 early, 1.10 late) on their cell delays.
 
 | Target (customer's requirements)                    | Measured                                                   | Source                 |
 |-----------------------------------------------------|------------------------------------------------------------|------------------------|
-| Core clock 75 MHz at ss_100C_1v60 with 5% OCV       | setup slack +0.206 ns (func), +3.867 ns (shift): passes     | r28 sign-off `slack`   |
-| Hold met at every corner                            | hold slack +0.051 ns at ff_n40C_1v95, +0.113 ns at tt, +0.210 ns at ss, both modes | r28 sign-off `slack` |
+| Core clock 75 MHz at ss_100C_1v60 with 5% OCV       | setup slack +0.206 ns (func), +3.867 ns (shift), estimates (SRAM typical view, 10% derate): passes | r28 sign-off `slack`   |
+| Hold met at every corner                            | hold slack +0.051 ns at ff_n40C_1v95, +0.113 ns at tt, +0.210 ns at ss, both modes; ss and ff estimates (SRAM typical view, 10% derate) | r28 sign-off `slack` |
 | Uncertainty 0.4 ns setup, 50 ps hold                | in both SDCs; `sdc` passes                                 | r28 sign-off           |
 | DSP clock 52.992 MHz, asynchronous                  | `crossings`, `constrained` and `exceptions` pass           | r28 sign-off           |
 | AXI4-Lite clock = core / 2, synchronous             | clk_axi mean 0.364 ns before clk_core's at ss (0.192 tt, 0.119 ff), limit 0.6 ns | r28 own clock report   |
@@ -81,48 +84,57 @@ run r28's figures.
 | Signals on met1 to met4, grid on met4 and met5      | router violations 0; `routing` passes                      | r28 sign-off           |
 | DRC and LVS                                         | DRC 0 (kit deck); LVS passes, SRAMs as the kit's black boxes | r28 sign-off          |
 | Antennas                                            | no net over the ratio: passes                              | r28 sign-off `antenna` |
-| Slew, capacitance, port buffers                     | no pin over at any corner (worst slew 1.258 ns at ss); port buffers pass | r28 sign-off `electrical` |
+| Slew, capacitance, port buffers                     | no pin over at any corner (worst slew 1.258 ns at ss, on `u_probe/u_sram/addr0[2]`, then held to 1.5 ns; SRAM inputs are held to 0.5 ns from commit 205a3b3, not yet signed off); port buffers pass | r28 sign-off `electrical` |
 | Static IR drop at most 3% per rail                  | 0.848% on VDD, 0.855% on VSS (15.4 mV) at 114.4 mW, fed at every met5 strap | r28 sign-off `ir` |
-| Sustained rate, 8000 pair updates per kcycle        | 8000 (round change gap 3 cycles)                           | bench, workload run    |
+| Sustained rate, 8000 pair updates per kcycle        | 8000 (round change gap 3 cycles)                           | bench workload run, `make ci` at 18d4a17 |
 | About 34,000 cells (ceiling 68,000)                 | 49,228 synthesized; `size` passes                          | r28 sign-off           |
 | Functional ECO                                      | second revision by ECO on r28 (run r30): proved equal to the patched RTL's netlist; 55 cells added (goal 80) and 0 moved (goal 400), 209 with the 154 antenna diodes; SIGNOFF OPEN on the die area alone | r30 sign-off, `eco-check`, `eco-report` |
 
 
-Closed: the RTL (frozen, below), the bench, gate simulation, equivalence,
-crossings, structure, routing, macros, placement, the power grid, power,
-timing in both modes at all three corners, the clocks check, electrical,
-antennas, DRC, LVS and IR drop (runs r28 and r29; the second revision,
-run r30); the own checks on run r29's final database except the clock
-report's insertion figure at ss (scan flush of all 10 chains, four-state
-reset, floorplan, ECO provision, clock skew at every corner, insertion at
-tt and ff). The 18 SRAM clock pins' slew at tt_025C_1v80, read on run
-r28's extraction, lies between 69 and 115 ps (the relayed pins 69 and
-78 ps). The hand-off views build and read back with every item passing
-on run r28 (`VARIANT=base`, Liberty within 3 ps of the block's timing)
-and run r30 (`VARIANT=rev2`, within 2 ps).
+Closed on the mended RTL: the bench (11 runs), the second revision's
+bench on its patched sources (14 runs, `make eco-bench`), coverage,
+mutants, the reset crossing check, four-state reset, the lane bench, the
+proofs and CI's placement checks (`make ci`, below). Closed on the earlier
+design only (runs r28 and r29; the second revision, run r30): gate
+simulation, equivalence, crossings, structure, routing, macros,
+placement, the power grid, power, timing in both modes at all three
+corners, the clocks check, electrical, antennas, DRC, LVS and IR drop;
+the own checks on run r29's final database except the clock report's
+insertion figure at ss; the hand-off views of runs r28 and r30. None of
+these has run on the mended design beyond the stage that run r33 reached.
 
-`make ci` on a clean clone of commit e839bf1 with an empty HOME
-(`NUM_CORES=2`) gave 9 passed, 0 failed in 51 minutes on this machine;
-the later commits change the ECO stage (`flow/eco.tcl`, which `make ci`
-does not run), records and documents only. It
+`make ci` on a clean clone of commit 18d4a17 with an empty HOME
+(`NUM_CORES=2`, beside run r33) gave 11 passed, 0 failed in 35 minutes;
+the sign-off draw's survivors are the five of the test plan (section 7),
+the sustained rate 8000 pair updates per kcycle with a round change gap of
+3 cycles. Commit c02cc2a adds the step `sram_views`, run alone (2 passed);
+the later commits change documents and run records only. `make ci`
 includes `make proofs` (7 checks): k-induction proofs by SymbiYosys that
 three surviving mutants do not change the block's behaviour at the ports,
 each beside a planted fault that the same setup is seen to find (test
 plan, sections 7.1 to 7.3).
 
-Changes of this base against run r25's: relays for the SRAM clock pins
-out of reach (commit 89c2cac; the east port-1 pins of banks 1 and 3 at
-3.014 and 3.054 ns at ss in run r28), a buf_8 after a driver left over
-its limit at its largest size from ECO round 2 (commit 0b7830e, run r26),
-and ECO round 5, which moves a chain of buffers onto its way (commit
-c97fa1f, run r28).
-
 Open, in `signoff/pending` or below:
+
+* The mended design is not signed off: run r33 has no final database.
+  Its routed database misses the insertion limit at the port-1 clock
+  pins of the four west banks (3.731, 3.745, 3.967 and 3.855 ns at ss,
+  the east ones 3.256 to 3.373 ns). Each pin has its own clkbuf_16 feed
+  from the clock tree step, placed and measured on placement estimates;
+  bank 4's feed drives 0.090 pF of wire to its pin. The ECO stage's clock
+  split stops when an SRAM pin is the latest sink, so it leaves them.
+  Whether the new placement or the global route's wider met2 lengthened
+  these wires is not traced.
+* The global route's met2 and met4 adjustments went from 0.30 and 0.10
+  to 0.20 and 0.05 (commit 18d4a17), which removed run r33's 120 tracks
+  of overflow at the dout1 edges (trial pA; met4 alone left all 120). The
+  detailed route then took two hours at 14 threads against 48 minutes in
+  run r29, holding 133 met1 shorts in the arbiter for five iterations.
 
 * Die 3.844 mm2 against the specification's 3.62 mm2, and utilization
   35.6% against 44%. Three arrangements and six changes at 3.62 mm2 left
   4,706 to 25,068 tracks of trial overflow (run r05).
-* clk_core insertion 3.500 ns at ss_100C_1v60 in runs r28 and r29, over the 3.5 ns
+* clk_core insertion 3.500 ns at ss_100C_1v60 in runs r28 and r29 (earlier design), over the 3.5 ns
   limit by less than the report's last digit. Traced on run r28's
   extraction: the 2.1 mm trunk net `clk_core_tap`, routed without a
   non-default rule after the first global route, carries 0.397 pF
@@ -162,18 +174,33 @@ Open, in `signoff/pending` or below:
   r15 (tie cells unlocked, clock-pin slew rule 0.225 ns at ss).
 * The ECO stage's padding command warns (STA-0349) on some new cells'
   escaped names, which then get no padding.
-* Four mutants of the top-level bench survive in sign-off's draw (test
-  plan, section 7); three are proved redundant by `make proofs`, the
-  header verdict survivor is allowed by the specification (section 7.4).
-* The cell count is 49,228 against the 34,000 estimate (parsers 43%).
+* Five mutants of the top-level bench survive in sign-off's draw at
+  commit 18d4a17 (test plan, section 7): three are proved redundant by
+  `make proofs`, the header verdict survivor is allowed by the
+  specification (section 7.4), and `|busy` stuck at 0 in the opening
+  condition of efc_round_ctrl has the argument of section 7 but no proof
+  of the project's own.
+* The cell count is 49,640 synthesized in run r33 against the 34,000
+  estimate (49,228 before commit c6b08ed; parsers 43%).
+* The reset crossing check compares two copies of the RTL at zero delay:
+  it cannot show metastability, sees only the flops it lists at the first
+  edge of each clock, and its traffic runs no rounds. The FIFO never held
+  more than one byte in its trials, so the read pointer's one-code bound
+  is argued (design specification, section 3), not exercised.
+* The parser's pop still stops with a core reset at once, so the FIFO's
+  binary read pointer can be left mixed for the flush to rebase; only the
+  Gray copy that crosses is bounded to one code.
 
 ## Release 1.0
 
-Release 1.0 is not signed off: no revision ends a sign-off run in SIGNOFF
-PASS, and the `--release` runs of both fail on the die area alone. Both
-revisions now stand on one base, run r28's layout, which `make signoff`
-at commit 7480770 reproduces from a clean checkout (run r29). The release commit is the
-last commit of this README; the figures come from the runs named below.
+Release 1.0 is not signed off. The mended design (commits c6b08ed to
+c02cc2a) has no final database yet: run r33 (`runs/r33_reset_crossings.rst`) routed it and was in its ECO
+stage when the session ended. The second
+revision has not been laid out on it; its patches apply to the mended RTL
+and its bench passes (`make eco-bench`, 14 runs). Every flow script and
+patch stays in use on the new layout, so none is set aside. The table
+gives the runs of the earlier design, whose `--release` runs fail on the
+die area alone.
 
 | Revision | Database                                  | Whole sign-off run                      | `--release` run |
 |----------|-------------------------------------------|-----------------------------------------|-----------------|
@@ -194,18 +221,15 @@ notes, section 9). Both were built from runs r28 and r30 and read back
 with every check passing (Liberty within 3 ps and 2 ps of the block's
 timing).
 
-What stays open, with its figure and cause, is listed under Status: the
-die area (3.844 mm2 against 3.62 mm2, no arrangement routed at the
-limit), the clk_core insertion delay of the base's tree at ss_100C_1v60
-(3.500 ns against 3.5 ns in runs r28 and r29; the ECO stage's clock split
-gave 3.451 ns after ECO round 1 of run r32, whose round 2 stopped), and the ECO's antenna diodes if they count as cells. A release on
-the split's base wants a whole `make signoff` at commit 30e17f0 or later, `make signoff-eco` on it and
-both `--release` runs again.
+What stays open, with its figure and cause, is listed under Status. A
+release wants run r33 to its end, `make signoff-eco` on it, both
+`--release` runs and the hand-off views of both revisions again.
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit c8e3023 (the lanes' read-back chain), the last
-change to `rtl/`. The second revision's changes stand apart as patches in
+The RTL was frozen at commit c8e3023 (the lanes' read-back chain). Commit
+c6b08ed, the last change to `rtl/`, mends the reset crossings of the
+register handshake and the stream FIFOs. The second revision's changes stand apart as patches in
 `eco/` (`make eco-src` applies them to a copy).
 
 The outline is the central arrangement of the floorplan document: two
