@@ -86,7 +86,7 @@ in there with a 10% derate (0.90 early, 1.10 late) on their cell delays.
 | Antennas                                            | no net over the ratio: passes                              | r28 sign-off `antenna` |
 | Slew, capacitance, port buffers                     | no pin over at any corner (worst slew 1.258 ns at ss, on `u_probe/u_sram/addr0[2]`, then held to 1.5 ns; SRAM inputs are held to 0.5 ns from commit 205a3b3, not yet signed off); port buffers pass | r28 sign-off `electrical` |
 | Static IR drop at most 3% per rail                  | 0.848% on VDD, 0.855% on VSS (15.4 mV) at 114.4 mW, fed at every met5 strap | r28 sign-off `ir` |
-| Sustained rate, 8000 pair updates per kcycle        | 8000 (round change gap 3 cycles)                           | bench workload run, `make ci` at 18d4a17 |
+| Sustained rate, 8000 pair updates per kcycle        | 8000 (round change gap 3 cycles)                           | bench workload run, `make ci` at 2352b3f |
 | About 34,000 cells (ceiling 68,000)                 | 49,228 synthesized; `size` passes                          | r28 sign-off           |
 | Functional ECO                                      | second revision by ECO on r28 (run r30): proved equal to the patched RTL's netlist; 55 cells added (goal 80) and 0 moved (goal 400), 209 with the 154 antenna diodes; SIGNOFF OPEN on the die area alone | r30 sign-off, `eco-check`, `eco-report` |
 
@@ -103,12 +103,12 @@ the own checks on run r29's final database except the clock report's
 insertion figure at ss; the hand-off views of runs r28 and r30. None of
 these has run on the mended design beyond the stage that run r33 reached.
 
-`make ci` on a clean clone of commit 18d4a17 with an empty HOME
-(`NUM_CORES=2`, beside run r33) gave 11 passed, 0 failed in 35 minutes;
-the sign-off draw's survivors are the five of the test plan (section 7),
-the sustained rate 8000 pair updates per kcycle with a round change gap of
-3 cycles. Commit c02cc2a adds the step `sram_views`, run alone (2 passed);
-the later commits change documents and run records only. `make ci`
+`make ci` on a clean clone of commit 2352b3f with an empty HOME
+(`NUM_CORES=2`, beside run r33) gave 12 passed, 0 failed in 32 minutes
+(11 of 11 at commit 18d4a17); the sign-off draw's survivors are the five
+of the test plan (section 7), the sustained rate 8000 pair updates per
+kcycle with a round change gap of 3 cycles. The later commits change
+documents and run records only. `make ci`
 includes `make proofs` (7 checks): k-induction proofs by SymbiYosys that
 three surviving mutants do not change the block's behaviour at the ports,
 each beside a planted fault that the same setup is seen to find (test
