@@ -145,8 +145,11 @@ at 22:26, as in runs r29 and r32, and ran again.
 5 What was not reached
 ======================
 
-The session ended with the second session of ECO round 1 routing. Not
-reached: ECO rounds 1 to 5, the finish and GDS, the whole sign-off run of
+ECO round 1's second session repaired on the placement estimate to setup
++0.266 ns, hold +0.051 ns, 42 slew pins and 4 capacitance pins, with 151
+cells new, resized or moved and 9,337 nets to route again. Its detailed
+route had gone from 7,388 to 244 violations by 23:17, when the session
+ended. Not reached: ECO rounds 1 to 5, the finish and GDS, the whole sign-off run of
 either configuration, the own checks on a final database (only the clock
 report ran, on the routed database), the second revision on this base
 (``make signoff-eco``), both ``--release`` runs and the hand-off views.
