@@ -117,9 +117,38 @@ pins of the four west banks arrive at 3.731 (bank 0), 3.745 (bank 2),
 ff_n40C_1v95 the feed of bank 4 (``clk_sram_feed_9``) drives 0.090 pF to
 its pin with a slew of 0.147 ns there, so the feed stands far from the
 pin. The tree step placed it and measured its arrival on placement
-estimates, and no relay was made (``SRAM clock relays: 0``). Whether the
-new placement or the wider met2 of the global route moved these wires
-was not traced.
+estimates, and no relay was made (``SRAM clock relays: 0``).
+
+The routed wires of each SRAM clock pin's drivers (an odb script on
+``5_3_routed.odb``, run after the session's start; Table 3) show where
+the time goes. The four late pins are the only ones whose feeds hang on
+the tree builder's macro tree (``clk_core_tap``): two of its leaves,
+``clkbuf_leaf_29`` (banks 0 and 2) and ``clkbuf_leaf_30`` (banks 4 and 6),
+stand at the west edge below ``clknet_2_0__leaf_clk_core_tap``, a net of
+2,163 um with 11 pins besides its driver. That is five clock buffers from the tap to the
+pin, against four on the register tree, which feeds the other 14 pins.
+In the ff_n40C_1v95 path reports through the port-1 clock pins, bank 4's
+feed input (macro tree) is reached at 1.237 ns and bank 5's (register
+tree) at 1.001 ns; the extra stage is ``clkbuf_leaf_30`` (0.287 ns). The feed wires are short except bank 4's, 512 um, 424 um of
+it on met2 (HPWL 428 um, against the tree step's rule of 250 um from the
+pin), whose RC is small beside a stage. So the cause is the feed's choice
+of tap, made on placement estimates that put the macro tree's leaves
+near the registers' mean; why the estimate of that tree fell short by
+about 0.5 ns at ss was not traced further, and neither the new placement
+nor the met2 adjustment was tried apart.
+
+.. table:: Table 3. Drivers of the west port-1 SRAM clock pins, routed
+
+   ==============================  ======  ========  =======================
+   Net (driver clkbuf_16)          Pins    Wire, um  Layers
+   ==============================  ======  ========  =======================
+   clk_core_tap                    2       2,083     met3 994, met4 1,076
+   clknet_0_clk_core_tap           2       632
+   clknet_1_0_0_clk_core_tap       21      808
+   clknet_2_0__leaf_clk_core_tap   11      2,163     met3 1,701, met4 438
+   clknet_leaf_30_clk_core_tap     2       1,035     met4 903, met3 127
+   clk_sram_feed_net_9 (bank 4)    1       512       met2 424, met1 46
+   ==============================  ======  ========  =======================
 
 Sign-off's electrical and slack groups on the same database
 (``signoff run --only electrical,slack`` on a copy of the configuration
@@ -155,5 +184,57 @@ report ran, on the routed database), the second revision on this base
 (``make signoff-eco``), both ``--release`` runs and the hand-off views.
 ``runs/signoff.csv`` still holds run r28's figures, of the design before
 the mend, so a sign-off run of the mended design needs ``--record``.
-The cause of the late west port-1 SRAM clock pins is not traced beyond
-their feeds' wire.
+The late west port-1 SRAM clock pins are traced to their feeds' tap on
+the macro tree (section 4), not mended.
+
+6 Trial r33a: relays for the late fed SRAM clock pins
+=====================================================
+
+The clock tree step's relay (a clkbuf_16 at the driver of an inner tree
+net within 1,400 um, driving the long wire to a feed 250 um from the pin)
+serves only pins that found no tree net within the feed's reach of
+1,000 um. The four west port-1 pins did find one, the macro tree's
+leaves, and after the step's four rounds they stayed late with no
+warning. Trial r33a (``runs/r33a_sram_relay.patch`` on ``flow/cts.tcl``
+of commit 18d4a17, a second clone whose build held copies of run r33's
+results up to the placement, so that only the clock tree step ran, at 8
+threads) relays also a fed pin that stays more than 0.60 ns after the
+free registers' mean, with the relay and feed first estimated at 1.30 ns,
+and takes a relay back unless the pin arrives at least 0.05 ns earlier.
+Two earlier forms of the trial relayed every fed pin more than 0.10 ns
+(and then 0.25 ns) after the mean at a first estimate of 0.85 ns: 12
+relays from level-4 nets made the west pins 0.2 to 0.3 ns earlier but the
+east ones later (placement estimate); the second relayed ten pins from
+level-1 and level-2 nets and then stopped on a Tcl error (invalid
+command name "NULL"), which was not traced; the form above reads the
+arrival after the relays as a pin property.
+
+Arrivals at ss_100C_1v60 with the SDC's derates (``runs/probes``;
+``sram_clock_estimate.tcl`` on ``4_cts.odb`` with the placement estimate,
+``sram_clock_grt.tcl`` after a first global route on the same database
+with the flow's layer adjustments; the committed probes differ from those
+run only in their headers and paths):
+
+.. table:: Table 4. West port-1 SRAM clock pins, run r33 and trial r33a
+
+   ====================  ==========  ==========  ==========  ==========  ==============
+   Database, estimate    Bank 0      Bank 2      Bank 4      Bank 6      Latest register
+   ====================  ==========  ==========  ==========  ==========  ==============
+   r33, placement        4.161       4.167       4.286       4.192
+   r33, global route     3.939       3.942       4.026       3.926       3.464
+   r33a, placement       3.071       3.056       3.196       3.212
+   r33a, global route    2.926       2.923       3.546       3.128       3.467
+   r33, routed (own)     3.731       3.745       3.967       3.855       3.432
+   ====================  ==========  ==========  ==========  ==========  ==============
+
+The trial relays the four west pins from ``clknet_1_0_0_clk_core_tap``
+(banks 0 and 2) and ``clknet_1_1_0_clk_core_tap`` (banks 4 and 6) and
+leaves the other 14 pins as they were. After the global route bank 4's
+pin is still 0.08 ns after the latest register, and the global route
+leaves three gcells with one track of overflow each (the flow's global
+route stops on any): at the top edge of bank 0 (x = 276 um, y = 476 um,
+``bank_rdata[19]``), at bank 6's dout1 edge (x = 628 um, y = 1,387 um)
+and near the die's top edge (x = 497 um, y = 1,849 um); run r33's
+database gave none in the same probe. Setup before the route's repair:
+-1.26 ns against -1.04 ns. The relay is therefore not in the flow; its
+wires must keep off the dout1 edges before a whole run can take it.
