@@ -200,11 +200,26 @@ ECO_ROUNDS ?= 5
 # (DRT-1231) lists the pin in EFC_NO_ACCESS and is run again, at most four
 # times a round; each later session routes again the nets around the
 # pins listed (flow/eco_drt.tcl).
+#
+# A round can take over two hours on this design, so a stage that was
+# stopped keeps its finished rounds: 5_4_eco_rounds.sum holds the stage's
+# input stamp, and while it equals eco.sum, a round whose database and
+# log (eco_round_N.log, copied after the database is written) exist is
+# not run again. Any change of the inputs starts at round 1.
 $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.sum | $(RESULTS)/5_3_routed.odb
-	@rm -f $(RESULTS)/5_4_eco_*.odb $(RESULTS)/5_4_eco_no_access.txt $(LOGS)/eco_round_*.log
+	@if ! cmp -s $(STAMPS)/eco.sum $(RESULTS)/5_4_eco_rounds.sum; then \
+	  rm -f $(RESULTS)/5_4_eco_*.odb $(RESULTS)/5_4_eco_no_access.txt $(LOGS)/eco_round_*.log; \
+	  cp $(STAMPS)/eco.sum $(RESULTS)/5_4_eco_rounds.sum; \
+	fi
 	@input=5_3_routed; \
 	export EFC_NO_ACCESS=$(RESULTS)/5_4_eco_no_access.txt; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  if [ -f $(RESULTS)/5_4_eco_$$round.odb ] && [ -f $(LOGS)/eco_round_$$round.log ]; then \
+	    echo "ECO round $$round: kept from an earlier session (eco_round_$$round.log)"; \
+	    input=5_4_eco_$$round; \
+	    if grep -q '^ECO: clean' $(LOGS)/eco_round_$$round.log; then break; fi; \
+	    continue; \
+	  fi; \
 	  export EFC_ECO_ROUND=$$round EFC_ECO_IN=$$input EFC_ECO_OUT=5_4_eco_$$round; \
 	  $(call ORFS_RUN,eco_spef) || exit 1; \
 	  for session in 1 2 3 4; do \
