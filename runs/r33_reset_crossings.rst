@@ -238,3 +238,25 @@ and near the die's top edge (x = 497 um, y = 1,849 um); run r33's
 database gave none in the same probe. Setup before the route's repair:
 -1.26 ns against -1.04 ns. The relay is therefore not in the flow; its
 wires must keep off the dout1 edges before a whole run can take it.
+
+7 Router time: clock cells packed at their tap drivers
+======================================================
+
+The detailed route's 133 violations of iterations 12 to 16 (section 3)
+stood in one spot of the arbiter. A count of placed standard-cell area in
+50 um windows of the routed database (``runs/probes/cell_density.py``,
+fill, taps and diodes left out) finds that spot the densest of the core:
+85.9% at x = 1,010 to 1,060 um, y = 1,111 to 1,161 um, then 81.0% and
+79.3% at y = 1,411 to 1,461 um; the next windows hold 72 to 77%. The first
+holds 83 arbiter cells and 33 clock cells of the clock tree step
+(``runs/probes/clock_cells_in_window.py``): 9 gate copies (sdlclkp_4),
+18 of their repeaters (clkbuf_16), 5 gate feeds (clkbuf_8) and one tree
+buffer, about 720 um2 of its 2,500 um2; the window at y = 1,411 um holds
+11 copies and 22 repeaters. The tree step moves each gate copy to the
+driver of its tap net and puts its repeater beside it (``flow/cts.tcl``,
+gated branches), so the copies and repeaters of one tap stack up around
+one buffer. The sign-off tool's notes on closing (section "sky130hd at
+size") give a final 68% as routed clean on met1 to met4 and 74% as not;
+these windows lie above both. Spreading
+the copies and repeaters (padding around them, or a place part of the
+way towards their leaves) is not tried.
