@@ -257,6 +257,19 @@ driver of its tap net and puts its repeater beside it (``flow/cts.tcl``,
 gated branches), so the copies and repeaters of one tap stack up around
 one buffer. The sign-off tool's notes on closing (section "sky130hd at
 size") give a final 68% as routed clean on met1 to met4 and 74% as not;
-these windows lie above both. Spreading
-the copies and repeaters (padding around them, or a place part of the
-way towards their leaves) is not tried.
+these windows lie above both.
+
+Trial r33b (``runs/r33b_clock_padding.patch``, the clock tree step alone
+on copies of run r33's placement, 8 threads, as trial r33a) pads the
+copies, repeaters and feeds by four sites on either side at the step's
+legalisation. On the clock tree database the densest window falls from
+91.0% (run r33's ``4_cts.odb``) to 80.4%, and the next ones stay at 77 to
+79%. The first global route (``runs/probes/sram_clock_grt.tcl``) then
+leaves three gcells with one track of overflow each at x = 952 to 973 um,
+y = 1,442 to 1,463 um, in the second dense spot, where run r33's database
+gave none; setup before the route's repair -1.02 ns against -1.04 ns, the
+latest register 3.490 ns against 3.464 ns. So the padding moves the
+crowding rather than removing it, and is not in the flow: the central
+band has little to spare around the taps of the register tree, and a
+lasting cure needs the taps' copies spread over more of the band or
+fewer copies at each tap, which is not tried.
