@@ -110,6 +110,12 @@ record beside this file.
                                                                                                  inputs at 0.5 ns; met2 0.20;
                                                                                                  west port-1 SRAM clock pins
                                                                                                  at 3.97 ns routed (over)
+   r33a  18d4a17  trial global route  n/a       n/a       n/a     3            n/a  n/a          relays for late fed SRAM
+                                                                                                 clock pins: 2.92 to 3.55 ns;
+                                                                                                 overflow, not taken
+   r33b  18d4a17  trial global route  n/a       n/a       n/a     3            n/a  n/a          padding of gate copies:
+                                                                                                 densest window 91% to 80%;
+                                                                                                 overflow, not taken
    ====  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
 
 The global route overflow of r02, r03 and r05 is that of a trial global
@@ -205,3 +211,9 @@ r33 is ``make signoff`` on a clean clone of the mended design (record
 with 120 tracks of overflow and it ran again from the global route at
 commit 18d4a17. Its WNS and hold are sign-off's on the routed database
 before the ECO stage, and the session ended in the ECO stage.
+r33a and r33b are trials of the clock tree step on copies of r33's
+placement (patches ``r33a_sram_relay.patch`` and
+``r33b_clock_padding.patch`` on commit 18d4a17, record
+``r33_reset_crossings.rst``, sections 6 and 7), judged after a first
+global route that allows overflow; their overflow column counts gcells
+with one track over.
