@@ -21,9 +21,9 @@ Three causes are mended together and go through one new layout:
 * CI's unconstrained-endpoint check missed exactly one endpoint (commit
   35181e7, ``tests/test_ci_unconstrained.sh``).
 
-The run is ``make signoff`` on a clean clone beside the repository with an
-empty build folder, on a machine that took 16 minutes from synthesis to
-the clock tree at 12 threads.
+The run is ``make signoff`` on a clean clone in the build cache (not
+beside the repository) with an empty build folder, on a machine that took
+16 minutes from synthesis to the clock tree at 12 threads.
 
 2 Global route
 ==============

@@ -17,11 +17,14 @@ flat timing: there is no partition and no timing view between levels.
 Nothing is signed off. The RTL and the SRAM views changed at commits
 c6b08ed and 205a3b3 (below), so the figures of every earlier run describe
 the design before them. The new layout, run r33
-(`runs/r33_reset_crossings.rst`, `make signoff` on a clean clone beside
-the repository with an empty build folder, commit 18d4a17), routed the mended design with no global-route
-overflow and 0 router violations at 22:18, after one start that stopped
-in the global route (below); the session ended in its ECO stage, so it has
-no final database, sign-off run or own checks yet. On its routed database
+(`runs/r33_reset_crossings.rst`, `make signoff` on a clean clone of
+commit 18d4a17 in the build cache with an empty build folder), routed the
+mended design with no global-route overflow and 0 router violations,
+after one start that stopped in the global route (below). Its ECO stage
+has not ended: ECO round 1 ran twice, in two sessions, and each time its
+detailed route was still over 190 violations when the session ended
+(this session: 197 violations after the 20th iteration at 02:28, run started again at 23:42), so the run has no final database, sign-off run or own
+checks yet. On its routed database
 before the ECO stage: setup -0.430 ns at ss_100C_1v60 (sign-off's slack
 group, 15 of 17,351 endpoints), hold +0.033 ns, 189 pins over their slew
 limit (29 of them SRAM inputs over 0.5 ns, worst 0.77 ns), all for the ECO
@@ -119,12 +122,32 @@ Open, in `signoff/pending` or below:
 * The mended design is not signed off: run r33 has no final database.
   Its routed database misses the insertion limit at the port-1 clock
   pins of the four west banks (3.731, 3.745, 3.967 and 3.855 ns at ss,
-  the east ones 3.256 to 3.373 ns). Each pin has its own clkbuf_16 feed
-  from the clock tree step, placed and measured on placement estimates;
-  bank 4's feed drives 0.090 pF of wire to its pin. The ECO stage's clock
-  split stops when an SRAM pin is the latest sink, so it leaves them.
-  Whether the new placement or the global route's wider met2 lengthened
-  these wires is not traced.
+  the east ones 3.256 to 3.373 ns). Traced (record of run r33, section
+  4): their feeds hang on two leaves of the tree builder's macro tree,
+  one buffer stage deeper than the register tree that feeds the other
+  14 pins, and they are late already on the clock tree step's placement
+  estimate (4.16 to 4.29 ns with the SDC's derates), so neither the
+  route nor the met2 adjustment made them late. The step's relay serves
+  only pins with no tree net within reach, so these four kept their late
+  feeds with no warning. Trial r33a (`runs/r33a_sram_relay.patch`, not
+  in the flow) relays them from level-1 nets: 2.92 to 3.55 ns after a
+  first global route, but with three gcells of one-track overflow, on
+  which the flow's global route stops. The ECO stage's clock split stops
+  when an SRAM pin is the latest sink, so it leaves them.
+* Detailed routing is slow on this design: 2 hours at 14 threads for
+  the base route of run r33 and over 2.5 hours for each session of its
+  ECO round 1 (9,337 nets routed again), with single router workers
+  running 20 minutes and more. The slow spot of the base route is the
+  densest 50 um window of the core, 85.9% of its rows (91.0% on the
+  clock tree database), where the clock tree step stacks 9 gate copies,
+  18 clkbuf_16 repeaters and 5 feeds at one tap driver beside the
+  arbiter (record of run r33, section 7). Trial r33b
+  (`runs/r33b_clock_padding.patch`, not in the flow) pads those cells:
+  80.4% there, but three gcells of one-track overflow in the second dense
+  spot. Where the ECO route's violations stand was not read (its report
+  is written at the end). Since commit eb7b672 a stopped ECO stage keeps
+  its finished rounds while its inputs are unchanged
+  (`tests/test_eco_resume.sh`, CI step `eco_resume`).
 * The global route's met2 and met4 adjustments went from 0.30 and 0.10
   to 0.20 and 0.05 (commit 18d4a17), which removed run r33's 120 tracks
   of overflow at the dout1 edges (trial pA; met4 alone left all 120). The
