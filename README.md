@@ -106,12 +106,12 @@ the own checks on run r29's final database except the clock report's
 insertion figure at ss; the hand-off views of runs r28 and r30. None of
 these has run on the mended design beyond the stage that run r33 reached.
 
-`make ci` on a clean clone of commit 2352b3f with an empty HOME
-(`NUM_CORES=2`, beside run r33) gave 12 passed, 0 failed in 32 minutes
-(11 of 11 at commit 18d4a17); the sign-off draw's survivors are the five
-of the test plan (section 7), the sustained rate 8000 pair updates per
-kcycle with a round change gap of 3 cycles. The later commits change
-documents and run records only. `make ci`
+`make ci` on a clean clone of commit eb7b672 with an empty HOME
+(`NUM_CORES=2`, beside run r33's ECO stage) gave 13 passed, 0 failed in
+31 minutes (12 of 12 at commit 2352b3f); the sign-off draw's survivors
+are the five of the test plan (section 7), the sustained rate 8000 pair
+updates per kcycle with a round change gap of 3 cycles. The later
+commits change documents, run records and probes under `runs/` only. `make ci`
 includes `make proofs` (7 checks): k-induction proofs by SymbiYosys that
 three surviving mutants do not change the block's behaviour at the ports,
 each beside a planted fault that the same setup is seen to find (test
