@@ -5,6 +5,11 @@
 source [file join [file dirname [info script]] padding.tcl]
 source $::env(EFC_SIZES)
 
+# The clock of every clock pin before the stage's edits, compared after
+# them (flow/cts.tcl)
+source [file join [file dirname [info script]] clock_domains.tcl]
+set ::efc_clock_names_before [efc_clock_names [ord::get_db_block]]
+
 set block [ord::get_db_block]
 
 lassign $efc::core core_x0 core_y0 core_x1 core_y1

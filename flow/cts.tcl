@@ -11,6 +11,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::efc_gate_clones [expr { [info exists ::env(EFC_GATE_CLONES)] && $::env(EFC_GATE_CLONES) }]
 
+# The clock of every clock pin before the trunk and the gate copies
+# (flow/clock_trunk.tcl); the tree and the edits below must leave each one
+# on the same clock and gate
+source [file join [file dirname [info script]] clock_domains.tcl]
+if { ![info exists ::efc_clock_names_before] } {
+  set ::efc_clock_names_before [efc_clock_names [ord::get_db_block]]
+}
+set clock_names_before $::efc_clock_names_before
+
 # Mean rising arrival at the register clock pins of a clock, slow corner
 proc efc_mean_latency { clock } {
   sta::worst_slack_cmd max
@@ -683,7 +692,10 @@ if { $::efc_gate_clones } {
 
 # The tree builder hangs a few registers on nets that feed the next level
 # (in a trial with cloned gates, three clk_core registers 0.4 ns before the
-# rest). With cloned gates, each is moved to the nearest leaf net.
+# rest). With cloned gates, each is moved to the nearest leaf net of its
+# own buffer tree. In run r33 the nearest leaf of any tree took a clk_dsp
+# register of the stream FIFO onto a clk_core leaf, which sign-off's
+# equivalence found after the route.
 if { $::efc_gate_clones } {
   set leaves {}
   set strays {}
@@ -708,27 +720,37 @@ if { $::efc_gate_clones } {
     }
     if { $buffers == 0 && [llength $registers] > 0 } {
       lassign [$driver getAvgXY] found x y
-      lappend leaves [list $net $x $y]
+      lappend leaves [list $net $x $y [efc_buffer_root $net]]
     } elseif { $buffers > 1 } {
       lappend strays {*}$registers
     }
   }
+  set moved 0
   foreach iterm $strays {
     lassign [$iterm getAvgXY] found x y
+    set root [efc_buffer_root [$iterm getNet]]
     set best ""
     set best_distance 1e12
     foreach leaf $leaves {
-      lassign $leaf net leaf_x leaf_y
+      lassign $leaf net leaf_x leaf_y leaf_root
+      if { $leaf_root ne $root } {
+        continue
+      }
       set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
       if { $distance < $best_distance } {
         set best $net
         set best_distance $distance
       }
     }
+    if { $best eq "" } {
+      puts "Register [[$iterm getInst] getName] kept on [[$iterm getNet] getName]: no leaf of its own tree"
+      continue
+    }
     $iterm disconnect
     $iterm connect $best
+    incr moved
   }
-  puts "Registers moved from inner tree nets to leaves: [llength $strays]"
+  puts "Registers moved from inner tree nets to leaves: $moved of [llength $strays]"
   estimate_parasitics -placement
 }
 
@@ -767,6 +789,19 @@ while { $core_mean - $axi_mean > 0.30 && $added < 8 } {
   set axi_mean [efc_mean_latency clk_axi]
 }
 puts [format "clk_axi match: %d buffers, clk_core mean %.3f ns, clk_axi %.3f ns" $added $core_mean $axi_mean]
+
+# =============================================================================
+# Clock of every clock pin
+# =============================================================================
+
+set clock_changes [efc_clock_name_changes $clock_names_before [efc_clock_names $block]]
+if { [llength $clock_changes] > 0 } {
+  foreach line $clock_changes {
+    puts "Clock changed: $line"
+  }
+  error "clock tree step: [llength $clock_changes] clock pins moved to another clock or gate"
+}
+puts "Clock pins on their own clock and gate: [dict size $clock_names_before]"
 
 # =============================================================================
 # Timing repair

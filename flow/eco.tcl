@@ -13,6 +13,11 @@ set block [ord::get_db_block]
 set round $::env(EFC_ECO_ROUND)
 set dbu [$block getDbUnitsPerMicron]
 
+# The clock of every clock pin before the round's edits, which must leave
+# each one on the same clock and gate (flow/clock_domains.tcl)
+source [file join [file dirname [info script]] clock_domains.tcl]
+set clock_names_before [efc_clock_names $block]
+
 # Each corner's delays from the routed wires, extracted by eco_spef.tcl
 # with that corner's rules under the instance names that the router left
 proc efc_read_parasitics { } {
@@ -249,6 +254,15 @@ foreach inst $rewired {
   }
 }
 set changed [llength $changed_insts]
+
+set clock_changes [efc_clock_name_changes $clock_names_before [efc_clock_names $block]]
+if { [llength $clock_changes] > 0 } {
+  foreach line $clock_changes {
+    puts "ECO: clock changed: $line"
+  }
+  error "ECO round $round: [llength $clock_changes] clock pins moved to another clock or gate"
+}
+puts "ECO round $round: clock pins on their own clock and gate: [dict size $clock_names_before]"
 
 # The nets of the changed cells, of every cell on those nets and of the
 # cells beside them are routed again
