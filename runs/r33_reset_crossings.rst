@@ -273,3 +273,67 @@ crowding rather than removing it, and is not in the flow: the central
 band has little to spare around the taps of the register tree, and a
 lasting cure needs the taps' copies spread over more of the band or
 fewer copies at each tap, which is not tried.
+
+8 Sign-off of the routed database without the ECO stage
+=======================================================
+
+To see the whole sign-off of the mended layout before the ECO stage ends,
+the routed database was finished as it stood: a second build folder held
+copies of run r33's results, with ``5_3_routed.odb`` copied as the ECO
+stage's output, and ``make finish NUM_CORES=6`` made the GDS from it
+(02:48 to 02:51); ``signoff run signoff/gianyar_efc.toml -j 8`` then ran
+on it from the repository, with the locked limits, 02:56 to 03:15:
+
+.. code-block:: text
+
+   FAIL  crossings    4 of 6 items passed
+         fail unlisted/func: 4 crossings with no [[crossing]] entry:
+              u_fifo[3].u_fifo.u_core_state_sync.q[1] (clk_dsp) to
+              u_fifo[3].u_fifo.u_read_sync.q[1] (clk_core), ...
+         fail synchroniser/u_fifo*write_gray[*: ... stage 1 of 2
+              (u_fifo[3].u_fifo.u_read_sync.sync_stage1[1]) must feed one
+              flip-flop of its own clock and nothing else
+   FAIL  antenna      0 of 1 items passed (13 nets, SRAM din0 pins on met4)
+   FAIL  electrical   13 of 19 items passed (189 slew pins, 16 capacitance pins at ss)
+   FAIL  slack        44 of 45 items passed (setup -0.42972 ns, 15 of 17351 endpoints)
+   FAIL  equiv        5 of 6 items passed
+         fail clocks: 1 of 7824 registers' clocks and edges differ from the
+              synthesised netlist: u_fifo[3].u_fifo.u_read_sync.q[1]
+   FAIL  rtl          4 of 6 items passed
+         error registers: 3 of 7842 registers' next states are undecided,
+              with differences elsewhere: u_round.missing_total[4] to [6]
+         fail clocks: 1 of 7824 registers' clocks and edges differ from the
+              RTL: u_fifo[3].u_fifo.u_read_sync.q[1]
+   FAIL  record       15 of 17 items passed (setup slack and excepted endpoints)
+   SIGNOFF FAIL gianyar_efc (not signed off): 22 passed; failed: equiv, rtl,
+   crossings, antenna, slack, electrical, record; open: goals
+
+Antenna, electrical and slack are the ECO stage's work (section 4).
+DRC (236 rules, 0 markers), LVS, IR drop (0.78%, 14.0 mV), power (114.59
+mW), clocks (port skew 0.256 ns for clk_core at ss), routing, placement,
+gate simulation, mutants and the bench pass. Equivalence, the RTL check
+and the crossings check fail on one register, and that is a fault of the
+flow: the second stage of the read-pointer synchroniser of stream FIFO 3,
+a clk_dsp register, is clocked by clk_core in the layout. The clock tree
+step moves the few registers that the tree builder hangs on inner tree
+nets to the nearest leaf net (``flow/cts.tcl``), and the nearest leaf of
+any tree was a clk_core leaf; the step's log says ``Registers moved from
+inner tree nets to leaves: 1``. Earlier runs moved clk_core registers
+only. The three undecided registers of the RTL check were not traced; the
+check names them as undecided because of differences elsewhere.
+
+The flow now keeps each moved register on a leaf of its own buffer tree,
+and both the clock tree stage and every ECO round name the clock of every
+clock pin (its source port and the enables of the gates on its way) before
+their edits and after them, and stop on any difference
+(``flow/clock_domains.tcl``). On copies of run r33's placement (the
+clock tree step alone, 8 threads), the step with the mended move gave
+``Registers moved from inner tree nets to leaves: 1 of 1`` and ``Clock
+pins on their own clock and gate: 7842``; with the old move and the new
+check it stopped on ``Clock changed: u_fifo\[3\].u_fifo/u_read_sync.q\[1\]
+$_DFF_PN0_/CLK: clk_dsp before, clk_core after`` (commit 2a6cb90,
+both runs taking the names before the trunk).
+``tests/test_clock_domains.sh`` (CI step ``clock_domains``) plants such a
+move on the global placement and sees the check find it alone. Run r33's
+database keeps the fault, so neither its ECO stage nor a sign-off of it
+can stand: the layout must be made again from the clock tree stage.

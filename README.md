@@ -20,17 +20,31 @@ the design before them. The new layout, run r33
 (`runs/r33_reset_crossings.rst`, `make signoff` on a clean clone of
 commit 18d4a17 in the build cache with an empty build folder), routed the
 mended design with no global-route overflow and 0 router violations,
-after one start that stopped in the global route (below). Its ECO stage
-has not ended: ECO round 1 ran twice, in two sessions, and each time its
-detailed route was still over 190 violations when the session ended
-(this session: 197 violations after the 20th iteration at 02:28, run started again at 23:42), so the run has no final database, sign-off run or own
-checks yet. On its routed database
-before the ECO stage: setup -0.430 ns at ss_100C_1v60 (sign-off's slack
-group, 15 of 17,351 endpoints), hold +0.033 ns, 189 pins over their slew
-limit (29 of them SRAM inputs over 0.5 ns, worst 0.77 ns), all for the ECO
-stage to repair; the own clock report gives the registers 3.432 ns and a
-skew of 0.591 ns at ss, but the west banks' port-1 SRAM clock pins 3.73 to
-3.97 ns, over the 3.5 ns limit (Open, below).
+after one start that stopped in the global route. Its ECO stage did not
+end: ECO round 1 ran again from its start in a second session (23:42),
+and its detailed route, at 120 violations after 22 iterations, was
+stopped at 03:32 once the sign-off run below had found the fault.
+
+A whole sign-off run on run r33's routed database, finished to GDS
+without the ECO stage (record, section 8), gave **SIGNOFF FAIL**: 22
+passed; failed equiv, rtl, crossings, antenna, slack, electrical and
+record; goals open. Equivalence, the RTL check and the crossings check
+found a fault of the flow: the clock tree step had moved one clk_dsp
+register, the second synchroniser stage of stream FIFO 3's read pointer,
+onto a clk_core leaf. From commit 2a6cb90 each moved register stays on
+its own buffer tree, and the clock tree stage and every ECO round name
+the clock of every clock pin before and after their edits and stop on any
+difference (`flow/clock_domains.tcl`, `tests/test_clock_domains.sh`).
+Run r33's database keeps the fault, so it cannot be signed off: the
+layout must be made again from the clock tree stage (run r34, below). The same sign-off run passes DRC (0 markers), LVS, IR drop (0.78%,
+14.0 mV), power (114.59 mW), clocks (clk_core port skew 0.256 ns at ss),
+routing, placement, gate simulation, mutants and the bench; antenna (13
+nets at SRAM din0 pins), electrical (189 slew pins, 16 capacitance pins at
+ss) and setup (-0.430 ns, 15 of 17,351 endpoints; hold +0.033 ns) are the
+ECO stage's work. The own clock report on the routed database gives the
+registers 3.432 ns and a skew of 0.591 ns at ss, but the west banks'
+port-1 SRAM clock pins 3.73 to 3.97 ns, over the 3.5 ns limit (Open,
+below).
 
 The mended causes:
 
@@ -103,8 +117,13 @@ simulation, equivalence, crossings, structure, routing, macros,
 placement, the power grid, power, timing in both modes at all three
 corners, the clocks check, electrical, antennas, DRC, LVS and IR drop;
 the own checks on run r29's final database except the clock report's
-insertion figure at ss; the hand-off views of runs r28 and r30. None of
-these has run on the mended design beyond the stage that run r33 reached.
+insertion figure at ss; the hand-off views of runs r28 and r30. On the
+mended design, the sign-off run of run r33's routed database without the
+ECO stage (Status) passed structure, routing, macros, placement, the
+power grid, power, the clocks check, DRC, LVS, IR drop and gate
+simulation, on a database that cannot stand; no final database of the
+mended design exists, and no own check but the clock report has run on
+it.
 
 `make ci` on a clean clone of commit eb7b672 with an empty HOME
 (`NUM_CORES=2`, beside run r33's ECO stage) gave 13 passed, 0 failed in
@@ -119,8 +138,10 @@ plan, sections 7.1 to 7.3).
 
 Open, in `signoff/pending` or below:
 
-* The mended design is not signed off: run r33 has no final database.
-  Its routed database misses the insertion limit at the port-1 clock
+* The mended design is not signed off: run r33's database carries the
+  clock tree step's misplaced clk_dsp register (Status) and has no final
+  database; run r34 makes it again from the clock tree stage. Its routed
+  database misses the insertion limit at the port-1 clock
   pins of the four west banks (3.731, 3.745, 3.967 and 3.855 ns at ss,
   the east ones 3.256 to 3.373 ns). Traced (record of run r33, section
   4): their feeds hang on two leaves of the tree builder's macro tree,
