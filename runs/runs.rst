@@ -110,6 +110,9 @@ record beside this file.
                                                                                                  inputs at 0.5 ns; met2 0.20;
                                                                                                  west port-1 SRAM clock pins
                                                                                                  at 3.97 ns routed (over)
+   r33p  18d4a17  GDS, sign-off run   -0.430    n/a       +0.033  0            0    484,030 um2  r33 routed, no ECO stage:
+                                                                                                 SIGNOFF FAIL; a clk_dsp
+                                                                                                 register on a clk_core leaf
    r33a  18d4a17  trial global route  n/a       n/a       n/a     3            n/a  n/a          relays for late fed SRAM
                                                                                                  clock pins: 2.92 to 3.55 ns;
                                                                                                  overflow, not taken
@@ -211,6 +214,9 @@ r33 is ``make signoff`` on a clean clone of the mended design (record
 with 120 tracks of overflow and it ran again from the global route at
 commit 18d4a17. Its WNS and hold are sign-off's on the routed database
 before the ECO stage, and the session ended in the ECO stage.
+r33p is r33's routed database finished to GDS without the ECO stage and
+signed off with the locked limits (record ``r33_reset_crossings.rst``,
+section 8); the clock fault it found is mended at commit 2a6cb90.
 r33a and r33b are trials of the clock tree step on copies of r33's
 placement (patches ``r33a_sram_relay.patch`` and
 ``r33b_clock_padding.patch`` on commit 18d4a17, record
