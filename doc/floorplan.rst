@@ -362,6 +362,23 @@ extracted. In run r28 their slew at tt_025C_1v80, read on the own clock
 report's extraction of that corner, was 69 and 78 ps, and the 18 SRAM
 clock pins lay between 69 and 115 ps, against the 150 ps limit.
 
+A pin that finds a tree net within reach gets no relay, however late its
+feed stays. In run r33 the only nets within reach of the four west
+port-1 pins were two leaves of the builder's macro tree, one buffer stage
+deeper than the register tree, and the pins arrived at 3.73 to 3.97 ns at
+ss_100C_1v60 once routed, over the 3.5 ns limit (record of run r33,
+section 4). Relaying such pins from level-1 nets (trial r33a) brought
+them to 2.92 to 3.55 ns after a first global route but left three gcells
+of overflow, so it is not in the flow.
+
+The builder hangs a few registers on inner tree nets; each moves to the
+nearest leaf of its own buffer tree. The stage names the clock of every
+clock pin (its source port and the enables of the gates on its way)
+before the trunk is built and again after its own edits, and stops on any
+difference; each ECO round does the same around its edits
+(``flow/clock_domains.tcl``). Run r33, before that check, moved a clk_dsp
+register of stream FIFO 3 onto a clk_core leaf.
+
 With the tap buffer gone, the trunk's first clkbuf_16
 (``clk_core_trunk_buf_0``, beside the pin) drives the 2.1 mm net
 ``clk_core_tap`` to the two roots alone, and that net's coupling sets
