@@ -119,6 +119,12 @@ record beside this file.
    r33b  18d4a17  trial global route  n/a       n/a       n/a     3            n/a  n/a          padding of gate copies:
                                                                                                  densest window 91% to 80%;
                                                                                                  overflow, not taken
+   r34   2a6cb90  first global route  n/a       n/a       n/a     81           n/a  n/a          mended clock move, 7842 pins
+                                                                                                 unchanged; stopped on
+                                                                                                 overflow at dout1 edges
+   r34t  2a6cb90  trial global route  n/a       n/a       n/a     1 to 3       n/a  n/a          100 iterations clear the
+                                                                                                 edges; 1 to 3 gcells left in
+                                                                                                 the band, not taken
    ====  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
 
 The global route overflow of r02, r03 and r05 is that of a trial global
@@ -223,3 +229,8 @@ placement (patches ``r33a_sram_relay.patch`` and
 ``r33_reset_crossings.rst``, sections 6 and 7), judged after a first
 global route that allows overflow; their overflow column counts gcells
 with one track over.
+r34 is ``make signoff`` on a clean clone of commit 2a6cb90 from the clock
+tree stage, its build holding copies of r33's placement stages (record
+``r34_clock_domains.rst``); its first global route stopped it. r34t
+stands for its four trials of the first global route (same record,
+Table 1); the overflow column counts gcells with one track over.

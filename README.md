@@ -36,7 +36,16 @@ its own buffer tree, and the clock tree stage and every ECO round name
 the clock of every clock pin before and after their edits and stop on any
 difference (`flow/clock_domains.tcl`, `tests/test_clock_domains.sh`).
 Run r33's database keeps the fault, so it cannot be signed off: the
-layout must be made again from the clock tree stage (run r34, below). The same sign-off run passes DRC (0 markers), LVS, IR drop (0.78%,
+layout must be made again from the clock tree stage. Run r34
+(`runs/r34_clock_domains.rst`, `make signoff NUM_CORES=14` on a clean
+clone of commit 2a6cb90, its build holding copies of run r33's stages to
+the placement) built the tree with every one of the 7,842 clock pins on
+its own clock and gate, and then stopped in the first global route with
+81 tracks of overflow at two dout1 edges, where run r33's second start
+had none on the same placement. Four trials on its tree (100 congestion
+iterations, met2 or met3 adjustments) cleared the edges but left one
+track over in one to three gcells of the central band, so the first
+global route of this floorplan sits at the band's capacity (Open, below). The same sign-off run passes DRC (0 markers), LVS, IR drop (0.78%,
 14.0 mV), power (114.59 mW), clocks (clk_core port skew 0.256 ns at ss),
 routing, placement, gate simulation, mutants and the bench; antenna (13
 nets at SRAM din0 pins), electrical (189 slew pins, 16 capacitance pins at
@@ -140,7 +149,8 @@ Open, in `signoff/pending` or below:
 
 * The mended design is not signed off: run r33's database carries the
   clock tree step's misplaced clk_dsp register (Status) and has no final
-  database; run r34 makes it again from the clock tree stage. Its routed
+  database, and run r34, which makes it again from the clock tree stage,
+  stopped in the first global route (Status). Run r33's routed
   database misses the insertion limit at the port-1 clock
   pins of the four west banks (3.731, 3.745, 3.967 and 3.855 ns at ss,
   the east ones 3.256 to 3.373 ns). Traced (record of run r33, section
@@ -155,6 +165,12 @@ Open, in `signoff/pending` or below:
   first global route, but with three gcells of one-track overflow, on
   which the flow's global route stops. The ECO stage's clock split stops
   when an SRAM pin is the latest sink, so it leaves them.
+* The first global route has no margin in the central band: run r34
+  stopped on 81 tracks of overflow at the dout1 edges, and trials on its
+  tree left one track over in one to three gcells of the band
+  (`runs/r34_clock_domains.rst`, Table 1). Letting a first route with a
+  few single-track overflows go on to the detailed route, or lowering the
+  band's density, is not tried.
 * Detailed routing is slow on this design: 2 hours at 14 threads for
   the base route of run r33 and over 2.5 hours for each session of its
   ECO round 1 (9,337 nets routed again), with single router workers
