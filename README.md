@@ -254,9 +254,10 @@ Open, in `signoff/pending` or below:
 ## Release 1.0
 
 Release 1.0 is not signed off. The mended design (commits c6b08ed to
-c02cc2a) has no final database yet: run r33 (`runs/r33_reset_crossings.rst`) routed it and was in its ECO
-stage when the session ended. The second
-revision has not been laid out on it; its patches apply to the mended RTL
+c02cc2a) has no final database: run r33 (`runs/r33_reset_crossings.rst`)
+routed it with a clock fault of the flow (mended at commit 2a6cb90), and
+run r34 (`runs/r34_clock_domains.rst`) stopped in the first global
+route. The second revision has not been laid out on it; its patches apply to the mended RTL
 and its bench passes (`make eco-bench`, 14 runs). Every flow script and
 patch stays in use on the new layout, so none is set aside. The table
 gives the runs of the earlier design, whose `--release` runs fail on the
@@ -282,8 +283,9 @@ with every check passing (Liberty within 3 ps and 2 ps of the block's
 timing).
 
 What stays open, with its figure and cause, is listed under Status. A
-release wants run r33 to its end, `make signoff-eco` on it, both
-`--release` runs and the hand-off views of both revisions again.
+release wants a layout of the mended design to its end from commit
+2a6cb90 or later, `make signoff-eco` on it, both `--release` runs and the
+hand-off views of both revisions again.
 
 ## RTL freeze and outline
 
