@@ -28,32 +28,36 @@ stopped at 03:32 once the sign-off run below had found the fault.
 A whole sign-off run on run r33's routed database, finished to GDS
 without the ECO stage (record, section 8), gave **SIGNOFF FAIL**: 22
 passed; failed equiv, rtl, crossings, antenna, slack, electrical and
-record; goals open. Equivalence, the RTL check and the crossings check
-found a fault of the flow: the clock tree step had moved one clk_dsp
-register, the second synchroniser stage of stream FIFO 3's read pointer,
-onto a clk_core leaf. From commit 2a6cb90 each moved register stays on
-its own buffer tree, and the clock tree stage and every ECO round name
-the clock of every clock pin before and after their edits and stop on any
-difference (`flow/clock_domains.tcl`, `tests/test_clock_domains.sh`).
-Run r33's database keeps the fault, so it cannot be signed off: the
-layout must be made again from the clock tree stage. Run r34
-(`runs/r34_clock_domains.rst`, `make signoff NUM_CORES=14` on a clean
-clone of commit 2a6cb90, its build holding copies of run r33's stages to
-the placement) built the tree with every one of the 7,842 clock pins on
-its own clock and gate, and then stopped in the first global route with
-81 tracks of overflow at two dout1 edges, where run r33's second start
-had none on the same placement. Four trials on its tree (100 congestion
-iterations, met2 or met3 adjustments) cleared the edges but left one
-track over in one to three gcells of the central band, so the first
-global route of this floorplan sits at the band's capacity (Open, below). The same sign-off run passes DRC (0 markers), LVS, IR drop (0.78%,
-14.0 mV), power (114.59 mW), clocks (clk_core port skew 0.256 ns at ss),
+record; goals open. It passes DRC (0 markers), LVS, IR drop (0.78%, 14.0
+mV), power (114.59 mW), clocks (clk_core port skew 0.256 ns at ss),
 routing, placement, gate simulation, mutants and the bench; antenna (13
-nets at SRAM din0 pins), electrical (189 slew pins, 16 capacitance pins at
-ss) and setup (-0.430 ns, 15 of 17,351 endpoints; hold +0.033 ns) are the
-ECO stage's work. The own clock report on the routed database gives the
-registers 3.432 ns and a skew of 0.591 ns at ss, but the west banks'
+nets at SRAM din0 pins), electrical (189 slew pins, 16 capacitance pins
+at ss) and setup (-0.430 ns, 15 of 17,351 endpoints; hold +0.033 ns) are
+the ECO stage's work. The own clock report on the routed database gives
+the registers 3.432 ns and a skew of 0.591 ns at ss, but the west banks'
 port-1 SRAM clock pins 3.73 to 3.97 ns, over the 3.5 ns limit (Open,
 below).
+
+Equivalence, the RTL check and the crossings check found a fault of the
+flow: the clock tree step had moved one clk_dsp register, the second
+synchroniser stage of stream FIFO 3's read pointer, onto a clk_core
+leaf. From commit 2a6cb90 each moved register stays on its own buffer
+tree, and the clock tree stage and every ECO round name the clock of
+every clock pin before and after their edits and stop on any difference
+(`flow/clock_domains.tcl`, `tests/test_clock_domains.sh`). Run r33's
+database keeps the fault, so it cannot be signed off: the layout must be
+made again from the clock tree stage.
+
+Run r34 (`runs/r34_clock_domains.rst`, `make signoff NUM_CORES=14` on a
+clean clone of commit 2a6cb90, its build holding copies of run r33's
+stages to the placement) built the tree with every one of the 7,842
+clock pins on its own clock and gate, and then stopped in the first
+global route with 81 tracks of overflow at two dout1 edges, where run
+r33's second start had none on the same placement. Four trials on its
+tree (100 congestion iterations, met2 or met3 adjustments) cleared the
+edges but left one track over in one to three gcells of the central
+band, so the first global route of this floorplan sits at the band's
+capacity (Open, below).
 
 The mended causes:
 
