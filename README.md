@@ -138,12 +138,12 @@ simulation, on a database that cannot stand; no final database of the
 mended design exists, and no own check but the clock report has run on
 it.
 
-`make ci` on a clean clone of commit eb7b672 with an empty HOME
-(`NUM_CORES=2`, beside run r33's ECO stage) gave 13 passed, 0 failed in
-31 minutes (12 of 12 at commit 2352b3f); the sign-off draw's survivors
-are the five of the test plan (section 7), the sustained rate 8000 pair
-updates per kcycle with a round change gap of 3 cycles. The later
-commits change documents, run records and probes under `runs/` only. `make ci`
+`make ci` on a clean clone of commit 447ec5c with an empty HOME
+(`NUM_CORES=1`, beside run r34) gave 14 passed, 0 failed in 38 minutes
+(13 of 13 at commit eb7b672); the sign-off draw's survivors are the five
+of the test plan (section 7), the sustained rate 8000 pair updates per
+kcycle with a round change gap of 3 cycles. The later commits change
+documents and run records only. `make ci`
 includes `make proofs` (7 checks): k-induction proofs by SymbiYosys that
 three surviving mutants do not change the block's behaviour at the ports,
 each beside a planted fault that the same setup is seen to find (test
