@@ -140,8 +140,9 @@ it.
 
 `make ci` on a clean clone of commit 447ec5c with an empty HOME
 (`NUM_CORES=1`, beside run r34) gave 14 passed, 0 failed in 38 minutes
-(13 of 13 at commit eb7b672); the sign-off draw's survivors are the five
-of the test plan (section 7), the sustained rate 8000 pair updates per
+(13 of 13 at commit eb7b672); the sign-off draw left four survivors
+there (without the locked limits) and five in the sign-off run of run r33's routed database,
+all among the five of the test plan (section 7); the sustained rate 8000 pair updates per
 kcycle with a round change gap of 3 cycles. The later commits change
 documents and run records only. `make ci`
 includes `make proofs` (7 checks): k-induction proofs by SymbiYosys that
