@@ -178,7 +178,17 @@ ECO round 1's second session repaired on the placement estimate to setup
 +0.266 ns, hold +0.051 ns, 42 slew pins and 4 capacitance pins, with 151
 cells new, resized or moved and 9,337 nets to route again. Its detailed
 route had gone from 7,388 to 244 violations by 23:17, when the session
-ended. Not reached: ECO rounds 1 to 5, the finish and GDS, the whole sign-off run of
+ended. In the next session ECO round 1 ran again from its start
+(``make signoff NUM_CORES=12`` in the same clone, 23:42): the same repair
+(setup +0.266 ns, hold +0.051 ns, 42 slew pins on the estimate, 151 cells,
+9,337 nets), one pin from the earlier session's list without access,
+then a detailed route from 00:05 whose counts, in the router's
+numbering from iteration 0, went from 21,764 to 217 after iterations 15
+and 16, 907 after iteration 17, and 261, 197, 121 and 120 after
+iterations 18 to 21, with single workers running 20 minutes and more while
+the rest of the machine stood idle. It was stopped at 03:32, after the
+sign-off run of section 8 had shown that the database carries a clock
+fault. Not reached: ECO rounds 1 to 5, the finish and GDS, the whole sign-off run of
 either configuration, the own checks on a final database (only the clock
 report ran, on the routed database), the second revision on this base
 (``make signoff-eco``), both ``--release`` runs and the hand-off views.
