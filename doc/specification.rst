@@ -91,6 +91,9 @@ registers of their own reset domain, which a reset of one side clears on an
 edge, so that such a reset never falls inside their setup window. A reply
 of the core therefore waits two edges in registers of the handshake, and is
 replaced by SLVERR with zero data when the core reset has been seen by then.
+A request changes its toggle one edge after the handshake, and a byte from a
+stream port is stored one edge after its transfer, each from a single flop
+that is the only one to see the port's own reset between edges.
 The parser's pop is the exception, since it stops with the core reset at
 once. It can move the Gray read pointer by one code only, and the flush
 rebases the binary copy. A reset of one side empties the FIFO by moving the

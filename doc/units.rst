@@ -75,9 +75,11 @@ synchronizers and the storage are reset only when both ``rst_dsp_n`` and
 ``rst_core_n`` are asserted (each side uses its own reset AND the other
 side's reset state seen through its synchronizer). A reset of one side
 empties the FIFO by moving the read pointer to the write pointer on core
-edges, while ``dsp_down`` is high or ``core_ready`` is low. ``s_tready`` is a
-flop on clk_dsp, low while the DSP side is in reset or while
-``core_ready`` seen through the synchronizer is low. A DSP-side flag,
+edges, while ``dsp_down`` is high or ``core_ready`` is low. A byte taken
+from the port waits one edge in a hold register before it is stored, so
+the pointer and the storage take no port input, and the space check counts
+the held byte. ``s_tready`` is a flop on clk_dsp, low while the DSP side is
+in reset or while ``core_ready`` seen through the synchronizer is low. A DSP-side flag,
 cleared only by ``rst_dsp_n``, is set by a transfer without ``tlast`` and
 cleared by one with ``tlast``. When the DSP side resumes after the core was
 not ready, with the flag set, bytes are taken and discarded up to and
@@ -248,6 +250,9 @@ at a time through toggles.
 The toggles and the request and response fields are reset only when both
 resets are asserted. The slave's copy of ``resp_toggle`` and the core's copy
 of ``req_toggle`` are likewise reset only then, and are clocked in either
-side's reset. An access is in flight while ``req_toggle`` differs from the
+side's reset. The slave takes the request fields on the edge of the
+handshake and changes ``req_toggle`` one edge later, only if its side was
+out of reset on that edge. Its readys fall at once when ``rst_axi_n`` is
+asserted. An access is in flight while ``req_toggle`` differs from the
 slave's copy of ``resp_toggle``. While the core is not ready, ``efc_regs``
 answers a waiting request at once with SLVERR and zero data.

@@ -294,6 +294,8 @@ module fifo_miter #(
       assert (`DESIGN.u_core_state_sync.sync_stage2 == `MUTANT.u_core_state_sync.sync_stage2);
       assert (`DESIGN.u_dsp_state_sync.sync_stage1  == `MUTANT.u_dsp_state_sync.sync_stage1);
       assert (`DESIGN.u_dsp_state_sync.sync_stage2  == `MUTANT.u_dsp_state_sync.sync_stage2);
+      assert (`DESIGN.hold_valid                    == `MUTANT.hold_valid);
+      assert (`DESIGN.hold_byte                     == `MUTANT.hold_byte);
       assert (`DESIGN.ready                         == `MUTANT.ready);
       assert (`DESIGN.s_tready                      == `MUTANT.s_tready);
       assert (`DESIGN.in_report                     == `MUTANT.in_report);

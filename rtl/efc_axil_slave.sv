@@ -75,25 +75,37 @@ module efc_axil_slave (
   // A waiting access is chosen on one edge and its readys are raised for the
   // next cycle only, so a write always takes its address and data together
   // and no ready depends on a valid of the same cycle.
+  logic axi_running;
   logic resp_seen;
   logic in_flight;
   logic waiting;
   logic write_offer;
   logic read_offer;
+  logic accepted;
   logic idle;
   logic take_write;
   logic take_read;
   logic present;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axi_running <= 1'b0;
+    end else begin
+      axi_running <= 1'b1;
+    end
+  end
+
   assign in_flight  = req_toggle ^ resp_seen;
-  assign idle       = core_ready_sync & ~in_flight & ~waiting & ~write_offer & ~read_offer & ~s_axil_bvalid & ~s_axil_rvalid;
+  assign idle       = core_ready_sync & ~in_flight & ~accepted & ~waiting & ~write_offer & ~read_offer
+                    & ~s_axil_bvalid & ~s_axil_rvalid;
   assign take_write = write_offer & core_ready_sync;
   assign take_read  = read_offer & core_ready_sync;
-  assign present    = waiting & ~in_flight;
+  assign present    = waiting & ~in_flight & ~accepted;
 
-  assign s_axil_awready = take_write;
-  assign s_axil_wready  = take_write;
-  assign s_axil_arready = take_read;
+  // The readys fall with the reset at once, as the master's valids do
+  assign s_axil_awready = take_write & axi_running;
+  assign s_axil_wready  = take_write & axi_running;
+  assign s_axil_arready = take_read & axi_running;
 
   // The offers feed the request flops, so a reset of this side alone clears
   // them on an edge and never between edges. Cleared asynchronously, they
@@ -115,8 +127,13 @@ module efc_axil_slave (
   // Request crossing
   // ===========================================================================
 
+  // The request flops take the bus on the edge of the handshake and the
+  // toggle flips one edge later, only if the port was out of reset on that
+  // edge. accepted is the one flop that sees a reset of this side between
+  // edges, and a single bit, so an access is passed whole or not at all.
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
+      accepted   <= 1'b0;
       req_toggle <= 1'b0;
       req_write  <= 1'b0;
       req_addr   <= '0;
@@ -124,10 +141,14 @@ module efc_axil_slave (
       resp_seen  <= 1'b0;
     end else begin
       resp_seen <= resp_toggle;
+      accepted  <= (take_write | take_read) & axi_running;
+
+      if (accepted) begin
+        req_toggle <= ~req_toggle;
+      end
 
       if (take_write | take_read) begin
-        req_toggle <= ~req_toggle;
-        req_write  <= take_write;
+        req_write <= take_write;
       end
 
       if (take_write) begin

@@ -106,6 +106,8 @@ module efc_stream_fifo (
   logic [PTR-1:0] read_gray_core;
   logic [PTR-1:0] read_gray_dsp;
   logic [8:0]     storage [DEPTH];
+  logic           hold_valid;
+  logic [8:0]     hold_byte;
   logic           ready;
   logic           in_report;
   logic           discard;
@@ -120,22 +122,38 @@ module efc_stream_fifo (
     .q     (read_gray_dsp)
   );
 
-  // Write and registered ready
+  // Transfer and registered ready. A byte waits one edge in the hold
+  // register, so it counts against the space until it is stored.
   logic           transfer;
-  logic           write;
+  logic           keep;
   logic [PTR-1:0] write_next;
   logic [PTR-1:0] used;
+  logic [PTR:0]   committed;
   logic           space_next;
   logic           in_report_next;
 
   assign transfer   = s_tvalid & ready;
-  assign write      = transfer & ~discard;
-  assign write_next = write_bin + PTR'(write);
+  assign keep       = transfer & ~discard;
+  assign write_next = write_bin + PTR'(hold_valid);
   assign used       = write_bin - to_binary(read_gray_dsp);
-  assign space_next = write ? (used < PTR'(DEPTH - 1)) : ~used[PTR-1];
+  assign committed  = (PTR+1)'(used) + (PTR+1)'(hold_valid) + (PTR+1)'(keep);
+  assign space_next = committed < (PTR+1)'(DEPTH);
 
   // Sender position within its report
   assign in_report_next = transfer ? ~s_tlast : in_report;
+
+  // Hold register. A sender reset with rst_dsp_n drops s_tvalid between
+  // edges, so only these flops see the port. The pointer and the storage
+  // take them an edge later, and a byte is stored whole or not at all.
+  always_ff @(posedge clk_dsp or negedge both_down_dsp_n) begin
+    if (!both_down_dsp_n) begin
+      hold_valid <= 1'b0;
+      hold_byte  <= '0;
+    end else begin
+      hold_valid <= keep;
+      hold_byte  <= {s_tlast, s_tdata};
+    end
+  end
 
   // Write pointer
   always_ff @(posedge clk_dsp or negedge both_down_dsp_n) begin
@@ -154,16 +172,15 @@ module efc_stream_fifo (
       for (int i = 0; i < DEPTH; i++) begin
         storage[i] <= '0;
       end
-    end else if (write) begin
-      storage[write_bin[PTR-2:0]] <= {s_tlast, s_tdata};
+    end else if (hold_valid) begin
+      storage[write_bin[PTR-2:0]] <= hold_byte;
     end
   end
 
   // A report cut by a core reset is dropped through its tlast, because the
-  // core restarts expecting a header. These flops feed the write pointer and
-  // the storage, so a DSP reset alone clears them on an edge, never inside
-  // the pointer's setup window. The port's tready still falls with the reset,
-  // and a byte taken on that edge is flushed with the rest.
+  // core restarts expecting a header. A DSP reset alone clears these flops
+  // on an edge. The port's tready still falls with the reset, and a byte
+  // taken on that edge is stored and flushed with the rest.
   always_ff @(posedge clk_dsp or negedge both_down_dsp_n) begin
     if (!both_down_dsp_n) begin
       ready     <= 1'b0;
