@@ -95,7 +95,7 @@ PLACE_INPUTS     = $(FLOW_CONFIG) $(ROOT)/flow/padding.tcl
 CTS_INPUTS       = $(FLOW_CONFIG) $(ROOT)/flow/config_cts.mk $(ROOT)/flow/padding.tcl $(ROOT)/flow/clock_trunk.tcl \
 	$(ROOT)/flow/clock_gates.tcl $(ROOT)/flow/clock_domains.tcl $(ROOT)/flow/cts.tcl
 ROUTE_INPUTS     = $(FLOW_CONFIG) $(ROOT)/flow/config_route.mk $(ROOT)/flow/global_route.tcl \
-	$(ROOT)/flow/grt.tcl $(ROOT)/flow/padding.tcl
+	$(ROOT)/flow/grt.tcl $(ROOT)/flow/grt_overflow.tcl $(ROOT)/flow/padding.tcl
 ECO_INPUTS       = $(FLOW_CONFIG) $(ROOT)/flow/config_route.mk $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_spef.tcl $(ROOT)/flow/global_route.tcl \
 	$(ROOT)/flow/eco_clock.tcl $(ROOT)/flow/eco_drt.tcl $(ROOT)/flow/eco_chains.tcl $(ROOT)/flow/eco_size.tcl \
 	$(ROOT)/flow/eco_neighbours.tcl $(ROOT)/flow/clock_domains.tcl

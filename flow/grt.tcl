@@ -2,13 +2,11 @@
 # grt.tcl : global routing with repair and antenna repair
 # =============================================================================
 
-# The stock stage with its stop on overflow (GRT-0116 in the first route,
-# GRT-0232 in the incremental routes), plus the antenna repair that the
-# stock stage leaves out unless MAX_REPAIR_ANTENNAS_ITER_GRT is set, here
-# with a ratio margin so that the detailed route's longer wires stay under
-# the rule. The central outline's macro edges are on the gcell grid rule of
-# the floorplan document (section 4), which left no overflow in the trial
-# route.
+# The stock stage, plus the antenna repair that the stock stage leaves out
+# unless MAX_REPAIR_ANTENNAS_ITER_GRT is set, here with a ratio margin so
+# that the detailed route's longer wires stay under the rule. The central
+# outline's macro edges are on the gcell grid rule of the floorplan
+# document (section 4), which left no overflow in the trial route.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 
@@ -17,8 +15,17 @@ source [file join $flow_dir global_route.tcl]
 
 set report_dir $::env(REPORTS_DIR)
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $report_dir/congestion.rpt \
-  -verbose
+
+# On run r34's clock tree the first route with 30 congestion iterations
+# stopped with 81 tracks over at two dout1 edges. With 100 it left 0 or 1
+# track, and with other layer capacities one track in one to three gcells
+# of the central band. The detailed router takes such overflow, so each
+# route here may leave up to EFC_GRT_OVERFLOW_LIMIT tracks, and the stage
+# stops above that or when the route's congestion table cannot be read.
+source [file join $flow_dir grt_overflow.tcl]
+
+efc_global_route "first route" -congestion_iterations 100 \
+  -congestion_report_file $report_dir/congestion.rpt
 
 # With cloned gates the first route disables the non-default rule of the
 # macro tree's root net to relieve congestion (GRT-0273), and the antenna
@@ -48,7 +55,7 @@ estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental \
+efc_global_route "after repair_design" -end_incremental \
   -congestion_report_file $report_dir/congestion_post_repair_design.rpt
 
 # Setup and hold with routed parasitics
@@ -56,12 +63,13 @@ estimate_parasitics -global_routing
 repair_timing_helper
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental \
+efc_global_route "after repair_timing" -end_incremental \
   -congestion_report_file $report_dir/congestion_post_repair_timing.rpt
 
-# Antennas, with a margin of 30% under the ratio
+# Antennas, with a margin of 30% under the ratio. Congestion is allowed as
+# in the routes above, and the detailed route judges what is left.
 check_antennas -report_file $report_dir/grt_antennas_before.log
-repair_antennas -iterations 5 -ratio_margin 30
+repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 check_antennas -report_file $report_dir/grt_antennas.log
 

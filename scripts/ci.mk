@@ -14,6 +14,7 @@ CI_FAULTS    = bash $(ROOT)/tests/test_check_floorplan.sh
 CI_ENDPOINTS = bash $(ROOT)/tests/test_ci_unconstrained.sh
 CI_SRAM_SLEW = bash $(ROOT)/tests/test_sram_views.sh
 CI_RESUME    = bash $(ROOT)/tests/test_eco_resume.sh
+CI_OVERFLOW  = bash $(ROOT)/tests/test_grt_overflow.sh
 CI_DOMAINS   = test -f $(CI_ODB) && bash $(ROOT)/tests/test_clock_domains.sh $(CI_ODB)
 CI_RESET_X   = $(MAKE) --no-print-directory test-reset-x
 CI_CROSSING  = $(MAKE) --no-print-directory reset-crossing
@@ -47,6 +48,7 @@ ci:
 	$(call ci_step,endpoint_faults,CI_ENDPOINTS)
 	$(call ci_step,sram_views,CI_SRAM_SLEW)
 	$(call ci_step,eco_resume,CI_RESUME)
+	$(call ci_step,grt_overflow,CI_OVERFLOW)
 	$(call ci_step,clock_domains,CI_DOMAINS)
 	@grep -h '^\(PASS\|FAIL\)' $(CI_OUT)/clock_domains.log || true
 	$(call ci_step,reset_x,CI_RESET_X)
