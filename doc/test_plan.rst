@@ -238,6 +238,14 @@ R8 are the findings of the Gianyar-EFC design review, Table 1.
                        write in flight, each after an odd and an                                   answered with its own data, a drop counted just
                        even count of accesses. The first access                                    before the reset not cleared again, words and
                        starts in the first cycle after the reset.                                  probes of cut accesses old or new, exact sums
+   reset_axi_cut       A write of 0x0000B0B3 to TIMEOUT and a BANK_RC   Table 2 rst_axi_n and the  readys low 0.5 ns after the assertion, TIMEOUT
+                       read of a word of the closed half 0 are          paragraph after it         at 0x00001000 after the release, the word
+                       offered. On the edge that raises their readys,                              keeping its sum in a BANK read against the
+                       rst_axi_n falls 5 ns into the first core cycle,                             model, whole half exact
+                       in a second pass into the second one, and the
+                       master drops its valids in the same step while
+                       address and data stay driven. The run is also
+                       built at LANES = 4 (section 8).
    random (seed 1, 2)  Two collections of three or four rounds from a   all of the above           every bank word read, every counter, status
                        random first round, with random LINES,                                      at settled points
                        WINDOW, DEADLINE, report formats, extra drops,
@@ -513,6 +521,18 @@ words with and without the mutant.
 run's last line and its time, then a closing line ``N passed, N failed``.
 One run is repeated by hand with, for example,
 ``build/bench/obj/Vgianyar_efc_tb +test=random +seed=2 +period_ns=13.333``.
+
+``make bench-lanes4`` builds the testbench at LANES = 4 into
+``build/bench_lanes4`` and runs registers, reset_axi and reset_axi_cut on
+it. The build sets the design's ``LANES`` through the define
+``EFC_BENCH_LANES``, which every other build leaves unset because a netlist
+has no such parameter. The workload and deadline runs are left out there,
+since their rate and cycle counts assume eight lanes.
+
+The RTL of this revision fails reset_axi_cut at both lane counts. After each
+assertion the readys of the withdrawn access stay high until the next edge
+of ``clk_axi``, the access is performed, TIMEOUT then reads 0x0000B0B3 and
+the read word reads zero.
 
 8.1 Lane pipeline bench
 -----------------------

@@ -33,13 +33,22 @@ BENCH_RUNS     := test=workload test=order test=drops test=deadline test=saturat
 
 BENCH_SIM      := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
-.PHONY: bench bench-build
+# Added below the list so that the second revision's bench patch still
+# applies without offset
+BENCH_RUNS     += test=reset_axi_cut
+
+# Build at LANES = 4 for the register port runs. The workload and deadline
+# runs are left out, because their rate and cycle counts assume eight lanes.
+BENCH_LANES_DEFINE :=
+BENCH_LANES4_RUNS  := test=registers test=reset_axi test=reset_axi_cut
+
+.PHONY: bench bench-build bench-lanes4
 
 bench-build: $(BENCH_SIM)
 
 $(BENCH_SIM): $(BENCH_FILES) $(BENCH_RTL)
 	mkdir -p $(BENCH_DIR)
-	verilator $(BENCH_FLAGS) $(BENCH_DEFINES) --Mdir $(BENCH_DIR)/obj \
+	verilator $(BENCH_FLAGS) $(BENCH_DEFINES) $(BENCH_LANES_DEFINE) --Mdir $(BENCH_DIR)/obj \
 	  $(BENCH_RTL) $(BENCH_KIT) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
 
@@ -63,3 +72,8 @@ bench: $(BENCH_SIM)
 	done; \
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
+
+bench-lanes4:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench \
+	  BENCH_DIR=build/bench_lanes4 BENCH_LANES_DEFINE=-DEFC_BENCH_LANES=4 \
+	  BENCH_RUNS="$(BENCH_LANES4_RUNS)"

@@ -2515,6 +2515,150 @@ package efc_bench_pkg;
       finish_run();
     endtask
 
+    // =========================================================================
+    // Run: register port reset against raised readys
+    // =========================================================================
+
+    // Offers one access and waits for the edge that raises its readys. In
+    // the first or second core cycle after that edge rst_axi_n falls and the
+    // valids drop in the same step, while address and data stay driven.
+    task cut_offered(bit do_write, bit [15:0] addr, bit [31:0] data, int core_cycle);
+      int edges;
+      bit raised;
+      @(posedge vif.clk_axi);
+      #(DRIVE_NS);
+      if (do_write) begin
+        vif.drive_s_axil_awaddr  = addr;
+        vif.drive_s_axil_wdata   = data;
+        vif.drive_s_axil_awvalid = 1;
+        vif.drive_s_axil_wvalid  = 1;
+      end else begin
+        vif.drive_s_axil_araddr  = addr;
+        vif.drive_s_axil_arvalid = 1;
+      end
+      vif.drive_s_axil_bready = 1;
+      vif.drive_s_axil_rready = 1;
+
+      // edge that raises the readys
+      edges = 0;
+      do begin
+        @(posedge vif.clk_axi);
+        #(DRIVE_NS);
+        edges++;
+        raised = do_write ? vif.s_axil_awready && vif.s_axil_wready : vif.s_axil_arready;
+      end while (!raised && edges < 200);
+      if (!raised) begin
+        fail($sformatf("setup: access to 0x%04x never raised its readys", addr));
+        axi_idle();
+        return;
+      end
+
+      // reset and withdrawal in one step
+      #(core_cycle * core_period_ns + 4.0);
+      vif.drive_rst_axi_n      = 0;
+      vif.drive_s_axil_awvalid = 0;
+      vif.drive_s_axil_wvalid  = 0;
+      vif.drive_s_axil_arvalid = 0;
+      vif.drive_s_axil_bready  = 0;
+      vif.drive_s_axil_rready  = 0;
+      #(0.5);
+      if (do_write && (vif.s_axil_awready || vif.s_axil_wready))
+        fail($sformatf("write to 0x%04x withdrawn in core cycle %0d of the reset: awready %0b wready %0b after the assertion",
+                       addr, core_cycle, vif.s_axil_awready, vif.s_axil_wready));
+      if (!do_write && vif.s_axil_arready)
+        fail($sformatf("read of 0x%04x withdrawn in core cycle %0d of the reset: arready high after the assertion",
+                       addr, core_cycle));
+
+      repeat (3) @(posedge vif.clk_axi);
+      reset_axi_end();
+    endtask
+
+    task test_reset_axi_cut();
+      start_up();
+      reg_write(ADDR_LINES, 8'h0F);
+      reg_write(ADDR_DEADLINE, 2);
+      set_window(0, 0);
+      write_probes(0, 16);
+
+      // round 0 closed, so BANK_RC reads are taken
+      reg_write(ADDR_ROUND_START, 0);
+      full_round_reports(0, 8'h0F, 0);
+      wait_closed(0);
+      settle();
+      reg_check(ADDR_TIMEOUT);
+
+      for (int cycle = 0; cycle < 2; cycle++) begin
+        bit [31:0] data;
+        bit [1:0]  resp;
+        int        w;
+
+        // write to TIMEOUT withdrawn
+        cut_offered(1, ADDR_TIMEOUT, 32'h0000_B0B3, cycle);
+        reg_check(ADDR_TIMEOUT);
+
+        // BANK_RC read withdrawn, word then read without clearing
+        w = bank_word(1 + cycle, 0, 2 * cycle + 1, 5 + cycle);
+        model.peek(bank_address(w, 0), data, resp);
+        if (resp != RESP_OKAY || data == 0)
+          fail($sformatf("setup: word %0d holds no sum to lose (0x%08x, response %0d)", w, data, resp));
+        cut_offered(0, bank_address(w, 1), 0, cycle);
+        reg_check(bank_address(w, 0));
+        check_state($sformatf("withdrawn accesses in core cycle %0d", cycle));
+      end
+
+      // whole half and the next round
+      check_half(0, 1, 8'h0F);
+      reg_write(ADDR_RELEASE, 1);
+      reg_write(ADDR_STOP, 1);
+      strobe_to_deadline();
+      wait_closed(1);
+      settle();
+      reg_write(ADDR_RELEASE, 2);
+      check_counters();
+      check_state("end");
+    endtask
+
+    // =========================================================================
+    // Entry of added runs
+    // =========================================================================
+
+    // Same start and end as run(), which is left as it stands so that the
+    // second revision's bench patch still applies without offset.
+    task run_added();
+      vif.armed              = 0;
+      vif.drive_rst_core_n   = 0;
+      vif.drive_rst_axi_n    = 0;
+      vif.drive_rst_dsp_n    = 0;
+      vif.drive_probe_strobe = 0;
+      vif.drive_scan_en      = 0;
+      vif.drive_scan_mode    = 0;
+      vif.drive_scan_in      = 0;
+      axi_idle();
+      for (int n = 0; n < 8; n++)
+        line_idle(n);
+      start_ns = $realtime;
+      fork
+        monitor();
+        line_driver(0);
+        line_driver(1);
+        line_driver(2);
+        line_driver(3);
+        line_driver(4);
+        line_driver(5);
+        line_driver(6);
+        line_driver(7);
+      join_none
+      case (test_name)
+        "reset_axi_cut": test_reset_axi_cut();
+        default:         fail($sformatf("unknown test %s", test_name));
+      endcase
+      repeat (20) @(posedge vif.clk_core);
+      for (int n = 0; n < 8; n++)
+        if (!lines_empty(8'(1 << n)))
+          fail($sformatf("line %0d still holds bytes at the end of the run", n));
+      finish_run();
+    endtask
+
   endclass
 
 endpackage

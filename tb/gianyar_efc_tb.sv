@@ -22,7 +22,15 @@ module gianyar_efc_tb;
   // Design and port checks
   // ===========================================================================
 
+  // A netlist has no LANES parameter, so the override is set only for a
+  // build at four lanes.
+`ifdef EFC_BENCH_LANES
+  gianyar_efc #(
+    .LANES (`EFC_BENCH_LANES)
+  ) dut (
+`else
   gianyar_efc dut (
+`endif
     .clk_core       (bus.clk_core),
     .clk_axi        (bus.clk_axi),
     .clk_dsp        (bus.clk_dsp),
@@ -147,7 +155,10 @@ module gianyar_efc_tb;
     void'($urandom(seed));
     #0.1;
     bench.core_period_ns = core_period_ns;
-    bench.run();
+    if (bench.test_name == "reset_axi_cut")
+      bench.run_added();
+    else
+      bench.run();
   end
 
   initial begin
