@@ -576,10 +576,16 @@ side alone must not change what their flops capture on the next edge.
 
 The check builds ``tb/efc_reset_crossing_tb.sv`` with the kit, defines and
 flags of the top-level bench into ``build/reset_crossing``. Two copies of
-``gianyar_efc`` (A and B) run on the same clocks and inputs, and only one
-reset input differs between them. ``clk_core`` has a period of 13.333 ns,
-``clk_axi`` toggles on each of its rising edges and ``clk_dsp`` has a period
-of 18.871 ns with a start offset taken from ``+seed``.
+``gianyar_efc`` (A and B) run on the same clocks, data and addresses, and
+only one reset input differs between them. Each copy has its own valid
+inputs, which follow that copy's resets as the two protocols require.
+``rpt_tvalid`` is low while the copy's ``rst_dsp_n`` is asserted, and
+``s_axil_awvalid``, ``s_axil_wvalid`` and ``s_axil_arvalid`` are low while
+its ``rst_axi_n`` is asserted. A sender reset with the port therefore drops
+its valid in copy A between clock edges and in copy B after the compared
+edge. ``clk_core`` has a period of 13.333 ns, ``clk_axi`` toggles on each of
+its rising edges and ``clk_dsp`` has a period of 18.871 ns with a start
+offset taken from ``+seed``.
 
 Each trial asserts all three resets, releases them, waits until STATUS shows
 the end of the init sweep and writes the four probe bytes that the traffic
@@ -606,10 +612,11 @@ copies. Copy B takes the same reset 1 ps after the last of those edges.
 
 A zero-delay simulation shows no metastability. A difference instead marks a
 flop whose input was changed inside the cycle by the asynchronous path of a
-reset, where silicon would let each bit settle on its own. The core side of
-a reset may still hold back one pop of the parser, so the read pointers may
-be one Gray step apart. ``read_bin`` is not compared, because the read side
-rebases it from the write pointer while the core is in reset.
+reset, or by a valid that falls with it, where silicon would let each bit
+settle on its own. The core side of a reset may still hold back one pop of
+the parser, so the read pointers may be one Gray step apart. ``read_bin`` is
+not compared, because the read side rebases it from the write pointer while
+the core is in reset.
 
 Every mismatch prints a ``MISMATCH`` line with the trial, the reset, both
 times, the flop and both values. The summary gives, for each reset, the
@@ -619,3 +626,22 @@ The last line is ``RESET CROSSING PASS`` or ``RESET CROSSING FAIL``, and the
 target fails unless it is the first. The defaults are 300 trials and seed 1
 (``CROSSING_TRIALS`` and ``CROSSING_SEED``). The check reads flops inside the
 design, so it runs on the RTL only. It is a step of ``make ci``.
+
+The RTL of this revision gives the results in Table 10 with seed 1 and 300
+trials. Each failed ``rst_dsp_n`` trial shows a byte that copy B takes on
+the compared edge of ``clk_dsp`` and copy A does not. The write pointer and
+the storage, which only a reset of both sides clears, take a byte whenever
+``rpt_tvalid`` and the registered ready are high, so a valid that falls
+between edges decides what they capture. The split valids of the register
+port change no compared flop in this RTL, because the request flops take an
+offer that was registered on the edge before.
+
+.. table:: Table 10. Reset crossing results, seed 1, 300 trials
+
+   ==========  ======  ======  ==========  ==============================================
+   Reset       Trials  Failed  Mismatches  Flops
+   ==========  ======  ======  ==========  ==============================================
+   rst_axi_n   100     0       0
+   rst_core_n  100     0       0
+   rst_dsp_n   100     100     1,913       write_bin 638, write_gray 638, storage 637
+   ==========  ======  ======  ==========  ==============================================

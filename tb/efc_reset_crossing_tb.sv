@@ -127,6 +127,26 @@ module efc_reset_crossing_tb;
   logic        arvalid;
   logic        rready;
 
+  // Senders and masters of each copy drop their valids in that copy's own
+  // reset, at the assertion itself, while data and addresses stay shared.
+  logic [7:0]  rpt_tvalid_a;
+  logic [7:0]  rpt_tvalid_b;
+  logic        awvalid_a;
+  logic        awvalid_b;
+  logic        wvalid_a;
+  logic        wvalid_b;
+  logic        arvalid_a;
+  logic        arvalid_b;
+
+  assign rpt_tvalid_a = rst_dsp_n_a ? rpt_tvalid : '0;
+  assign rpt_tvalid_b = rst_dsp_n_b ? rpt_tvalid : '0;
+  assign awvalid_a    = rst_axi_n_a & awvalid;
+  assign awvalid_b    = rst_axi_n_b & awvalid;
+  assign wvalid_a     = rst_axi_n_a & wvalid;
+  assign wvalid_b     = rst_axi_n_b & wvalid;
+  assign arvalid_a    = rst_axi_n_a & arvalid;
+  assign arvalid_b    = rst_axi_n_b & arvalid;
+
   logic [7:0]  tready_a;
   logic [7:0]  tready_b;
   logic        awready_a;
@@ -158,20 +178,20 @@ module efc_reset_crossing_tb;
     .rst_axi_n      (rst_axi_n_a),
     .rst_dsp_n      (rst_dsp_n_a),
     .rpt_tdata      (rpt_tdata),
-    .rpt_tvalid     (rpt_tvalid),
+    .rpt_tvalid     (rpt_tvalid_a),
     .rpt_tlast      (rpt_tlast),
     .rpt_tready     (tready_a),
     .s_axil_awaddr  (awaddr),
-    .s_axil_awvalid (awvalid),
+    .s_axil_awvalid (awvalid_a),
     .s_axil_awready (awready_a),
     .s_axil_wdata   (wdata),
-    .s_axil_wvalid  (wvalid),
+    .s_axil_wvalid  (wvalid_a),
     .s_axil_wready  (wready_a),
     .s_axil_bresp   (bresp_a),
     .s_axil_bvalid  (bvalid_a),
     .s_axil_bready  (bready),
     .s_axil_araddr  (araddr),
-    .s_axil_arvalid (arvalid),
+    .s_axil_arvalid (arvalid_a),
     .s_axil_arready (arready_a),
     .s_axil_rdata   (rdata_a),
     .s_axil_rresp   (rresp_a),
@@ -193,20 +213,20 @@ module efc_reset_crossing_tb;
     .rst_axi_n      (rst_axi_n_b),
     .rst_dsp_n      (rst_dsp_n_b),
     .rpt_tdata      (rpt_tdata),
-    .rpt_tvalid     (rpt_tvalid),
+    .rpt_tvalid     (rpt_tvalid_b),
     .rpt_tlast      (rpt_tlast),
     .rpt_tready     (tready_b),
     .s_axil_awaddr  (awaddr),
-    .s_axil_awvalid (awvalid),
+    .s_axil_awvalid (awvalid_b),
     .s_axil_awready (awready_b),
     .s_axil_wdata   (wdata),
-    .s_axil_wvalid  (wvalid),
+    .s_axil_wvalid  (wvalid_b),
     .s_axil_wready  (wready_b),
     .s_axil_bresp   (bresp_b),
     .s_axil_bvalid  (bvalid_b),
     .s_axil_bready  (bready),
     .s_axil_araddr  (araddr),
-    .s_axil_arvalid (arvalid),
+    .s_axil_arvalid (arvalid_b),
     .s_axil_arready (arready_b),
     .s_axil_rdata   (rdata_b),
     .s_axil_rresp   (rresp_b),
@@ -354,7 +374,7 @@ module efc_reset_crossing_tb;
     rpt_tdata  = '0;
     forever begin
       @(posedge clk_dsp);
-      taken = rpt_tvalid & tready_b;
+      taken = rpt_tvalid_b & tready_b;
       #(DRIVE_NS);
       for (int n = 0; n < 8; n++)
         if (taken[n] || !rpt_tvalid[n]) begin
@@ -598,7 +618,7 @@ module efc_reset_crossing_tb;
     access = dut_a.u_axil.write_offer | dut_a.u_axil.read_offer
            | (dut_a.u_axil.req_toggle ^ dut_a.u_axil.resp_seen)
            | (dut_a.u_regs.req_seen ^ dut_a.u_regs.resp_toggle);
-    moving = |(rpt_tvalid & tready_a) | |fifo_take_a;
+    moving = |(rpt_tvalid_a & tready_a) | |fifo_take_a;
     trial_count[reset]++;
     access_count[reset] += access;
     byte_count[reset]   += moving;
