@@ -238,6 +238,14 @@ R8 are the findings of the Gianyar-EFC design review, Table 1.
                        write in flight, each after an odd and an                                   answered with its own data, a drop counted just
                        even count of accesses. The first access                                    before the reset not cleared again, words and
                        starts in the first cycle after the reset.                                  probes of cut accesses old or new, exact sums
+   reset_axi_cut       A write of 0x0000B0B3 to TIMEOUT and a BANK_RC   Table 2 rst_axi_n and the  readys low 0.5 ns after the assertion, TIMEOUT
+                       read of a word of the closed half 0 are          paragraph after it         at 0x00001000 after the release, the word
+                       offered. On the edge that raises their readys,                              keeping its sum in a BANK read against the
+                       rst_axi_n falls 5 ns into the first core cycle,                             model, whole half exact
+                       in a second pass into the second one, and the
+                       master drops its valids in the same step while
+                       address and data stay driven. The run is also
+                       built at LANES = 4 (section 8).
    random (seed 1, 2)  Two collections of three or four rounds from a   all of the above           every bank word read, every counter, status
                        random first round, with random LINES,                                      at settled points
                        WINDOW, DEADLINE, report formats, extra drops,
@@ -514,6 +522,18 @@ run's last line and its time, then a closing line ``N passed, N failed``.
 One run is repeated by hand with, for example,
 ``build/bench/obj/Vgianyar_efc_tb +test=random +seed=2 +period_ns=13.333``.
 
+``make bench-lanes4`` builds the testbench at LANES = 4 into
+``build/bench_lanes4`` and runs registers, reset_axi and reset_axi_cut on
+it. The build sets the design's ``LANES`` through the define
+``EFC_BENCH_LANES``, which every other build leaves unset because a netlist
+has no such parameter. The workload and deadline runs are left out there,
+since their rate and cycle counts assume eight lanes.
+
+The RTL of this revision fails reset_axi_cut at both lane counts. After each
+assertion the readys of the withdrawn access stay high until the next edge
+of ``clk_axi``, the access is performed, TIMEOUT then reads 0x0000B0B3 and
+the read word reads zero.
+
 8.1 Lane pipeline bench
 -----------------------
 
@@ -556,10 +576,16 @@ side alone must not change what their flops capture on the next edge.
 
 The check builds ``tb/efc_reset_crossing_tb.sv`` with the kit, defines and
 flags of the top-level bench into ``build/reset_crossing``. Two copies of
-``gianyar_efc`` (A and B) run on the same clocks and inputs, and only one
-reset input differs between them. ``clk_core`` has a period of 13.333 ns,
-``clk_axi`` toggles on each of its rising edges and ``clk_dsp`` has a period
-of 18.871 ns with a start offset taken from ``+seed``.
+``gianyar_efc`` (A and B) run on the same clocks, data and addresses, and
+only one reset input differs between them. Each copy has its own valid
+inputs, which follow that copy's resets as the two protocols require.
+``rpt_tvalid`` is low while the copy's ``rst_dsp_n`` is asserted, and
+``s_axil_awvalid``, ``s_axil_wvalid`` and ``s_axil_arvalid`` are low while
+its ``rst_axi_n`` is asserted. A sender reset with the port therefore drops
+its valid in copy A between clock edges and in copy B after the compared
+edge. ``clk_core`` has a period of 13.333 ns, ``clk_axi`` toggles on each of
+its rising edges and ``clk_dsp`` has a period of 18.871 ns with a start
+offset taken from ``+seed``.
 
 Each trial asserts all three resets, releases them, waits until STATUS shows
 the end of the init sweep and writes the four probe bytes that the traffic
@@ -586,10 +612,11 @@ copies. Copy B takes the same reset 1 ps after the last of those edges.
 
 A zero-delay simulation shows no metastability. A difference instead marks a
 flop whose input was changed inside the cycle by the asynchronous path of a
-reset, where silicon would let each bit settle on its own. The core side of
-a reset may still hold back one pop of the parser, so the read pointers may
-be one Gray step apart. ``read_bin`` is not compared, because the read side
-rebases it from the write pointer while the core is in reset.
+reset, or by a valid that falls with it, where silicon would let each bit
+settle on its own. The core side of a reset may still hold back one pop of
+the parser, so the read pointers may be one Gray step apart. ``read_bin`` is
+not compared, because the read side rebases it from the write pointer while
+the core is in reset.
 
 Every mismatch prints a ``MISMATCH`` line with the trial, the reset, both
 times, the flop and both values. The summary gives, for each reset, the
@@ -599,3 +626,22 @@ The last line is ``RESET CROSSING PASS`` or ``RESET CROSSING FAIL``, and the
 target fails unless it is the first. The defaults are 300 trials and seed 1
 (``CROSSING_TRIALS`` and ``CROSSING_SEED``). The check reads flops inside the
 design, so it runs on the RTL only. It is a step of ``make ci``.
+
+The RTL of this revision gives the results in Table 10 with seed 1 and 300
+trials. Each failed ``rst_dsp_n`` trial shows a byte that copy B takes on
+the compared edge of ``clk_dsp`` and copy A does not. The write pointer and
+the storage, which only a reset of both sides clears, take a byte whenever
+``rpt_tvalid`` and the registered ready are high, so a valid that falls
+between edges decides what they capture. The split valids of the register
+port change no compared flop in this RTL, because the request flops take an
+offer that was registered on the edge before.
+
+.. table:: Table 10. Reset crossing results, seed 1, 300 trials
+
+   ==========  ======  ======  ==========  ==============================================
+   Reset       Trials  Failed  Mismatches  Flops
+   ==========  ======  ======  ==========  ==============================================
+   rst_axi_n   100     0       0
+   rst_core_n  100     0       0
+   rst_dsp_n   100     100     1,913       write_bin 638, write_gray 638, storage 637
+   ==========  ======  ======  ==========  ==============================================
