@@ -76,7 +76,8 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=reset_axi_cut"
     ]
   },
   "spec": "doc/interface.rst",

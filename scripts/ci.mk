@@ -20,6 +20,7 @@ CI_RESET_X   = $(MAKE) --no-print-directory test-reset-x
 CI_CROSSING  = $(MAKE) --no-print-directory reset-crossing
 CI_SCAN      = test -f $(CI_ODB) && $(MAKE) --no-print-directory test-scan-flush ODB=$(CI_ODB)
 CI_LANE      = $(MAKE) --no-print-directory lane-bench lane-bench-rev2 lane-bench-fault
+CI_LANES4    = $(MAKE) --no-print-directory bench-lanes4
 CI_PROOFS    = $(MAKE) --no-print-directory proofs
 
 # Each step logs to build/ci and is counted. The last line gives the
@@ -58,6 +59,7 @@ ci:
 	$(call ci_step,scan_flush,CI_SCAN)
 	@grep -h '^\(PASS\|FAIL\)' $(CI_OUT)/scan_flush.log || true
 	$(call ci_step,lane_bench,CI_LANE)
+	$(call ci_step,bench_lanes4,CI_LANES4)
 	@grep -h 'LANE BENCH' $(CI_OUT)/lane_bench.log || true
 	$(call ci_step,proofs,CI_PROOFS)
 	@grep -h '^\(PASS\|FAIL\)' $(CI_OUT)/proofs.log || true
