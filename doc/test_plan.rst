@@ -529,10 +529,10 @@ it. The build sets the design's ``LANES`` through the define
 has no such parameter. The workload and deadline runs are left out there,
 since their rate and cycle counts assume eight lanes.
 
-The RTL of this revision fails reset_axi_cut at both lane counts. After each
-assertion the readys of the withdrawn access stay high until the next edge
-of ``clk_axi``, the access is performed, TIMEOUT then reads 0x0000B0B3 and
-the read word reads zero.
+The RTL passes reset_axi_cut at both lane counts. With readys that stay
+high until the next edge of ``clk_axi`` after the assertion, the withdrawn
+access is performed, TIMEOUT then reads 0x0000B0B3 and the read word reads
+zero, and the run fails.
 
 8.1 Lane pipeline bench
 -----------------------
@@ -627,21 +627,19 @@ target fails unless it is the first. The defaults are 300 trials and seed 1
 (``CROSSING_TRIALS`` and ``CROSSING_SEED``). The check reads flops inside the
 design, so it runs on the RTL only. It is a step of ``make ci``.
 
-The RTL of this revision gives the results in Table 10 with seed 1 and 300
-trials. Each failed ``rst_dsp_n`` trial shows a byte that copy B takes on
-the compared edge of ``clk_dsp`` and copy A does not. The write pointer and
-the storage, which only a reset of both sides clears, take a byte whenever
-``rpt_tvalid`` and the registered ready are high, so a valid that falls
-between edges decides what they capture. The split valids of the register
-port change no compared flop in this RTL, because the request flops take an
-offer that was registered on the edge before.
+The stream FIFO stores a byte one edge after its transfer, from a hold
+register, and the register port changes its request toggle one edge after
+the handshake. The flops compared here therefore take no valid of the
+ports, and the RTL gives the results in Table 10 with seed 1 and 300 trials.
+With the write pointer taking ``rpt_tvalid`` directly, every ``rst_dsp_n``
+trial fails on ``write_bin``, ``write_gray`` and the storage.
 
 .. table:: Table 10. Reset crossing results, seed 1, 300 trials
 
-   ==========  ======  ======  ==========  ==============================================
-   Reset       Trials  Failed  Mismatches  Flops
-   ==========  ======  ======  ==========  ==============================================
+   ==========  ======  ======  ==========
+   Reset       Trials  Failed  Mismatches
+   ==========  ======  ======  ==========
    rst_axi_n   100     0       0
    rst_core_n  100     0       0
-   rst_dsp_n   100     100     1,913       write_bin 638, write_gray 638, storage 637
-   ==========  ======  ======  ==========  ==============================================
+   rst_dsp_n   100     0       0
+   ==========  ======  ======  ==========
