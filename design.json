@@ -77,7 +77,8 @@
       "+test=reset_axi",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=reset_axi_cut"
+      "+test=reset_axi_cut",
+      "+test=forwarding"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1670,7 +1670,7 @@ package efc_bench_pkg;
     // that keep the arbiter busy. All bytes lie inside the block when the
     // round opens, so the contention and the round-robin state left by the
     // pass before fix the distance between the two updates of that word.
-    // The passes reach distances of 1, 2, 3 and 4 arbiter cycles.
+    // The passes reach distances of 1, 2 and 4 arbiter cycles, never 3.
     localparam int CONTENTION_PASSES = 8;
 
     int contention_length[CONTENTION_PASSES][3] = '{
@@ -2619,6 +2619,73 @@ package efc_bench_pkg;
     endtask
 
     // =========================================================================
+    // Run: forwarding
+    // =========================================================================
+
+    // Report lengths of lines 1 to 7 in each pass, 0 for an idle line. All
+    // bytes lie inside the block when the round opens, so these lengths fix
+    // the distance between the two updates of word 3 by line 0. On the RTL
+    // the passes give 7, 5, 5, 1, 1, 2, 2, 3, 3, 3, 3, 4, 4 and 3 arbiter
+    // cycles. The distance of 3, where only W2 holds the earlier sum, is
+    // kept in both halves and with busy lines on either side of line 0.
+    localparam int FORWARDING_PASSES = 14;
+    localparam int BUSY_WORDS        = 8;
+
+    int forwarding_length[FORWARDING_PASSES][7] = '{
+      '{0, 0, 0, 0, 0, 0, 0}, '{1, 0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0, 2},
+      '{2, 3, 2, 0, 0, 0, 0}, '{3, 3, 0, 0, 0, 0, 0}, '{0, 5, 2, 0, 0, 0, 0},
+      '{0, 6, 4, 0, 0, 0, 0}, '{6, 0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0, 6},
+      '{8, 8, 0, 0, 0, 0, 0}, '{0, 0, 0, 8, 0, 8, 0}, '{7, 7, 7, 0, 0, 0, 0},
+      '{0, 0, 0, 0, 7, 7, 7}, '{0, 0, 0, 0, 6, 0, 0}
+    };
+
+    // Line 0 meets word 3 with the last sample of its first report and the
+    // first of its second. Both samples are nonzero, so a lost update shows
+    // in every disturber whatever its code.
+    task test_forwarding();
+      start_up();
+      reg_write(ADDR_LINES, 8'hFF);
+      set_window(0, 0);
+      write_probes(160, 32);
+
+      for (int k = 0; k < FORWARDING_PASSES; k++) begin
+        int round;
+        int h;
+        round = 10 + k % 2;
+        h     = round % 2;
+        send_report(0, fixed_report(0, 16 * round, 3, 2, window_first, 4, 1, -2));
+        send_report(0, fixed_report(0, 16 * round + 1, 3, 2, window_first + 3, 4, -2, 1));
+        for (int n = 1; n < 8; n++)
+          if (forwarding_length[k][n - 1] > 0)
+            send_report(n, make_report(n, 16 * round, 0, 3, 2, window_first, forwarding_length[k][n - 1]));
+        repeat (20) @(posedge vif.clk_dsp);
+        settle();
+        if (!lines_empty(8'hFF))
+          fail("setup: the forwarding reports do not fit inside the block");
+
+        reg_write(ADDR_ROUND_START, round);
+        reg_write(ADDR_STOP, 1);
+        strobe_to_deadline();
+        wait_closed(h);
+        settle();
+        check_state($sformatf("forwarding pass %0d closed", k));
+        for (int d = 0; d < 8; d++)
+          for (int i = 0; i < 7; i++)
+            reg_check(bank_address(bank_word(d, h, 0, i), 1));
+        reg_write(ADDR_RELEASE, 1 << h);
+      end
+
+      // rows of the busy lines
+      for (int h = 0; h < 2; h++)
+        for (int d = 0; d < 8; d++)
+          for (int n = 1; n < 8; n++)
+            for (int i = 0; i < BUSY_WORDS; i++)
+              reg_check(bank_address(bank_word(d, h, n, i), 1));
+      check_counters();
+      check_state("end");
+    endtask
+
+    // =========================================================================
     // Entry of added runs
     // =========================================================================
 
@@ -2650,6 +2717,7 @@ package efc_bench_pkg;
       join_none
       case (test_name)
         "reset_axi_cut": test_reset_axi_cut();
+        "forwarding":    test_forwarding();
         default:         fail($sformatf("unknown test %s", test_name));
       endcase
       repeat (20) @(posedge vif.clk_core);
