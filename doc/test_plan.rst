@@ -200,9 +200,9 @@ R8 are the findings of the Gianyar-EFC design review, Table 1.
                        Rounds 4 and 6 pile up in half 0, which is
                        then read and cleared with BANK_RC, released
                        and used again by round 8.
-                       Line 0 holds two four-sample reports that meet   Table 10 and the           sums of one word from two samples 1, 2, 3 and 4
+                       Line 0 holds two four-sample reports that meet   Table 10 and the           sums of one word from two samples 1, 2 and 4
                        on one word, while lines 1 to 3 hold short       forwarding entries         arbiter cycles apart
-                       reports that keep the arbiter busy, in eight     W, W1 and W2
+                       reports that keep the arbiter busy, in eight     W and W1
                        passes with different report lengths.
    registers           Reset values, reserved bits, read-only and       sections 3.3, 5.1 to 5.3,  every response code and read value, read-and-clear
                        write-only registers, DECERR regions, SLVERR on  Table 10; R8               taken exactly once, write before read, counter
@@ -246,6 +246,12 @@ R8 are the findings of the Gianyar-EFC design review, Table 1.
                        master drops its valids in the same step while
                        address and data stay driven. The run is also
                        built at LANES = 4 (section 8).
+   forwarding          Line 0 holds two four-sample reports that meet   Table 10 and the           sums of one word from two nonzero samples 1, 2, 3,
+                       on word 3, with nonzero samples, while up to     forwarding entries         4, 5 and 7 arbiter cycles apart, 3 in five passes
+                       four of lines 1 to 7 hold reports of 1 to 8      W, W1 and W2               over both halves, rows of the busy lines
+                       samples. All bytes lie inside the block when
+                       the round opens. 14 passes alternate between
+                       the halves.
    random (seed 1, 2)  Two collections of three or four rounds from a   all of the above           every bank word read, every counter, status
                        random first round, with random LINES,                                      at settled points
                        WINDOW, DEADLINE, report formats, extra drops,
@@ -314,21 +320,24 @@ after the joint reset in the reset_dsp run.
 Three updates of one word within four arbiter cycles, where the priority
 between the forwarding entries W, W1 and W2 decides, are not produced by any
 run and cannot be produced at the ports (section 7.1). Two updates 1 to 4
-cycles apart are reached only by the contention passes of the saturate run.
-Samples to one word always come from different reports of one line, and a
-line that streams alone delivers them at least five cycles apart because
-each report starts with five header bytes. The short distances therefore
-need the arbiter to serve other lines while the parser still holds the last
-sample of a report. At a distance of three cycles the SRAM model returns the
-old word, so the W2 entry is checked there like the other two.
+cycles apart are reached by the contention passes of the saturate run (1, 2
+and 4 cycles) and by the forwarding run (1 to 4 cycles, with 5 and 7 beyond
+the forwarding entries). Samples to one word always come from different
+reports of one line, and a line that streams alone delivers them at least
+five cycles apart because each report starts with five header bytes. The
+short distances therefore need the arbiter to serve other lines while the
+parser still holds the last sample of a report. At a distance of three
+cycles the SRAM model returns the old word, so only the W2 entry can supply
+the earlier sum there.
 
 7 Mutants
 =========
 
 The sign-off draws mutants from the RTL and requires that some run fails on
 each. Table 6 lists the survivors of the draw against the runs of Table 3 as
-they stood before the held-tlast sweep and the contention passes were added,
-with the run that now fails on each or the reason that no run can.
+they stood before the held-tlast sweep, the contention passes and the
+forwarding run were added, with the run that now fails on each or the reason
+that no run can.
 
 .. table:: Table 6. Mutant survivors
 
@@ -338,8 +347,8 @@ with the run that now fails on each or the reason that no run can.
    ===================================================  ==========  ====================================================
    efc_parser, ``~ended`` stuck at 1 in ``cut_now``     deadline    the stop that meets the tlast counts the report as
                                                                     complete and as truncated
-   efc_lane_ctrl, ``~next_select[4*lane+1]`` inverted   saturate    a word updated three cycles after the update before
-   in the W2 select                                                 misses that earlier sample
+   efc_lane_ctrl, ``~next_select[4*lane+1]`` inverted   forwarding  a word updated three cycles after the update before
+   in the W2 select                                                 misses that earlier sample (section 7.5)
    efc_lane_ctrl, priority terms of the W2 select       none        none (section 7.1)
    stuck at 1
    efc_stream_fifo, ``write_bin`` not reset             none        none, proved (section 7.2)
@@ -362,7 +371,10 @@ one word within four arbiter cycles. Samples of one report go to different
 words, and the parser keeps two reports in flight. The header of a third
 report completes only after every sample of the first has left the parser,
 and its first sample reaches the arbiter at least seven cycles after the
-last one of the first. No port sequence produces the three updates.
+last one of the first. No port sequence produces the three updates. A copy
+of the RTL with these terms stuck at 1 passes all 13 runs in each of the
+four lane controls (Table 9), and its W2 select never differs from the
+design's while an op is in L1.
 
 The lane pipeline bench (section 8.1) drives the lane control, its two
 lanes and a model of each bank directly, so it reaches every distance from
@@ -513,6 +525,48 @@ the DSP reset across the opening of a round on eight held headers hits that
 cycle on every line and reads back the same registers, counters and bank
 words with and without the mutant.
 
+7.5 W term of the W2 select
+---------------------------
+
+With ``~next_select[4*lane+1]`` inverted, the W2 select rises only together
+with the W select. When the word in L1 matches the W1 entry alone, the lane
+then takes the bank word instead of W2. The bank is written with the update
+of that entry in the cycle in which it is read, and the SRAM model returns
+the old word, so the update three cycles earlier is lost. Both lanes of a
+lane control are affected.
+
+Every sample writes all eight lanes at one address, so the four lane
+controls see the same ops and differ only in bank data and probe codes. The
+mutant therefore changes the select at the same ops in every instance, and
+lane control 2 (lanes 4 and 5), where the draw placed it, is no special
+case. No run of the draw places two updates of one word three arbiter
+cycles apart. The contention passes of the saturate run reach 1, 2 and 4
+cycles, and no run of the draw sees a differing select while an op is in L1.
+
+The forwarding run was added for this mutant. The lengths of the busy
+lines' reports set the distance between the two updates of word 3 by
+line 0. One busy line of 6 samples, or two of 8, give three cycles, and the
+same distance holds for lengths of 3 to 9 and of 5 to 12 samples
+respectively. The mutant was placed in one lane control at a time, and in
+lane control 2 also in one lane at a time, with the results in Table 9.
+
+.. table:: Table 9. Runs on the W2 select mutants
+
+   =================================================  ===============  ==========  =============
+   Copy                                               Lane control     forwarding  Other 12 runs
+   =================================================  ===============  ==========  =============
+   RTL                                                none             pass        pass
+   ``~next_select[4*lane+1]`` inverted                0, 1, 2 or 3     FAIL        pass
+   ``~next_select[4*lane+1]`` inverted, one lane      2 (lane 4 or 5)  FAIL        pass
+   ``~next_select[4*lane] & ~next_select[4*lane+1]``  0, 1, 2 or 3     pass        pass
+   stuck at 1
+   =================================================  ===============  ==========  =============
+
+A failing pass reads word 3 of line 0 as the later update alone. With the
+mutant in lane 4, for example, the first pass at a distance of three cycles
+reports ``word 2307 (d4 h1 v0 i3) is 0xfff80010, expected 0x00080008``. The
+forwarding run takes about 1.2 s on the RTL and fails on the mutant within 1 s.
+
 8 Running
 =========
 
@@ -562,8 +616,9 @@ three runs: ``zero_codes`` (codes 10 and 11 side by side, and rounds that
 alternate symbols of code 10 with normal ones), ``zero_saturate`` (zero
 elements on words held at both limits) and ``zero_forwarding`` (code pairs
 before and after the other update of every disturber at the shortest
-distances the ports can reach). On the patched tree the bench gave 14
-passed, 0 failed; on the base RTL the three new runs fail.
+distances the ports can reach). On the patched tree ``make eco-bench``
+gives 16 passed, 0 failed (the 13 runs of Table 3 and these three), and on
+the base RTL the three new runs fail.
 
 8.3 Reset crossing check
 ------------------------
@@ -594,10 +649,10 @@ uses. Random register accesses and random stream bytes then run for 40 to
 is dropped and no line stops on a held report. One of ``rst_axi_n``,
 ``rst_core_n`` and ``rst_dsp_n`` is then asserted in copy A at a random time
 more than 10 ps from every clock edge. Just after the first rising edge of
-each clock that follows, the flops of Table 9 are compared between the
+each clock that follows, the flops of Table 10 are compared between the
 copies. Copy B takes the same reset 1 ps after the last of those edges.
 
-.. table:: Table 9. Flops compared after a one-sided reset
+.. table:: Table 10. Flops compared after a one-sided reset
 
    ========  ===================================================  =====================
    Clock     Flops                                                Rule
@@ -630,11 +685,11 @@ design, so it runs on the RTL only. It is a step of ``make ci``.
 The stream FIFO stores a byte one edge after its transfer, from a hold
 register, and the register port changes its request toggle one edge after
 the handshake. The flops compared here therefore take no valid of the
-ports, and the RTL gives the results in Table 10 with seed 1 and 300 trials.
+ports, and the RTL gives the results in Table 11 with seed 1 and 300 trials.
 With the write pointer taking ``rpt_tvalid`` directly, every ``rst_dsp_n``
 trial fails on ``write_bin``, ``write_gray`` and the storage.
 
-.. table:: Table 10. Reset crossing results, seed 1, 300 trials
+.. table:: Table 11. Reset crossing results, seed 1, 300 trials
 
    ==========  ======  ======  ==========
    Reset       Trials  Failed  Mismatches
