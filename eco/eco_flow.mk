@@ -170,7 +170,7 @@ signoff-eco:
 signoff-eco-checks:
 	@mkdir -p $(ROOT)/build/signoff
 	@rm -f $(ECO_SIGNOFF_SUM)
-	$(call eco_signoff_step,signoff_eco,signoff run $(ROOT)/signoff/gianyar_efc_eco.toml -j $(NUM_CORES) --out $(ECO_SIGNOFF_OUT))
+	$(call eco_signoff_step,signoff_eco,signoff run $(ROOT)/signoff/gianyar_efc_eco.toml -j $(NUM_CORES) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS))
 	@tail -3 $(ROOT)/build/signoff/signoff_eco.log
 	$(call eco_signoff_step,scan_flush_eco,$(MAKE) --no-print-directory scan-flush ODB=$(ECO_RESULTS)/6_final.odb \
 		CHAINS=$(ECO_RESULTS)/scan_chains.txt SCAN_OUT=$(ROOT)/build/checks/scan_flush_eco)

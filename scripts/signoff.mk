@@ -8,7 +8,9 @@ SIGNOFF_TIME := $(ROOT)/build/signoff/time.txt
 FINAL_ODB     = $(RESULTS)/6_final.odb
 
 # Each step logs to build/signoff and is counted, and a failed step stops
-# none of the others.
+# none of the others. SIGNOFF_FLAGS passes options such as --record or
+# --release to the sign-off runs here and in make signoff-eco.
+SIGNOFF_FLAGS ?=
 define signoff_step
 	@if ( $(2) ) > $(ROOT)/build/signoff/$(1).log 2>&1; then \
 	  echo "PASS $(1)" | tee -a $(SIGNOFF_SUM); \
@@ -30,7 +32,7 @@ signoff:
 signoff-checks:
 	@mkdir -p $(ROOT)/build/signoff
 	@rm -f $(SIGNOFF_SUM)
-	$(call signoff_step,signoff,signoff run $(ROOT)/signoff/gianyar_efc.toml -j $(NUM_CORES))
+	$(call signoff_step,signoff,signoff run $(ROOT)/signoff/gianyar_efc.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS))
 	@tail -3 $(ROOT)/build/signoff/signoff.log
 	$(call signoff_step,scan_flush,$(MAKE) --no-print-directory scan-flush ODB=$(FINAL_ODB))
 	$(call signoff_step,reset_x,$(MAKE) --no-print-directory reset-x)
