@@ -139,7 +139,7 @@ diff -ruN a/tb/efc_bench.sv b/tb/efc_bench.sv
 +
 +    // The contention passes of the saturate run, with the word that line 0
 +    // updates twice taking code 10 before or after the other update on
-+    // every disturber. The passes reach distances of 1 to 4 arbiter cycles.
++    // every disturber. The passes reach distances of 1, 2 and 4 arbiter cycles.
 +    task test_zero_forwarding();
 +      start_up();
 +      reg_write(ADDR_LINES, 8'hFF);

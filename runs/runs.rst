@@ -125,6 +125,12 @@ record beside this file.
    r34t  2a6cb90  trial global route  n/a       n/a       n/a     1 to 3       n/a  n/a          100 iterations clear the
                                                                                                  edges; 1 to 3 gcells left in
                                                                                                  the band, not taken
+   r35   646ee37  detailed route      0.00 GR   n/a       n/a     0            0    n/a          one-sided resets mended;
+                                                                                                 machine shut down in the
+                                                                                                 antenna repair's route
+   t36   646ee37  trial global route  n/a       n/a       n/a     7            n/a  n/a          relay and padding on r35's
+                                                                                                 placement: no relay, no
+                                                                                                 clock gain, not taken
    ====  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
 
 The global route overflow of r02, r03 and r05 is that of a trial global
@@ -234,3 +240,9 @@ tree stage, its build holding copies of r33's placement stages (record
 ``r34_clock_domains.rst``); its first global route stopped it. r34t
 stands for its four trials of the first global route (same record,
 Table 1); the overflow column counts gcells with one track over.
+r35 is ``make signoff NUM_CORES=12`` on a clean clone of commit 646ee37
+(record ``r35_one_sided_resets.rst``); its WNS is the global route
+stage's estimate, and its build did not survive the machine's shutdown.
+t36 is a trial of the clock tree step with ``r33a_sram_relay.patch`` and
+``r33b_clock_padding.patch`` on r35's placement (same record, section
+4); its overflow column counts gcells with one track over.

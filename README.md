@@ -80,6 +80,19 @@ The mended causes:
 * CI's unconstrained-endpoint check missed "There is 1 unconstrained
   endpoint."; `tests/test_ci_unconstrained.sh` fails on the old pattern
   and passes on the new one.
+* The register port kept its readys high for the rest of the cycle in
+  which `rst_axi_n` was asserted, and performed the write or clearing
+  read that the master had withdrawn. The readys now fall with the
+  assertion, and the request toggle changes one edge after the handshake,
+  only if the port was out of reset on that edge (commit 7834632). The
+  bench run `reset_axi_cut` fails before (14 errors at LANES = 8 and 4)
+  and passes after.
+* The stream FIFO's write pointer and storage sampled `rpt_tvalid`, which
+  a sender reset with `rst_dsp_n` drops between edges. A byte now waits
+  one edge in a hold register before it is stored (commit 7834632). The
+  reset crossing check, with each copy's valids following its own
+  resets, fails before (1,913 mismatches, 100 of 100 `rst_dsp_n` trials)
+  and gives none after.
 
 The last complete base is run r29 (`runs/r29_clean_signoff.rst`,
 `make signoff NUM_CORES=10` on a clean clone of commit 7480770, 235
