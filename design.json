@@ -77,8 +77,7 @@
       "+test=reset_axi",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=reset_axi_cut",
-      "+test=forwarding"
+      "+test=reset_axi_cut+forwarding"
     ]
   },
   "spec": "doc/interface.rst",

@@ -372,8 +372,8 @@ words, and the parser keeps two reports in flight. The header of a third
 report completes only after every sample of the first has left the parser,
 and its first sample reaches the arbiter at least seven cycles after the
 last one of the first. No port sequence produces the three updates. A copy
-of the RTL with these terms stuck at 1 passes all 13 runs in each of the
-four lane controls (Table 9), and its W2 select never differs from the
+of the RTL with these terms stuck at 1 passes every run of Table 3 in each
+of the four lane controls (Table 9), and its W2 select never differs from the
 design's while an op is in L1.
 
 The lane pipeline bench (section 8.1) drives the lane control, its two
@@ -553,7 +553,7 @@ lane control 2 also in one lane at a time, with the results in Table 9.
 .. table:: Table 9. Runs on the W2 select mutants
 
    =================================================  ===============  ==========  =============
-   Copy                                               Lane control     forwarding  Other 12 runs
+   Copy                                               Lane control     forwarding  Other runs
    =================================================  ===============  ==========  =============
    RTL                                                none             pass        pass
    ``~next_select[4*lane+1]`` inverted                0, 1, 2 or 3     FAIL        pass
@@ -571,7 +571,12 @@ forwarding run takes about 1.2 s on the RTL and fails on the mutant within 1 s.
 =========
 
 ``make -f tb/bench.mk bench`` builds the testbench with Verilator into
-``build/bench`` and runs every run with ``+period_ns=13.333``. It prints each
+``build/bench`` and runs every run with ``+period_ns=13.333``. The runs
+reset_axi_cut and forwarding of Table 3 form one run of the bench,
+``+test=reset_axi_cut+forwarding``, since the sign-off takes twelve runs
+at most: the two run in turn, and all three resets are asserted between
+them, so the second starts as at power-up. Either also runs alone by its
+own name. That gives 12 runs. It prints each
 run's last line and its time, then a closing line ``N passed, N failed``.
 One run is repeated by hand with, for example,
 ``build/bench/obj/Vgianyar_efc_tb +test=random +seed=2 +period_ns=13.333``.
@@ -617,7 +622,7 @@ alternate symbols of code 10 with normal ones), ``zero_saturate`` (zero
 elements on words held at both limits) and ``zero_forwarding`` (code pairs
 before and after the other update of every disturber at the shortest
 distances the ports can reach). On the patched tree ``make eco-bench``
-gives 16 passed, 0 failed (the 13 runs of Table 3 and these three), and on
+gives 15 passed, 0 failed (the 12 runs of section 8 and these three), and on
 the base RTL the three new runs fail.
 
 8.3 Reset crossing check

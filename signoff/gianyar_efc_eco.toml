@@ -47,7 +47,7 @@ max    = 400
 # Zero element runs
 # =============================================================================
 
-# The design's bench already has eleven of its twelve runs, so the three
+# The design's bench already has all twelve of its runs, so the three
 # runs of the zero element stand as a bench of their own.
 [[extra_bench]]
 top       = "gianyar_efc_tb"

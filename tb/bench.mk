@@ -35,7 +35,7 @@ BENCH_SIM      := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
 # Added below the list so that the second revision's bench patch still
 # applies without offset
-BENCH_RUNS     += test=reset_axi_cut test=forwarding
+BENCH_RUNS     += test=reset_axi_cut+forwarding
 
 # Build at LANES = 4 for the register port runs. The workload and deadline
 # runs are left out, because their rate and cycle counts assume eight lanes.

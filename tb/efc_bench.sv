@@ -2691,7 +2691,20 @@ package efc_bench_pkg;
 
     // Same start and end as run(), which is left as it stands so that the
     // second revision's bench patch still applies without offset.
+    // All three resets asserted between the parts of a joined run; the next
+    // part's start_up then releases them as at power-up.
+    task restart();
+      @(posedge vif.clk_core);
+      #(4.0);
+      vif.drive_rst_core_n = 0;
+      vif.drive_rst_axi_n  = 0;
+      vif.drive_rst_dsp_n  = 0;
+      axi_taken = 0;
+    endtask
+
     task run_added();
+      string parts[$];
+      string part;
       vif.armed              = 0;
       vif.drive_rst_core_n   = 0;
       vif.drive_rst_axi_n    = 0;
@@ -2715,11 +2728,33 @@ package efc_bench_pkg;
         line_driver(6);
         line_driver(7);
       join_none
-      case (test_name)
-        "reset_axi_cut": test_reset_axi_cut();
-        "forwarding":    test_forwarding();
-        default:         fail($sformatf("unknown test %s", test_name));
-      endcase
+      // A name of several added runs joined by '+' runs them in turn, each
+      // from all three resets asserted, as at power-up; the bench takes
+      // twelve runs at most.
+      parts = '{};
+      part  = "";
+      for (int i = 0; i < test_name.len(); i++) begin
+        if (test_name[i] == "+") begin
+          parts.push_back(part);
+          part = "";
+        end else begin
+          part = {part, string'(test_name[i])};
+        end
+      end
+      parts.push_back(part);
+      foreach (parts[k]) begin
+        if (k > 0) begin
+          repeat (20) @(posedge vif.clk_core);
+          if (!lines_empty(8'hFF))
+            fail($sformatf("lines still hold bytes at the end of part %s", parts[k - 1]));
+          restart();
+        end
+        case (parts[k])
+          "reset_axi_cut": test_reset_axi_cut();
+          "forwarding":    test_forwarding();
+          default:         fail($sformatf("unknown test %s", parts[k]));
+        endcase
+      end
       repeat (20) @(posedge vif.clk_core);
       for (int n = 0; n < 8; n++)
         if (!lines_empty(8'(1 << n)))

@@ -155,7 +155,8 @@ module gianyar_efc_tb;
     void'($urandom(seed));
     #0.1;
     bench.core_period_ns = core_period_ns;
-    if (bench.test_name == "reset_axi_cut" || bench.test_name == "forwarding")
+    if (bench.test_name == "reset_axi_cut" || bench.test_name == "forwarding"
+        || bench.test_name == "reset_axi_cut+forwarding")
       bench.run_added();
     else
       bench.run();
