@@ -131,6 +131,12 @@ record beside this file.
    t36   646ee37  trial global route  n/a       n/a       n/a     7            n/a  n/a          relay and padding on r35's
                                                                                                  placement: no relay, no
                                                                                                  clock gain, not taken
+   r36   d8f00ab  ECO round 4         n/a       n/a       n/a     6            0    n/a          r35 made again: ECO rounds
+                                                                                                 read -0.92 to -1.34 ns, then
+                                                                                                 -0.28; short nets detoured
+   r36p  8d03c11  GDS, sign-off run   -0.924    -5.811    +0.027  6            0    485,580 um2  r36 routed, no ECO stage:
+                                                                                                 clock domains mended; own
+                                                                                                 clock report passes
    ====  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
 
 The global route overflow of r02, r03 and r05 is that of a trial global
@@ -246,3 +252,9 @@ stage's estimate, and its build did not survive the machine's shutdown.
 t36 is a trial of the clock tree step with ``r33a_sram_relay.patch`` and
 ``r33b_clock_padding.patch`` on r35's placement (same record, section
 4); its overflow column counts gcells with one track over.
+r36 is ``make signoff NUM_CORES=12`` on a clean clone of commit d8f00ab,
+whose layout inputs equal r35's (record ``r36_one_sided_resets.rst``);
+it was stopped in its ECO stage. r36p is r36's routed database finished
+to GDS without the ECO stage and signed off from commit 8d03c11 with the
+locked limits (same record, section 4); its commit column names the
+repository of the sign-off run.
