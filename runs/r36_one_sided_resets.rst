@@ -71,7 +71,9 @@ diodes in three antenna passes), round 2 at 10:58. Round 3's route stopped
 three times on a reset pin without an access point (DRT-1231:
 ``u_fifo[4].u_fifo/write_bin[3]``, then ``u_round/perf_grants[12]``),
 each session listing the pin for the next, and ended in its fourth and
-last session at 12:10.
+last session at 12:10. Round 4's first route session stopped on
+``u_round/perf_gap[2]`` (DRT-1231); its second session was at 36
+violations when the run was stopped at 12:44.
 
 The worst path at the start of round 3, read by a separate timing session
 on round 2's database and its ss_100C_1v60 extraction (not part of the

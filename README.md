@@ -34,7 +34,9 @@ joins three pins within 20 um with 938 um of wire (0.211 pF): the
 detailed router takes short nets far round in the arbiter, the densest
 part of the core, and the repair's estimate cannot see that (record of
 run r36, section 3). Round 3's route stopped three times on a reset pin
-without an access point (DRT-1231) and ended in its fourth session.
+without an access point (DRT-1231) and ended in its fourth session;
+round 4's first route session stopped the same way, and the run was
+stopped in its second.
 
 Run r36p is run r36's routed database finished to GDS without the ECO
 stage in a second build folder (`make finish NUM_CORES=3`), and signed
@@ -175,6 +177,10 @@ Open, in `signoff/pending` or below:
   database (32 ps under the limit, at the probe table's clk1), not yet
   measured on a final database; the earlier design's final databases
   gave 3.500 ns (runs r28 and r29) and 3.507 ns (run r31).
+* The ECO rounds' routes stop on reset pins without an access point
+  (DRT-1231: `u_fifo[4].u_fifo/write_bin[3]`, `u_round/perf_grants[12]`
+  and `u_round/perf_gap[2]` in run r36), and each later session repairs
+  the round again before routing; round 3 took four sessions.
 * The first global route has little margin in the central band: each
   route of the global route stage may leave up to 10 tracks of overflow
   for the detailed router (`flow/grt_overflow.tcl`); run r36 left 0 after
