@@ -93,7 +93,17 @@ of the core therefore waits two edges in registers of the handshake, and is
 replaced by SLVERR with zero data when the core reset has been seen by then.
 A request changes its toggle one edge after the handshake, and a byte from a
 stream port is stored one edge after its transfer, each from a single flop
-that is the only one to see the port's own reset between edges.
+that is the only one to decide on an edge where the port's own reset can
+fall between edges. The register port takes the request fields one edge
+before the handshake, on the edge that raises its readys, while the master
+holds them with its valids high. A reset on that edge can mix the fields
+but leaves no handshake to pass on the next, and a reset on the edge of the
+handshake finds the fields whole. The stream FIFO's hold register takes the
+byte on the transfer edge itself, so a DSP reset on that edge can leave it
+mixed. Such a byte is stored with the write pointer one clk_dsp edge later
+and reaches the core two clk_core edges after that, while the DSP reset
+stops the reads within two clk_core edges of its assertion, so the flush
+removes the byte before it can be read.
 The parser's pop is the exception, since it stops with the core reset at
 once. It can move the Gray read pointer by one code only, and the flush
 rebases the binary copy. A reset of one side empties the FIFO by moving the

@@ -637,13 +637,15 @@ side alone must not change what their flops capture on the next edge.
 The check builds ``tb/efc_reset_crossing_tb.sv`` with the kit, defines and
 flags of the top-level bench into ``build/reset_crossing``. Two copies of
 ``gianyar_efc`` (A and B) run on the same clocks, data and addresses, and
-only one reset input differs between them. Each copy has its own valid
-inputs, which follow that copy's resets as the two protocols require.
+only one reset input differs between them. Each copy has its own port
+inputs, which follow that copy's resets as the two protocols allow.
 ``rpt_tvalid`` is low while the copy's ``rst_dsp_n`` is asserted, and
 ``s_axil_awvalid``, ``s_axil_wvalid`` and ``s_axil_arvalid`` are low while
-its ``rst_axi_n`` is asserted. A sender reset with the port therefore drops
-its valid in copy A between clock edges and in copy B after the compared
-edge. ``clk_core`` has a period of 13.333 ns, ``clk_axi`` toggles on each of
+its ``rst_axi_n`` is asserted. In the same reset, ``rpt_tdata``,
+``rpt_tlast``, ``s_axil_awaddr``, ``s_axil_wdata`` and ``s_axil_araddr``
+carry the bitwise inverse of the shared value. A sender reset with the port
+therefore changes its inputs in copy A between clock edges and in copy B
+after the compared edge. ``clk_core`` has a period of 13.333 ns, ``clk_axi`` toggles on each of
 its rising edges and ``clk_dsp`` has a period of 18.871 ns with a start
 offset taken from ``+seed``.
 
@@ -662,8 +664,9 @@ copies. Copy B takes the same reset 1 ps after the last of those edges.
    ========  ===================================================  =====================
    Clock     Flops                                                Rule
    ========  ===================================================  =====================
-   clk_axi   u_axil: req_toggle, req_write, req_addr, req_wdata,  equal
-             resp_seen
+   clk_axi   u_axil: req_toggle, resp_seen                        equal
+   clk_axi   u_axil: req_write, req_addr, req_wdata               equal where accepted
+                                                                  is set in A or B
    clk_core  u_regs: req_seen, resp_toggle, resp_code,            equal
              resp_rdata
    clk_core  u_fifo[0..7]: read_gray_core                         at most one bit apart
@@ -672,8 +675,11 @@ copies. Copy B takes the same reset 1 ps after the last of those edges.
 
 A zero-delay simulation shows no metastability. A difference instead marks a
 flop whose input was changed inside the cycle by the asynchronous path of a
-reset, or by a valid that falls with it, where silicon would let each bit
-settle on its own. The core side of a reset may still hold back one pop of
+reset, or by a port input that changes with it, where silicon would let
+each bit settle on its own. The request fields may differ on an edge where
+``accepted`` is clear in both copies, because no access is passed from them
+then. The hold register of the stream FIFO is not compared, since a DSP
+reset flushes any byte that it stores (design specification, section 3). The core side of a reset may still hold back one pop of
 the parser, so the read pointers may be one Gray step apart. ``read_bin`` is
 not compared, because the read side rebases it from the write pointer while
 the core is in reset.
@@ -688,11 +694,16 @@ target fails unless it is the first. The defaults are 300 trials and seed 1
 design, so it runs on the RTL only. It is a step of ``make ci``.
 
 The stream FIFO stores a byte one edge after its transfer, from a hold
-register, and the register port changes its request toggle one edge after
-the handshake. The flops compared here therefore take no valid of the
-ports, and the RTL gives the results in Table 11 with seed 1 and 300 trials.
-With the write pointer taking ``rpt_tvalid`` directly, every ``rst_dsp_n``
-trial fails on ``write_bin``, ``write_gray`` and the storage.
+register. The register port takes the request fields on the edge that
+raises its readys and changes its request toggle one edge after the
+handshake. The RTL gives the results in Table 11 with seed 1 and 300 trials,
+and no failed trial with seeds 2 and 3. With the write pointer taking
+``rpt_tvalid`` directly, every ``rst_dsp_n`` trial fails on ``write_bin``,
+``write_gray`` and the storage. With the request fields taken on the edge
+of the handshake, 8, 9 and 10 of the 100 ``rst_axi_n`` trials fail with
+seeds 1, 2 and 3, each on ``accepted`` and a field (for example
+``req_addr`` 0xEFFB in copy A and 0x1004 in copy B, which accepted the
+write).
 
 .. table:: Table 11. Reset crossing results, seed 1, 300 trials
 

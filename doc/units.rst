@@ -250,9 +250,10 @@ at a time through toggles.
 The toggles and the request and response fields are reset only when both
 resets are asserted. The slave's copy of ``resp_toggle`` and the core's copy
 of ``req_toggle`` are likewise reset only then, and are clocked in either
-side's reset. The slave takes the request fields on the edge of the
-handshake and changes ``req_toggle`` one edge later, only if its side was
-out of reset on that edge. Its readys fall at once when ``rst_axi_n`` is
+side's reset. The slave takes the request fields on the edge that raises
+its readys, while the master holds them, keeps them until the access is
+answered, and changes ``req_toggle`` one edge after the handshake, only if
+its side was out of reset on that edge. Its readys fall at once when ``rst_axi_n`` is
 asserted. An access is in flight while ``req_toggle`` differs from the
 slave's copy of ``resp_toggle``. While the core is not ready, ``efc_regs``
 answers a waiting request at once with SLVERR and zero data.

@@ -85,6 +85,8 @@ module efc_axil_slave (
   logic idle;
   logic take_write;
   logic take_read;
+  logic offer_write;
+  logic offer_read;
   logic present;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -98,8 +100,10 @@ module efc_axil_slave (
   assign in_flight  = req_toggle ^ resp_seen;
   assign idle       = core_ready_sync & ~in_flight & ~accepted & ~waiting & ~write_offer & ~read_offer
                     & ~s_axil_bvalid & ~s_axil_rvalid;
-  assign take_write = write_offer & core_ready_sync;
-  assign take_read  = read_offer & core_ready_sync;
+  assign offer_write = idle & s_axil_awvalid & s_axil_wvalid;
+  assign offer_read  = idle & s_axil_arvalid & ~(s_axil_awvalid & s_axil_wvalid);
+  assign take_write  = write_offer & core_ready_sync;
+  assign take_read   = read_offer & core_ready_sync;
   assign present    = waiting & ~in_flight & ~accepted;
 
   // The readys fall with the reset at once, as the master's valids do
@@ -118,8 +122,8 @@ module efc_axil_slave (
       write_offer <= 1'b0;
       read_offer  <= 1'b0;
     end else begin
-      write_offer <= idle & s_axil_awvalid & s_axil_wvalid;
-      read_offer  <= idle & s_axil_arvalid & ~(s_axil_awvalid & s_axil_wvalid);
+      write_offer <= offer_write;
+      read_offer  <= offer_read;
     end
   end
 
@@ -127,10 +131,15 @@ module efc_axil_slave (
   // Request crossing
   // ===========================================================================
 
-  // The request flops take the bus on the edge of the handshake and the
-  // toggle flips one edge later, only if the port was out of reset on that
-  // edge. accepted is the one flop that sees a reset of this side between
-  // edges, and a single bit, so an access is passed whole or not at all.
+  // The request fields take the bus on the edge that raises the readys,
+  // while the master holds a presented access stable with its valids high,
+  // and keep it through the handshake one edge later. The toggle flips one
+  // edge after the handshake, only if the port was out of reset on that
+  // edge. accepted is the one flop that decides: a reset of this side on
+  // the first edge can mix the fields, but then leaves no handshake to
+  // accept on the second; a reset on the second finds the fields whole, so
+  // an access is passed whole or not at all. idle holds the fields while
+  // an access is offered, taken or in flight.
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       accepted   <= 1'b0;
@@ -147,14 +156,14 @@ module efc_axil_slave (
         req_toggle <= ~req_toggle;
       end
 
-      if (take_write | take_read) begin
-        req_write <= take_write;
+      if (offer_write | offer_read) begin
+        req_write <= offer_write;
       end
 
-      if (take_write) begin
+      if (offer_write) begin
         req_addr  <= s_axil_awaddr;
         req_wdata <= s_axil_wdata;
-      end else if (take_read) begin
+      end else if (offer_read) begin
         req_addr <= s_axil_araddr;
       end
     end

@@ -128,24 +128,49 @@ module efc_reset_crossing_tb;
   logic        rready;
 
   // Senders and masters of each copy drop their valids in that copy's own
-  // reset, at the assertion itself, while data and addresses stay shared.
+  // reset, at the assertion itself. AXI leaves every other signal free in
+  // reset, so they drive the inverse of the shared address, data and tlast
+  // to expose any flop that still takes them.
   logic [7:0]  rpt_tvalid_a;
   logic [7:0]  rpt_tvalid_b;
+  logic [63:0] rpt_tdata_a;
+  logic [63:0] rpt_tdata_b;
+  logic [7:0]  rpt_tlast_a;
+  logic [7:0]  rpt_tlast_b;
   logic        awvalid_a;
   logic        awvalid_b;
+  logic [15:0] awaddr_a;
+  logic [15:0] awaddr_b;
   logic        wvalid_a;
   logic        wvalid_b;
+  logic [31:0] wdata_a;
+  logic [31:0] wdata_b;
   logic        arvalid_a;
   logic        arvalid_b;
+  logic [15:0] araddr_a;
+  logic [15:0] araddr_b;
 
+  // Report senders
   assign rpt_tvalid_a = rst_dsp_n_a ? rpt_tvalid : '0;
   assign rpt_tvalid_b = rst_dsp_n_b ? rpt_tvalid : '0;
+  assign rpt_tdata_a  = rst_dsp_n_a ? rpt_tdata  : ~rpt_tdata;
+  assign rpt_tdata_b  = rst_dsp_n_b ? rpt_tdata  : ~rpt_tdata;
+  assign rpt_tlast_a  = rst_dsp_n_a ? rpt_tlast  : ~rpt_tlast;
+  assign rpt_tlast_b  = rst_dsp_n_b ? rpt_tlast  : ~rpt_tlast;
+
+  // Register masters
   assign awvalid_a    = rst_axi_n_a & awvalid;
   assign awvalid_b    = rst_axi_n_b & awvalid;
+  assign awaddr_a     = rst_axi_n_a ? awaddr : ~awaddr;
+  assign awaddr_b     = rst_axi_n_b ? awaddr : ~awaddr;
   assign wvalid_a     = rst_axi_n_a & wvalid;
   assign wvalid_b     = rst_axi_n_b & wvalid;
+  assign wdata_a      = rst_axi_n_a ? wdata : ~wdata;
+  assign wdata_b      = rst_axi_n_b ? wdata : ~wdata;
   assign arvalid_a    = rst_axi_n_a & arvalid;
   assign arvalid_b    = rst_axi_n_b & arvalid;
+  assign araddr_a     = rst_axi_n_a ? araddr : ~araddr;
+  assign araddr_b     = rst_axi_n_b ? araddr : ~araddr;
 
   logic [7:0]  tready_a;
   logic [7:0]  tready_b;
@@ -177,20 +202,20 @@ module efc_reset_crossing_tb;
     .rst_core_n     (rst_core_n_a),
     .rst_axi_n      (rst_axi_n_a),
     .rst_dsp_n      (rst_dsp_n_a),
-    .rpt_tdata      (rpt_tdata),
+    .rpt_tdata      (rpt_tdata_a),
     .rpt_tvalid     (rpt_tvalid_a),
-    .rpt_tlast      (rpt_tlast),
+    .rpt_tlast      (rpt_tlast_a),
     .rpt_tready     (tready_a),
-    .s_axil_awaddr  (awaddr),
+    .s_axil_awaddr  (awaddr_a),
     .s_axil_awvalid (awvalid_a),
     .s_axil_awready (awready_a),
-    .s_axil_wdata   (wdata),
+    .s_axil_wdata   (wdata_a),
     .s_axil_wvalid  (wvalid_a),
     .s_axil_wready  (wready_a),
     .s_axil_bresp   (bresp_a),
     .s_axil_bvalid  (bvalid_a),
     .s_axil_bready  (bready),
-    .s_axil_araddr  (araddr),
+    .s_axil_araddr  (araddr_a),
     .s_axil_arvalid (arvalid_a),
     .s_axil_arready (arready_a),
     .s_axil_rdata   (rdata_a),
@@ -212,20 +237,20 @@ module efc_reset_crossing_tb;
     .rst_core_n     (rst_core_n_b),
     .rst_axi_n      (rst_axi_n_b),
     .rst_dsp_n      (rst_dsp_n_b),
-    .rpt_tdata      (rpt_tdata),
+    .rpt_tdata      (rpt_tdata_b),
     .rpt_tvalid     (rpt_tvalid_b),
-    .rpt_tlast      (rpt_tlast),
+    .rpt_tlast      (rpt_tlast_b),
     .rpt_tready     (tready_b),
-    .s_axil_awaddr  (awaddr),
+    .s_axil_awaddr  (awaddr_b),
     .s_axil_awvalid (awvalid_b),
     .s_axil_awready (awready_b),
-    .s_axil_wdata   (wdata),
+    .s_axil_wdata   (wdata_b),
     .s_axil_wvalid  (wvalid_b),
     .s_axil_wready  (wready_b),
     .s_axil_bresp   (bresp_b),
     .s_axil_bvalid  (bvalid_b),
     .s_axil_bready  (bready),
-    .s_axil_araddr  (araddr),
+    .s_axil_araddr  (araddr_b),
     .s_axil_arvalid (arvalid_b),
     .s_axil_arready (arready_b),
     .s_axil_rdata   (rdata_b),
@@ -285,23 +310,36 @@ module efc_reset_crossing_tb;
   int    flop_count     [string];
   int    bench_errors;
 
-  function automatic void mismatch(string flop, string group, logic [63:0] value_a, logic [63:0] value_b);
-    $display("MISMATCH trial %0d %s asserted %0.3f ns, compared %0.3f ns: %s A 0x%0h B 0x%0h",
-             trial, RESET_NAME[trial_reset], assert_ns, $realtime, flop, value_a, value_b);
+  function automatic void mismatch(string flop, string group, logic [63:0] value_a, logic [63:0] value_b,
+                                   string detail = "");
+    $display("MISMATCH trial %0d %s asserted %0.3f ns, compared %0.3f ns: %s A 0x%0h B 0x%0h%s",
+             trial, RESET_NAME[trial_reset], assert_ns, $realtime, flop, value_a, value_b, detail);
     mismatch_count[trial_reset]++;
     trial_failed = 1;
     flop_count[{RESET_NAME[trial_reset], " ", group}]++;
   endfunction
 
+  // The request fields reach the core only through accepted, so fields that
+  // differ count only on an edge where accepted is set in either copy. That
+  // takes in the edge where accepted itself differs.
   function automatic void compare_axi_side();
+    string fields;
+
     if (dut_a.u_axil.req_toggle !== dut_b.u_axil.req_toggle)
       mismatch("u_axil.req_toggle", "u_axil.req_toggle", 64'(dut_a.u_axil.req_toggle), 64'(dut_b.u_axil.req_toggle));
+
+    // Decision and request fields
+    fields = "";
     if (dut_a.u_axil.req_write !== dut_b.u_axil.req_write)
-      mismatch("u_axil.req_write", "u_axil.req_write", 64'(dut_a.u_axil.req_write), 64'(dut_b.u_axil.req_write));
+      fields = {fields, $sformatf(", req_write A 0x%0h B 0x%0h", dut_a.u_axil.req_write, dut_b.u_axil.req_write)};
     if (dut_a.u_axil.req_addr !== dut_b.u_axil.req_addr)
-      mismatch("u_axil.req_addr", "u_axil.req_addr", 64'(dut_a.u_axil.req_addr), 64'(dut_b.u_axil.req_addr));
+      fields = {fields, $sformatf(", req_addr A 0x%0h B 0x%0h", dut_a.u_axil.req_addr, dut_b.u_axil.req_addr)};
     if (dut_a.u_axil.req_wdata !== dut_b.u_axil.req_wdata)
-      mismatch("u_axil.req_wdata", "u_axil.req_wdata", 64'(dut_a.u_axil.req_wdata), 64'(dut_b.u_axil.req_wdata));
+      fields = {fields, $sformatf(", req_wdata A 0x%0h B 0x%0h", dut_a.u_axil.req_wdata, dut_b.u_axil.req_wdata)};
+    if ((dut_a.u_axil.accepted !== 1'b0 || dut_b.u_axil.accepted !== 1'b0) && fields != "")
+      mismatch("u_axil.accepted", "u_axil.accepted+fields", 64'(dut_a.u_axil.accepted), 64'(dut_b.u_axil.accepted),
+               fields);
+
     if (dut_a.u_axil.resp_seen !== dut_b.u_axil.resp_seen)
       mismatch("u_axil.resp_seen", "u_axil.resp_seen", 64'(dut_a.u_axil.resp_seen), 64'(dut_b.u_axil.resp_seen));
   endfunction

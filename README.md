@@ -99,6 +99,15 @@ The mended causes:
   only if the port was out of reset on that edge (commit 7834632). The
   bench run `reset_axi_cut` fails before (14 errors at LANES = 8 and 4)
   and passes after.
+* The register port took the request address and data on the edge of
+  the handshake, the same edge on which `accepted` sees `rst_axi_n`, so a
+  master that changes them in its reset could pass an access of mixed
+  fields. The fields are now taken on the edge that raises the readys,
+  while the master holds them with its valids high. The reset crossing
+  check, with each copy's sources driving the inverse of their address,
+  data and `tlast` in that copy's reset, fails before on `accepted` and a
+  field (8, 9 and 10 of 100 `rst_axi_n` trials for seeds 1 to 3) and
+  passes after (0 of 300 trials for each seed).
 * The stream FIFO's write pointer and storage sampled `rpt_tvalid`, which
   a sender reset with `rst_dsp_n` drops between edges. A byte now waits
   one edge in a hold register before it is stored (commit 7834632). The
@@ -224,11 +233,6 @@ Open, in `signoff/pending` or below:
   edge of each clock, and its traffic runs no rounds. The FIFO never held
   more than one byte in its trials, so the read pointer's one-code bound
   is argued (design specification, section 3), not exercised.
-* The register port takes the request fields on the handshake's edge and
-  passes the access only if the single flop `accepted` sees the port out
-  of reset there. If `rst_axi_n` falls inside that edge's capture window
-  while the master changes its address or data at the same instant, the
-  fields can mix old and new bits and `accepted` can still resolve to 1.
 * The parser's pop still stops with a core reset at once, so the FIFO's
   binary read pointer can be left mixed for the flush to rebase; only the
   Gray copy that crosses is bounded to one code.
