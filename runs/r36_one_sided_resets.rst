@@ -82,8 +82,9 @@ arbiter to ``u_parser[6].u_parser/reserved[1]``. Its largest stage is
 ``u_arbiter/_1101_`` (nand2_2), 1.395 ns with a 1.726 ns edge into
 0.211 pF, on net ``u_arbiter/_0692_``, whose three pins lie within 20 um
 of each other and which carries no antenna diode. Its route is 938 um of
-wire (odb), so the detailed router took this short net far round, in the
-arbiter, the densest part of the core. The
+wire (odb): the round's incremental global route took this short net far
+round the arbiter, the densest part of the core, and the detailed router
+followed its guides (record of run r37, section 3). The
 next stage pays 0.995 ns for that edge. Net ``u_arbiter/_0989_`` on the
 same path (0.042 pF, 165 um of wire for pins 130 um apart) is milder. The repair's
 estimate cannot see such detours, so each round's route can undo what the

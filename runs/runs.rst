@@ -137,6 +137,15 @@ record beside this file.
    r36p  8d03c11  GDS, sign-off run   -0.924    -5.811    +0.027  6            0    485,580 um2  r36 routed, no ECO stage:
                                                                                                  clock domains mended; own
                                                                                                  clock report passes
+   r37   a86c4f4  detailed route      +0.06 GR  n/a       n/a     0            n/a  n/a          request fields mended; route
+                                                                                                 at 565 after 21 iterations,
+                                                                                                 stopped
+   t37e  d8f00ab  trial ECO round     n/a       n/a       n/a     n/a          217  n/a          pins' box as guide of 36
+                                                                                                 detoured nets: route ends at
+                                                                                                 217, not taken
+   t37p  a86c4f4  trial detailed      +0.04 GR  n/a       n/a     0            n/a  n/a          gate copies padded on r37's
+                  route                                                                          placement: route 18% to 32%
+                                                                                                 below r37's, not taken
    ====  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
 
 The global route overflow of r02, r03 and r05 is that of a trial global
@@ -258,3 +267,11 @@ it was stopped in its ECO stage. r36p is r36's routed database finished
 to GDS without the ECO stage and signed off from commit 8d03c11 with the
 locked limits (same record, section 4); its commit column names the
 repository of the sign-off run.
+r37 is ``make signoff NUM_CORES=10`` on a clean clone of commit a86c4f4
+(record ``r37_request_fields.rst``); its WNS is the global route stage's
+estimate, and it was stopped in its detailed route. t37e is round 2 of
+r36's ECO stage run again with ``t37e_guide_boxes.patch`` (same record,
+section 4); its DRC column gives the violations left by the round's
+detailed route at its iteration limit. t37p is r37 from its placement
+with ``r33b_clock_padding.patch`` (same record, section 5), stopped in
+its detailed route.

@@ -14,32 +14,38 @@ flat timing: there is no partition and no timing view between levels.
 
 ## Status
 
-Nothing is signed off. The design as it stands (the RTL of commit
-7834632, the flow of commit 646ee37) has been laid out once, by run r36
-(`runs/r36_one_sided_resets.rst`): `make signoff NUM_CORES=12` on a clean
-clone of commit d8f00ab in the build cache with an empty build folder,
-from 07:14. The commits after d8f00ab change the bench's list of runs,
-documents and records; none is an input of a layout stage. Run r36 left
-6 tracks of global-route overflow after its repairs (limit 10) and then
-0 router violations (detailed route 1 h 04 min at 12 threads). Its ECO
-stage was stopped before its end, in
-round 4, so no final database of the design exists.
+Nothing is signed off, and the design as it stands has no database. Its
+RTL was last changed by commit a86c4f4, which makes the register port
+take the request fields on the edge that raises its readys (below). Run
+r37 (`runs/r37_request_fields.rst`) lays it out: `make signoff
+NUM_CORES=10` on a clean clone of a86c4f4 in the build cache with an
+empty build folder, from 13:43. It reached the detailed route at 14:09
+with 0 tracks of global-route overflow after every route (limit 10) and
+a setup estimate of +0.056 ns. Its detailed route converged far more
+slowly than run r36's (565 violations after 21 iterations, against 55
+after 13 in run r36) and was stopped there at 18:35, so there is no
+routed database, no sign-off run and no own check of the design as it
+stands.
 
-The ECO stage converges slowly on this layout. Each round repairs on
-the placement estimate of its new nets (+0.21 ns of setup slack at
-ss_100C_1v60), and the next round reads the routed extraction: -0.924,
+The RTL of commit 7834632, one change earlier, was laid out by run r36
+(`runs/r36_one_sided_resets.rst`, `make signoff NUM_CORES=12` on a
+clean clone of d8f00ab). Its detailed route ended at 0 violations, and
+its ECO stage was stopped in round 4. Each ECO round repairs on the
+placement estimate of its new nets (+0.21 ns of setup slack at
+ss_100C_1v60), and the next round read the routed extraction: -0.924,
 -0.929, -1.337 and -0.279 ns before rounds 1 to 4. The worst path before
 round 3 paid 1.395 ns at `u_arbiter/_1101_`, whose net `u_arbiter/_0692_`
-joins three pins within 20 um with 938 um of wire (0.211 pF): the
-detailed router takes short nets far round in the arbiter, the densest
-part of the core, and the repair's estimate cannot see that (record of
-run r36, section 3). Round 3's route stopped three times on a reset pin
-without an access point (DRT-1231) and ended in its fourth session;
-round 4's first route session stopped the same way, and the run was
-stopped in its second.
+joins three pins within 20 um with 938 um of wire (0.211 pF). The guides
+in the databases show the cause: the round's incremental global route
+took the net, one of 36 such nets of the round, round the arbiter's full
+gcells, and the detailed router followed (record of run r37, section 3).
+Guides set to the pins' box for those nets left 217 violations at the
+round's detailed route limit of 40 iterations (trial t37e, same record,
+section 4), so the flow is unchanged. Round 3's route stopped three times on a reset pin
+without an access point (DRT-1231) and ended in its fourth session.
 
-Run r36p is run r36's routed database finished to GDS without the ECO
-stage in a second build folder (`make finish NUM_CORES=3`), and signed
+Run r36p is run r36's routed database (the RTL of commit 7834632)
+finished to GDS without the ECO stage in a second build folder (`make finish NUM_CORES=3`), and signed
 off from the repository at commit 8d03c11 with the locked limits
 (`signoff run signoff/gianyar_efc.toml -j 3`, 11:40 to 12:11):
 
@@ -68,8 +74,8 @@ clk_core's at ss. The east port-1 SRAM clock pins, late at the global
 route's estimate in run r35, read 3.371 to 3.468 ns extracted.
 
 The second revision has not been laid out on the design as it stands;
-its patches apply to the mended RTL and its bench passes (`make
-eco-bench`, 15 runs).
+its patches apply to the RTL of commit a86c4f4 and its bench passes
+(`make eco-bench`, 15 runs).
 
 The mended causes:
 
@@ -118,8 +124,9 @@ The mended causes:
 The last complete base, of the design before commit c6b08ed, is run r29
 (`runs/r29_clean_signoff.rst`): SIGNOFF OPEN on the die area alone, own
 clock report failing at 3.500 ns; the second revision on it is run r31.
-The table gives run r36p's figures, of the design as it stands, on a
-database without the ECO stage. Setup and hold figures at ss_100C_1v60
+The table gives run r36p's figures, of the RTL of commit 7834632 (one
+change before the design as it stands), on a database without the ECO
+stage. Setup and hold figures at ss_100C_1v60
 and ff_n40C_1v95 are estimates wherever a path starts or ends at an
 SRAM, because the SRAMs have a typical view only, which stands in there
 with a 10% derate (0.90 early, 1.10 late) on their cell delays.
@@ -147,21 +154,22 @@ with a 10% derate (0.90 early, 1.10 late) on their cell delays.
 | About 34,000 cells (ceiling 68,000)                 | 49,584 synthesized; `size` passes                          | r36p sign-off          |
 | Functional ECO                                      | not laid out on the design as it stands; on the earlier design, run r30: equal to the patched RTL's netlist, 55 cells added (goal 80), 0 moved (goal 400), SIGNOFF OPEN on the die area alone | r30 sign-off, `eco-check` |
 
-Closed on the design as it stands: the bench (12 runs), the second
-revision's bench on its patched sources (15 runs, `make eco-bench`),
-coverage, mutants, the reset crossing check, four-state reset, the lane
-bench, the proofs and CI's placement checks (`make ci`, below); on run
-r36p's database (routed, without the ECO stage) equivalence, the RTL
+Closed on the design as it stands (commit a86c4f4): the bench (12
+runs), the second revision's bench on its patched sources (15 runs,
+`make eco-bench`), coverage, mutants, the reset crossing check,
+four-state reset, the lane bench, the proofs and CI's placement checks
+(`make ci`, below). Closed on the RTL of commit 7834632, on run r36p's
+database (routed, without the ECO stage): equivalence, the RTL
 check, crossings, gate simulation, structure, routing, macros,
 placement, the grid, power, IR drop, DRC, LVS, hold at every corner, the
 clocks check and the own clock report. Closed on the earlier design only
 (runs r28 to r31): setup, antennas and electrical on a final database,
 the own checks on a final database and the hand-off views.
 
-`make ci` on a clean clone of commit 8d03c11 with an empty HOME
-(`NUM_CORES=2`, beside run r36) gave 16 passed, 0 failed in 30 minutes.
-The sign-off draw left five survivors there (without the locked limits)
-and four in run r36p's sign-off run, all among those of the test plan
+`make ci` on a clean clone of commit a86c4f4 with an empty HOME
+(`NUM_CORES=2`, beside run r37) gave 16 passed, 0 failed in 24 minutes.
+The sign-off draw left four survivors there (8, 19, 23 and 94, without
+the locked limits) and the same four in run r36p's sign-off run, all among those of the test plan
 (section 7); the sustained rate is 8000 pair updates per kcycle with a
 round change gap of 3 cycles. `make ci` includes `make proofs` (7
 checks): k-induction proofs by SymbiYosys that three surviving mutants do
@@ -172,10 +180,14 @@ commit d8f00ab (twelve runs at most); commit 8d03c11 joins two runs.
 
 Open, in `signoff/pending` or below:
 
-* No final database of the design as it stands: run r36's ECO stage was
-  stopped in round 4 (above); its rounds repair on an estimate that
-  cannot see the detours that the detailed router takes in the arbiter,
-  so each round's route can undo part of its repair. The whole sign-off of a final database, the own checks on it, the
+* No database of the design as it stands: run r37 was stopped in its
+  detailed route (Status). On the RTL before it, run r36's ECO stage was
+  stopped in round 4: its rounds repair on an estimate that cannot see
+  the detours that each round's incremental global route gives short
+  nets round the arbiter's full gcells, so each round's route can undo
+  part of its repair. No mend of the flow is in: new guides for the
+  detoured nets (trial t37e) did not let the route converge. The whole
+  sign-off of a final database, the own checks on it, the
   second revision on it (`make signoff-eco`), both `--release` runs and
   the hand-off views of both revisions are not made. `runs/signoff.csv`
   still holds run r28's figures, of the design before commit c6b08ed.
@@ -194,11 +206,14 @@ Open, in `signoff/pending` or below:
   route of the global route stage may leave up to 10 tracks of overflow
   for the detailed router (`flow/grt_overflow.tcl`); run r36 left 0 after
   the first route and 6 after the repairs.
-* The densest 50 um window of the core holds 87.6% of its rows at the
-  clock tree stage (run r35's placement, equal to run r36's), beside the
-  arbiter, where the tree stacks gate copies and repeaters. Padding them
-  (trial t36, `runs/r33b_clock_padding.patch`, not in the flow) gave
-  81.5% with 7 gcells of one-track overflow.
+* The densest 50 um windows of the core hold 90.4% and 87.6% of their
+  rows after run r37's clock tree step, one beside the arbiter, where the
+  tree stacks gate copies and repeaters (15 clkbuf_16 and 4 sdlclkp_4 in
+  one window). Padding them (`runs/r33b_clock_padding.patch`, not in the
+  flow) gave 82.7% and 81.2% and 0 tracks of global-route overflow, and
+  its detailed route read 18% to 32% fewer violations than run r37's after
+  6 to 9 iterations (trial t37p, record of run r37, section 5), too
+  little to explain run r37's slow route, whose cause was not found.
 * The antenna repair after the global route puts diodes on long nets
   whose drivers it does not resize: the worst slew of run r36p, 2.445 ns
   at `u_regs/_9514_/Y`, is a gate enable net with diodes, left to the ECO
@@ -242,9 +257,10 @@ Open, in `signoff/pending` or below:
 Release 1.0 is not signed off. The design as it stands has no final
 database (Status), so neither revision has a whole sign-off run on it, no
 `--release` run and no hand-off views. Every flow script and patch stays
-in use on the new layout, so none is set aside; the trials' patches
-`runs/r33a_sram_relay.patch` and `runs/r33b_clock_padding.patch` apply
-to commit 18d4a17 and are not in the flow. The table gives the runs of
+in use on the new layout, so none is set aside. The trials' patches are
+not in the flow: `runs/r33a_sram_relay.patch` and
+`runs/r33b_clock_padding.patch` apply to commit 18d4a17 (the second also
+to a86c4f4), `runs/t37e_guide_boxes.patch` to a86c4f4. The table gives the runs of
 the earlier design (before commit c6b08ed), whose `--release` runs fail
 on the die area alone.
 
@@ -274,8 +290,9 @@ revisions again.
 ## RTL freeze and outline
 
 The RTL was frozen at commit c8e3023 (the lanes' read-back chain). Commits
-c6b08ed and 7834632 mend the reset crossings of the register handshake
-and the stream FIFOs; 7834632 is the last change to `rtl/`. The second revision's changes stand apart as patches in
+c6b08ed, 7834632 and a86c4f4 mend the reset crossings of the register
+handshake and the stream FIFOs; a86c4f4 is the last change to `rtl/`.
+The second revision's changes stand apart as patches in
 `eco/` (`make eco-src` applies them to a copy).
 
 The outline is the central arrangement of the floorplan document: two
