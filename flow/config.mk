@@ -89,7 +89,7 @@ endif
 # about half at the floorplan, and 61% at the 3.62 mm2 die. Routability mode
 # inflated the cells by a third (158,000 um2) and packed the rest to fit,
 # so congestion is judged by a trial global route.
-export PLACE_DENSITY          = 0.68
+export PLACE_DENSITY          = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # Left to itself, buffer_ports picks a delay cell (clkdlybuf4s15_1).

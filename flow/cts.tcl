@@ -808,7 +808,10 @@ puts "Clock pins on their own clock and gate: [dict size $clock_names_before]"
 # =============================================================================
 
 source [file join [file dirname [info script]] padding.tcl]
+# Trial r33b: room around the gate copies, their repeaters and feeds
+set_placement_padding -masters {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8} -left 4 -right 4
 detailed_placement
+source [file join [file dirname [info script]] padding.tcl]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
