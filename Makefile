@@ -99,6 +99,8 @@ ROUTE_INPUTS     = $(FLOW_CONFIG) $(ROOT)/flow/config_route.mk $(ROOT)/flow/glob
 ECO_INPUTS       = $(FLOW_CONFIG) $(ROOT)/flow/config_route.mk $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_spef.tcl $(ROOT)/flow/global_route.tcl \
 	$(ROOT)/flow/eco_clock.tcl $(ROOT)/flow/eco_drt.tcl $(ROOT)/flow/eco_chains.tcl $(ROOT)/flow/eco_size.tcl \
 	$(ROOT)/flow/eco_neighbours.tcl $(ROOT)/flow/clock_domains.tcl
+SRAM_IN_INPUTS   = $(FLOW_CONFIG) $(ROOT)/flow/config_route.mk $(ROOT)/flow/sram_inputs.tcl $(ROOT)/flow/eco_spef.tcl \
+	$(ROOT)/flow/global_route.tcl $(ROOT)/flow/eco_drt.tcl $(ROOT)/flow/eco_neighbours.tcl
 FINISH_INPUTS    = $(FLOW_CONFIG) $(ROOT)/flow/config_finish.mk
 
 $(STAMPS)/synth.sum: views FORCE
@@ -122,8 +124,11 @@ $(STAMPS)/route.sum: $(STAMPS)/cts.sum FORCE
 $(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
 	$(call write_stamp,$(ECO_INPUTS),ECO_ROUNDS=$(ECO_ROUNDS),$(STAMPS)/route.sum)
 
-$(STAMPS)/finish.sum: $(STAMPS)/eco.sum FORCE
-	$(call write_stamp,$(FINISH_INPUTS),,$(STAMPS)/eco.sum)
+$(STAMPS)/sram_inputs.sum: $(STAMPS)/eco.sum FORCE
+	$(call write_stamp,$(SRAM_IN_INPUTS),,$(STAMPS)/eco.sum)
+
+$(STAMPS)/finish.sum: $(STAMPS)/sram_inputs.sum FORCE
+	$(call write_stamp,$(FINISH_INPUTS),,$(STAMPS)/sram_inputs.sum)
 
 # =============================================================================
 # Kit views
@@ -234,8 +239,23 @@ $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.sum | $(RESULTS)/5_3_routed.odb
 	grep -h '^ECO round' $(LOGS)/eco_round_?.log; \
 	cp $(RESULTS)/$$input.odb $@
 
-$(RESULTS)/6_final.gds: $(STAMPS)/finish.sum | $(RESULTS)/5_4_eco.odb
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+# The ECO rounds leave SRAM inputs over their slew limit, since each
+# route puts antenna diodes at their pins again (run r38d), so a last
+# scripted ECO gives each such input a buffer at the pin and routes it
+# (flow/sram_inputs.tcl), with the ECO rounds' sessions on DRT-1231.
+$(RESULTS)/5_5_sram_inputs.odb: $(STAMPS)/sram_inputs.sum | $(RESULTS)/5_4_eco.odb
+	@rm -f $(RESULTS)/5_5_sram_inputs_no_access.txt
+	@export EFC_ECO_ROUND=sram EFC_ECO_IN=5_4_eco EFC_ECO_OUT=5_5_sram_inputs \
+	  EFC_NO_ACCESS=$(RESULTS)/5_5_sram_inputs_no_access.txt; \
+	$(call ORFS_RUN,eco_spef) || exit 1; \
+	for session in 1 2 3 4; do \
+	  if $(call ORFS_RUN,sram_inputs); then break; fi; \
+	  grep -q 'DRT-1231' $(LOGS)/sram_inputs.log && [ $$session -lt 4 ] || exit 1; \
+	  cp $(LOGS)/sram_inputs.log $(LOGS)/sram_inputs_stopped_$$session.log; \
+	done
+
+$(RESULTS)/6_final.gds: $(STAMPS)/finish.sum | $(RESULTS)/5_5_sram_inputs.odb
+	cp $(RESULTS)/5_5_sram_inputs.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_3_routed.sdc $(RESULTS)/5_route.sdc
 	$(ORFS) do-finish do-gds
 
