@@ -249,6 +249,20 @@ full run on that outline kept 89 tracks of overflow, all along the probe
 table's top edge, where read channel A met its west edge, so row 1 is
 raised clear of the probe table (3.844 mm2).
 
+4.4 Placement density
+---------------------
+
+The cells need 52% of the band's free area. The global placer's target
+density is 0.60 (``flow/config.mk``), which its timing-driven mode raises
+to about 0.62, and the clock tree step pads the gate copies, their
+repeaters and feeds by four sites on either side (``flow/cts.tcl``). At a
+target of 0.68 the placer packed the parsers that feed the arbiter into
+two clusters at 81% to 90% of their rows after the clock tree, and the
+detailed router's met1 shorts there kept it from converging (runs r37 and
+r38p); at 0.60 the densest 50 um window holds 70% and the route converges
+in 14 iterations (run r38d). Padding every cell by a site instead spread
+the placement so far that the global route overflowed (run r38g).
+
 5 Clock
 =======
 

@@ -13,140 +13,158 @@ record beside this file.
 
 .. table:: Table 1. Runs
 
-   ====  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
-   Run   Commit   Stage reached       WNS (ns)  TNS (ns)  Hold    GR overflow  DRC  Cell area    Decided
-   ====  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
-   r01   2930e16  synthesis           n/a       n/a       n/a     n/a          n/a  388,974 um2  LANES = 8, outline from A
-   r02   449ac4e  detailed placement  +0.71     0.00      n/a     30,697       n/a  526,138 um2  timing at placement met,
-                                                                                                 channels and band congested
-   r03   c73b074  trial global route  +0.63     0.00      n/a     993          n/a  n/a          orientation, corridors and
-                                                                                                 widths of the outline
-   r04   8f897bf  GDS, sign-off run   +0.327    0.00      +0.016  27           0    475,316 um2  first full pass: 26 checks
-                                                                                                 pass, 3 fail (pending)
-   r05   bba4af0  trial global route  n/a       n/a       n/a     1,221        n/a  n/a          central arrangement, probe
-                                                                                                 table south, 610 um band
-   r06   58799b8  detailed route      +0.006    0.00      n/a     46           n/a  n/a          row 1 raised; 0 router
-                                                                                                 violations, no verdict yet
-   r07   edec3c7  GDS, sign-off run   -0.205    -0.334    +0.043  0            0    480,404 um2  gcell rule for dout1 edges;
-                                                                                                 SIGNOFF FAIL, ECO rounds off
-   r08a  fd130a9  GDS, sign-off run   -0.294    -0.509    +0.001  0            0    482,350 um2  first ECO round: slew 703 to
-                                                                                                 174 pins; port skew is to
-                                                                                                 all registers' mean
-   r08   1757ccd  ECO detailed route  n/a       n/a       n/a     allowed      0    n/a          chain ends moved, sizing on
-                                                                                                 the extraction; stopped at
-                                                                                                 DRT-0352 after antennas
-   r09   6a0995c  GDS, sign-off run   -0.459    -1.307    +0.060  allowed      0    483,370 um2  ECO stage with corner
-                                                                                                 extraction; clocks pass,
-                                                                                                 scan_in behind hold cells
-   r10   4809a51  GDS, sign-off run   +0.342    0.00      +0.057  allowed      0    483,714 um2  second ECO round: timing,
-                                                                                                 clocks, antennas and slew
-                                                                                                 pass; base of revision 2
-   r11   e2e2a13  GDS, sign-off run   +0.296    0.00      +0.056  0            0    484,635 um2  revision 2 by ECO: equal,
-                                                                                                 40 cells; electrical fails
-                                                                                                 on the probe read nets
-   r12   009333d  GDS, partial run    +0.346    0.00      +0.057  0            0    n/a          revision 2 again, patch nets
-                                                                                                 driven: slew passes, 46
-                                                                                                 cells and 156 diodes
-   r13   36b03b4  GDS, partial run    n/a       n/a       n/a     allowed      0    n/a          ECO round 3: dout1[4]
-                                                                                                 buffered, dout1[12] over
-   r14   009333d  ECO antenna repair  n/a       n/a       n/a     0            n/a  n/a          revision 2 on r13; stopped
-                                                                                                 when r15 replaced r13
-   r15   11d339f  GDS, sign-off run   +0.338    0.00      +0.057  allowed      0    483,843 um2  ECO round 4: 9 SRAM outputs
-                                                                                                 buffered; SIGNOFF OPEN on
-                                                                                                 the die area alone
-   r16   009333d  GDS, sign-off run   +0.344    0.00      +0.057  0            0    484,699 um2  revision 2 on r15: SIGNOFF
-                                                                                                 OPEN on the die area alone
-   r17   40c673d  ECO round 2         n/a       n/a       n/a     0            0    n/a          make signoff from a clean
-                                                                                                 clone: stages equal to r07,
-                                                                                                 r09 and r10; stopped
-   r18   18103b6  clock tree trial    n/a       n/a       n/a     n/a          n/a  n/a          gates cloned: skew 0.425 ns,
-                                                                                                 insertion 3.741 ns at ss
-   r19   22c8234  clock tree trial    n/a       n/a       n/a     n/a          n/a  n/a          tap buffer removed: 3.366 ns,
-                                                                                                 0.416 ns at ss, estimate
-   r20   22c8234  ECO round 1         n/a       n/a       n/a     0            0    n/a          cloned gates routed: 3.274 ns
-                                                                                                 and 0.595 ns at registers;
-                                                                                                 clock-pin slew fails
-   r21   c15bc2b  global route        n/a       n/a       n/a     stopped      n/a  n/a          copies behind leaf buffers:
-                                                                                                 overflow in antenna repair
-   r22   942bf09  trial global route  n/a       n/a       n/a     0            n/a  n/a          copy repeaters, SRAM pins
-                                                                                                 fed: 3.463 ns, 0.514 ns at
-                                                                                                 ss, estimate; rules off
-   r23a  4e42e41  ECO round 1         n/a       n/a       n/a     0            0    n/a          make signoff, old tree:
-                                                                                                 stages equal to r17; stopped
-   r23b  3dcefae  ECO round 2         n/a       n/a       n/a     0            0    n/a          make signoff, cloned tree:
-                                                                                                 3.456 ns, 0.627 ns at ss
-                                                                                                 after ECO round 1; no
-                                                                                                 verdict
-   r24   89c2cac  trial global route  n/a       n/a       n/a     0            n/a  n/a          early-branch feeds: skew
-                                                                                                 0.453 ns at ss, estimate;
-                                                                                                 relays for far SRAM pins
-   r25   062ad65  GDS, sign-off run   +0.217    0.00      +0.057  0            0    479,230 um2  make signoff, clean clone:
-                                                                                                 SIGNOFF FAIL (electrical,
-                                                                                                 one net); clock 3.425 ns,
-                                                                                                 0.544 ns at ss
-   r26   0b7830e  GDS, sign-off run   +0.307    0.00      +0.057  allowed      0    479,330 um2  r25's round 4 with driver
-                                                                                                 buffers: electrical passes;
-                                                                                                 fails record only (trial)
-   r27   0b7830e  GDS, sign-off run   +0.206    0.00      +0.051  0            0    479,750 um2  make signoff, relays: FAIL
-                                                                                                 on din0[31] of bank 4;
-                                                                                                 clock 3.500 ns (over)
-   r28   c97fa1f  GDS, sign-off run   +0.206    0.00      +0.051  allowed      0    479,546 um2  r27 and ECO round 5: SIGNOFF
-                                                                                                 OPEN (die area); clock
-                                                                                                 3.500 ns (over)
-   r29   7480770  GDS, sign-off run   +0.206    0.00      +0.051  0            0    479,550 um2  make signoff, one command:
-                                                                                                 SIGNOFF OPEN (die area);
-                                                                                                 clock 3.500 ns (over)
-   r30   2792092  GDS, sign-off run   +0.184    0.00      +0.050  0            0    480,452 um2  revision 2 on r28: SIGNOFF
-                                                                                                 OPEN (die area); 55 cells,
-                                                                                                 0 moved
-   r31   02ced71  GDS, sign-off run   +0.184    0.00      +0.050  0            0    480,452 um2  make signoff-eco on r29:
-                                                                                                 SIGNOFF OPEN (die area);
-                                                                                                 clock 3.507 ns (over)
-   r32   e839bf1  ECO round 1         n/a       n/a       n/a     0            0    n/a          clock split in the ECO
-                                                                                                 stage: clock 3.451 ns,
-                                                                                                 skew 0.436 ns after round 1;
-                                                                                                 round 2 stopped (EST-0104)
-   r33   18d4a17  ECO round 1         -0.430    n/a       +0.033  0            0    n/a          mended reset crossings, SRAM
-                                                                                                 inputs at 0.5 ns; met2 0.20;
-                                                                                                 west port-1 SRAM clock pins
-                                                                                                 at 3.97 ns routed (over)
-   r33p  18d4a17  GDS, sign-off run   -0.430    n/a       +0.033  0            0    484,030 um2  r33 routed, no ECO stage:
-                                                                                                 SIGNOFF FAIL; a clk_dsp
-                                                                                                 register on a clk_core leaf
-   r33a  18d4a17  trial global route  n/a       n/a       n/a     3            n/a  n/a          relays for late fed SRAM
-                                                                                                 clock pins: 2.92 to 3.55 ns;
-                                                                                                 overflow, not taken
-   r33b  18d4a17  trial global route  n/a       n/a       n/a     3            n/a  n/a          padding of gate copies:
-                                                                                                 densest window 91% to 80%;
-                                                                                                 overflow, not taken
-   r34   2a6cb90  first global route  n/a       n/a       n/a     81           n/a  n/a          mended clock move, 7842 pins
-                                                                                                 unchanged; stopped on
-                                                                                                 overflow at dout1 edges
-   r34t  2a6cb90  trial global route  n/a       n/a       n/a     1 to 3       n/a  n/a          100 iterations clear the
-                                                                                                 edges; 1 to 3 gcells left in
-                                                                                                 the band, not taken
-   r35   646ee37  detailed route      0.00 GR   n/a       n/a     0            0    n/a          one-sided resets mended;
-                                                                                                 machine shut down in the
-                                                                                                 antenna repair's route
-   t36   646ee37  trial global route  n/a       n/a       n/a     7            n/a  n/a          relay and padding on r35's
-                                                                                                 placement: no relay, no
-                                                                                                 clock gain, not taken
-   r36   d8f00ab  ECO round 4         n/a       n/a       n/a     6            0    n/a          r35 made again: ECO rounds
-                                                                                                 read -0.92 to -1.34 ns, then
-                                                                                                 -0.28; short nets detoured
-   r36p  8d03c11  GDS, sign-off run   -0.924    -5.811    +0.027  6            0    485,580 um2  r36 routed, no ECO stage:
-                                                                                                 clock domains mended; own
-                                                                                                 clock report passes
-   r37   a86c4f4  detailed route      +0.06 GR  n/a       n/a     0            n/a  n/a          request fields mended; route
-                                                                                                 at 565 after 21 iterations,
-                                                                                                 stopped
-   t37e  d8f00ab  trial ECO round     n/a       n/a       n/a     n/a          217  n/a          pins' box as guide of 36
-                                                                                                 detoured nets: route ends at
-                                                                                                 217, not taken
-   t37p  a86c4f4  trial detailed      +0.04 GR  n/a       n/a     0            n/a  n/a          gate copies padded on r37's
-                  route                                                                          placement: route 18% to 32%
-                                                                                                 below r37's, not taken
-   ====  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
+   =====  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
+   Run    Commit   Stage reached       WNS (ns)  TNS (ns)  Hold    GR overflow  DRC  Cell area    Decided
+   =====  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
+   r01    2930e16  synthesis           n/a       n/a       n/a     n/a          n/a  388,974 um2  LANES = 8, outline from A
+   r02    449ac4e  detailed placement  +0.71     0.00      n/a     30,697       n/a  526,138 um2  timing at placement met,
+                                                                                                  channels and band congested
+   r03    c73b074  trial global route  +0.63     0.00      n/a     993          n/a  n/a          orientation, corridors and
+                                                                                                  widths of the outline
+   r04    8f897bf  GDS, sign-off run   +0.327    0.00      +0.016  27           0    475,316 um2  first full pass: 26 checks
+                                                                                                  pass, 3 fail (pending)
+   r05    bba4af0  trial global route  n/a       n/a       n/a     1,221        n/a  n/a          central arrangement, probe
+                                                                                                  table south, 610 um band
+   r06    58799b8  detailed route      +0.006    0.00      n/a     46           n/a  n/a          row 1 raised; 0 router
+                                                                                                  violations, no verdict yet
+   r07    edec3c7  GDS, sign-off run   -0.205    -0.334    +0.043  0            0    480,404 um2  gcell rule for dout1 edges;
+                                                                                                  SIGNOFF FAIL, ECO rounds off
+   r08a   fd130a9  GDS, sign-off run   -0.294    -0.509    +0.001  0            0    482,350 um2  first ECO round: slew 703 to
+                                                                                                  174 pins; port skew is to
+                                                                                                  all registers' mean
+   r08    1757ccd  ECO detailed route  n/a       n/a       n/a     allowed      0    n/a          chain ends moved, sizing on
+                                                                                                  the extraction; stopped at
+                                                                                                  DRT-0352 after antennas
+   r09    6a0995c  GDS, sign-off run   -0.459    -1.307    +0.060  allowed      0    483,370 um2  ECO stage with corner
+                                                                                                  extraction; clocks pass,
+                                                                                                  scan_in behind hold cells
+   r10    4809a51  GDS, sign-off run   +0.342    0.00      +0.057  allowed      0    483,714 um2  second ECO round: timing,
+                                                                                                  clocks, antennas and slew
+                                                                                                  pass; base of revision 2
+   r11    e2e2a13  GDS, sign-off run   +0.296    0.00      +0.056  0            0    484,635 um2  revision 2 by ECO: equal,
+                                                                                                  40 cells; electrical fails
+                                                                                                  on the probe read nets
+   r12    009333d  GDS, partial run    +0.346    0.00      +0.057  0            0    n/a          revision 2 again, patch nets
+                                                                                                  driven: slew passes, 46
+                                                                                                  cells and 156 diodes
+   r13    36b03b4  GDS, partial run    n/a       n/a       n/a     allowed      0    n/a          ECO round 3: dout1[4]
+                                                                                                  buffered, dout1[12] over
+   r14    009333d  ECO antenna repair  n/a       n/a       n/a     0            n/a  n/a          revision 2 on r13; stopped
+                                                                                                  when r15 replaced r13
+   r15    11d339f  GDS, sign-off run   +0.338    0.00      +0.057  allowed      0    483,843 um2  ECO round 4: 9 SRAM outputs
+                                                                                                  buffered; SIGNOFF OPEN on
+                                                                                                  the die area alone
+   r16    009333d  GDS, sign-off run   +0.344    0.00      +0.057  0            0    484,699 um2  revision 2 on r15: SIGNOFF
+                                                                                                  OPEN on the die area alone
+   r17    40c673d  ECO round 2         n/a       n/a       n/a     0            0    n/a          make signoff from a clean
+                                                                                                  clone: stages equal to r07,
+                                                                                                  r09 and r10; stopped
+   r18    18103b6  clock tree trial    n/a       n/a       n/a     n/a          n/a  n/a          gates cloned: skew 0.425 ns,
+                                                                                                  insertion 3.741 ns at ss
+   r19    22c8234  clock tree trial    n/a       n/a       n/a     n/a          n/a  n/a          tap buffer removed: 3.366 ns,
+                                                                                                  0.416 ns at ss, estimate
+   r20    22c8234  ECO round 1         n/a       n/a       n/a     0            0    n/a          cloned gates routed: 3.274 ns
+                                                                                                  and 0.595 ns at registers;
+                                                                                                  clock-pin slew fails
+   r21    c15bc2b  global route        n/a       n/a       n/a     stopped      n/a  n/a          copies behind leaf buffers:
+                                                                                                  overflow in antenna repair
+   r22    942bf09  trial global route  n/a       n/a       n/a     0            n/a  n/a          copy repeaters, SRAM pins
+                                                                                                  fed: 3.463 ns, 0.514 ns at
+                                                                                                  ss, estimate; rules off
+   r23a   4e42e41  ECO round 1         n/a       n/a       n/a     0            0    n/a          make signoff, old tree:
+                                                                                                  stages equal to r17; stopped
+   r23b   3dcefae  ECO round 2         n/a       n/a       n/a     0            0    n/a          make signoff, cloned tree:
+                                                                                                  3.456 ns, 0.627 ns at ss
+                                                                                                  after ECO round 1; no
+                                                                                                  verdict
+   r24    89c2cac  trial global route  n/a       n/a       n/a     0            n/a  n/a          early-branch feeds: skew
+                                                                                                  0.453 ns at ss, estimate;
+                                                                                                  relays for far SRAM pins
+   r25    062ad65  GDS, sign-off run   +0.217    0.00      +0.057  0            0    479,230 um2  make signoff, clean clone:
+                                                                                                  SIGNOFF FAIL (electrical,
+                                                                                                  one net); clock 3.425 ns,
+                                                                                                  0.544 ns at ss
+   r26    0b7830e  GDS, sign-off run   +0.307    0.00      +0.057  allowed      0    479,330 um2  r25's round 4 with driver
+                                                                                                  buffers: electrical passes;
+                                                                                                  fails record only (trial)
+   r27    0b7830e  GDS, sign-off run   +0.206    0.00      +0.051  0            0    479,750 um2  make signoff, relays: FAIL
+                                                                                                  on din0[31] of bank 4;
+                                                                                                  clock 3.500 ns (over)
+   r28    c97fa1f  GDS, sign-off run   +0.206    0.00      +0.051  allowed      0    479,546 um2  r27 and ECO round 5: SIGNOFF
+                                                                                                  OPEN (die area); clock
+                                                                                                  3.500 ns (over)
+   r29    7480770  GDS, sign-off run   +0.206    0.00      +0.051  0            0    479,550 um2  make signoff, one command:
+                                                                                                  SIGNOFF OPEN (die area);
+                                                                                                  clock 3.500 ns (over)
+   r30    2792092  GDS, sign-off run   +0.184    0.00      +0.050  0            0    480,452 um2  revision 2 on r28: SIGNOFF
+                                                                                                  OPEN (die area); 55 cells,
+                                                                                                  0 moved
+   r31    02ced71  GDS, sign-off run   +0.184    0.00      +0.050  0            0    480,452 um2  make signoff-eco on r29:
+                                                                                                  SIGNOFF OPEN (die area);
+                                                                                                  clock 3.507 ns (over)
+   r32    e839bf1  ECO round 1         n/a       n/a       n/a     0            0    n/a          clock split in the ECO
+                                                                                                  stage: clock 3.451 ns,
+                                                                                                  skew 0.436 ns after round 1;
+                                                                                                  round 2 stopped (EST-0104)
+   r33    18d4a17  ECO round 1         -0.430    n/a       +0.033  0            0    n/a          mended reset crossings, SRAM
+                                                                                                  inputs at 0.5 ns; met2 0.20;
+                                                                                                  west port-1 SRAM clock pins
+                                                                                                  at 3.97 ns routed (over)
+   r33p   18d4a17  GDS, sign-off run   -0.430    n/a       +0.033  0            0    484,030 um2  r33 routed, no ECO stage:
+                                                                                                  SIGNOFF FAIL; a clk_dsp
+                                                                                                  register on a clk_core leaf
+   r33a   18d4a17  trial global route  n/a       n/a       n/a     3            n/a  n/a          relays for late fed SRAM
+                                                                                                  clock pins: 2.92 to 3.55 ns;
+                                                                                                  overflow, not taken
+   r33b   18d4a17  trial global route  n/a       n/a       n/a     3            n/a  n/a          padding of gate copies:
+                                                                                                  densest window 91% to 80%;
+                                                                                                  overflow, not taken
+   r34    2a6cb90  first global route  n/a       n/a       n/a     81           n/a  n/a          mended clock move, 7842 pins
+                                                                                                  unchanged; stopped on
+                                                                                                  overflow at dout1 edges
+   r34t   2a6cb90  trial global route  n/a       n/a       n/a     1 to 3       n/a  n/a          100 iterations clear the
+                                                                                                  edges; 1 to 3 gcells left in
+                                                                                                  the band, not taken
+   r35    646ee37  detailed route      0.00 GR   n/a       n/a     0            0    n/a          one-sided resets mended;
+                                                                                                  machine shut down in the
+                                                                                                  antenna repair's route
+   t36    646ee37  trial global route  n/a       n/a       n/a     7            n/a  n/a          relay and padding on r35's
+                                                                                                  placement: no relay, no
+                                                                                                  clock gain, not taken
+   r36    d8f00ab  ECO round 4         n/a       n/a       n/a     6            0    n/a          r35 made again: ECO rounds
+                                                                                                  read -0.92 to -1.34 ns, then
+                                                                                                  -0.28; short nets detoured
+   r36p   8d03c11  GDS, sign-off run   -0.924    -5.811    +0.027  6            0    485,580 um2  r36 routed, no ECO stage:
+                                                                                                  clock domains mended; own
+                                                                                                  clock report passes
+   r37    a86c4f4  detailed route      +0.06 GR  n/a       n/a     0            n/a  n/a          request fields mended; route
+                                                                                                  at 565 after 21 iterations,
+                                                                                                  stopped
+   t37e   d8f00ab  trial ECO round     n/a       n/a       n/a     n/a          217  n/a          pins' box as guide of 36
+                                                                                                  detoured nets: route ends at
+                                                                                                  217, not taken
+   t37p   a86c4f4  trial detailed      +0.04 GR  n/a       n/a     0            n/a  n/a          gate copies padded on r37's
+                   route                                                                          placement: route 18% to 32%
+                                                                                                  below r37's, not taken
+   r38p   b66959d  detailed route      +0.04 GR  n/a       n/a     0            n/a  n/a          t37p made again: violations
+                                                                                                  in two parser clusters;
+                                                                                                  806 after 11, stopped
+   r38g   b66959d  global route        n/a       n/a       n/a     1,156        n/a  n/a          every cell padded: wire +24%,
+                                                                                                  over the limit, not taken
+   t38a   b66959d  trial global route  n/a       n/a       n/a     320          n/a  n/a          met1 and met3 capacity cut
+                                                                                                  on r38p: over the limit
+   r38d   1fe950a  ECO round 5 crash   +0.23     n/a       +0.05   0            0    n/a          density 0.60: route 0 after
+                                                                                                  14 iterations; ECO setup
+                                                                                                  holds, SRAM input slew not
+   r38dp  1fe950a  GDS, sign-off run   -0.738    -5.208    +0.010  0            0    487,650 um2  r38d routed, no ECO stage:
+                                                                                                  own clock report fails
+                                                                                                  (3.535 ns, skew 0.700 ns)
+   r38d3  1fe950a  GDS, sign-off run   +0.232    0.00      +0.052  0            0    493,170 um2  r38d round 3 by hand: only
+                                                                                                  SRAM input slew, 1 SRAM
+                                                                                                  output cap, record fail
+   t38s   1fe950a  GDS, partial run    +0.232    0.00      +0.052  0            0    n/a          SRAM input buffers at 90%
+                                                                                                  on r38d3: 1 slew pin left
+   =====  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
 
 The global route overflow of r02, r03 and r05 is that of a trial global
 route of the global placement; r03's row is its last trial and r05's its
@@ -275,3 +293,15 @@ section 4); its DRC column gives the violations left by the round's
 detailed route at its iteration limit. t37p is r37 from its placement
 with ``r33b_clock_padding.patch`` (same record, section 5), stopped in
 its detailed route.
+r38p, r38g, t38a and r38d are ``make route`` on clean clones of commit
+b66959d in the build cache, each with its change to the flow in the work
+tree (record ``r38_placement_density.rst``, Table 1); r38d's change is
+committed as 1fe950a, which its commit column names. r38p's, t38a's and
+r38d's WNS are the global route stage's and the ECO stage's estimates
+on the extraction. r38dp is r38d's routed database finished to GDS
+without the ECO stage and signed off from commit 1fe950a with the locked
+limits (same record, section 5). r38d3 is r38d's third ECO round's
+database finished to GDS by hand and signed off the same way (same
+record, section 4.2); t38s is the SRAM input stage at 90% of the limit on
+that database, judged by ``--only electrical,antenna,slack`` (section
+4.1). r38d's WNS is the extraction's before round 5, which crashed.

@@ -10,68 +10,89 @@ clears the results over AXI4-Lite. The block is one flat level,
 `gianyar_efc`, in sky130hd at 75 MHz. Its sign-off timing is therefore the
 flat timing: there is no partition and no timing view between levels.
 
-![Routed design without the ECO stage, run r36p](runs/img/r36p_routed.png)
+![Round 3 of run r38d's ECO stage, finished by hand (run r38d3)](runs/img/r38d3_routed.png)
 
 ## Status
 
-Nothing is signed off, and the design as it stands has no database. Its
-RTL was last changed by commit a86c4f4, which makes the register port
-take the request fields on the edge that raises its readys (below). Run
-r37 (`runs/r37_request_fields.rst`) lays it out: `make signoff
-NUM_CORES=10` on a clean clone of a86c4f4 in the build cache with an
-empty build folder, from 13:43. It reached the detailed route at 14:09
-with 0 tracks of global-route overflow after every route (limit 10) and
-a setup estimate of +0.056 ns. Its detailed route converged far more
-slowly than run r36's (565 violations after 21 iterations, against 55
-after 13 in run r36) and was stopped there at 18:35, so there is no
-routed database, no sign-off run and no own check of the design as it
-stands.
+Nothing is signed off. The RTL was last changed by commit a86c4f4, which
+makes the register port take the request fields on the edge that raises
+its readys (below). Run r38d (`runs/r38_placement_density.rst`) lays it
+out with the flow of commit 1fe950a: `make route` and then `make finish`
+(`NUM_CORES=7` and 8) on a clean clone in the build cache with an empty
+build folder, from 22:29. Commit 1fe950a lowers the placer's target
+density from 0.68 to 0.60 and pads the clock tree's gate copies, after
+run r38p's route had been found to stall on met1 shorts inside two
+parser clusters, the densest windows of the core (81% to 83% of their
+rows; 87% to 90% in run r37). With it,
+the densest 50 um window after the clock tree holds 70.0%, the global
+route leaves 0 tracks of overflow after every route (limit 10), and the
+detailed route reaches 0 violations after 14 iterations (23:44), where
+runs r37 and r38p stood at 565 and 806 after 21 and 11.
 
-The RTL of commit 7834632, one change earlier, was laid out by run r36
-(`runs/r36_one_sided_resets.rst`, `make signoff NUM_CORES=12` on a
-clean clone of d8f00ab). Its detailed route ended at 0 violations, and
-its ECO stage was stopped in round 4. Each ECO round repairs on the
-placement estimate of its new nets (+0.21 ns of setup slack at
-ss_100C_1v60), and the next round read the routed extraction: -0.924,
--0.929, -1.337 and -0.279 ns before rounds 1 to 4. The worst path before
-round 3 paid 1.395 ns at `u_arbiter/_1101_`, whose net `u_arbiter/_0692_`
-joins three pins within 20 um with 938 um of wire (0.211 pF). The guides
-in the databases show the cause: the round's incremental global route
-took the net, one of 36 such nets of the round, round the arbiter's full
-gcells, and the detailed router followed (record of run r37, section 3).
-Guides set to the pins' box for those nets left 217 violations at the
-round's detailed route limit of 40 iterations (trial t37e, same record,
-section 4), so the flow is unchanged. Round 3's route stopped three times on a reset pin
-without an access point (DRT-1231) and ended in its fourth session.
+The ECO stage of run r38d (`make finish NUM_CORES=8`, from 23:48)
+reads setup on each round's extraction as the round before left it:
+-0.738, +0.242, +0.226, +0.232 and +0.232 ns at ss_100C_1v60 before
+rounds 1 to 5, where run r36's rounds read -0.924 to -1.337 ns. Its
+slew misses did not converge: 24, 20, 22 and 21 SRAM data and address
+inputs over their 0.5 ns limit before rounds 2 to 5, since each round's
+route puts antenna diodes at those pins again (88 on the 1,080 um net
+into `u_probe/u_sram/din0[4]`). Round 5 took 165 diodes off two moved
+buffer chains, and the antenna repair after its route stopped the stage
+with a segmentation fault in the router's diode placement at 02:09. So
+`make finish` and `make signoff` on the flow as it stands end there, and
+there is no final database made by the flow: no whole sign-off with
+`--record`, no own checks on a final database, no second revision, no
+`--release` run and no hand-off views.
 
-Run r36p is run r36's routed database (the RTL of commit 7834632)
-finished to GDS without the ECO stage in a second build folder (`make finish NUM_CORES=3`), and signed
-off from the repository at commit 8d03c11 with the locked limits
-(`signoff run signoff/gianyar_efc.toml -j 3`, 11:40 to 12:11):
+Commit 690b298 adds a scripted ECO after the rounds
+(`flow/sram_inputs.tcl`, stage `5_5_sram_inputs`): each SRAM input over
+70% of its limit gets a buf_4 at the pin, so that the long wire and its
+diodes load the buffer's input. Databases of run r38d's rounds were
+finished by hand in build folders of their own, and signed off with the
+locked limits from the repository at commit 1fe950a:
+
+* r38d3, round 3's database without the new stage: `SIGNOFF FAIL
+  gianyar_efc (not signed off): 27 passed; failed: electrical, record;
+  open: goals`. Setup +0.232 ns and hold +0.052 ns at worst, antennas,
+  DRC, LVS and every other check pass; electrical fails on 22 SRAM
+  inputs over 0.5 ns at ss (worst `u_probe/u_sram/addr0[2]` 1.401 ns)
+  and one SRAM output over its capacitance limit
+  (`u_bank[1].u_bank/u_sram/dout1[4]`, 28.47 fF against 27.56 fF); the
+  record check fails on cell area and excepted endpoints against run
+  r28's figures.
+* t38s, round 3's database with the new stage at 90%: electrical left
+  one slew pin (`u_bank[7].u_bank/u_sram/din0[24]`, 0.521 ns) and the
+  same capacitance pin; antennas and slack passed (`--only`).
+* r38d4, round 4's database with the stage of commit 690b298: being
+  made when this was written; no figures.
+
+Run r38dp is run r38d's routed database finished to GDS without the ECO
+stage in a second build folder (`make finish NUM_CORES=3`) and signed off
+from the repository at commit 1fe950a with the locked limits (`signoff
+run signoff/gianyar_efc.toml -j 3`, 23:53 to 00:34):
 
     SIGNOFF FAIL gianyar_efc (not signed off): 25 passed; failed: antenna, slack, electrical, record; open: goals; not applicable: frozen, rebuilt, levels, faults
 
-Equivalence, the RTL check and the crossings check pass on it, so the
-clock tree stage's move of a clk_dsp register onto clk_core (run r33) is
-gone from the layout. It also passes DRC (0 markers), LVS, gate
-simulation, the bench, coverage, mutants, IR drop (0.72%, 13.0 mV),
-power (113.98 mW), routing, placement, macros, the grid, the clocks
-check (clk_core port skew 0.313 ns at ss, clock-pin slew 134.65 ps at
-tt), structure and the constraint checks. What fails is the ECO stage's
-work: setup -0.924 ns at ss_100C_1v60 in func (23 of 17,513 endpoints,
--5.811 ns in all), 456 slew pins and 31 capacitance pins at ss (6 at tt,
-1 at ff), 7 nets over the antenna ratio; the record check fails on the
-setup figure, since `runs/signoff.csv` holds run r28's figures. The own
-checks on its database pass: scan flush (10 chains), four-state reset (4
-items), floorplan (6 items, utilization 39.4% open as listed), ECO
-provision (8 lanes) and the clock report (below).
-
-The own clock report on run r36p's database (`make clock-report`, 18
-passed) gives clk_core 3.468 ns at ss_100C_1v60 over every sink (the
-probe table's clk1; registers 3.371 ns) against 3.5 ns, skew 0.552 ns at
-ss, 0.312 ns at tt and 0.219 ns at ff, and clk_axi's mean 0.247 ns before
-clk_core's at ss. The east port-1 SRAM clock pins, late at the global
-route's estimate in run r35, read 3.371 to 3.468 ns extracted.
+Equivalence, the RTL check, crossings, DRC, LVS, gate simulation, the
+bench, coverage, mutants, IR drop (0.55% on VDD, 0.56% on VSS, 10.0
+mV), power (114.04 mW),
+routing, placement, macros, the grid, structure, the clocks check
+(clk_core port skew 0.301 ns at ss, clock-pin slew 131.66 ps at tt), sdc,
+constrained and exceptions pass on it. What fails is the ECO stage's
+work: setup -0.738 ns at ss_100C_1v60 in func (19 of 17,513 endpoints),
+350 slew pins and 32 capacitance pins at ss, 16 nets over the antenna
+ratio, and the record check on that setup figure (`runs/signoff.csv`
+holds run r28's figures). Its own checks pass but the clock report:
+scan flush (10 chains), four-state reset (4 items), floorplan (6 items,
+utilization 39.6% open as listed) and ECO provision (8 lanes). The own
+clock report fails two of its 18 items at ss_100C_1v60: clk_core
+insertion 3.535 ns over every sink against 3.5 ns, and register skew
+0.700 ns against 0.6 ns (0.386 ns at tt, 0.238 ns at ff). The latest
+registers are the 16-bit event counters of the register file
+(`u_regs/g_count[16]`, `[17]`, `[4]` and seven more gates' registers,
+167 registers over 3.40 ns), whose gates hang below a leaf buffer that
+drives 0.348 pF with a 0.535 ns edge; the ECO stage's clock split acts
+only above 0.60 ns and made no split.
 
 The second revision has not been laid out on the design as it stands;
 its patches apply to the RTL of commit a86c4f4 and its bench passes
@@ -124,104 +145,104 @@ The mended causes:
 The last complete base, of the design before commit c6b08ed, is run r29
 (`runs/r29_clean_signoff.rst`): SIGNOFF OPEN on the die area alone, own
 clock report failing at 3.500 ns; the second revision on it is run r31.
-The table gives run r36p's figures, of the RTL of commit 7834632 (one
-change before the design as it stands), on a database without the ECO
-stage. Setup and hold figures at ss_100C_1v60
-and ff_n40C_1v95 are estimates wherever a path starts or ends at an
-SRAM, because the SRAMs have a typical view only, which stands in there
-with a 10% derate (0.90 early, 1.10 late) on their cell delays.
+It lacks the reset mends above. The table gives the figures of run
+r38d3 (round 3's database of run r38d, finished by hand, without the
+SRAM input stage), and its own clock report, since no final database of
+the design as it stands exists. Setup and hold figures at ss_100C_1v60 and
+ff_n40C_1v95 are estimates wherever a path starts or ends at an SRAM,
+because the SRAMs have a typical view only, which stands in there with a
+10% derate (0.90 early, 1.10 late) on their cell delays.
 
 | Target (customer's requirements)                    | Measured                                                   | Source                 |
 |-----------------------------------------------------|------------------------------------------------------------|------------------------|
-| Core clock 75 MHz at ss_100C_1v60 with 5% OCV       | setup slack -0.924 ns (func, 23 endpoints), +3.674 ns (shift): **fails** before the ECO stage | r36p sign-off `slack` |
-| Hold met at every corner                            | hold slack +0.027 ns at ff_n40C_1v95, +0.091 ns at tt, +0.240 ns at ss (func); shift +0.027, +0.091, +0.275 ns: passes | r36p sign-off `slack` |
-| Uncertainty 0.4 ns setup, 50 ps hold                | in both SDCs; `sdc` passes                                 | r36p sign-off          |
-| DSP clock 52.992 MHz, asynchronous                  | `crossings`, `constrained` and `exceptions` pass           | r36p sign-off          |
-| AXI4-Lite clock = core / 2, synchronous             | clk_axi mean 0.247 ns before clk_core's at ss (0.115 tt, 0.069 ff), limit 0.6 ns | r36p own clock report |
-| Report streams 10.4 ns, AXI4-Lite 10.7 ns, strobe 4.7 ns | port budgets in the SDC; `sdc` passes; clk_core port skew 0.313 ns against 0.5 ns: passes | r36p sign-off `clocks` |
-| Modes: functional, scan shift at 25 MHz             | both modes timed; 10 chains flushed on the netlist of run r36p | r36p sign-off, own scan flush |
-| Insertion delay at most 3.5 ns at ss                | 3.468 ns at ss over every sink (1.951 tt, 1.284 ff), extracted: passes | r36p own clock report |
-| Skew at most 0.6 ns at ss                           | 0.552 ns at ss (0.312 tt, 0.219 ff), extracted: passes     | r36p own clock report |
-| Clock-pin slew at most 150 ps at tt                 | 134.65 ps over the register clock pins: passes             | r36p sign-off `clocks` |
+| Core clock 75 MHz at ss_100C_1v60 with 5% OCV       | setup slack +0.232 ns (func), +3.536 ns (shift): passes    | r38d3 sign-off `slack` |
+| Hold met at every corner                            | hold slack +0.052 ns at ff_n40C_1v95, +0.111 ns at tt, +0.305 ns at ss, in both modes: passes | r38d3 sign-off `slack` |
+| Uncertainty 0.4 ns setup, 50 ps hold                | in both SDCs; `sdc` passes                                 | r38d3 sign-off         |
+| DSP clock 52.992 MHz, asynchronous                  | `crossings`, `constrained` and `exceptions` pass           | r38d3 sign-off         |
+| AXI4-Lite clock = core / 2, synchronous             | clk_axi mean 0.201 ns before clk_core's at ss (0.099 tt, 0.049 ff), limit 0.6 ns | r38d3 own clock report |
+| Report streams 10.4 ns, AXI4-Lite 10.7 ns, strobe 4.7 ns | port budgets in the SDC; `sdc` passes; clk_core port skew 0.291 ns against 0.5 ns: passes | r38d3 sign-off `clocks` |
+| Modes: functional, scan shift at 25 MHz             | both modes timed; 10 chains flushed                        | r38d3 sign-off, r38dp own scan flush |
+| Insertion delay at most 3.5 ns at ss                | 3.547 ns at ss over every sink (1.962 tt, 1.277 ff), extracted: **fails** (u_regs event counters) | r38d3 own clock report |
+| Skew at most 0.6 ns at ss                           | 0.704 ns at ss (0.388 tt, 0.239 ff), extracted: **fails**  | r38d3 own clock report |
+| Clock-pin slew at most 150 ps at tt                 | 131.19 ps over the register clock pins: passes             | r38d3 sign-off `clocks` |
 | Utilization 44% at the start, aspect 1.0 to 1.25    | 35.6% at the floorplan, aspect 1.084; die 3.844 mm2 against 3.62: **open** | r05, r06 floorplan check |
-| Pins: streams west, AXI4-Lite north, clocks SW      | all 228 ports on their planned edges; floorplan check passes | r36p floorplan check  |
-| Signals on met1 to met4, grid on met4 and met5      | router violations 0; `routing` and `grid` pass             | r36p sign-off          |
-| DRC and LVS                                         | DRC 0 (kit deck); LVS passes, SRAMs as the kit's black boxes | r36p sign-off        |
-| Antennas                                            | 7 nets over the ratio: **fails** before the ECO stage      | r36p sign-off `antenna` |
-| Slew, capacitance, port buffers                     | 456 slew pins (worst 2.445 ns at ss, a gate enable net with antenna diodes) and 31 capacitance pins at ss: **fail** before the ECO stage | r36p sign-off `electrical` |
-| Static IR drop at most 3% per rail                  | 0.71% on VDD, 0.72% on VSS (13.0 mV) at 113.98 mW          | r36p sign-off `ir`     |
-| Sustained rate, 8000 pair updates per kcycle        | 8000 (round change gap 3 cycles)                           | r36p sign-off bench figures |
-| About 34,000 cells (ceiling 68,000)                 | 49,584 synthesized; `size` passes                          | r36p sign-off          |
+| Pins: streams west, AXI4-Lite north, clocks SW      | all 228 ports on their planned edges; floorplan check passes | r38dp floorplan check |
+| Signals on met1 to met4, grid on met4 and met5      | router violations 0; `routing` and `grid` pass             | r38d3 sign-off         |
+| DRC and LVS                                         | DRC 0 (kit deck); LVS passes, SRAMs as the kit's black boxes | r38d3 sign-off       |
+| Antennas                                            | 0 nets over the ratio: passes                              | r38d3 sign-off `antenna` |
+| Slew, capacitance, port buffers                     | 22 SRAM inputs over 0.5 ns at ss (worst 1.401 ns at `u_probe/u_sram/addr0[2]`; 13 at tt, 3 at ff) and 1 SRAM output over its capacitance limit (28.47 fF against 27.56): **fail**; with the SRAM input stage at 90% (t38s) 1 slew pin (0.521 ns) and the same capacitance pin | r38d3 sign-off `electrical`; t38s |
+| Static IR drop at most 3% per rail                  | 0.55% on VDD, 0.56% on VSS (10.2 mV) at 114.07 mW          | r38d3 sign-off `ir`    |
+| Sustained rate, 8000 pair updates per kcycle        | 8000 (round change gap 3 cycles)                           | r38d3 sign-off bench figures |
+| About 34,000 cells (ceiling 68,000)                 | 49,606 synthesized; `size` passes                          | r38d3 sign-off         |
 | Functional ECO                                      | not laid out on the design as it stands; on the earlier design, run r30: equal to the patched RTL's netlist, 55 cells added (goal 80), 0 moved (goal 400), SIGNOFF OPEN on the die area alone | r30 sign-off, `eco-check` |
 
 Closed on the design as it stands (commit a86c4f4): the bench (12
 runs), the second revision's bench on its patched sources (15 runs,
 `make eco-bench`), coverage, mutants, the reset crossing check,
 four-state reset, the lane bench, the proofs and CI's placement checks
-(`make ci`, below). Closed on the RTL of commit 7834632, on run r36p's
-database (routed, without the ECO stage): equivalence, the RTL
-check, crossings, gate simulation, structure, routing, macros,
-placement, the grid, power, IR drop, DRC, LVS, hold at every corner, the
-clocks check and the own clock report. Closed on the earlier design only
-(runs r28 to r31): setup, antennas and electrical on a final database,
-the own checks on a final database and the hand-off views.
+(`make ci`, below). Closed on databases of run r38d that the flow did
+not finish (r38dp and r38d3, Status): equivalence, the RTL check,
+crossings, gate simulation, structure, routing, macros, placement, the
+grid, power, IR drop, DRC, LVS, antennas (r38d3), setup and hold at every
+corner (r38d3), the clocks check, scan flush, ECO provision and the
+floorplan check. Closed on the earlier design only (runs r28 to r31): a
+final database, electrical, the own clock report on a final database
+and the hand-off views.
 
-`make ci` on a clean clone of commit a86c4f4 with an empty HOME
-(`NUM_CORES=2`, beside run r37) gave 16 passed, 0 failed in 24 minutes.
-The sign-off draw left four survivors there (8, 19, 23 and 94, without
-the locked limits) and the same four in run r36p's sign-off run, all among those of the test plan
-(section 7); the sustained rate is 8000 pair updates per kcycle with a
-round change gap of 3 cycles. `make ci` includes `make proofs` (7
-checks): k-induction proofs by SymbiYosys that three surviving mutants do
-not change the block's behaviour at the ports, each beside a planted
-fault that the same setup is seen to find (test plan, sections 7.1 to
-7.3). The bench's 13th run made the sign-off's design check fail in CI at
-commit d8f00ab (twelve runs at most); commit 8d03c11 joins two runs.
+`make ci` on a clean clone of commit 1fe950a with an empty HOME
+(`NUM_CORES=6`, beside run r38d) gave 16 passed, 0 failed in 18 minutes.
+The sign-off draw left four survivors (8, 19, 23 and 94, without the
+locked limits) in CI and in runs r38dp and r38d3, all among those of the
+test plan (section 7); the sustained rate is 8000 pair updates per
+kcycle with a round change gap of 3 cycles. `make ci` includes `make
+proofs` (7 checks): k-induction proofs by SymbiYosys that three
+surviving mutants do not change the block's behaviour at the ports, each
+beside a planted fault that the same setup is seen to find (test plan,
+sections 7.1 to 7.3).
 
 Open, in `signoff/pending` or below:
 
-* No database of the design as it stands: run r37 was stopped in its
-  detailed route (Status). On the RTL before it, run r36's ECO stage was
-  stopped in round 4: its rounds repair on an estimate that cannot see
-  the detours that each round's incremental global route gives short
-  nets round the arbiter's full gcells, so each round's route can undo
-  part of its repair. No mend of the flow is in: new guides for the
-  detoured nets (trial t37e) did not let the route converge. The whole
-  sign-off of a final database, the own checks on it, the
+* No final database of the design as it stands: the ECO stage stops
+  with a segmentation fault in the antenna repair of round 5, after the
+  round takes diodes off moved buffer chains (Status). The whole
+  sign-off with `--record`, the own checks on a final database, the
   second revision on it (`make signoff-eco`), both `--release` runs and
   the hand-off views of both revisions are not made. `runs/signoff.csv`
   still holds run r28's figures, of the design before commit c6b08ed.
+* SRAM data and address inputs over their 0.5 ns slew limit: 22 pins at
+  ss on run r38d3 (worst 1.401 ns). The stage of commit 690b298 buffers
+  them; on round 3's database at 90% of the limit it left one (0.521
+  ns). Listed in `signoff/pending` until a final database passes.
+* clk_core insertion 3.547 ns and register skew 0.704 ns at
+  ss_100C_1v60 on run r38d3 (3.535 and 0.700 ns on run r38dp; limits
+  3.5 and 0.6 ns), set by the register file's event counters
+  (`u_regs/g_count[N]`; on r38dp 167 registers over 3.40 ns behind ten
+  gates) below one leaf buffer with a 0.535 ns edge; the ECO stage's
+  clock split acts above 0.60 ns only.
 * Die 3.844 mm2 against the specification's 3.62 mm2, and utilization
   35.6% against 44% at the floorplan. Three arrangements and six changes
   at 3.62 mm2 left 4,706 to 25,068 tracks of trial overflow (run r05).
-* clk_core insertion at ss_100C_1v60: 3.468 ns on run r36p's routed
-  database (32 ps under the limit, at the probe table's clk1), not yet
-  measured on a final database; the earlier design's final databases
-  gave 3.500 ns (runs r28 and r29) and 3.507 ns (run r31).
 * The ECO rounds' routes stop on reset pins without an access point
   (DRT-1231: `u_fifo[4].u_fifo/write_bin[3]`, `u_round/perf_grants[12]`
-  and `u_round/perf_gap[2]` in run r36), and each later session repairs
-  the round again before routing; round 3 took four sessions.
+  and `u_round/perf_gap[2]` in run r36; three more in run r38d), and
+  each later session repairs the round again before routing; round 3 of
+  run r36 took four sessions, and a fifth stop ends the stage.
 * The first global route has little margin in the central band: each
   route of the global route stage may leave up to 10 tracks of overflow
-  for the detailed router (`flow/grt_overflow.tcl`); run r36 left 0 after
-  the first route and 6 after the repairs.
-* The densest 50 um windows of the core hold 90.4% and 87.6% of their
-  rows after run r37's clock tree step, one beside the arbiter, where the
-  tree stacks gate copies and repeaters (15 clkbuf_16 and 4 sdlclkp_4 in
-  one window). Padding them (`runs/r33b_clock_padding.patch`, not in the
-  flow) gave 82.7% and 81.2% and 0 tracks of global-route overflow, and
-  its detailed route read 18% to 32% fewer violations than run r37's after
-  6 to 9 iterations (trial t37p, record of run r37, section 5), too
-  little to explain run r37's slow route, whose cause was not found.
+  for the detailed router (`flow/grt_overflow.tcl`); run r38d left 0
+  after every route, but less capacity on met1 and met3 (trial t38a) or
+  a site of padding round every cell (run r38g) left 320 and 1,156
+  tracks after the first route.
+* The gate copy padding in `flow/cts.tcl` keeps the comment of its
+  trial (r33b), so that run r38d's build matches the committed files.
 * The antenna repair after the global route puts diodes on long nets
-  whose drivers it does not resize: the worst slew of run r36p, 2.445 ns
-  at `u_regs/_9514_/Y`, is a gate enable net with diodes, left to the ECO
-  stage.
+  whose drivers it does not resize: the worst slew of run r38dp, 2.982
+  ns at a diode's pin, is left to the ECO stage.
 * The ECO stage calls the antenna repair directly (`flow/eco.tcl`); its
-  fifth round takes diodes out, so a repair after it in the same stage
-  could meet the diode names that stopped the functional ECO
-  (`flow/antenna_names.tcl`).
+  fifth round takes diodes out, and in run r38d the repair after that
+  round's route crashed (segmentation fault in
+  `grt::RepairAntennas::setDiodeLoc`), which ends the stage. Whether the
+  diode names of `flow/antenna_names.tcl` are the cause was not studied.
 * The functional ECO's 154 antenna diodes on run r28's base (run r30) are
   not counted as cells by the goal (55 cells besides them, limit 80).
 * The ECO compare (`eco/eco_patch.py`) matches the clock tree stage's
@@ -256,13 +277,12 @@ Open, in `signoff/pending` or below:
 
 Release 1.0 is not signed off. The design as it stands has no final
 database (Status), so neither revision has a whole sign-off run on it, no
-`--release` run and no hand-off views. Every flow script and patch stays
-in use on the new layout, so none is set aside. The trials' patches are
-not in the flow: `runs/r33a_sram_relay.patch` and
-`runs/r33b_clock_padding.patch` apply to commit 18d4a17 (the second also
-to a86c4f4), `runs/t37e_guide_boxes.patch` to a86c4f4. The table gives the runs of
-the earlier design (before commit c6b08ed), whose `--release` runs fail
-on the die area alone.
+`--release` run and no hand-off views. The trials' patches are not in the
+flow: `runs/r33a_sram_relay.patch` applies to commit 18d4a17 and
+`runs/t37e_guide_boxes.patch` to a86c4f4; `runs/r33b_clock_padding.patch`
+is in the flow since commit 1fe950a. The table gives the runs of the
+earlier design (before commit c6b08ed), whose `--release` runs fail on
+the die area alone.
 
 | Revision | Database                                  | Whole sign-off run                      | `--release` run |
 |----------|-------------------------------------------|-----------------------------------------|-----------------|
