@@ -198,8 +198,12 @@ $(RESULTS)/5_3_routed.odb: $(STAMPS)/route.sum | $(RESULTS)/4_cts.odb
 # pin of that SRAM over (run r13), so a fourth buffers every SRAM output
 # within 10% of the limit. Run r27's fourth round left bank 4's din0[31]
 # at the end of a chain of buffers placed off its way, so a fifth moves
-# such chains onto it.
-ECO_ROUNDS ?= 5
+# such chains onto it. In run r38d the fifth round moved two such chains
+# into the probe table's din0, took 165 antenna diodes off their nets,
+# and the antenna repair after its route crashed (segmentation fault), so
+# the rounds stop after the fourth: the SRAM input stage below takes such
+# long nets off the SRAM pins instead. ECO_ROUNDS=5 runs the fifth.
+ECO_ROUNDS ?= 4
 
 # A session whose detailed route stops on a pin without an access point
 # (DRT-1231) lists the pin in EFC_NO_ACCESS and is run again, at most four

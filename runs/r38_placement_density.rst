@@ -257,10 +257,50 @@ since its database is not one that the flow makes.
 
 Run r38d4 is round 4's database taken by hand as the ECO stage's output
 in a fourth build folder, on which ``make finish NUM_CORES=6`` of commit
-690b298 runs the SRAM input stage and the finish. The stage found 175
-SRAM inputs over 0.35 ns and routed 2,816 nets again; its first session
-stopped on DRT-1231 at ``u_parser[4].u_parser/slot_symbol[2]``'s reset
-pin. Its route had not ended when this record was written.
+690b298 runs the SRAM input stage and the finish (02:34 to 03:06). The
+stage found 175 SRAM inputs at 0.350 to 1.365 ns on the flow's
+extraction, placed their buffers (at most 103.6 um from the pin) and
+routed 2,816 nets again. Its first session stopped on DRT-1231 at
+``u_parser[4].u_parser/slot_symbol[2]``'s reset pin, which the ECO
+rounds had met too; the second routed to 0 violations after 7 iterations,
+and three antenna passes put 152 diodes, each pass routed to 0.
+
+``signoff run signoff/gianyar_efc.toml -j 10 --out build/signoff/r38d4``
+then ran on its GDS with the locked limits from a work tree of the
+repository at commit 626bf06 (03:06 to 03:25):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed (0 pins over; worst SRAM
+                      input u_bank[7].u_bank/u_sram/addr1[2] 0.4869 ns at
+                      ss, worst SRAM output u_bank[0].u_bank/u_sram/dout1[1]
+                      26.58 fF)
+   PASS  slack        45 of 45 items passed (setup +0.231 ns at ss in
+                      func, +3.479 ns in shift; hold +0.046 ns at ff)
+   PASS  antenna      1 of 1 items passed (0 nets)
+   OPEN  goals        die_area_um2 3.8438e+06 (at most 3.62e+06)
+   FAIL  record       cell_area_um2 4.9592e+05, recorded as 4.7955e+05;
+                      excepted_endpoints 3292, recorded as 3288
+   SIGNOFF FAIL gianyar_efc (not signed off): 28 passed; failed: record; open: goals; not applicable: frozen, rebuilt, levels, faults
+
+Every other check passes: DRC, LVS, equivalence, the RTL check,
+crossings, gate simulation, the bench, coverage, mutants (survivors 8,
+19, 23, 94 and 98), IR drop (0.57% on VDD, 0.58% on VSS, 10.4 mV), power
+(114.1 mW), routing, placement, macros, the grid, structure, clocks (port
+skew 0.301 ns, clock-pin slew 131.34 ps at tt), sdc, constrained and
+exceptions. The record check compares with run r28's figures; the run
+was not made with ``--record``, since its database was not made by the
+flow's one command. Its own checks, from the same work tree: scan flush
+10 passed, ECO provision 8 passed, floorplan 6 passed or open
+(utilization 40.2%), and the clock report 16 passed, 2 failed (clk_core
+insertion 3.558 ns, register skew 0.694 ns at ss_100C_1v60; 1.967 and
+0.383 ns at tt, 1.280 and 0.236 ns at ff). The layout picture is
+``runs/img/r38d4_routed.png``.
+
+Commit after 626bf06 sets ``ECO_ROUNDS ?= 4``, so that the ECO stage ends
+after round 4 and the SRAM input stage follows; with round 4's inputs
+unchanged, ``make signoff`` should make run r38d4's database, which was
+not shown by a run.
 
 5 Run r38dp: the routed database without the ECO stage
 ======================================================

@@ -164,6 +164,10 @@ record beside this file.
                                                                                                   output cap, record fail
    t38s   1fe950a  GDS, partial run    +0.232    0.00      +0.052  0            0    n/a          SRAM input buffers at 90%
                                                                                                   on r38d3: 1 slew pin left
+   r38d4  690b298  GDS, sign-off run   +0.231    0.00      +0.046  0            0    495,920 um2  r38d round 4 by hand with
+                                                                                                  SRAM input stage: only
+                                                                                                  record fails; clock report
+                                                                                                  3.558 ns, skew 0.694 ns
    =====  =======  ==================  ========  ========  ======  ===========  ===  ===========  ===========================
 
 The global route overflow of r02, r03 and r05 is that of a trial global
@@ -304,4 +308,7 @@ limits (same record, section 5). r38d3 is r38d's third ECO round's
 database finished to GDS by hand and signed off the same way (same
 record, section 4.2); t38s is the SRAM input stage at 90% of the limit on
 that database, judged by ``--only electrical,antenna,slack`` (section
-4.1). r38d's WNS is the extraction's before round 5, which crashed.
+4.1). r38d4 is r38d's fourth round's database with the SRAM input stage
+of commit 690b298, finished by hand and signed off from commit 626bf06
+(section 4.3). r38d's WNS is the extraction's before round 5, which
+crashed.

@@ -10,7 +10,7 @@ clears the results over AXI4-Lite. The block is one flat level,
 `gianyar_efc`, in sky130hd at 75 MHz. Its sign-off timing is therefore the
 flat timing: there is no partition and no timing view between levels.
 
-![Round 3 of run r38d's ECO stage, finished by hand (run r38d3)](runs/img/r38d3_routed.png)
+![Round 4 of run r38d's ECO stage with the SRAM input stage, finished by hand (run r38d4)](runs/img/r38d4_routed.png)
 
 ## Status
 
@@ -39,17 +39,21 @@ route puts antenna diodes at those pins again (88 on the 1,080 um net
 into `u_probe/u_sram/din0[4]`). Round 5 took 165 diodes off two moved
 buffer chains, and the antenna repair after its route stopped the stage
 with a segmentation fault in the router's diode placement at 02:09. So
-`make finish` and `make signoff` on the flow as it stands end there, and
-there is no final database made by the flow: no whole sign-off with
-`--record`, no own checks on a final database, no second revision, no
-`--release` run and no hand-off views.
+`make finish` on the flow of commits 1fe950a and 690b298 ends there, and
+no final database has been made by the flow: no whole sign-off with
+`--record`, no second revision, no `--release` run and no hand-off
+views.
 
 Commit 690b298 adds a scripted ECO after the rounds
 (`flow/sram_inputs.tcl`, stage `5_5_sram_inputs`): each SRAM input over
 70% of its limit gets a buf_4 at the pin, so that the long wire and its
-diodes load the buffer's input. Databases of run r38d's rounds were
-finished by hand in build folders of their own, and signed off with the
-locked limits from the repository at commit 1fe950a:
+diodes load the buffer's input. Since then the ECO stage stops after
+round 4 (`ECO_ROUNDS ?= 4` in the Makefile), as round 5 existed to move
+buffer chains into SRAM inputs. `make signoff` at the last commit has
+not been run end to end; its stages up to round 4 have the inputs of run
+r38d's. Databases of run r38d's rounds were finished by hand in build
+folders of their own, and signed off with the locked limits from work
+trees of the repository at commits 1fe950a and 626bf06:
 
 * r38d3, round 3's database without the new stage: `SIGNOFF FAIL
   gianyar_efc (not signed off): 27 passed; failed: electrical, record;
@@ -63,8 +67,22 @@ locked limits from the repository at commit 1fe950a:
 * t38s, round 3's database with the new stage at 90%: electrical left
   one slew pin (`u_bank[7].u_bank/u_sram/din0[24]`, 0.521 ns) and the
   same capacitance pin; antennas and slack passed (`--only`).
-* r38d4, round 4's database with the stage of commit 690b298: being
-  made when this was written; no figures.
+* r38d4, round 4's database with the SRAM input stage of commit
+  690b298 (175 inputs buffered), `signoff run signoff/gianyar_efc.toml
+  -j 10` at commit 626bf06, 03:06 to 03:25:
+
+      SIGNOFF FAIL gianyar_efc (not signed off): 28 passed; failed: record; open: goals; not applicable: frozen, rebuilt, levels, faults
+
+  Every check of the design passes, electrical among them (worst SRAM
+  input 0.487 ns at ss, worst SRAM output 26.58 fF). The goals item is
+  the die area, listed in `signoff/pending`. The record check fails
+  because `runs/signoff.csv` holds run r28's figures (cell area 495,920
+  against 479,550 um2, excepted endpoints 3,292 against 3,288); the run
+  was not made with `--record`, since its database was not made by the
+  flow's one command. Its own checks: scan flush 10 passed, ECO
+  provision 8 passed, floorplan 6 passed or open (utilization 40.2%),
+  clock report 16 passed and 2 failed (clk_core insertion 3.558 ns and
+  register skew 0.694 ns at ss_100C_1v60).
 
 Run r38dp is run r38d's routed database finished to GDS without the ECO
 stage in a second build folder (`make finish NUM_CORES=3`) and signed off
@@ -146,54 +164,56 @@ The last complete base, of the design before commit c6b08ed, is run r29
 (`runs/r29_clean_signoff.rst`): SIGNOFF OPEN on the die area alone, own
 clock report failing at 3.500 ns; the second revision on it is run r31.
 It lacks the reset mends above. The table gives the figures of run
-r38d3 (round 3's database of run r38d, finished by hand, without the
-SRAM input stage), and its own clock report, since no final database of
-the design as it stands exists. Setup and hold figures at ss_100C_1v60 and
+r38d4 (round 4's database of run r38d with the SRAM input stage,
+finished by hand) and its own checks, since the flow has not yet made a
+final database of the design as it stands. Setup and hold figures at ss_100C_1v60 and
 ff_n40C_1v95 are estimates wherever a path starts or ends at an SRAM,
 because the SRAMs have a typical view only, which stands in there with a
 10% derate (0.90 early, 1.10 late) on their cell delays.
 
 | Target (customer's requirements)                    | Measured                                                   | Source                 |
 |-----------------------------------------------------|------------------------------------------------------------|------------------------|
-| Core clock 75 MHz at ss_100C_1v60 with 5% OCV       | setup slack +0.232 ns (func), +3.536 ns (shift): passes    | r38d3 sign-off `slack` |
-| Hold met at every corner                            | hold slack +0.052 ns at ff_n40C_1v95, +0.111 ns at tt, +0.305 ns at ss, in both modes: passes | r38d3 sign-off `slack` |
-| Uncertainty 0.4 ns setup, 50 ps hold                | in both SDCs; `sdc` passes                                 | r38d3 sign-off         |
-| DSP clock 52.992 MHz, asynchronous                  | `crossings`, `constrained` and `exceptions` pass           | r38d3 sign-off         |
-| AXI4-Lite clock = core / 2, synchronous             | clk_axi mean 0.201 ns before clk_core's at ss (0.099 tt, 0.049 ff), limit 0.6 ns | r38d3 own clock report |
-| Report streams 10.4 ns, AXI4-Lite 10.7 ns, strobe 4.7 ns | port budgets in the SDC; `sdc` passes; clk_core port skew 0.291 ns against 0.5 ns: passes | r38d3 sign-off `clocks` |
-| Modes: functional, scan shift at 25 MHz             | both modes timed; 10 chains flushed                        | r38d3 sign-off, r38dp own scan flush |
-| Insertion delay at most 3.5 ns at ss                | 3.547 ns at ss over every sink (1.962 tt, 1.277 ff), extracted: **fails** (u_regs event counters) | r38d3 own clock report |
-| Skew at most 0.6 ns at ss                           | 0.704 ns at ss (0.388 tt, 0.239 ff), extracted: **fails**  | r38d3 own clock report |
-| Clock-pin slew at most 150 ps at tt                 | 131.19 ps over the register clock pins: passes             | r38d3 sign-off `clocks` |
+| Core clock 75 MHz at ss_100C_1v60 with 5% OCV       | setup slack +0.231 ns (func), +3.479 ns (shift): passes    | r38d4 sign-off `slack` |
+| Hold met at every corner                            | hold slack +0.046 ns at ff_n40C_1v95, +0.112 ns at tt, +0.309 ns at ss, in both modes: passes | r38d4 sign-off `slack` |
+| Uncertainty 0.4 ns setup, 50 ps hold                | in both SDCs; `sdc` passes                                 | r38d4 sign-off         |
+| DSP clock 52.992 MHz, asynchronous                  | `crossings`, `constrained` and `exceptions` pass           | r38d4 sign-off         |
+| AXI4-Lite clock = core / 2, synchronous             | clk_axi mean 0.206 ns before clk_core's at ss (0.101 tt, 0.050 ff), limit 0.6 ns | r38d4 own clock report |
+| Report streams 10.4 ns, AXI4-Lite 10.7 ns, strobe 4.7 ns | port budgets in the SDC; `sdc` passes; clk_core port skew 0.301 ns against 0.5 ns: passes | r38d4 sign-off `clocks` |
+| Modes: functional, scan shift at 25 MHz             | both modes timed; 10 chains flushed                        | r38d4 sign-off, own scan flush |
+| Insertion delay at most 3.5 ns at ss                | 3.558 ns at ss over every sink (1.967 tt, 1.280 ff), extracted: **fails** (u_regs event counters) | r38d4 own clock report |
+| Skew at most 0.6 ns at ss                           | 0.694 ns at ss (0.383 tt, 0.236 ff), extracted: **fails**  | r38d4 own clock report |
+| Clock-pin slew at most 150 ps at tt                 | 131.34 ps over the register clock pins: passes             | r38d4 sign-off `clocks` |
 | Utilization 44% at the start, aspect 1.0 to 1.25    | 35.6% at the floorplan, aspect 1.084; die 3.844 mm2 against 3.62: **open** | r05, r06 floorplan check |
-| Pins: streams west, AXI4-Lite north, clocks SW      | all 228 ports on their planned edges; floorplan check passes | r38dp floorplan check |
-| Signals on met1 to met4, grid on met4 and met5      | router violations 0; `routing` and `grid` pass             | r38d3 sign-off         |
-| DRC and LVS                                         | DRC 0 (kit deck); LVS passes, SRAMs as the kit's black boxes | r38d3 sign-off       |
-| Antennas                                            | 0 nets over the ratio: passes                              | r38d3 sign-off `antenna` |
-| Slew, capacitance, port buffers                     | 22 SRAM inputs over 0.5 ns at ss (worst 1.401 ns at `u_probe/u_sram/addr0[2]`; 13 at tt, 3 at ff) and 1 SRAM output over its capacitance limit (28.47 fF against 27.56): **fail**; with the SRAM input stage at 90% (t38s) 1 slew pin (0.521 ns) and the same capacitance pin | r38d3 sign-off `electrical`; t38s |
-| Static IR drop at most 3% per rail                  | 0.55% on VDD, 0.56% on VSS (10.2 mV) at 114.07 mW          | r38d3 sign-off `ir`    |
-| Sustained rate, 8000 pair updates per kcycle        | 8000 (round change gap 3 cycles)                           | r38d3 sign-off bench figures |
-| About 34,000 cells (ceiling 68,000)                 | 49,606 synthesized; `size` passes                          | r38d3 sign-off         |
+| Pins: streams west, AXI4-Lite north, clocks SW      | all 228 ports on their planned edges; floorplan check passes | r38d4 floorplan check |
+| Signals on met1 to met4, grid on met4 and met5      | router violations 0; `routing` and `grid` pass             | r38d4 sign-off         |
+| DRC and LVS                                         | DRC 0 (kit deck); LVS passes, SRAMs as the kit's black boxes | r38d4 sign-off       |
+| Antennas                                            | 0 nets over the ratio: passes                              | r38d4 sign-off `antenna` |
+| Slew, capacitance, port buffers                     | 0 pins over at every corner; worst SRAM input 0.487 ns at ss (limit 0.5), worst SRAM output 26.58 fF (limit 27.56): passes. Without the SRAM input stage (r38d3): 22 SRAM inputs over, worst 1.401 ns | r38d4 sign-off `electrical`; r38d3 |
+| Static IR drop at most 3% per rail                  | 0.57% on VDD, 0.58% on VSS (10.4 mV) at 114.1 mW           | r38d4 sign-off `ir`    |
+| Sustained rate, 8000 pair updates per kcycle        | 8000 (round change gap 3 cycles)                           | r38d4 sign-off bench figures |
+| About 34,000 cells (ceiling 68,000)                 | 49,606 synthesized; `size` passes                          | r38d4 sign-off         |
 | Functional ECO                                      | not laid out on the design as it stands; on the earlier design, run r30: equal to the patched RTL's netlist, 55 cells added (goal 80), 0 moved (goal 400), SIGNOFF OPEN on the die area alone | r30 sign-off, `eco-check` |
 
 Closed on the design as it stands (commit a86c4f4): the bench (12
 runs), the second revision's bench on its patched sources (15 runs,
 `make eco-bench`), coverage, mutants, the reset crossing check,
 four-state reset, the lane bench, the proofs and CI's placement checks
-(`make ci`, below). Closed on databases of run r38d that the flow did
-not finish (r38dp and r38d3, Status): equivalence, the RTL check,
-crossings, gate simulation, structure, routing, macros, placement, the
-grid, power, IR drop, DRC, LVS, antennas (r38d3), setup and hold at every
-corner (r38d3), the clocks check, scan flush, ECO provision and the
-floorplan check. Closed on the earlier design only (runs r28 to r31): a
-final database, electrical, the own clock report on a final database
-and the hand-off views.
+(`make ci`, below). Closed on run r38d4, a database of run r38d finished
+by hand (Status): every check of the sign-off but record and the die
+area, that is equivalence, the RTL check, crossings, gate simulation,
+structure, routing, macros, placement, the grid, power, IR drop, DRC,
+LVS, antennas, electrical (0.5 ns at every SRAM input), setup and hold
+at every corner and the clocks check, and the own scan flush, ECO
+provision and floorplan checks. Closed on the earlier design only (runs
+r28 to r31): a final database made by the flow, the own clock report and
+the hand-off views.
 
-`make ci` on a clean clone of commit 1fe950a with an empty HOME
-(`NUM_CORES=6`, beside run r38d) gave 16 passed, 0 failed in 18 minutes.
-The sign-off draw left four survivors (8, 19, 23 and 94, without the
-locked limits) in CI and in runs r38dp and r38d3, all among those of the
-test plan (section 7); the sustained rate is 8000 pair updates per
+`make ci` on clean clones with an empty HOME gave 16 passed, 0 failed
+at commit 1fe950a (`NUM_CORES=6`, 18 minutes) and at commit 690b298
+(`NUM_CORES=3`, 24 minutes). The sign-off draw left five survivors, 8, 19
+and 23 of the whole draw and 94 and 98 of the control draw, in CI and in
+runs r38dp, r38d3 and r38d4, all among those of the test plan (section
+7); the sustained rate is 8000 pair updates per
 kcycle with a round change gap of 3 cycles. `make ci` includes `make
 proofs` (7 checks): k-induction proofs by SymbiYosys that three
 surviving mutants do not change the block's behaviour at the ports, each
@@ -202,17 +222,19 @@ sections 7.1 to 7.3).
 
 Open, in `signoff/pending` or below:
 
-* No final database of the design as it stands: the ECO stage stops
-  with a segmentation fault in the antenna repair of round 5, after the
-  round takes diodes off moved buffer chains (Status). The whole
-  sign-off with `--record`, the own checks on a final database, the
+* No final database of the design as it stands made by the flow: the
+  ECO stage of run r38d stopped with a segmentation fault in the antenna
+  repair of round 5, after the round took diodes off moved buffer
+  chains (Status). The stage now stops after round 4; rounds 1 to 4
+  then have run r38d's inputs, but `make signoff` has not been run to
+  show that it makes run r38d4's database. The whole sign-off with `--record`, the own checks on a final database, the
   second revision on it (`make signoff-eco`), both `--release` runs and
   the hand-off views of both revisions are not made. `runs/signoff.csv`
   still holds run r28's figures, of the design before commit c6b08ed.
-* SRAM data and address inputs over their 0.5 ns slew limit: 22 pins at
-  ss on run r38d3 (worst 1.401 ns). The stage of commit 690b298 buffers
-  them; on round 3's database at 90% of the limit it left one (0.521
-  ns). Listed in `signoff/pending` until a final database passes.
+* SRAM inputs at 0.5 ns: met on run r38d4 (worst 0.487 ns at ss) by the
+  SRAM input stage, 13 ps under the limit, and not yet on a database
+  that the flow made by one command; without the stage 22 inputs were
+  over (run r38d3, worst 1.401 ns).
 * clk_core insertion 3.547 ns and register skew 0.704 ns at
   ss_100C_1v60 on run r38d3 (3.535 and 0.700 ns on run r38dp; limits
   3.5 and 0.6 ns), set by the register file's event counters
@@ -351,7 +373,7 @@ ends in SIGNOFF PASS is signed off.
 | `make signoff`       | every stage to GDS from a clean checkout, the sign-off run, own checks|
 | `make bench`         | the testbench runs on the RTL                                         |
 | `make model`         | the Murphi models (outside CI)                                        |
-| `make place`, `cts`, `route`, `eco`, `finish` | the flow stage by stage, each rebuilt when its inputs change |
+| `make place`, `cts`, `route`, `eco`, `finish` | the flow stage by stage, each rebuilt when its inputs change; `finish` runs the SRAM input stage (`flow/sram_inputs.tcl`) on the ECO stage's database before fill and GDS |
 | `make congestion`    | trial global route of the global placement, with its map              |
 | `make congestion-as-is`, `picture-as-is` | the same, and a layout picture, on a variant's databases as they stand |
 | `make channels`      | routing demand and supply of each space (floorplan document, Table 5) |
