@@ -297,7 +297,7 @@ insertion 3.558 ns, register skew 0.694 ns at ss_100C_1v60; 1.967 and
 0.383 ns at tt, 1.280 and 0.236 ns at ff). The layout picture is
 ``runs/img/r38d4_routed.png``.
 
-Commit after 626bf06 sets ``ECO_ROUNDS ?= 4``, so that the ECO stage ends
+Commit 70a5b89 sets ``ECO_ROUNDS ?= 4``, so that the ECO stage ends
 after round 4 and the SRAM input stage follows; with round 4's inputs
 unchanged, ``make signoff`` should make run r38d4's database, which was
 not shown by a run.

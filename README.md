@@ -47,9 +47,9 @@ views.
 Commit 690b298 adds a scripted ECO after the rounds
 (`flow/sram_inputs.tcl`, stage `5_5_sram_inputs`): each SRAM input over
 70% of its limit gets a buf_4 at the pin, so that the long wire and its
-diodes load the buffer's input. Since then the ECO stage stops after
-round 4 (`ECO_ROUNDS ?= 4` in the Makefile), as round 5 existed to move
-buffer chains into SRAM inputs. `make signoff` at the last commit has
+diodes load the buffer's input. Commit 70a5b89 stops the ECO stage
+after round 4 (`ECO_ROUNDS ?= 4` in the Makefile), as round 5 existed to
+move buffer chains into SRAM inputs. `make signoff` at the last commit has
 not been run end to end; its stages up to round 4 have the inputs of run
 r38d's. Databases of run r38d's rounds were finished by hand in build
 folders of their own, and signed off with the locked limits from work
@@ -73,7 +73,7 @@ trees of the repository at commits 1fe950a and 626bf06:
 
       SIGNOFF FAIL gianyar_efc (not signed off): 28 passed; failed: record; open: goals; not applicable: frozen, rebuilt, levels, faults
 
-  Every check of the design passes, electrical among them (worst SRAM
+  Every other check passes, electrical among them (worst SRAM
   input 0.487 ns at ss, worst SRAM output 26.58 fF). The goals item is
   the die area, listed in `signoff/pending`. The record check fails
   because `runs/signoff.csv` holds run r28's figures (cell area 495,920
